@@ -1,0 +1,23 @@
+// ============================================================================
+// rdo_sram_bank.sv    Plane bank, one 256x64 single-port SRAM
+// ============================================================================
+
+module rdo_sram_bank (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wd,
+  output logic [63:0] rd
+);
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wd),
+    .rd_out  (rd)
+  );
+
+endmodule
