@@ -342,18 +342,18 @@ ends in the first access cycle (``apb_pready`` high) except a counter read,
 which waits as described below. The registers are listed in the following
 table.
 
-=======  ==============  ====  ==========  ===============================================
-Offset   Name            Type  Reset       Fields
-=======  ==============  ====  ==========  ===============================================
-0x000    CTRL            RW    0x0000061F  0 MERGE_EN, 1 AMVR_Q_EN, 2 AMVR_H_EN,
-                                           3 AMVR_I_EN, 4 AMVR_F_EN, 10:8 MAX_MERGE
-0x004    LAMBDA          RW    0x00000100  15:0 lambda, unsigned Q8.8
-0x008    INFO            RO    N_LANES     7:0 number of lanes
-0x010    CU_COUNT        RO    0           15:0 decisions sent
-0x014    SKIP_COUNT      RO    0           15:0 candidates skipped
-0x018    CONFLICT_COUNT  RO    0           15:0 CUs with an extra batch
-0x01C    FRAME_ERR_COUNT RO    0           15:0 CUs with a framing error
-=======  ==============  ====  ==========  ===============================================
+=======  ===============  ====  ==========  ===============================================
+Offset   Name             Type  Reset       Fields
+=======  ===============  ====  ==========  ===============================================
+0x000    CTRL             RW    0x0000061F  0 MERGE_EN, 1 AMVR_Q_EN, 2 AMVR_H_EN,
+                                            3 AMVR_I_EN, 4 AMVR_F_EN, 10:8 MAX_MERGE
+0x004    LAMBDA           RW    0x00000100  15:0 lambda, unsigned Q8.8
+0x008    INFO             RO    N_LANES     7:0 number of lanes
+0x010    CU_COUNT         RO    0           15:0 decisions sent
+0x014    SKIP_COUNT       RO    0           15:0 candidates skipped
+0x018    CONFLICT_COUNT   RO    0           15:0 CUs with an extra batch
+0x01C    FRAME_ERR_COUNT  RO    0           15:0 CUs with a framing error
+=======  ===============  ====  ==========  ===============================================
 
 Unused bits read 0 and ignore writes. The counters count in ``clk``, wrap at
 16 bits and are cleared by the core reset. An access ends with

@@ -1,0 +1,699 @@
+.. ===========================================================================
+.. plan.rst    Implementation specification of rdo_top
+.. ===========================================================================
+
+==========================================
+Mangaloretile-RDO implementation datasheet
+==========================================
+
+``rdo_top`` is one flat ASAP7 block, clocked at 1.0 GHz, that chooses for each
+16x16 CU between the best merge candidate and the best AMVP candidate at four
+AMVR precisions. Interpolated planes stream in from the west edge into nineteen
+256x64 plane banks, and the original samples into a 128x64 RAM that holds two
+CUs. While the planes of a CU load, its candidates are parsed, rounded, costed
+in bins and grouped into batches that read each bank at most once. Each batch
+then reads the banks for 80 cycles through a central crossbar into
+``N_LANES`` SATD lanes that run in lockstep. The arbiter keeps one SATD per
+evaluation, adds lambda times bins and sends the least cost east as one 48-bit
+decision. The banks stand in two rows along the north and south edges, and the
+logic lies in the channel between them in data-flow order from west to east.
+
+The behaviour at the ports is defined in the interface datasheet, which this
+plan follows. Every figure below is a derivation or an estimate. Estimates are
+marked (est.), and measured values are kept in the run records.
+
+1. Sizing
+=========
+
+One parameter sets the size of the block. It is listed in the following table.
+
+=========  =======  ========  ===================================================
+Parameter  Default  Accepted  Effect
+=========  =======  ========  ===================================================
+N_LANES    8        8 to 10   number of SATD lanes, about 4,000 cells each (est.)
+=========  =======  ========  ===================================================
+
+With fewer than eight lanes, 16 conflict-free candidates need three batches,
+and the latency of section 3.1 grows by 80 cycles to 263, which fails the
+specification's 190-cycle limit. A ninth or tenth lane does not shorten a CU
+of 16 conflict-free candidates, since two batches are still needed. It helps
+only some CUs with bank conflicts, at about 1,000 um2 of outline a lane (est.,
+520 um2 of cells at 52%).
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The block is split into the units in the following table. The cell counts are
+estimates for the first synthesis.
+
+==========================  ==========================================================  ============
+Unit                        Function                                                    Cells (est.)
+==========================  ==========================================================  ============
+``rdo_lane`` x N_LANES      rounding of the prediction to 10 bits, alignment of four    4,000 each
+                            samples over five reads a row, residual row transform,
+                            three rows buffered per 4-row strip, column transform,
+                            SATD accumulation, own clock gate
+``rdo_read_xbar``           each bank word carried once to the centre, one-hot 19:1     5,000
+                            selection per lane, row transform of the original,
+                            formed once and broadcast
+``rdo_plane_write``         plane beat register at the west edge, slot-to-bank          6,000
+                            selection, 19 bank port registers
+``rdo_cand_ingest``,        parse, configuration copy at the header, AMVR rounding,     3,000
+``rdo_rate``                bank and offset, exclusion and skip, MVDs and bins,
+                            lambda x bins
+``rdo_scheduler``           evaluation table, merging of equal (bank, ox, oy),          1,500
+                            batches in list order, per-bank request registers,
+                            lane assignment, plane and original release
+``rdo_arbiter``             per-evaluation SATD table, cost add, least (cost, index),   1,500
+                            decision register
+``rdo_org_path``            original ingest, two-CU RAM, one read per cycle             800
+``rdo_apb_regs``,           APB registers, configuration snapshot, counter copies       800
+``rdo_cfg_cdc``
+wrappers                    ``rdo_sram_bank``, ``rdo_sram_org``, ``rdo_clock_gate``,    \-
+                            ``rdo_sync``, ``rdo_reset_sync``
+total at N_LANES = 8                                                                    50,600
+==========================  ==========================================================  ============
+
+Scan flops, the clock tree and hold buffers come on top of the table. With
+them the block is expected at about 60,000 cells (est.), under the ceiling of
+100,000 in the limits.
+
+The block holds the SRAM macros listed below.
+
+===================  =====  ===============  ======================================
+Macro                Count  Size (um)        Use
+===================  =====  ===============  ======================================
+``fakeram_256x64``   19     16.72 x 42.0     plane banks 0 to 18
+``fakeram7_128x64``  1      16.72 x 21.6     original samples of two CUs
+===================  =====  ===============  ======================================
+
+Both are simulated with the project's own models. The kit's bank model ORs a
+write into the old word, and the original RAM comes without a model. In the
+project's models a write replaces the word, and the read data is unknown after
+a cycle with ``ce_in`` low.
+
+2.2 Read loop
+-------------
+
+A plane read takes three cycles after its request, as shown below. Every bank
+has one port register stage that takes either a plane write or a read.
+
+=====  =========================================================================
+Cycle  Stage
+=====  =========================================================================
+t      request on the per-bank request register in the scheduler
+t+1    bank port register in the pair channel drives the SRAM pins
+t+2    SRAM word on ``rd_out``, carried to the crossbar and selected 19 to 1
+t+3    lane input register
+=====  =========================================================================
+
+2.3 Batch read schedule
+-----------------------
+
+All lanes of a batch run in lockstep. Cycle c = 5r + g of a batch (c = 0 to
+79) requests word g (0 to 4) of CU row r (0 to 15), so a batch issues 80
+reads. The timing of one row is given in the following table, for a lane whose
+evaluation has offset (ox, oy).
+
+===============================  ===============================================
+Item                             Value
+===============================  ===============================================
+plane request in cycle c         bank address ((oy + r) x 8 + (ox >> 2) + g)
+                                 mod 256
+plane word in the lane           cycle c + 3
+original word (r, g), g = 0..3   requested in cycle 5r + g + 1, on the RAM output
+                                 in cycle 5r + g + 3
+aligned group g of row r         formed from plane words g and g + 1, shifted by
+                                 ox mod 4
+===============================  ===============================================
+
+The original word therefore meets plane word g + 1 of its row, which is the
+later of the two words that group g needs. The original RAM is read in four
+cycles of every five, and the fifth is free for writes of the next CU's
+originals. The next batch issues its first read in the cycle after the last
+read of the one before, so the lane tail overlaps the next batch.
+
+2.4 Evaluation table and final reduction
+----------------------------------------
+
+The arbiter keeps one entry per evaluation, up to 16 a CU. The fields are
+listed below.
+
+==================================  ====  =====================================
+Field                               Bits  Range
+==================================  ====  =====================================
+SATD                                20    at most 16 x 65,472 = 1,047,552
+rate term, (lambda x bins) >> 8     15    at most 65,535 x 70 / 256 = 17,919
+candidate index                     4     best candidate of the evaluation
+bins                                7     at most 70
+kind and sel                        4     as in the decision word
+valid                               1
+==================================  ====  =====================================
+
+An entry keeps the candidate with the least rate term and, on equal terms, the
+lower index. The comparison is made on the rate term after the shift, not on
+the bins, because two bin counts can give the same term and the lower index
+must then win. An entry's SATD is kept until the CU's candidate list has
+ended, because a stalled candidate source can add a candidate to an evaluation
+whose batch has already finished.
+
+Once the list has ended and the last batch's SATDs are written, the cost
+SATD + rate term is formed in one cycle. The least (cost, index) pair of the
+16 entries is found in the next two cycles, at two comparison levels a cycle
+(16, 8, 4, 2, 1). The decision register follows. The largest cost is
+1,047,552 + 17,919 = 1,065,471, below 2^21 = 2,097,152, so the 21-bit cost
+field cannot overflow.
+
+3. Latency and throughput
+=========================
+
+3.1 Decision latency
+--------------------
+
+The latency budget is shown below for a CU with 16 conflict-free candidates,
+sent after its planes' ``tlast`` with the originals loaded and the output
+ready. Candidate beat 0 is accepted in cycle 0.
+
+===========================================================  ======  ==========
+Step                                                         Cycles  In cycles
+===========================================================  ======  ==========
+header, predictors and candidates 0 to 7 accepted            10      0 to 9
+(beats 0 to 9)
+record of candidate 7 (rounding, bank and offset)            1       10
+reads of batch 1 and batch 2, 2 x 80                         160     11 to 170
+read loop (bank port register, SRAM, lane input register)    3       171 to 173
+lane tail (rounding, row transform, column transform,        5       174 to 178
+block sums, accumulation)
+final reduction (cost add, least of 16 at two levels a       3       179 to 181
+cycle)
+decision output register, ``m_dec_tvalid`` high              1       182
+total                                                        183
+===========================================================  ======  ==========
+
+The budget counts 183 cycles, one more than the difference of cycle numbers,
+so the 7 cycles left under the 190-cycle limit are a lower bound on the
+margin. They pay for stages that placement may add on the address and read
+paths. The bins of candidates 8 to 15 are needed only at the final reduction,
+so the rate unit may take a few cycles more than the bank and offset path.
+
+3.2 CU interval
+---------------
+
+With every input valid and the output ready, CUs of 16 conflict-free
+candidates follow one another at the interval derived below. The candidates
+and originals of CU n+1 are accepted and rounded while its planes load, so
+only the plane load and the reads lie in series.
+
+==================================================================  ===========
+Step                                                                Cycles
+==================================================================  ===========
+plane load, 608 beats at one a cycle                                608
+reads of two batches                                                160
+hand-over, from the last read of CU n until ``s_pln_tready``        at most 12
+reopens, plus from the ``tlast`` of CU n+1's planes to its first
+read
+total                                                               at most 780
+==================================================================  ===========
+
+The hand-over is planned at about 8 cycles (est.), 4 to reopen the plane port
+after the release and 4 to start batch 1 after the last plane beat has passed
+its port register. That leaves about 4 cycles under the 780-cycle limit. The
+decision of CU n leaves during the plane load of CU n+1 and is not in series.
+
+3.3 Candidate mix
+-----------------
+
+A CU of the mix in the interface datasheet (section 5.1) has ten candidates.
+Its four-sample and integer AMVP candidates read bank 0, and its zero-MV merge
+padding forms one more evaluation on bank 0 (the padding candidates share
+their bank and offset). Such a CU commonly needs three batches. Each batch
+adds 80 cycles to the 608 of the plane load and the 12 of the hand-over, as
+the following table shows against the 4K30 limit of 1,028 cycles
+(3840 x 2160 / 256 x 30 = 972,000 CUs/s at 1.0 GHz).
+
+=======  ========  ================
+Batches  Interval  Against 1,028
+=======  ========  ================
+2        780       248 under
+3        860       168 under
+4        940       88 under
+5        1,020     8 under
+6        1,100     72 over
+=======  ========  ================
+
+The usual three batches give about 860 cycles, 16% under the limit. The mean
+holds while the CUs of the mix average fewer than 5.1 batches, which allows up
+to five distinct evaluations on one bank in every CU.
+
+4. Outline
+==========
+
+The outline follows from the starting utilization of 52%, as derived in the
+following table.
+
+======================================  ======================
+Item                                    Value
+======================================  ======================
+standard cells at N_LANES = 8 (est.)    6,500 um2
+plane banks, 19 x 16.72 x 42.0          13,342.6 um2
+original RAM, 16.72 x 21.6              361.2 um2
+placed area                             20,203.8 um2
+outline at 52%                          38,853 um2
+2:1 rectangle                           278.8 x 139.4 um
+first estimate                          280 x 140 um, 51.5%
+frozen outline                          fixed at RTL freeze
+======================================  ======================
+
+The cell area is estimated at about 0.13 um2 a cell. The outline is fixed at
+RTL freeze from the cell area of that synthesis, and the frozen value is
+entered in the last row. Scan flops (about 0.07 um2 more each, about 650 um2
+in all), the clock tree and hold buffers then raise the placed density to
+about 55% (est.). A height of 140 um leaves 140 - 2 x 42 = 56 um for the
+central channel.
+
+5. Floorplan
+============
+
+5.1 Bank rows
+-------------
+
+The banks stand in two rows, flush with the north and south edges, as sketched
+below. Each row holds five mirrored pairs on a 56 um pitch. The original RAM
+takes the west place of the first south pair, next to the ``s_org`` pins.
+
+::
+
+                       north: clk, apb_clk, resets, APB, scan (centre)
+      +---------------------------------------------------------------------+
+      | B0 : B1    B2 : B3    B4 : B5    B6 : B7    B8 : B9      north row  |
+    W | plane write, ingest, rate | lanes | crossbar | lanes | scheduler,   | E
+      |                           |       |          |       | arbiter      |
+      | ORG: B10   B11: B12   B13: B14   B15: B16   B17: B18     south row  |
+      +---------------------------------------------------------------------+
+      west: s_pln (upper), s_cand (middle), s_org (lower)   east: m_dec (middle)
+
+Every pin of both macro types lies on M4 along one side edge. The west macro
+of a pair is mirrored about its vertical axis, so the two pin edges face one
+pair channel of 10 um (shown as a colon). The south row is also flipped about
+the horizontal axis. The read-data pins, at one end of the pin edge, then face
+the central channel in both rows, and the clock, enable and address pins sit
+at the end next to the die edge. The bank port registers for address, enables
+and write data lie in the pair channel next to those pins. The positions are
+given in the following table.
+
+=============================  =================================================
+Item                           Position
+=============================  =================================================
+pair k (k = 0 to 4)            x = 56k + 6.3 to 56k + 49.7 um
+pair channel k                 x = 56k + 23.0 to 56k + 33.0 um
+north row                      y = 98 to 140 um
+south row                      y = 0 to 42 um (original RAM y = 0 to 21.6 um)
+gaps between pairs             12.6 um, standard cells
+row ends                       6.3 um, standard cells
+=============================  =================================================
+
+5.2 Central channel
+-------------------
+
+The channel (y = 42 to 98 um) holds the logic in data-flow order. The plane
+beat register, candidate ingest and rate unit sit at the west end, and the
+original path next to the original RAM. The crossbar sits at the centre (x =
+140 um), between pair channel 2 of the two rows, and the lanes spread on both
+sides of it over x = 66 to 214 um. Lanes and crossbar take about 4,810 um2
+(est.) of that 8,288 um2 band, 58%. The scheduler, the arbiter and the decision
+register sit at the east end. Over the whole block the cells fill about 25% of
+the area left by the macros (6,500 of 25,496 um2).
+
+Each bank's read word travels once toward the centre, over its own row on M6
+or along the edge of the channel. West of the centre lie banks 0 to 4 in the
+north row and the original RAM and banks 10 to 13 in the south row, and five
+words of 64 bits lie on each side in each row. At most 320 wires therefore
+cross any cut of a row. The plane beat, the original word, the bank requests
+and the crossbar outputs run along the channel on M4 and M6. At the busiest
+cut, near x = 100 um, they are counted in the following table.
+
+=========================================================  ==============
+Signals along the channel                                  Wires (est.)
+=========================================================  ==============
+plane beat, to every bank port register                    512
+original word, to the crossbar                             64
+original row transform, to the lanes west of the centre    52
+bank requests, 19 x (8 address bits + enable)              171
+crossbar outputs to the four lanes west of the centre      256
+total                                                      about 1,055
+=========================================================  ==============
+
+The channel offers 1,166 M4 tracks and 875 M6 tracks, of which about 719
+remain beside the M6 straps. With the router's layer adjustment of 0.25 that
+is about 1,414 tracks, so the busiest cut uses about 75%. The first global
+route checks this count.
+
+5.3 Pins
+--------
+
+The pins are placed by edge as listed below. Every input and output is
+registered next to its pin, because the port budgets leave no room for logic
+or for a crossing of the die.
+
+======  ====================================  =====  ===============================
+Edge    Ports                                 Pins   Position
+======  ====================================  =====  ===============================
+west    ``s_pln_*``                           515    upper part
+west    ``s_cand_*``                          67     middle
+west    ``s_org_*``                           163    lower part, next to the RAM
+east    ``m_dec_*``                           50     middle of the channel
+north   ``clk``, ``apb_clk``, resets          4      centre
+north   ``apb_p*``                            81     centre
+north   ``scan_en``, ``scan_in``,             19     centre
+        ``scan_out``
+======  ====================================  =====  ===============================
+
+The 745 west pins are spread over y = 10 to 130 um, about 0.16 um a pin. They
+alternate between M4 and M6, which puts a pin on about every seventh M4 track
+and every fifth M6 track. Pins beside the bank rows use M6, which the macros do
+not block. The 104 north pins lie over pair 2 (x = 118 to 162 um) on M5 and
+M7, about 0.42 um a pin, and their wires run south over that pair.
+
+5.4 Routing layers
+------------------
+
+Signals use M1 to M7, and M8 and M9 carry only the power grid, as listed
+below. The macros block M1 to M4.
+
+=====  ==========  =====  ========================================================
+Layer  Direction   Pitch  Use
+=====  ==========  =====  ========================================================
+M1     vertical    36 nm  cell pins, supply rails
+M2     horizontal  36 nm  local wiring, supply rails
+M3     vertical    36 nm  local wiring
+M4     horizontal  48 nm  channel buses, macro pins, west and east pins
+M5     vertical    48 nm  signals, supply straps, north pins
+M6     horizontal  64 nm  read words over the bank rows, channel buses, straps
+M7     vertical    64 nm  signals, runs over the macros, north pins
+M8     horizontal  80 nm  power mesh
+M9     vertical    80 nm  power mesh, feed points
+=====  ==========  =====  ========================================================
+
+The read words over a bank row are the tightest count. It is derived in the
+following table.
+
+==========================================================  ===========
+Item                                                        M6 tracks
+==========================================================  ===========
+over a 42 um bank row at 64 nm                              656
+beside the straps (0.288 um pairs every 4.32 um)            about 544
+after the router's layer adjustment of 0.25                 about 408
+read wires crossing a cut (five banks x 64)                 320
+spare                                                       about 88
+==========================================================  ===========
+
+A crossbar with a bus per lane over each row would need 8 x 64 = 512 wires, so
+the words are carried once to the centre and selected there.
+
+6. Clocks
+=========
+
+The block has two clocks, listed below. Both run at 100 MHz in shift mode.
+
+===========  ======  ===================================  ============
+Clock        Period  Sinks (est.)                         Entry
+===========  ======  ===================================  ============
+``clk``      1.0 ns  about 8,800 flops, 20 SRAM clock     north centre
+                     pins, one gate per lane
+``apb_clk``  10 ns   about 200 flops                      north centre
+===========  ======  ===================================  ============
+
+``clk`` runs south from its pin over pair 2 to the middle of the channel and
+is balanced along the channel to the east and west. Branches run up and down
+each pair channel to the bank port registers and the SRAM clock pins, which
+lie at the die-edge end of each macro. ``apb_clk`` drives a small tree of its
+own at the north centre, where the APB registers and the APB side of the
+handshake are placed.
+
+The SRAM clock pins are sinks of the tree with their own leaf drivers. Each is
+scheduled ahead of its own port registers, by at least 25 ps at FF and about
+40 ps at SS. The lead is derived from the SRAM's hold check in the following
+table.
+
+=======================================================  ==========
+Item                                                     At FF
+=======================================================  ==========
+SRAM input hold, typical view                            50 ps
+with the 10% derate of a typical-only view               55 ps
+plus hold uncertainty                                    63 ps
+port register clock to output and wire (est.)            about 42 ps
+lead needed                                              21 ps
+lead planned                                             25 ps
+=======================================================  ==========
+
+The read path gains the same time, and the path from the port register into the
+SRAM gives it up, as section 9.1 shows. The skew limit of 80 ps across flops
+and SRAM pins is shared as 40 ps of SRAM lead at SS and 40 ps of spread among
+the flops. The insertion delay of the flops is expected at about 300 to 320 ps
+(est.) against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
+If the schedule cannot be held, the fallback is one delay cell per SRAM input.
+That is 19 x 74 + 73 = 1,479 cells of 0.058 um2, about 86 um2 or 1.3% of the
+cell area.
+
+The clock report of the project gives insertion delay and skew for the flops
+and for the SRAM pins, separately and together, at SS and FF.
+
+7. Scan
+=======
+
+The block has full scan in nine chains. They are listed in the following
+table.
+
+=======  ===========  ====================  ============================
+Chains   Clock        Flops a chain (est.)  Shift time at 100 MHz (est.)
+=======  ===========  ====================  ============================
+0 to 7   ``clk``      about 1,100           about 11 us
+8        ``apb_clk``  about 200             about 2 us
+=======  ===========  ====================  ============================
+
+Chain 8 holds every flop on ``apb_clk``, so no chain mixes clocks. The flops
+are swapped for scan flops after the floorplan and stitched by location after
+the first global placement. A chain ends near the north pins, so that its
+``scan_out`` path fits the 500 ps output budget of functional mode. No chain
+ends on the first stage of a synchronizer, because that stage may feed only
+the second stage in functional mode. No ASAP7 scan flop has an asynchronous
+reset, so every reset in the block acts synchronously.
+
+``scan_en`` gets its own buffer tree. It is constant in each mode (0 in
+functional mode, 1 in shift mode), so the tree is built to the slew and
+fanout limits. Every clock gate has its test enable on ``scan_en`` and is
+transparent during shift. A shift simulation through every chain runs on the
+final netlist.
+
+8. Power grid
+=============
+
+The grid is listed below. Its widths and pitches are the first choice, and the
+first IR run confirms them.
+
+=====  ==========  ==========  =====================  ================================
+Layer  Direction   Width       Pitch, VDD/VSS pair    Use
+=====  ==========  ==========  =====================  ================================
+M1     horizontal  0.018 um    0.54 um                cell rails on row boundaries
+M2     horizontal  0.018 um    0.54 um                rails, over M1
+M5     vertical    0.12 um     2.16 um                straps, also over the macros to
+                                                      their M4 supply pins
+M6     horizontal  0.288 um    4.32 um                straps
+M8     horizontal  1.0 um      8.0 um                 mesh
+M9     vertical    1.0 um      8.0 um                 mesh, feed points
+=====  ==========  ==========  =====================  ================================
+
+M7 carries signals only, with a via stack through it where the M6 straps meet
+the M8 mesh.
+
+The feed points model the SoC's bumps. VDD and VSS sites stand on a 40 um
+grid and alternate along each row and column. Each feeds every M9 strap of its
+own net under its pad, taken as 16 um wide. Over 280 x 140 um that gives seven
+columns by four rows, 28 sites, 14 for each net. In the IR analysis each SRAM
+draws 3 mW at 1 GHz. The sign-off's ``power.macro_mw`` is set so that it makes
+up 3 mW per SRAM on the workload, and the power report shows the sum. The
+SRAMs alone then draw 60 mW, about 86 mA at 0.7 V, or about 6 mA a VDD site.
+The logic's share comes from the workload on the netlist.
+
+The specification allows 3% of static drop per rail. Because the SoC's drop
+adds to the block's, the block is designed for at most 2% from its feed points
+(14 mV at 0.7 V), and the remaining 1% is left to the SoC.
+
+9. Timing
+=========
+
+9.1 Setup at SS
+---------------
+
+At SS (0.63 V, 100 C) a ``clk`` path has 1,000 ps less 30 ps of setup
+uncertainty, so 970 ps, with 5% late derates on cells and nets and 10% on the
+SRAMs. The SRAM access time is 218 ps, or 240 ps derated. The read path is
+budgeted below.
+
+===============================================================  ===========
+Read path step                                                   ps (est.)
+===============================================================  ===========
+SRAM clock to ``rd_out``, derated                                240
+wire from the farthest bank to the crossbar, about 110 um        150
+along the row and 35 um down, with repeaters
+fan-out of each bank bit to the lane selections                  30
+19:1 one-hot AND-OR selection                                    110
+crossbar to the farthest lane input register, about 75 um        60
+lane input register setup                                        30
+total                                                            620
+SRAM clock lead at SS, gained                                    40
+slack                                                            about 390
+===============================================================  ===========
+
+The address path has two stages. The first carries the request from the
+per-bank request register to the bank port register, and the second drives
+the SRAM pins inside the pair channel. They are budgeted below.
+
+===============================================================  ===========
+Address path step                                                ps (est.)
+===============================================================  ===========
+request register clock to output                                 50
+wire to the farthest bank port register, about 250 um            250
+write or read selection                                          30
+bank port register setup                                         30
+first stage total, slack about 610                               360
+bank port register clock to output                               50
+wire to the SRAM pins, under 20 um                               15
+SRAM setup, 50 ps derated                                        55
+SRAM clock lead at SS, lost                                      40
+second stage total, slack about 810                              160
+===============================================================  ===========
+
+The arbiter path is two levels of (cost, index) comparison in one cycle, as
+budgeted below. The cost add before it takes a cycle of its own.
+
+===============================================================  ===========
+Arbiter path step                                                ps (est.)
+===============================================================  ===========
+register clock to output                                         50
+first 25-bit comparison and selection of the lesser pair         210
+second comparison and selection                                  210
+register setup                                                   30
+total                                                            500
+slack                                                            about 470
+===============================================================  ===========
+
+Two further paths cross much of the die. The plane beat runs from its register
+at the west edge to the farthest bank port register, about 250 um, through the
+slot selection, about 470 ps (est.). The original word runs from the RAM to the
+crossbar, about 130 um, about 400 ps (est.). The port paths are short, since
+every port is registered at its pin. A west input has 970 - 450 = 520 ps from
+the pin to its register, and an east output 970 - 500 = 470 ps from its
+register to the pin, both counted from the mean clock arrival at the port
+registers.
+
+9.2 Hold
+--------
+
+Hold is met at SS and at FF with 8 ps of uncertainty. The SRAM inputs are
+covered by the clock lead of section 6. The west inputs have a minimum input
+delay of 0 from the mean arrival, so a port register clocked later than the
+mean needs that much more delay on its input. This is checked after the clock
+tree. Hold buffers stay under 10% of the standard-cell area and are expected
+at about 7% (est.). A project script measures the share.
+
+9.3 Threshold voltage
+---------------------
+
+Flops and clock buffers are LVT. SLVT serves the paths that need it and stays
+at or under 35% of the cells, counted by a project script. LVT is not
+restricted.
+
+10. Resets and clock-domain crossing
+====================================
+
+10.1 Resets
+-----------
+
+Both resets are asynchronous inputs. Each reaches only a two-flop synchronizer
+of its own clock and then acts synchronously, as listed below. Datapath
+registers have no reset.
+
+=============  ===========  ====================  ==============================
+Reset          Clock        Synchronizer          Clears
+=============  ===========  ====================  ==============================
+``rst_n``      ``clk``      ``rdo_reset_sync``    control state of the core,
+                                                  counters, snapshot, handshake
+                                                  side in ``clk``
+``apb_rst_n``  ``apb_clk``  ``rdo_reset_sync``    CTRL, LAMBDA, handshake side
+                                                  in ``apb_clk``
+=============  ===========  ====================  ==============================
+
+A two-flop synchronizer passes a change within two periods of its clock, and
+the domain has acted on it one period later. The minimum reset length of 50 ns
+is derived from that in the following table. Each crossing adds at most the
+1.0 ns bound of section 10.3.
+
+==============================================================  ======  =========
+Step                                                            rst_n   apb_rst_n
+==============================================================  ======  =========
+own synchronizer and clearing, three periods of its own clock   3 ns    30 ns
+other domain sees the reset, or the withdrawn request           31 ns   4 ns
+core sees the request withdrawn by the APB side                 4 ns    \-
+total                                                           38 ns   34 ns
+minimum length                                                  50 ns   50 ns
+==============================================================  ======  =========
+
+The core reset must last until the APB side has withdrawn any snapshot copied
+before the reset and the core has seen that. Only then is the first snapshot
+after the reset one that was copied after it, as the interface datasheet
+requires (section 8.1).
+
+10.2 Configuration handshake
+----------------------------
+
+The configuration moves from ``apb_clk`` to ``clk`` over a four-phase request
+and acknowledge that runs without a pause. The APB side copies CTRL and
+LAMBDA and raises the request. The core takes the copy, copies its counters
+and acknowledges. The APB side takes the counter copy and drops the request,
+the core drops the acknowledge, and the APB side copies again. The time of one
+round is derived below, at three destination periods and 1.0 ns per crossing.
+
+============================================================  ==========
+Step                                                          Worst time
+============================================================  ==========
+request raised with a new copy                                0
+core acknowledges                                             4 ns
+APB side drops the request                                    35 ns
+core drops the acknowledge                                    39 ns
+APB side copies again and raises the request                  70 ns
+============================================================  ==========
+
+A write therefore reaches the core at most 74 ns after its access cycle, well
+inside the 200 ``clk`` cycles that the interface datasheet allows (section 7).
+A counter read receives its copy within about 110 ns, inside the 200 ``clk``
+plus 8 ``apb_clk`` cycles allowed.
+
+10.3 Crossings
+--------------
+
+Every crossing between the clocks is listed in the following table.
+
+=====================  ===========  ===========  ===================================  =====
+Signal                 From         To           Scheme                               Bits
+=====================  ===========  ===========  ===================================  =====
+snapshot request       ``apb_clk``  ``clk``      two-flop synchronizer                1
+snapshot (CTRL fields  ``apb_clk``  ``clk``      held data, taken on the              24
+and LAMBDA)                                      synchronized request
+acknowledge            ``clk``      ``apb_clk``  two-flop synchronizer                1
+counter copies         ``clk``      ``apb_clk``  held data, taken on the              64
+                                                 synchronized acknowledge
+core in reset          ``clk``      ``apb_clk``  two-flop synchronizer                1
+``rst_n``              port         ``clk``      reset synchronizer                   1
+``apb_rst_n``          port         ``apb_clk``  reset synchronizer                   1
+=====================  ===========  ===========  ===================================  =====
+
+Each path between the clocks and from each reset port is bounded by
+``set_max_delay 1.0`` (ns) with ``-ignore_clock_latency`` and carries
+``set_false_path -hold``. Held data is taken at least two periods of the
+receiving clock after its qualifier changes, so a bound of 1.0 ns keeps every
+bit settled before it is used. Inside each clock there is no false or
+multicycle path.
