@@ -362,7 +362,7 @@ module rdo_top #(
   // Crossbar and lanes
   // ==========================================================================
 
-  logic [N_LANES*64-1:0] lane_plane_word;
+  logic [N_LANES*52-1:0] lane_plane_word;
   logic [47:0]           org_hadamard;
   logic [N_LANES*20-1:0] lane_satd;
   logic [N_LANES-1:0]    lane_satd_valid;
@@ -387,7 +387,7 @@ module rdo_top #(
       .batch_start  (batch_start),
       .active       (lane_active[l]),
       .align        (lane_align[2*l +: 2]),
-      .plane_word   (lane_plane_word[64*l +: 64]),
+      .plane_word   (lane_plane_word[52*l +: 52]),
       .org_hadamard (org_hadamard),
       .satd         (lane_satd[20*l +: 20]),
       .satd_valid   (lane_satd_valid[l])
