@@ -1,0 +1,390 @@
+# =============================================================================
+# place.tcl    Scan flops, placement, scan chains and legalization
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 2_floorplan
+set_parasitics_model
+set_dont_use $dont_use_cells
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# A constraint that matches no object is only a warning to the timer, so any
+# warning or error printed while reading is made fatal here.
+proc read_constraints {file args} {
+    if {![file exists $file]} {
+        error "constraint file $file not found"
+    }
+    with_output_to_variable messages {
+        read_sdc {*}$args $file
+    }
+    puts -nonewline $messages
+    set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
+    if {[llength $problems] > 0} {
+        error "[llength $problems] problems while reading $file"
+    }
+}
+
+# The shift constraints are only checked for objects that they miss: set_mode
+# then replaces them, and placement is timed in the functional mode alone.
+read_constraints $sdc_shift
+set_mode func
+read_constraints $sdc_func
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set die   [$block getDieArea]
+set grid  [expr {int(round([[$db getTech] getManufacturingGrid]))}]
+if {$grid < 1} {
+    set grid 1
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        lappend macros $inst
+    }
+}
+
+foreach macro $macros {
+    set name [$macro getName]
+    set box  [$macro getBBox]
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "macro $name lies outside the die"
+    }
+    lassign [$macro getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+        error "macro $name is off the manufacturing grid"
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+            [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            error "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+        }
+    }
+}
+puts "Macros           [llength $macros] fixed, inside the die, on grid, no overlap"
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+# Each plain flop becomes the scan flop of the same drive and threshold. The
+# instance keeps its name, so the netlist still matches the RTL's registers.
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    error "scan_en drives nothing"
+}
+set swapped 0
+set unswappable {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+        if {[[$inst getMaster] isSequential] && ![$inst isBlock] && ![string match SDFH* $master_name]
+            && ![string match ICG* $master_name]} {
+            lappend unswappable "[$inst getName] ($master_name)"
+        }
+        continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+        lappend unswappable "[$inst getName] ($master_name)"
+        continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$flop findITerm $pin] connect $net
+        }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+if {[llength $unswappable] > 0} {
+    error "registers without a scan equivalent: [lrange $unswappable 0 9]"
+}
+puts "Scan flops       $swapped swapped"
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Registers by clock domain. Chains 0 to 7 share the clk registers evenly,
+# chain 8 takes the apb_clk registers, so no chain crosses clock domains.
+proc registers_of {clock} {
+    set insts {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$::block findInst [get_full_name $cell]]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend insts $inst
+        }
+    }
+    return $insts
+}
+set core_registers [registers_of clk]
+set apb_registers  [registers_of apb_clk]
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flop_count
+    }
+}
+if {[llength $core_registers] + [llength $apb_registers] != $scan_flop_count} {
+    error "scan flops outside the two clock domains: $scan_flop_count flops,\
+        [llength $core_registers] on clk, [llength $apb_registers] on apb_clk"
+}
+
+# A chain must not end on the first stage of a synchronizer, because its scan
+# output would then fan out from a metastable node. Such a stage is a register
+# whose data comes from the other clock domain or from an asynchronous input.
+proc is_sync_first_stage {inst domain} {
+    set data_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == D"]
+    foreach start [get_fanin -to $data_pin -startpoints_only -flat] {
+        if {[get_property $start is_port]} {
+            if {[get_full_name $start] in $::async_inputs} {
+                return 1
+            }
+            continue
+        }
+        set start_inst [$::block findInst [get_full_name [get_cells -of_objects $start]]]
+        if {$start_inst ne "NULL" && [dict exists $::domain_of $start_inst] &&
+            [dict get $::domain_of $start_inst] ne $domain} {
+            return 1
+        }
+    }
+    return 0
+}
+set async_inputs {rst_n apb_rst_n}
+set domain_of {}
+foreach inst $core_registers {
+    dict set domain_of $inst clk
+}
+foreach inst $apb_registers {
+    dict set domain_of $inst apb_clk
+}
+
+# Order a region's flops as a U: down the west half in bands, back up the east
+# half, so that both ends of the chain lie near the north edge.
+proc chain_order {insts} {
+    set band [expr {int(2.16 * $::dbu)}]
+    set points [lmap inst $insts {
+        lassign [$inst getLocation] x y
+        list $inst $x $y
+    }]
+    set points [lsort -integer -index 1 $points]
+    set half   [expr {[llength $points] / 2}]
+    set order  {}
+    foreach side {west east} part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+        set bands {}
+        foreach point $part {
+            dict lappend bands [expr {[lindex $point 2] / $band}] $point
+        }
+        set keys [lsort -integer [dict keys $bands]]
+        if {$side eq "west"} {
+            set keys [lreverse $keys]
+        }
+        set flip 0
+        foreach key $keys {
+            set row [lsort -integer -index 1 [dict get $bands $key]]
+            if {$flip} {
+                set row [lreverse $row]
+            }
+            set flip [expr {!$flip}]
+            foreach point $row {
+                lappend order [lindex $point 0]
+            }
+        }
+    }
+    return $order
+}
+
+set chains {}
+set core_sorted [lmap point [lsort -integer -index 1 [lmap inst $core_registers {
+    list $inst [lindex [$inst getLocation] 0]
+}]] {lindex $point 0}]
+set core_count [llength $core_sorted]
+for {set c 0} {$c < $scan_chains_clk} {incr c} {
+    set first [expr {$c * $core_count / $scan_chains_clk}]
+    set last  [expr {($c + 1) * $core_count / $scan_chains_clk - 1}]
+    lappend chains [list clk [chain_order [lrange $core_sorted $first $last]]]
+}
+lappend chains [list apb_clk [chain_order $apb_registers]]
+
+proc net_of_port {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name not found"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {flop} {
+    set iterm [$flop findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$flop getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc has_loads {net} {
+    if {[$net getBTermCount] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Removes the constant driver that the RTL left on a scan output, and the
+# buffers in front of it, once nothing else reads them.
+proc remove_unloaded_drivers {net} {
+    while {$net ne "NULL" && ![has_loads $net]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst  [$driver getInst]
+        set input [$inst getFirstInput]
+        set next  [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set chain_report [open $report_dir/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    lassign $chain clock flops
+    if {[llength $flops] == 0} {
+        error "scan chain $index is empty"
+    }
+    for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
+        if {![is_sync_first_stage [lindex $flops $k] $clock]} {
+            break
+        }
+    }
+    if {$k < 0} {
+        error "scan chain $index holds only synchronizer stages"
+    }
+    set tail [lindex $flops $k]
+    set flops [concat [lreplace $flops $k $k] [list $tail]]
+
+    set previous [net_of_port "scan_in\[$index\]"]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set previous [output_net $flop]
+    }
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_out eq "NULL"} {
+        error "port scan_out\[$index\] not found"
+    }
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    remove_unloaded_drivers $old_net
+
+    puts $chain_report "chain $index clock $clock length [llength $flops]"
+    foreach flop $flops {
+        puts $chain_report "  [$flop getName]"
+    }
+    puts [format "Scan chain %d     %-8s %5d flops" $index $clock [llength $flops]]
+    incr index
+}
+close $chain_report
+
+# -----------------------------------------------------------------------------
+# Constraint coverage
+# -----------------------------------------------------------------------------
+
+with_output_to_variable setup_messages {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+}
+puts -nonewline $setup_messages
+if {[regexp -nocase {warning|error} $setup_messages]} {
+    error "check_setup found unconstrained or unclocked objects"
+}
+
+# -----------------------------------------------------------------------------
+# Ports, repair and legalization
+# -----------------------------------------------------------------------------
+
+buffer_ports -buffer_cell $port_buffer_cell
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+
+# Scan flops, port buffers and repair buffers are new since the floorplan, so
+# every cell is connected again before the check.
+global_connect
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_supplies] > 0} {
+    error "[llength $open_supplies] supply pins unconnected, such as [lrange $open_supplies 0 4]"
+}
+check_power_grid -net $supply_net
+check_power_grid -net $ground_net
+
+# -----------------------------------------------------------------------------
+# Outputs
+# -----------------------------------------------------------------------------
+
+report_design_area
+save_stage 3_place
+write_verilog $build_dir/3_place.v
