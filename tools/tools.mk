@@ -1,0 +1,82 @@
+# ============================================================================
+# tools.mk    Tool commands and recipes for the Makefile
+# ============================================================================
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy sim
+EQUIV := eqcheck
+
+# Printed into the content stamps, so a new tool version redoes its steps.
+SYNTH_VERSION := $(SYNTH) --version
+PNR_VERSION   := $(PNR) --version
+
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(firstword $(SIM)) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+define synth_recipe
+	rm -f $(SYNTH_DIR)/rdo_top.v
+	N_LANES=$(N_LANES) SYNTH_DIR=$(SYNTH_DIR) \
+	    $(SYNTH) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_ENV  = BUILD_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+PNR_COMMAND = $(LAYOUT_ENV) $(PNR) -exit -no_init -threads 4
+
+# $(1) is a Tcl script of OpenROAD commands, $(2) its log, $(3) more
+# environment settings.
+define pnr_recipe
+	mkdir -p $(dir $(2))
+	$(3) $(PNR_COMMAND) $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+define sim_recipe
+	$(SIM) $(SIM_FILES) --top $(BENCH_TOP) --seed $(SEED) --threads 4 +test=$(TEST)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the real folder behind build/, with its inputs in in/ below.
+EQUIV_DIR = $(realpath build)/ci/eqcheck
+
+EQUIV_LIBS := $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+              $(NLDM)/fakeram_256x64.lib \
+              $(NLDM)/fakeram7_128x64.lib
+
+# $(1) is the netlist to prove. Scan outputs leave both sides, since the RTL
+# drives them low and the chains drive them in the netlist.
+define equiv_recipe
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top rdo_top -G N_LANES=$(N_LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	tclsh scripts/drop_ports.tcl $(1) $(EQUIV_DIR)/in/net.v rdo_top scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed 's|@NLDM@|$(NLDM)|g' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1 \
+	    || { tail -n 20 run.log; exit 1; }
+	grep 'Verdict' $(EQUIV_DIR)/run.log
+endef
