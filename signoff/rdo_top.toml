@@ -1,0 +1,73 @@
+# =============================================================================
+# rdo_top.toml    Sign-off configuration of the rdo_top block
+# =============================================================================
+
+include = "signoff/rdo_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/rdo_top.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The kit's model of fakeram_256x64 ORs a write into the old word, and
+# fakeram7_128x64 ships none, so both use the project's own models.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement; the RTL declares the ports, reads no scan_in and drives scan_out low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst.meta", "u_port_rst.meta"]
+reason = "outside pin, asynchronous; sampled on clk by two rdo_reset_sync, one for the core and one for the stream handshake gates"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_rst.meta"]
+reason = "outside pin, asynchronous; sampled by the two flops of rdo_reset_sync on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_cdc.request", "u_apb_regs.u_cdc.acknowledge", "u_apb_regs.u_cdc.alive"]
+reason = "request, acknowledge and core-alive flags of the configuration handshake; each is a flop output into a two-flop rdo_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_cdc.config_hold", "u_apb_regs.u_cdc.counter_copy"]
+reason = "copies held still by the sending side; the receiving side loads them only on its synchronized request (configuration) or acknowledge (counters)"

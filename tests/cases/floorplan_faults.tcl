@@ -1,0 +1,35 @@
+# ============================================================================
+# floorplan_faults.tcl    Spoiled placement for the floorplan check's test
+# ============================================================================
+
+# Deliberate bad input: check_floorplan.tcl must fail on the design after
+# these edits, which move a west port to the east edge and turn one bank of
+# a mirrored pair so that its pins leave the shared channel.
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+# West port onto the east edge
+set bterm [$block findBTerm s_org_tvalid]
+foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+        set layer  [$box getTechLayer]
+        set width  [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set y      [$box yMin]
+    }
+    odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
+$bpin setPlacementStatus PLACED
+
+# First bank turned back to its library orientation
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MY" : "R0"}]
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
