@@ -62,6 +62,13 @@ module rdo_cand_ingest (
   logic [63:0] skid_data;
   logic        skid_last;
 
+  // The configuration travels with each beat, so a header that waits in the
+  // skid or port register still uses the snapshot of the cycle it was
+  // accepted in.
+  logic [23:0] accept_cfg;
+  logic [23:0] port_cfg;
+  logic [23:0] skid_cfg;
+
   logic        accept;
   logic        take;
   logic        hold;
@@ -74,6 +81,7 @@ module rdo_cand_ingest (
   assign s_cand_tready = ready & port_rst_n;
 
   assign accept          = s_cand_tvalid & ready;
+  assign accept_cfg      = {cfg_lambda, cfg_max_merge, cfg_amvr_en, cfg_merge_en};
   assign hold            = port_valid & !take;
   assign skid_valid_next = hold & (skid_valid | accept);
 
@@ -95,6 +103,7 @@ module rdo_cand_ingest (
     if (hold & accept) begin
       skid_data <= s_cand_tdata;
       skid_last <= s_cand_tlast;
+      skid_cfg  <= accept_cfg;
     end
   end
 
@@ -102,9 +111,11 @@ module rdo_cand_ingest (
     if (!hold & skid_valid) begin
       port_data <= skid_data;
       port_last <= skid_last;
+      port_cfg  <= skid_cfg;
     end else if (!hold & accept) begin
       port_data <= s_cand_tdata;
       port_last <= s_cand_tlast;
+      port_cfg  <= accept_cfg;
     end
   end
 
@@ -223,10 +234,10 @@ module rdo_cand_ingest (
       right_bound  <= {port_data[23], port_data[23:8]} + 17'd16;
       top_bound    <= {port_data[39], port_data[39:24]};
       bottom_bound <= {port_data[39], port_data[39:24]} + 17'd16;
-      cu_merge_en  <= cfg_merge_en;
-      cu_amvr_en   <= cfg_amvr_en;
-      cu_max_merge <= cfg_max_merge;
-      cu_lambda    <= cfg_lambda;
+      cu_merge_en  <= port_cfg[0];
+      cu_amvr_en   <= port_cfg[4:1];
+      cu_max_merge <= port_cfg[7:5];
+      cu_lambda    <= port_cfg[23:8];
     end
   end
 
