@@ -82,6 +82,8 @@ module rdo_apb_regs #(
   logic counter_read;
   logic bad_max_merge;
   logic core_alive;
+  logic core_down;
+  logic [1:0] alive_settle;
   logic counter_fresh;
   logic error;
   logic write_ok;
@@ -104,17 +106,29 @@ module rdo_apb_regs #(
     if (bus_write & is_ctrl & bad_max_merge) begin
       error = 1'b1;
     end
-    if (counter_read & !core_alive) begin
+    if (counter_read & core_down) begin
       error = 1'b1;
     end
   end
+
+  // The alive synchronizer reads 0 for two edges after an APB reset, which
+  // says nothing about the core, so counter reads wait until it has settled.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      alive_settle <= 2'b00;
+    end else begin
+      alive_settle <= {alive_settle[0], 1'b1};
+    end
+  end
+
+  assign core_down = alive_settle[1] & !core_alive;
 
   // Ready and error are low from the second edge of an APB reset. The fresh
   // flag of the previous counter read is still set in the first access cycle.
   logic counter_ready;
 
   assign counter_ready = counter_fresh & !first_cycle;
-  assign apb_pready    = apb_rst_n & in_access & (!counter_read | counter_ready | !core_alive);
+  assign apb_pready    = apb_rst_n & in_access & (!counter_read | counter_ready | core_down);
   assign apb_pslverr = apb_pready & error;
   assign write_ok    = apb_pready & bus_write & !error;
 
