@@ -108,7 +108,7 @@ ci: tools-present ci-bench place ci-equiv ci-early ci-floorplan ci-floorplan-bad
 	@echo "ci: all checks passed"
 
 ci-bench:
-	signoff run $(CONFIG) -j 4 --only lock,design,bench --out $(CI_DIR)/signoff_bench
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench
 
 ci-equiv: $(FLOW_DIR)/3_place.v $(NETLIST)
 	$(call equiv_recipe,$(FLOW_DIR)/3_place.v)
@@ -144,3 +144,100 @@ picture: $(FLOW_DIR)/3_place.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CI_DIR)
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+# Targets that sign-off leaves to the project. A check fails on a missed
+# target and on any input that it cannot read.
+
+CHECK_DIR    ?= build/checks
+CLOCK_DB     ?= $(FLOW_DIR)/5_cts.odb
+CELL_DB      ?= $(FLOW_DIR)/5_cts.odb
+SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+SCAN_DB      ?= $(basename $(SCAN_NETLIST)).odb
+SCAN_CHAINS  ?= $(FLOW_DIR)/reports/scan_chains.txt
+
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     := $(CHECK_DIR)/cells/cells_L.v $(CHECK_DIR)/cells/cells_SL.v
+SCAN_SOURCES     = scripts/scan_shift_tb.sv $(CELL_MODELS) $(wildcard sim/*.v)
+RESET_SOURCES    = $(wildcard sim/*.v) scripts/reset_x_tb.sv
+RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
+
+.PHONY: checks check-clock check-cells check-scan check-reset-x
+.PHONY: check-bad check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
+
+checks: check-clock check-cells check-scan check-reset-x
+	@echo "checks: all project checks passed"
+
+check-clock: $(CLOCK_DB) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call clock_report_recipe,$(CLOCK_DB),$(CHECK_DIR)/clock_report.txt)
+
+check-cells: $(CELL_DB) $(NETLIST) scripts/check_cells.tcl
+	$(call pnr_recipe,scripts/check_cells.tcl,$(CHECK_DIR)/check_cells.log,CELL_DB=$(CELL_DB))
+	sed -n '/^Cell checks/,$$p' $(CHECK_DIR)/check_cells.log
+
+# The kit models its cells in RVT only. Each threshold of the netlist gets a
+# copy under its own suffix, built here and never kept, and the LVT clock
+# gate is left to the project's model in sim/.
+$(CHECK_DIR)/cells/cells_%.v: $(wildcard $(KIT_CELL_MODELS)/*.v)
+	@test -f $(KIT_CELL_MODELS)/empty.v || { echo "no cell models in $(KIT_CELL_MODELS)"; exit 1; }
+	mkdir -p $(@D)
+	for file in $(KIT_CELL_MODELS)/asap7sc7p5t_*.v $(KIT_CELL_MODELS)/empty.v; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file; done \
+	    | sed '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@.new
+	mv $@.new $@
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.sv
+	$(call check_sim_recipe,scan_shift_tb,$(SIM_NETLIST_OPTIONS) $(SCAN_SOURCES) $(SCAN_NETLIST),+chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,scan shift,Chain )
+
+check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
+	$(call check_sim_recipe,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES),,$(CHECK_DIR)/reset_x.log,reset X,Output )
+
+# ----------------------------------------------------------------------------
+# Project checks on deliberate bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check must pass on the design and fail on its bad input from
+# tests/cases/, for the reason that the input was spoiled for.
+
+check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
+	@echo "check-bad: every check failed on its bad input, as it must"
+
+check-clock-bad: check-clock tests/cases/clock_faults.tcl
+	rm -f $(CHECK_DIR)/clock_bad.txt
+	if CLOCK_DB=$(CLOCK_DB) CORNER=ss MODE=func CLOCK_TABLE=$(CHECK_DIR)/clock_bad.txt \
+	    FAULTS=tests/cases/clock_faults.tcl $(PNR_COMMAND) scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/clock_bad.log 2>&1; then \
+	    echo "check-clock-bad: the report passed an SRAM clock pin off the tree"; exit 1; fi
+	grep -E '^ss +func +clk +srams .*FAIL$$' $(CHECK_DIR)/clock_bad.txt
+	@echo "check-clock-bad: the report failed on the spoiled tree, as it must"
+
+check-cells-bad: check-cells tests/cases/cell_faults.tcl
+	if CELL_DB=$(CELL_DB) FAULTS=tests/cases/cell_faults.tcl $(PNR_COMMAND) \
+	    scripts/check_cells.tcl > $(CHECK_DIR)/check_cells_bad.log 2>&1; then \
+	    echo "check-cells-bad: the check passed a spoiled cell mix"; exit 1; fi
+	grep '^FAIL  hold' $(CHECK_DIR)/check_cells_bad.log
+	grep '^FAIL  slvt' $(CHECK_DIR)/check_cells_bad.log
+	grep '^FAIL  utilization' $(CHECK_DIR)/check_cells_bad.log
+	@echo "check-cells-bad: the check failed on the spoiled cell mix, as it must"
+
+check-scan-bad: check-scan $(SCAN_DB) tests/cases/scan_faults.tcl
+	$(call pnr_recipe,tests/cases/scan_faults.tcl,$(CHECK_DIR)/scan_fault.log,SCAN_DB=$(SCAN_DB) FAULT_NETLIST=$(CHECK_DIR)/scan_fault.v)
+	if $(SIM_CHECK) $(SIM_NETLIST_OPTIONS) $(SCAN_SOURCES) $(CHECK_DIR)/scan_fault.v \
+	    --top scan_shift_tb +chains=$(SCAN_CHAINS) > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
+	    echo "check-scan-bad: the shift test passed a chain that leaves out a flop"; exit 1; fi
+	grep 'scan shift: chain 5 returns its walking one' $(CHECK_DIR)/scan_shift_bad.log
+	@echo "check-scan-bad: the shift test failed on the short chain, as it must"
+
+check-reset-x-bad: check-reset-x tests/cases/reset_x_unreset_valid.patch
+	rm -rf $(RESET_BAD_DIR)
+	mkdir -p $(RESET_BAD_DIR)
+	cp -r rtl $(RESET_BAD_DIR)/
+	patch -s -d $(RESET_BAD_DIR) -p1 < tests/cases/reset_x_unreset_valid.patch
+	if $(SIM_CHECK) $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(RESET_SOURCES) \
+	    --top reset_x_tb > $(CHECK_DIR)/reset_x_bad.log 2>&1; then \
+	    echo "check-reset-x-bad: the simulation passed a valid register without reset"; exit 1; fi
+	grep 'reset X: m_dec_tvalid unknown' $(CHECK_DIR)/reset_x_bad.log
+	@echo "check-reset-x-bad: the simulation failed on the register without reset, as it must"
