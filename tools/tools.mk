@@ -80,3 +80,38 @@ define equiv_recipe
 	    || { tail -n 20 run.log; exit 1; }
 	grep 'Verdict' $(EQUIV_DIR)/run.log
 endef
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# Netlists run from X with the kit's cell models, without their timing.
+SIM_CHECK           = $(SIM) --seed $(SEED) --threads 4 --timescale 1ns/1ps
+SIM_NETLIST_OPTIONS = -nospecify
+
+# $(1) bench top, $(2) sources and options, $(3) plusargs, $(4) log, $(5) the
+# bench's name in its verdict line, $(6) the first line of its table. A run
+# passes only with exit 0 and its verdict line.
+define check_sim_recipe
+	mkdir -p $(dir $(4))
+	$(SIM_CHECK) $(2) --top $(1) $(3) > $(4) 2>&1 \
+	    || { tail -n 30 $(4); echo "$(5): FAIL, see $(4)"; exit 1; }
+	sed -n '/^$(6)/,$$p' $(4)
+	grep -q '^$(5): PASS' $(4) || { echo "$(5): no verdict in $(4)"; exit 1; }
+endef
+
+# $(1) database, $(2) table. The report runs once for each corner and mode,
+# and every run adds its rows to the table.
+define clock_report_recipe
+	mkdir -p $(dir $(2))
+	rm -f $(2)
+	status=0; \
+	for corner in ss ff; do for mode in func shift; do \
+	    log=$(basename $(2))_$${corner}_$${mode}.log; \
+	    CLOCK_DB=$(1) CORNER=$$corner MODE=$$mode CLOCK_TABLE=$(2) \
+	        $(PNR_COMMAND) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	    grep -q '^clock report: \(PASS\|FAIL\) at' $$log \
+	        || echo "$$corner $$mode  FAIL  the run ended early, see $$log" >> $(2); \
+	done; done; \
+	cat $(2); exit $$status
+endef
