@@ -153,8 +153,8 @@ clean:
 # target and on any input that it cannot read.
 
 CHECK_DIR    ?= build/checks
-CLOCK_DB     ?= $(FLOW_DIR)/5_cts.odb
-CELL_DB      ?= $(FLOW_DIR)/5_cts.odb
+CLOCK_DB     ?= $(FLOW_DIR)/4_cts.odb
+CELL_DB      ?= $(FLOW_DIR)/4_cts.odb
 SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_DB      ?= $(basename $(SCAN_NETLIST)).odb
 SCAN_CHAINS  ?= $(FLOW_DIR)/reports/scan_chains.txt
