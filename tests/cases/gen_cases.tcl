@@ -33,6 +33,17 @@ proc hadamard_sign {row column} {
     return [expr {($bits == 1 || $bits == 2) ? -1 : 1}]
 }
 
+# Pattern 6 predicts the originals exactly at one (bank, ox, oy), its probe,
+# which the seed selects, and every other sample is random. Any change of a
+# probed sample above bit 2 moves its prediction and raises that SATD from 0.
+proc probe_place {seed} {
+    return [list [expr {$seed % 19}] [expr {($seed / 19) % 17}] [expr {($seed / 323) % 17}]]
+}
+
+proc probe_seed {base bank ox oy} {
+    return [expr {(($base * 17 + $oy) * 17 + $ox) * 19 + $bank}]
+}
+
 # Stored plane sample as a signed value
 proc plane_value {pattern seed bank row column} {
     switch $pattern {
@@ -61,6 +72,17 @@ proc plane_value {pattern seed bank row column} {
             set x [image $seed $row $column]
             set v [expr {16 * $x - 8192 + ([hash32 $seed 1 $row $column] & 31) - 16}]
         }
+        6 {
+            lassign [probe_place $seed] probe_bank probe_ox probe_oy
+            set h [hash32 $seed [expr {$bank + 1}] $row $column]
+            set r [expr {$row - $probe_oy}]
+            set c [expr {$column - $probe_ox}]
+            if {$bank == $probe_bank && $r >= 0 && $r < 16 && $c >= 0 && $c < 16} {
+                set v [expr {16 * [org_value 6 $seed $r $c] - 8200 + ($h & 15)}]
+            } else {
+                set v [expr {16 * ($h & 1023) - 8200 + (($h >> 10) & 15)}]
+            }
+        }
     }
     if {$v >= 32768} {
         set v [expr {$v - 65536}]
@@ -70,7 +92,7 @@ proc plane_value {pattern seed bank row column} {
 
 proc org_value {pattern seed row column} {
     switch $pattern {
-        0 {
+        0 - 6 {
             return [expr {[hash32 $seed 77 $row $column] & 1023}]
         }
         1 - 5 {
@@ -348,7 +370,7 @@ proc add_case {group name args} {
     global cases next_tag
     set case [dict create group $group name $name ctrl 0x61F lambda 0x100 \
                   tag $next_tag wx -8 wy -8 pred {4 -8 -36 20} cands {} \
-                  pattern 1 seed 1 org_beats 16 plane_beats 608 cand_beats -1]
+                  pattern 1 seed 1 org_beats 16 plane_beats 608 cand_beats -1 stall 0]
     foreach {key value} $args {
         dict set case $key $value
     }
@@ -560,6 +582,142 @@ add_case data complement_first pattern 1 seed 21 cands [list [list m 0 0 0] [lis
 add_case data complement_second pattern 4 seed 21 cands [list [list m 0 0 0] [list a 0 [mv -8 5 1] [mv -8 9 2]] [list m 1 [mv -8 9 2] [mv -8 4 1] 1]]
 
 # ----------------------------------------------------------------------------
+# Plane banks probed at every word column
+# ----------------------------------------------------------------------------
+
+# Candidate of kind m (merge, sel = index) or a (AMVP, sel = precision) that
+# reads BANK at offset (OX, OY) from the default window origin
+proc land {kind sel bank ox oy} {
+    if {$bank < 16} {
+        set fx [expr {$bank % 4}]
+        set fy [expr {$bank / 4}]
+        set alternative 0
+    } else {
+        set fx [lindex {2 0 2} [expr {$bank - 16}]]
+        set fy [lindex {0 2 2} [expr {$bank - 16}]]
+        set alternative 1
+    }
+    set candidate [list $kind $sel [mv -8 $ox $fx] [mv -8 $oy $fy]]
+    if {$kind eq "m"} {
+        lappend candidate $alternative
+    }
+    return $candidate
+}
+
+proc quadrant {q} {
+    return [list [expr {16 * ($q & 1)}] [expr {16 * ($q >> 1)}]]
+}
+
+# One CU per bank and quadrant. Its probe is a merge 0 candidate that wins
+# with cost 2, so a wrong plane bit above bit 2 in that window changes the
+# decision.
+set base 1
+for {set bank 0} {$bank < 19} {incr bank} {
+    for {set q 0} {$q < 4} {incr q} {
+        lassign [quadrant $q] ox oy
+        set others {}
+        set other_bank [expr {($bank + 7) % 19}]
+        lassign [quadrant [expr {($q + 1) % 4}]] other_x other_y
+        lappend others [land a [expr {$other_bank >= 16 ? 1 : 0}] $other_bank $other_x $other_y]
+        set other_bank [expr {($bank + 12) % 19}]
+        lassign [quadrant [expr {($q + 2) % 4}]] other_x other_y
+        lappend others [land m 3 $other_bank $other_x $other_y]
+        lassign [quadrant [expr {($q + 3) % 4}]] other_x other_y
+        if {$bank == 0} {
+            lappend others [land a 0 9 $other_x $other_y]
+        } else {
+            lappend others [land a 2 0 $other_x $other_y]
+        }
+        set place [expr {($bank + $q) % 4}]
+        set list [linsert $others $place [land m 0 $bank $ox $oy]]
+        add_case planes probe_b${bank}_q$q pattern 6 seed [probe_seed $base $bank $ox $oy] cands $list
+        incr base
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Late duplicates after many batches
+# ----------------------------------------------------------------------------
+
+# COUNT distinct offsets on bank 0. The evaluation at PROBE is an AMVP
+# quarter candidate with many bins, and a merge 0 duplicate of it comes last
+# and wins with cost 2. The bench sends that duplicate STALL cycles late.
+proc bank0_list {count probe} {
+    set list {}
+    for {set i 0} {$i < $count} {incr i} {
+        set ox [expr {(3 * $i + 1) % 17}]
+        set oy [expr {(5 * $i + 2) % 17}]
+        if {$i == $probe || $i % 3 == 2} {
+            lappend list [land a 0 0 $ox $oy]
+        } elseif {$i % 3 == 1} {
+            lappend list [land a 2 0 $ox $oy]
+        } else {
+            lappend list [land m [expr {$i % 6}] 0 $ox $oy]
+        }
+    }
+    if {$probe >= 0} {
+        lappend list [land m 0 0 [expr {(3 * $probe + 1) % 17}] [expr {(5 * $probe + 2) % 17}]]
+    }
+    return $list
+}
+
+proc late_case {name probe stall} {
+    global base
+    set seed [probe_seed $base 0 [expr {(3 * $probe + 1) % 17}] [expr {(5 * $probe + 2) % 17}]]
+    incr base
+    add_case late_join $name pattern 6 seed $seed stall $stall cands [bank0_list 15 $probe]
+}
+
+add_case late_join late_lead16 seed 31 cands [bank0_list 16 -1]
+late_case late_first_prompt 1 0
+add_case late_join late_lead15 seed 32 cands [bank0_list 15 -1]
+late_case late_last_short 14 40
+late_case late_first 1 1300
+add_case late_join late_lead16_b seed 33 cands [bank0_list 16 -1]
+late_case late_last 14 1300
+late_case late_second_mid 2 600
+
+# ----------------------------------------------------------------------------
+# Evaluation table across a core reset
+# ----------------------------------------------------------------------------
+
+# restart_cut is cut short by a core reset. The CUs sent after the reset
+# reuse its (bank, ox, oy) triples, and the probe sits on one of them.
+set triples {{1 2 3} {2 4 5} {3 6 1} {5 8 9} {6 10 2} {7 12 4} {9 1 14} {10 3 16}
+             {11 5 7} {13 7 11} {14 9 13} {15 11 0}}
+proc triple {i kind sel} {
+    global triples
+    lassign [lindex $triples $i] bank ox oy
+    return [land $kind $sel $bank $ox $oy]
+}
+
+set list {}
+for {set i 0} {$i < 8} {incr i} {
+    lappend list [triple $i [expr {$i % 2 ? "a" : "m"}] [expr {$i % 2 ? 0 : $i % 6}]]
+}
+lappend list [triple 3 m 5]
+for {set i 8} {$i < 12} {incr i} {
+    lappend list [triple $i [expr {$i % 2 ? "m" : "a"}] [expr {$i % 2 ? 2 : 0}]]
+}
+add_case restart restart_cut seed 41 cands $list
+
+lassign [lindex $triples 5] bank ox oy
+add_case restart restart_same pattern 6 seed [probe_seed 90 $bank $ox $oy] cands [list \
+    [triple 2 a 0] [land m 1 1 0 0] [triple 9 a 0] [triple 5 m 0] \
+    [land m 2 6 16 16] [triple 11 a 0] [land a 2 0 8 8] [triple 8 m 4]]
+
+add_case restart restart_small pattern 6 seed [probe_seed 92 $bank $ox $oy] cands [list \
+    [triple 1 m 2] [triple 5 m 0]]
+
+set list {}
+for {set i 0} {$i < 12} {incr i} {
+    lappend list [triple $i [expr {$i % 2 ? "m" : "a"}] [expr {$i % 2 ? 1 : 0}]]
+}
+lset list 10 [triple 10 m 0]
+lassign [lindex $triples 10] bank ox oy
+add_case restart restart_again pattern 6 seed [probe_seed 91 $bank $ox $oy] cands $list
+
+# ----------------------------------------------------------------------------
 # Framing
 # ----------------------------------------------------------------------------
 
@@ -627,6 +785,27 @@ check "one_bank batches"   [dict get [expected [case_named one_bank] 8] batches]
 check "sixteen batches"    [dict get [expected [case_named sixteen] 8] batches] 2
 check "duplicates evaluations" [dict get [expected [case_named duplicates] 8] evaluations] 3
 check "tie winner"         [expr {([dict get [expected [case_named tie_amvp_first] 8] decision] >> 36) & 15}] 0
+check "probe SATD"         [satd 6 [probe_seed 7 18 16 0] 18 16 0] 0
+
+# Each probe and each late duplicate must win with cost 2.
+foreach c $cases {
+    set name [dict get $c name]
+    set group [dict get $c group]
+    if {$group ni {planes late_join restart} || [string match late_lead* $name] || $name eq "restart_cut"} {
+        continue
+    }
+    set r [expected $c 8]
+    set word [dict get $r decision]
+    check "$name cost" [expr {$word & 0x1FFFFF}] 2
+    if {[string match late_* $name]} {
+        check "$name winner" [expr {($word >> 36) & 15}] 15
+        check "$name batches" [dict get $r batches] 15
+    }
+}
+check "restart_same batches"  [dict get [expected [case_named restart_same] 8] batches] 1
+check "restart_small batches" [dict get [expected [case_named restart_small] 8] batches] 1
+check "restart_again batches" [dict get [expected [case_named restart_again] 8] batches] 2
+check "restart_cut batches"   [dict get [expected [case_named restart_cut] 8] batches] 2
 
 # ============================================================================
 # SystemVerilog package
@@ -656,6 +835,7 @@ puts $f "    logic \[47:0\] decision;"
 puts $f "    int          batches;"
 puts $f "    int          evaluations;"
 puts $f "    int          skipped;"
+puts $f "    int          stall;"
 puts $f "  endclass"
 puts $f ""
 puts $f "  // Expected values hold for eight lanes."
@@ -699,6 +879,7 @@ foreach case $cases {
     puts $f "        c.batches     = [dict get $r batches];"
     puts $f "        c.evaluations = [dict get $r evaluations];"
     puts $f "        c.skipped     = [dict get $r skipped];"
+    puts $f "        c.stall       = [dict get $case stall];"
     foreach w $words {
         puts $f "        c.beat.push_back($w);"
     }
