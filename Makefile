@@ -87,9 +87,32 @@ endef
 $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/pdn.tcl flow/pins.tcl))
 $(eval $(call layout_stage,place,3_place,$(FLOW_DIR)/2_floorplan.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,groute,4_groute,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC)))
+$(eval $(call layout_stage,cts,4_cts,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call layout_stage,route,5_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call layout_stage,eco,5_eco,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call layout_stage,final,6_final,$(FLOW_DIR)/5_eco.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 
-# The placement stage also writes the netlist of the stitched design.
+# The placement stage also writes the netlist of the stitched design, and
+# the final stage the routed netlist and its parasitics.
 $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+# The final layout: the DEF with the kit's cell layouts. The SRAM macros
+# have no layout in the kit and stay empty, as abstracts.
+PYTHON_EXE ?= python3
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS   := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_128x64.lef)
+GDS_CELLS  := $(addprefix $(ASAP7)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
+	rm -f $@
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(ASAP7)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+	    --cells $(GDS_CELLS) --abstract fakeram_256x64 fakeram7_128x64 > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+
+gds: $(FLOW_DIR)/6_final.gds
+.PHONY: gds
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -134,11 +157,13 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 # Sign-off and pictures
 # ----------------------------------------------------------------------------
 
-signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds
 	signoff run $(CONFIG) -j 4
 
-picture: $(FLOW_DIR)/3_place.def
-	BUILD_DIR=$(FLOW_DIR) PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen \
+PICTURE_STAGE ?= 3_place
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).def
+	BUILD_DIR=$(FLOW_DIR) PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 

@@ -16,7 +16,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global route
 # -----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion -congestion_report_file $report_dir/4_groute_congestion.rpt
 
@@ -187,7 +189,7 @@ foreach macro $north_macros {
                     incr usage    [expr {int([$grid getUsage $layer $column $j])}]
                 }
             }
-            set adjusted [expr {int($free * (1 - $layer_adjustment))}]
+            set adjusted [expr {int($free * (1 - [dict get $layer_adjustments [$layer getName]]))}]
             set spare    [expr {$capacity - $usage}]
             incr band_adjusted $adjusted
             incr band_left $spare

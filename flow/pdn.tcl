@@ -29,9 +29,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.0 -off
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 8.400 -pitch 20.0 -offset 5.000
 
 # The default via arrays break the cut spacing rules of V6 and V8, so those
-# connections get an explicit cut pitch.
+# connections get an explicit cut pitch. The stacks from the M2 rails to the
+# M5 straps land on M3 and M4 tracks. Off the tracks each landing closed two
+# M4 tracks, and the M5 strap columns became the narrowest part of the
+# busiest east-west cut.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}

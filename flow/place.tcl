@@ -131,6 +131,7 @@ puts "Scan flops       $swapped swapped"
 # Global placement
 # -----------------------------------------------------------------------------
 
+pad_dense_cells
 global_placement -timing_driven -density $place_density
 
 # -----------------------------------------------------------------------------

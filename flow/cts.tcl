@@ -1,0 +1,423 @@
+# =============================================================================
+# cts.tcl    Clock trees, SRAM clock schedule and timing repair
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage_scenes 3_place
+set_parasitics_model
+set_dont_use $dont_use_cells
+pad_dense_cells
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform's clock wire estimate assumes far more resistance than the M5
+# that carries the tree.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# Left on the net, the SRAM clock pins would get a tree of their own, clocked
+# well apart from their port registers. They are taken off here and given
+# their own drivers once the register tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getName] ne [[[$block findBTerm clk] getNet] getName]} {
+        error "SRAM [$inst getName] is not clocked by clk"
+    }
+    $pin disconnect
+    lappend srams $inst
+}
+puts "SRAM clock pins  [llength $srams] taken off clk"
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -apply_ndr none
+
+# The trunk, the first levels of the clk tree from the port, gets double
+# spacing. Given to every net that drives only tree buffers, the rule took
+# the last tracks beside the pair channel that carries the trunk. Double
+# width is left out: the router cannot keep it on M4 to M7, whose vias are
+# as narrow as the wire, and writes such wires at the least width.
+create_ndr -name clock_trunk -spacing "$clock_trunk_layers *2"
+set trunk_nets 0
+set level_nets [list [[$block findBTerm clk] getNet]]
+for {set level 0} {$level < $clock_trunk_levels} {incr level} {
+    set next {}
+    foreach net $level_nets {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend next [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    set level_nets $next
+}
+puts "Clock trunk      $trunk_nets nets in $clock_trunk_levels levels with double spacing"
+
+# -----------------------------------------------------------------------------
+# SRAM clock drivers
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc sta_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock pins of the registers that launch into an SRAM's inputs.
+proc port_clock_pins {sram} {
+    set cell   [get_cells [$sram getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set register [get_cells -of_objects $start]
+        if {[get_full_name $register] ne [get_full_name $cell]} {
+            lappend pins {*}[get_pins -of_objects $register -filter "is_clock"]
+        }
+    }
+    return $pins
+}
+
+# The few port registers clocked first in either corner stand for all.
+proc first_port_pins {sram} {
+    set pins [port_clock_pins $sram]
+    if {[llength $pins] == 0} {
+        error "no port registers found for [$sram getName]"
+    }
+    set first {}
+    foreach corner {ss ff} {
+        set timed [lmap pin $pins {list [late_arrival_of $pin clk $corner] $pin}]
+        foreach entry [lrange [lsort -real -index 0 $timed] 0 2] {
+            lappend first [lindex $entry 1]
+        }
+    }
+    return [lsort -unique $first]
+}
+
+# Lead of the SRAM clock pin over its earliest port register, in one corner.
+proc sram_lead {sram corner} {
+    set earliest 1e9
+    foreach pin $::first_pins($sram) {
+        set earliest [expr {min($earliest, [late_arrival_of $pin clk $corner])}]
+    }
+    return [expr {$earliest - [late_arrival_of [get_pins [$sram getName]/clk] clk $corner]}]
+}
+
+# Nets of the ungated clk tree, found from the port through buffers alone.
+# Nets behind a clock gate are never taps.
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getFirstOutput] ne "NULL"} {
+        lappend tree_nets $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+puts "Clock tree       [llength $tree_nets] nets in the ungated clk tree"
+
+# Each SRAM gets a driver beside its clock pin, fed by a small buffer at the
+# tap net's pin nearest the SRAM, so that the tree sees one small load and
+# not the way to the SRAM. With one buffer at the tap, driving the SRAM pin
+# at the end of the way, the delay was mostly wire, which does not shrink at
+# FF as the tree's does, and the lead at FF came out at a third of that at
+# SS. With one buffer at the pin, the ways loaded the tree and spread the
+# flops by 40 ps. Taps are ranked by the arrival at SS that they promise,
+# from the arrival at that pin and the way on, and the first few are timed
+# in place at both corners. The tap whose lead at FF comes nearest the aim,
+# within the lead allowed at SS, stays. A second round takes up the SRAMs
+# whose lead moved out of range as later taps loaded the tree.
+set buffer_master [$db findMaster $sram_clock_buffer]
+set feeder_master [$db findMaster $sram_feed_buffer]
+set wire_delay    0.3           ;# ps per um of way from the tap, at SS
+
+# Taps within reach, as {miss tap distance x y promise}, best first.
+proc rank_taps {sram target} {
+    global dbu tree_nets buffer_delay wire_delay sram_tap_radius
+    set buffer $::feeder_of($sram)
+    lassign [[$sram findITerm clk] getAvgXY] ok pin_x pin_y
+    set ranked {}
+    foreach tap $tree_nets {
+        set nearest {}
+        foreach iterm [$tap getITerms] {
+            if {[$iterm getInst] eq $buffer} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $iterm $x $y]
+            }
+        }
+        lassign $nearest distance iterm x y
+        if {$nearest eq "" || $distance > $sram_tap_radius} {
+            continue
+        }
+        set promise [expr {[pin_arrival [get_pins [sta_pin_name $iterm]]] + $buffer_delay + $wire_delay * $distance}]
+        lappend ranked [list [expr {abs($promise - $target)}] $tap $distance $x $y $promise]
+    }
+    if {[llength $ranked] == 0} {
+        error "no clock tree net within $sram_tap_radius um of [$sram getName]"
+    }
+    return [lsort -real -index 0 $ranked]
+}
+
+# Times the SRAM's buffer on one tap and returns the leads at SS and FF.
+proc try_tap {sram candidate} {
+    lassign $candidate miss tap distance x y promise
+    set buffer $::feeder_of($sram)
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    return [list [sram_lead $sram ss] [sram_lead $sram ff]]
+}
+
+proc lead_miss {leads} {
+    lassign $leads lead_ss lead_ff
+    set miss [expr {abs($lead_ff - $::sram_clock_lead)}]
+    if {$lead_ss > $::sram_lead_ss_max} {
+        set miss [expr {$miss + 100.0}]
+    }
+    return $miss
+}
+
+# The guess for the buffer's delay is set from a first tap, timed in place.
+proc choose_tap {sram} {
+    global sram_ss_aim sram_tap_radius sram_tap_reach
+    set input  [$::feeder_of($sram) findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    set earliest 1e9
+    foreach pin $::first_pins($sram) {
+        set earliest [expr {min($earliest, [pin_arrival $pin])}]
+    }
+    set target [expr {$earliest - $sram_ss_aim}]
+    set ::buffer_delay 45.0
+    set sram_tap_radius [lindex $sram_tap_reach 0]
+    set first [lindex [rank_taps $sram $target] 0]
+    lassign [try_tap $sram $first] lead_ss
+    $input disconnect
+    set error [expr {$earliest - $lead_ss - [lindex $first 5]}]
+    set ::buffer_delay [expr {min(80.0, max(10.0, $::buffer_delay + $error))}]
+
+    # Where no tap within reach gives the lead, the reach grows once.
+    set best {}
+    foreach sram_tap_radius $sram_tap_reach {
+        foreach candidate [lrange [rank_taps $sram $target] 0 15] {
+            set leads [try_tap $sram $candidate]
+            $input disconnect
+            if {$best eq "" || [lead_miss $leads] < [lead_miss [lindex $best 0]]} {
+                set best [list $leads $candidate]
+            }
+            if {[lead_miss $leads] < 2.0} {
+                break
+            }
+        }
+        if {[lindex $best 0 1] >= [lindex $::sram_lead_range 0]} {
+            break
+        }
+    }
+    lassign $best leads candidate
+    try_tap $sram $candidate
+    lassign $candidate miss tap distance
+    set ::tap_of($sram) [list $tap $distance]
+
+    # The buffers were timed where they were put; legal sites can lie some
+    # way off, where the pin sits in a macro's keep-out.
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+foreach sram $srams {
+    set first_pins($sram) [first_port_pins $sram]
+    set name   "[string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock"
+    set feeder [odb::dbInst_create $block $feeder_master ${name}_feeder]
+    set driver [odb::dbInst_create $block $buffer_master ${name}_driver]
+    set way    [odb::dbNet_create $block ${name}_way]
+    set net    [odb::dbNet_create $block $name]
+    $way setSigType CLOCK
+    $net setSigType CLOCK
+    lassign [[$sram findITerm clk] getAvgXY] ok pin_x pin_y
+    foreach buffer [list $feeder $driver] {
+        $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        $buffer setPlacementStatus PLACED
+    }
+    [$feeder findITerm Y] connect $way
+    [$driver findITerm A] connect $way
+    [$driver findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    set feeder_of($sram) $feeder
+    set driver_of($sram) $driver
+    choose_tap $sram
+}
+estimate_parasitics -placement
+lassign $sram_lead_range lead_low lead_high
+foreach sram $srams {
+    set lead_ss [sram_lead $sram ss]
+    set lead_ff [sram_lead $sram ff]
+    if {$lead_ff < $lead_low || $lead_ff > $lead_high || $lead_ss > $sram_lead_ss_max} {
+        choose_tap $sram
+        estimate_parasitics -placement
+    }
+}
+foreach sram $srams {
+    foreach buffer [list $feeder_of($sram) $driver_of($sram)] {
+        set_dont_touch [list [$buffer getName] [[[$buffer findITerm Y] getNet] getName]]
+    }
+    lassign $tap_of($sram) tap distance
+    puts [format "SRAM clock       %-44s tap %-24s %5.1f um  lead %5.1f ps at SS, %5.1f ps at FF" \
+        [$sram getName] [$tap getName] $distance [sram_lead $sram ss] [sram_lead $sram ff]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock figures
+# -----------------------------------------------------------------------------
+
+set clock_lines [clock_figures "after the tree"]
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# scan_en reaches every scan flop and clock gate through a buffer tree of its
+# own, which neither clock nor repair shares.
+set fanouts {}
+set levels 0
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    set levels [expr {max($levels, $level)}]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend pending [list [[$inst getFirstOutput] getNet] [expr {$level + 1}]]
+        }
+    }
+    lappend fanouts $loads
+}
+puts [format "Scan enable      %d nets in %d levels, largest fanout %d" \
+    [llength $fanouts] $levels [tcl::mathfunc::max {*}$fanouts]]
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+report_scene_timing 4_cts_tree
+
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# Setup repair takes out no buffer, because it took out the buffer of the
+# rst_n port, which sign-off wants on every port that switches.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Hold repair may use the LVT delay cells, which the platform bars.
+unset_dont_use $hold_buffer_cells
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_percent
+set hold_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        dict set hold_cells [$inst getName] 1
+    }
+}
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+report_scene_timing 4_cts
+lappend clock_lines {*}[clock_figures "after repair"]
+set channel [open $report_dir/4_cts_clock.txt w]
+foreach line $clock_lines {
+    puts $channel $line
+}
+close $channel
+
+# Hold cells are those that hold repair added and that are left at the end;
+# the share counts against all standard cells but taps and fill.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_count
+    }
+    if {[dict exists $hold_cells [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+set hold_percent [expr {100 * $hold_area / $cell_area}]
+set slvt_percent [expr {100.0 * $slvt_count / $cell_count}]
+puts [format "Hold cells       %d, %.1f um2, %.2f%% of %.1f um2 of cells (limit %.0f%%)" \
+    $hold_count $hold_area $hold_percent $cell_area $max_hold_percent]
+puts [format "SLVT cells       %d of %d, %.2f%% (limit %.0f%%)" \
+    $slvt_count $cell_count $slvt_percent $max_slvt_percent]
+if {$hold_percent >= $max_hold_percent || $slvt_percent > $max_slvt_percent} {
+    error "hold cells or SLVT cells over their limit"
+}
+
+report_design_area
+save_stage 4_cts

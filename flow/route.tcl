@@ -1,0 +1,141 @@
+# =============================================================================
+# route.tcl    Global and detailed routing, antennas and fill
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage_scenes 4_cts
+set_parasitics_model
+set_wire_rc -clock -layer $clock_wire_layer
+set ::clock_tree_built 1
+read_modes
+set_dont_use $dont_use_cells
+unset_dont_use $hold_buffer_cells
+pad_dense_cells
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc routing_overflow {file} {
+    set block  [ord::get_db_block]
+    set tech   [[ord::get_db] getTech]
+    set grid   [$block getGCellGrid]
+    set columns [llength [$grid getGridX]]
+    set rows    [llength [$grid getGridY]]
+    lassign [split $::signal_layers -] bottom top
+    set total 0
+    set channel [open $file w]
+    puts $channel [format "%-6s %10s %10s %8s %12s %12s" Layer Capacity Usage Percent "Over gcells" "Over tracks"]
+    for {set level [[$tech findLayer $bottom] getRoutingLevel]} \
+        {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        set capacity 0
+        set usage 0
+        set over_cells 0
+        set over_tracks 0
+        for {set i 0} {$i < $columns} {incr i} {
+            for {set j 0} {$j < $rows} {incr j} {
+                set c [expr {int([$grid getCapacity $layer $i $j])}]
+                set u [expr {int([$grid getUsage $layer $i $j])}]
+                incr capacity $c
+                incr usage $u
+                if {$u > $c} {
+                    incr over_cells
+                    incr over_tracks [expr {$u - $c}]
+                }
+            }
+        }
+        puts $channel [format "%-6s %10d %10d %7.1f%% %12d %12d" [$layer getName] $capacity $usage \
+            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $over_cells $over_tracks]
+        incr total $over_tracks
+    }
+    close $channel
+    return $total
+}
+
+global_route -allow_congestion -congestion_report_file $report_dir/5_route_congestion.rpt
+set overflow [routing_overflow $report_dir/5_route_overflow.txt]
+puts "Overflow         $overflow tracks over capacity after the first global route"
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_scene_timing 5_route_global
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion.rpt
+
+# Detailed routing starts only from a global route within capacity.
+set overflow [routing_overflow $report_dir/5_route_overflow.txt]
+puts "Overflow         $overflow tracks over capacity before detailed routing"
+if {$overflow > 0} {
+    error "global route overflows by $overflow tracks, see $report_dir/5_route_congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+report_scene_timing 5_route_repaired
+
+# -----------------------------------------------------------------------------
+# Antennas and fill
+# -----------------------------------------------------------------------------
+
+set antennas [check_antennas -report_file $report_dir/5_route_antenna_global.rpt]
+puts "Antennas         $antennas nets over the rules on global routes"
+
+# Fill goes in before detailed routing, so the router sees every cell.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+# A call that ends with violations leaves its wires, and a further call
+# goes on from them.
+lassign $detail_layers bottom_layer top_layer
+for {set call 1} {$call <= $detail_route_calls} {incr call} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $report_dir/5_route_drc.rpt -droute_time_limit $detail_route_seconds
+    detailed_route -check_only -output_drc $report_dir/5_route_drc_check.rpt
+    set violations [drc_count $report_dir/5_route_drc_check.rpt]
+    puts "Detailed route   call $call, $violations violations"
+    if {$violations == 0} {
+        break
+    }
+}
+
+set antennas   [check_antennas -report_file $report_dir/5_route_antenna.rpt]
+set faults     [check_wiring]
+puts "Routing          $violations violations, $antennas antenna nets, $faults wiring faults"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 5_route
+
+# -----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# -----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_scene_timing 5_route
+set channel [open $report_dir/5_route_clock.txt w]
+foreach line [clock_figures "after routing"] {
+    puts $channel $line
+}
+close $channel
