@@ -2,7 +2,7 @@
 # rdo_top.toml    Sign-off configuration of the rdo_top block
 # =============================================================================
 
-include = "signoff/rdo_top.limits.toml"
+include = ["signoff/rdo_top.limits.toml", "signoff/rdo_top.power.toml"]
 design  = "design.json"
 
 [files]
