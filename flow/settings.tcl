@@ -165,7 +165,9 @@ set max_slvt_percent   35.0     ;# of cells
 # Routing and finishing
 # -----------------------------------------------------------------------------
 
-set detail_layers      {M1 M7}
+# M1 holds the cell pins alone. Router wires on M1 over a cell's contacts
+# broke the deck's rule that a contact is exactly as wide as its M1.
+set detail_layers      {M2 M7}
 set detail_route_seconds 5400
 set detail_route_calls   3
 
