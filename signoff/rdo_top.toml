@@ -71,3 +71,17 @@ reason = "request, acknowledge and core-alive flags of the configuration handsha
 scheme = "qualified"
 from   = ["u_apb_regs.u_cdc.config_hold", "u_apb_regs.u_cdc.counter_copy"]
 reason = "copies held still by the sending side; the receiving side loads them only on its synchronized request (configuration) or acknowledge (counters)"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register is wider than 16 bits, and unused bits read 0 as the interface datasheet (section 7) specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB slave decodes paddr[11:2] and ignores bits 1:0; writes to unused bits 31:16 are ignored (interface datasheet, section 7)"
