@@ -157,11 +157,12 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 # Sign-off and pictures
 # ----------------------------------------------------------------------------
 
-# The project's own checks run on the final layout after the sign-off
-# command, also when it fails, and the target fails if either does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
+# run on the final layout after the sign-off command, also when it fails,
+# and the target fails if either does.
 signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) -j 4 || status=1; \
+	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
 	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	exit $$status
