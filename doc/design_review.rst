@@ -14,8 +14,7 @@ datasheet, in which nothing was run.
 
 In the last column, ``+test=NAME`` is a run of the testbench, and the names in
 parentheses are its directed cases or phases. The other entries are runs of
-the layout flow or of sign-off, and those marked (planned) have no run record
-yet.
+the layout flow or of sign-off, recorded in ``runs/``.
 
 1. Findings
 ===========
@@ -123,8 +122,8 @@ The findings and their fixes are listed in the following table.
      - high
      - A central crossbar, to which each bank's word travels once, so that at
        most 320 wires cross any cut of a row.
-     - first global route, congestion map and track count per layer
-       (planned)
+     - run r02 (first global route: at least 426 free tracks over a bank
+       row against 320 wires) and run r03 (no overflow after the grid fix)
    * - R10
      - The SRAM needs 50 ps x 1.1 + 8 ps = 63 ps of hold, and a bank port
        register gives about 42 ps at FF. An offset of 20 ps at SS shrinks to
@@ -134,14 +133,18 @@ The findings and their fixes are listed in the following table.
      - The SRAM clock pins are tree sinks with their own drivers, at least
        25 ps ahead of their own port registers at FF. The fallback is one
        delay cell per SRAM input.
-     - hold at FF after the clock tree, and the clock report (planned)
+     - run r03: the SRAM clock leads its port registers by 27 to 33 ps at
+       FF; hold met at FF after routing; 258 of 1,479 SRAM inputs keep a
+       delay cell; clock report in ``doc/signoff_excerpts.rst``
    * - R11
      - The middle third of the channel is 93 x 56 = 5,227 um2, and eight
        lanes of 4,160 um2 fill it to 80%.
      - medium
-     - Lanes and crossbar spread over x = 66 to 214 um at 58% (est.), the
-       crossbar at the centre and the scheduler and arbiter at the east end.
-     - trial placement, density map and picture (planned)
+     - The lanes are not confined to the middle third. Timing-driven global
+       placement at a target density of 0.6 spreads them over the whole
+       central channel, which the outline of run r02 makes 303 um long.
+     - run r02 (placement picture and density map; 56% utilization after
+       placement)
    * - R12
      - The largest bin count is 70, not 69. Half precision, MV (32767, 32767)
        and both predictors at (-32768, -32768) give 1 + 1 + 33 + 33 + 2 bins.
@@ -188,4 +191,5 @@ The findings and their fixes are listed in the following table.
        delay does not consume them. Hold at the west inputs
        and the insertion delay of the port registers remain to be checked
        after the clock tree.
-     - sign-off, clock report and port skew (planned)
+     - whole sign-off run r04: slack, clocks (port skew) and sdc items
+       pass in both modes at SS and FF

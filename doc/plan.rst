@@ -327,6 +327,11 @@ sides of it over x = 66 to 214 um. Lanes and crossbar take about 4,810 um2
 register sit at the east end. Over the whole block the cells fill about 25% of
 the area left by the macros (6,500 of 25,496 um2).
 
+As built, placement is not fenced. The bank port registers, the crossbar and
+the lanes go where timing-driven placement puts them, because holding the port
+registers in the pair channels raised the overflow of the first global route
+from about 55 to between 100 and 155 tracks (run r03).
+
 Each bank's read word travels once toward the centre, over its own row on M6
 or along the edge of the channel. West of the centre lie banks 0 to 4 in the
 north row and the original RAM and banks 10 to 13 in the south row, and five
