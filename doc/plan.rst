@@ -264,12 +264,16 @@ placed area                             20,203.8 um2
 outline at 52%                          38,853 um2
 2:1 rectangle                           278.8 x 139.4 um
 first estimate                          280 x 140 um, 51.5%
-frozen outline                          fixed at RTL freeze
+frozen outline                          303.48 x 151.74 um
 ======================================  ======================
 
 The cell area is estimated at about 0.13 um2 a cell. The outline is fixed at
 RTL freeze from the cell area of that synthesis, and the frozen value is
-entered in the last row. Scan flops (about 0.07 um2 more each, about 650 um2
+entered in the last row. The RTL was frozen at commit a14729b. Its synthesis
+gives 65,301 cells of 10,172 um2, which with 13,704 um2 of macros over the
+frozen die of 46,050 um2 (303.48 x 151.74 um, 562 rows of 0.27 um) is a
+starting utilization of 51.85%. The cell area is larger than estimated (run
+r01), so the die is 8% wider and taller than the first estimate. Scan flops (about 0.07 um2 more each, about 650 um2
 in all), the clock tree and hold buffers then raise the placed density to
 about 55% (est.). A height of 140 um leaves 140 - 2 x 42 = 56 um for the
 central channel.

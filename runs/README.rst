@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. README.rst    Table of implementation runs of rdo_top
+.. ===========================================================================
+
+====================
+rdo_top run records
+====================
+
+Each run that decided something has a record in this folder. The table gives
+the furthest stage that each run reached and its main figures. Slack is the
+worst at SS in the functional mode, in ps; hold is the worst over SS and FF.
+Area is the standard-cell area of the stage's database, in um2.
+
+======  ==========  ==========  =============  ========  =======  ========  ====  ======
+Run     Commit      Stage       WNS            TNS       Hold     Overflow  DRC   Area
+======  ==========  ==========  =============  ========  =======  ========  ====  ======
+r01     5baefba     synthesis   -24 (est.)     \-        \-       \-        \-    10,153
+r02     e1cca60     groute      -6.7 (ideal)   -10.2     +18.4    85        \-    10,153
+r03     8e60598     route       +23.8          0         +5.5     0         0     12,466
+r04     4c58b01     sign-off    +33.9          0         +5.6     0         1     12,466
+======  ==========  ==========  =============  ========  =======  ========  ====  ======
+
+Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
+time, run r02 placed that netlist. Run r03 used the scripts of commit
+8e60598 on the RTL of commit e23f809.
+
+The records are:
+
+* ``r01_first_synthesis.rst``: cell count against the planned size, and the
+  lane count.
+* ``r02_first_placement.rst``: outline, placed timing and the first global
+  route's overflow and track counts.
+* ``r03_clock_tree_and_route.rst``: the overflow's cause and fix, the clock
+  tree with the SRAM clock schedule, timing by stage and detailed routing.
+* ``r04_first_signoff.rst``: the first whole sign-off run, its four failing
+  checks and the IR drop.
+
+Run r04's slack and hold are the sign-off command's, from extracted
+parasitics; its DRC count is of the sign-off deck, beyond the markers that
+stock blocks also have.
