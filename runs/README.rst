@@ -18,6 +18,7 @@ r01     5baefba     synthesis   -24 (est.)     \-        \-       \-        \-  
 r02     e1cca60     groute      -6.7 (ideal)   -10.2     +18.4    85        \-    10,153
 r03     8e60598     route       +23.8          0         +5.5     0         0     12,466
 r04     4c58b01     sign-off    +33.9          0         +5.6     0         1     12,466
+r05     b686797     route, IR   +20.3          0         +7.4     0         0     \-
 ======  ==========  ==========  =============  ========  =======  ========  ====  ======
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
@@ -34,7 +35,10 @@ The records are:
   tree with the SRAM clock schedule, timing by stage and detailed routing.
 * ``r04_first_signoff.rst``: the first whole sign-off run, its four failing
   checks and the IR drop.
+* ``r05_grid_rework.rst``: where the IR drop builds up, the M8 and M9
+  rework, and the power and IR checks on the rebuilt layout.
 
-Run r04's slack and hold are the sign-off command's, from extracted
+Run r05's slack and hold are the flow's timer's on the rebuilt layout. Run
+r04's slack and hold are the sign-off command's, from extracted
 parasitics; its DRC count is of the sign-off deck, beyond the markers that
 stock blocks also have.

@@ -26,8 +26,8 @@ structure      16 constant outputs (``apb_prdata[31:16]``) and 18         listed
                unread inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:16]``)  the interface's reason
 drc            one ``V0.M1.AUX.3`` marker at (9.96, 69.25): a router      signals routed on M2 to M7,
                wire on M1 over a cell's contact                           M1 left to pin access
-ir             VDD 8.19% (57.3 mV), VSS 3.97% (27.8 mV), against 3%       open, see below
-record         no ``runs/signoff.csv`` yet                                recorded by run r05
+ir             VDD 8.19% (57.3 mV), VSS 3.97% (27.8 mV), against 3%       M8/M9 rework, run r05
+record         no ``runs/signoff.csv`` yet                                recorded by run r06
 =============  =========================================================  ===============================
 
 The structure items are bits that the interface datasheet leaves unused:
@@ -40,14 +40,10 @@ no timing.
 ==========
 
 At 84.7 mW on the workload the average VDD drop is 41 mV and the smallest,
-at a cell right under a bump, 28 mV. The loss is therefore between the M9
-straps and the cell rails, not in the bump pitch. The grid reaches M8 only
-through M7 landing straps every 20 um, and the M5 straps are 0.12 um wide.
-The worst point lies in the bottom row of the pair channel between banks 13
-and 14, at the south edge. A grid
-rework (denser M7 landings, M8 and M9 at a 10 um pitch per net so that two
-straps lie under each pad, wider M5) is the next step; it is not done in
-this run, and the item stays in ``signoff/pending``.
+at a cell right under a bump, 28 mV. The worst point lies in the bottom row
+of the pair channel between banks 13 and 14, at the south edge. The first
+reading put the loss between the M9 straps and the cell rails; run r05
+showed that it builds up along the M9 straps themselves, and fixed it.
 
 The workload gives 3.24 mW for each SRAM, because the added macro power of
 0.31 mW was set against the clock-pin energy alone (2.69 mW at 1 GHz) while
