@@ -1,0 +1,23 @@
+# =============================================================================
+# layout_hooks.tcl    laypnr commands of the layout stages
+# =============================================================================
+
+# Skew bound of the clock tree builder, in ps.
+proc tool_clock_tree_options {max_skew} {
+    return [list -max_skew $max_skew]
+}
+
+# Extraction handed to the timer at once.
+proc tool_extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# The router's own check of the wiring, into a report file.
+proc tool_check_routing {file} {
+    detailed_route -check_only -output_drc $file
+}
+
+# Opens, dead ends and loops of the wiring; returns their count.
+proc tool_check_wiring {} {
+    return [check_wiring]
+}
