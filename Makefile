@@ -71,7 +71,7 @@ synth: $(NETLIST)
 # and .def. $(1) stage, $(2) its database, $(3) the file it starts from,
 # $(4) the other files it reads: flow scripts and constraints.
 define layout_stage
-$(FLOW_DIR)/$(1).sha256: $(3) flow/$(1).tcl flow/settings.tcl $(4) FORCE
+$(FLOW_DIR)/$(1).sha256: $(3) flow/$(1).tcl flow/settings.tcl tools/layout_hooks.tcl $(4) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),,$$(PNR_VERSION))
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(1).sha256

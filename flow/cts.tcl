@@ -45,8 +45,8 @@ puts "SRAM clock pins  [llength $srams] taken off clk"
 # -----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \
+    {*}[tool_clock_tree_options $clock_max_skew]
 
 # The trunk, the first levels of the clk tree from the port, gets double
 # spacing. Given to every net that drives only tree buffers, the rule took

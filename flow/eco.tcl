@@ -15,7 +15,7 @@ pad_dense_cells
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
-extract_parasitics -for_timing -ext_model_file $rules
+tool_extract_for_timing $rules
 report_scene_timing 5_eco_before
 
 # -----------------------------------------------------------------------------
@@ -87,12 +87,12 @@ if {$failing > 0} {
 
 # The router also takes up violations that routing left.
 lassign $detail_layers bottom_layer top_layer
-detailed_route -check_only -output_drc $report_dir/5_eco_drc_check.rpt
+tool_check_routing $report_dir/5_eco_drc_check.rpt
 set violations [drc_count $report_dir/5_eco_drc_check.rpt]
 for {set call 1} {($failing > 0 || $violations > 0) && $call <= $detail_route_calls} {incr call} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $report_dir/5_eco_drc.rpt -droute_time_limit $detail_route_seconds
-    detailed_route -check_only -output_drc $report_dir/5_eco_drc_check.rpt
+        -output_drc $report_dir/5_eco_drc.rpt
+    tool_check_routing $report_dir/5_eco_drc_check.rpt
     set violations [drc_count $report_dir/5_eco_drc_check.rpt]
     puts "Detailed route   call $call, $violations violations"
     if {$violations == 0} {
@@ -102,5 +102,5 @@ for {set call 1} {($failing > 0 || $violations > 0) && $call <= $detail_route_ca
 puts "Routing          $violations violations after the ECO"
 save_stage 5_eco
 
-extract_parasitics -for_timing -ext_model_file $rules
+tool_extract_for_timing $rules
 report_scene_timing 5_eco

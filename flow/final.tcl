@@ -19,7 +19,7 @@ check_placement -verbose
 global_connect
 check_power_grid -net $supply_net
 check_power_grid -net $ground_net
-set faults [check_wiring]
+set faults [tool_check_wiring]
 if {$faults > 0} {
     error "$faults wiring faults in the routed database"
 }

@@ -111,8 +111,8 @@ check_placement -verbose
 lassign $detail_layers bottom_layer top_layer
 for {set call 1} {$call <= $detail_route_calls} {incr call} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $report_dir/5_route_drc.rpt -droute_time_limit $detail_route_seconds
-    detailed_route -check_only -output_drc $report_dir/5_route_drc_check.rpt
+        -output_drc $report_dir/5_route_drc.rpt
+    tool_check_routing $report_dir/5_route_drc_check.rpt
     set violations [drc_count $report_dir/5_route_drc_check.rpt]
     puts "Detailed route   call $call, $violations violations"
     if {$violations == 0} {
@@ -121,7 +121,7 @@ for {set call 1} {$call <= $detail_route_calls} {incr call} {
 }
 
 set antennas   [check_antennas -report_file $report_dir/5_route_antenna.rpt]
-set faults     [check_wiring]
+set faults     [tool_check_wiring]
 puts "Routing          $violations violations, $antennas antenna nets, $faults wiring faults"
 
 # The database and DEF are written before extraction, which drops the
@@ -132,7 +132,7 @@ save_stage 5_route
 # Timing on extracted parasitics
 # -----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+tool_extract_for_timing $platform_dir/rcx_patterns.rules
 report_scene_timing 5_route
 set channel [open $report_dir/5_route_clock.txt w]
 foreach line [clock_figures "after routing"] {

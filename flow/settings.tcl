@@ -16,6 +16,9 @@ file mkdir $build_dir $report_dir
 
 set_thread_count 8
 
+# The few commands of the place-and-route tool that OpenROAD lacks.
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+
 # -----------------------------------------------------------------------------
 # Platform
 # -----------------------------------------------------------------------------
@@ -168,7 +171,6 @@ set max_slvt_percent   35.0     ;# of cells
 # M1 holds the cell pins alone. Router wires on M1 over a cell's contacts
 # broke the deck's rule that a contact is exactly as wide as its M1.
 set detail_layers      {M2 M7}
-set detail_route_seconds 5400
 set detail_route_calls   3
 
 # Fill of both thresholds, so that each gap takes the implant of its
