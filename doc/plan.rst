@@ -500,28 +500,32 @@ final netlist.
 8. Power grid
 =============
 
-The grid is listed below. Its widths and pitches are the first choice, and the
-first IR run confirms them.
+The grid as built is listed below. The M8 and M9 pitch of 10 um a net is the
+result of the first IR run (run r05), which found that one 1.6 um M9 strap
+under each pad carried the bump's whole current to the next M8 crossing.
 
 =====  ==========  ==========  =====================  ================================
 Layer  Direction   Width       Pitch, VDD/VSS pair    Use
 =====  ==========  ==========  =====================  ================================
 M1     horizontal  0.018 um    0.54 um                cell rails on row boundaries
 M2     horizontal  0.018 um    0.54 um                rails, over M1
-M5     vertical    0.12 um     2.16 um                straps, also over the macros to
+M5     vertical    0.12 um     5.4 um                 straps, also over the macros to
                                                       their M4 supply pins
-M6     horizontal  0.288 um    4.32 um                straps
-M8     horizontal  1.0 um      8.0 um                 mesh
-M9     vertical    1.0 um      8.0 um                 mesh, feed points
+M6     horizontal  0.288 um    5.4 um                 straps
+M7     vertical    0.544 um    20 um                  landing straps between M6 and M8
+M8     horizontal  1.6 um      10 um                  mesh
+M9     vertical    1.6 um      10 um                  mesh, feed points, two straps
+                                                      of each net under a pad
 =====  ==========  ==========  =====================  ================================
 
-M7 carries signals only, with a via stack through it where the M6 straps meet
-the M8 mesh.
+M7 carries signals apart from its landing straps, which take about 5% of its
+tracks.
 
 The feed points model the SoC's bumps. VDD and VSS sites stand on a 40 um
 grid and alternate along each row and column. Each feeds every M9 strap of its
-own net under its pad, taken as 16 um wide. Over 280 x 140 um that gives seven
-columns by four rows, 28 sites, 14 for each net. In the IR analysis each SRAM
+own net under its pad, taken as 16 um wide. Over the frozen outline of
+303.48 x 151.74 um that gives seven columns by four rows, 28 sites, 14 for
+each net, and 28 feed points a net. In the IR analysis each SRAM
 draws 3 mW at 1 GHz. The sign-off's ``power.macro_mw`` is set so that it makes
 up 3 mW per SRAM on the workload, and the power report shows the sum. The
 SRAMs alone then draw 60 mW, about 86 mA at 0.7 V, or about 6 mA a VDD site.
