@@ -6,7 +6,7 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
-These lines are copied from the first whole sign-off run of ``rdo_top``
+Sections 1 to 5 are copied from the first whole sign-off run of ``rdo_top``
 (run r04), made by ``make signoff`` on a clean checkout of commit 4c58b01
 that rebuilt every stage from synthesis to the GDS. The run took 48 minutes
 with four jobs. Its verdict was::
@@ -111,3 +111,30 @@ The project's own checks ran on the final layout after the sign-off::
     PASS  utilization  start 51.85% (netlist over core), now 56.83%
     scan shift: PASS, 9 chains, 128 bits each after exactly the chain length
     reset X: PASS, 7 control outputs known from 50 ns to 2050 ns
+
+6. Global route
+===============
+
+The first global route of commit e1c9123 (after the grid changes of runs r03
+and r05) has no overflow. Its use of each routing layer is::
+
+    Layer    Capacity      Usage  Percent Over gcells Over tracks
+    M2        2092356    1493448    71.4%          0          0
+    M3        2242380    1347837    60.1%          0          0
+    M4        1681703    1027986    61.1%          0          0
+    M5        1681918     548026    32.6%          0          0
+    M6        1261372     630338    50.0%          0          0
+    M7        1261372     343466    27.2%          0          0
+
+Across the bank rows the read words run on M6, where at least 512 tracks
+remain after straps and the router's reserve against at most 320 wires of
+the plan; one cut is shown (x = 119.66 um)::
+
+    Band         Cut x Layer   Tracks    Free  Adjusted  Capacity   Usage  Spare
+    north       119.66 M6         656     580       522       652     427    225
+    channel     119.66 M6        1058     916       824      1060     809    251
+    south       119.66 M6         657     569       512       659     347    312
+
+The placement picture and density map of the same run are
+``doc/images/rdo_top_placed.png`` and ``doc/images/rdo_top_density.png``,
+drawn by ``make picture PICTURE_STAGE=3_place PICTURE_WIDTH=600``.
