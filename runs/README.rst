@@ -19,6 +19,7 @@ r02     e1cca60     groute      -6.7 (ideal)   -10.2     +18.4    85        \-  
 r03     8e60598     route       +23.8          0         +5.5     0         0     12,466
 r04     4c58b01     sign-off    +33.9          0         +5.6     0         1     12,466
 r05     b686797     route, IR   +20.3          0         +7.4     0         0     \-
+r06     b686797     sign-off    +26.0          0         +6.5     0         0     12,450
 ======  ==========  ==========  =============  ========  =======  ========  ====  ======
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
@@ -37,6 +38,8 @@ The records are:
   checks and the IR drop.
 * ``r05_grid_rework.rst``: where the IR drop builds up, the M8 and M9
   rework, and the power and IR checks on the rebuilt layout.
+* ``r06_second_signoff.rst``: the second whole sign-off run, which fails
+  only on slew; ``signoff.csv`` holds its recorded figures.
 
 Run r05's slack and hold are the flow's timer's on the rebuilt layout. Run
 r04's slack and hold are the sign-off command's, from extracted
