@@ -151,6 +151,7 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 	    echo "ci-floorplan-bad: the check passed a spoiled design"; exit 1; fi
 	grep -q 'FAIL  pins' $(CI_DIR)/check_floorplan_bad.log
 	grep -q 'FAIL  macros' $(CI_DIR)/check_floorplan_bad.log
+	grep -q 'FAIL  utilization' $(CI_DIR)/check_floorplan_bad.log
 	@echo "ci-floorplan-bad: the check failed on the spoiled design, as it must"
 
 # ----------------------------------------------------------------------------

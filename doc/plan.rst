@@ -285,7 +285,7 @@ central channel.
 -------------
 
 The banks stand in two rows, flush with the north and south edges, as sketched
-below. Each row holds five mirrored pairs on a 56 um pitch. The original RAM
+below. Each row holds five mirrored pairs on a 45.44 um pitch. The original RAM
 takes the west place of the first south pair, next to the ``s_org`` pins.
 
 ::
@@ -304,28 +304,41 @@ of a pair is mirrored about its vertical axis, so the two pin edges face one
 pair channel of 10 um (shown as a colon). The south row is also flipped about
 the horizontal axis. The read-data pins, at one end of the pin edge, then face
 the central channel in both rows, and the clock, enable and address pins sit
-at the end next to the die edge. The bank port registers for address, enables
-and write data lie in the pair channel next to those pins. The positions are
-given in the following table.
+at the end next to the die edge. Pairs stand 2 um apart, which is the 1 um
+keep-out of each macro, so a row is 225.20 um long. The positions as built
+are given in the following table.
 
 =============================  =================================================
 Item                           Position
 =============================  =================================================
-pair k (k = 0 to 4)            x = 56k + 6.3 to 56k + 49.7 um
-pair channel k                 x = 56k + 23.0 to 56k + 33.0 um
-north row                      y = 98 to 140 um
-south row                      y = 0 to 42 um (original RAM y = 0 to 21.6 um)
-gaps between pairs             12.6 um, standard cells
-row ends                       6.3 um, standard cells
+pair k (k = 0 to 4)            x = 45.44k + 39.14 to 45.44k + 82.58 um
+pair channel k                 x = 45.44k + 55.86 to 45.44k + 65.86 um
+north row                      y = 109.73 to 151.74 um
+south row                      y = 0 to 42.01 um (original RAM from y = 0)
+gaps between pairs             2 um, keep-out only
+row ends                       x = 0 to 39.14 and 264.34 to 303.48 um
 =============================  =================================================
+
+The rows are centred on the die because every bank's read word runs to the
+crossbar at the centre. Centred, the farthest read data pin lies about
+96 um from x = 151.7 um, against about 135 um for a row flush with the west
+edge. The four row ends then hold standard cells only. The west ends hold the
+input registers of the ``s_pln`` pins above and below the channel, and the
+east ends lie beside the ``m_dec`` output registers. The placement density
+map shows them nearly empty while the central channel runs at 60 to 70%.
+The bank port registers and the SRAM clock drivers are not moved there,
+because their pins lie at the die-edge end of each pair channel, up to
+112 um from a row end. The write fan-out from the west pins passes through
+the west row ends to every pair channel. Fencing it into the row ends was not
+tried, so whether that would relieve the central channel is open.
 
 5.2 Central channel
 -------------------
 
-The channel (y = 42 to 98 um) holds the logic in data-flow order. The plane
+The channel (y = 42.01 to 109.73 um) holds the logic in data-flow order. The plane
 beat register, candidate ingest and rate unit sit at the west end, and the
 original path next to the original RAM. The crossbar sits at the centre (x =
-140 um), between pair channel 2 of the two rows, and the lanes spread on both
+151.7 um), between pair channel 2 of the two rows, and the lanes spread on both
 sides of it over x = 66 to 214 um. Lanes and crossbar take about 4,810 um2
 (est.) of that 8,288 um2 band, 58%. The scheduler, the arbiter and the decision
 register sit at the east end. Over the whole block the cells fill about 25% of

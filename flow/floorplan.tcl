@@ -14,9 +14,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Outline from the netlist's area
+# Frozen outline
 # -----------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze. The netlist's start utilization is
+# judged against it, and a netlist that no longer fits the plan stops here.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,18 +30,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Height in whole rows, width twice the height, so both land on the site grid.
-set core_area  [expr {($cell_area + $macro_area) / $start_utilization}]
-set rows       [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $row_height))}]
-set die_height [expr {$rows * $row_height}]
-set die_width  [expr {$die_height / $aspect_ratio}]
+set utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
 
 puts [format "Outline          %.2f x %.2f um" $die_width $die_height]
 puts [format "Cell area        %.1f um2" $cell_area]
 puts [format "Macro area       %.1f um2" $macro_area]
-puts [format "Utilization      %.1f %%" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]
+puts [format "Utilization      %.2f %%" [expr {100.0 * $utilization}]]
+
+lassign $start_utilization_range low high
+if {$utilization < $low || $utilization > $high} {
+    error [format "start utilization %.2f%% outside %.0f%% to %.0f%% of the frozen outline" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -64,8 +64,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # Floorplan
 # -----------------------------------------------------------------------------
 
-set start_utilization  0.52
-set aspect_ratio       0.5      ;# height over width, long axis west to east
+# Frozen at RTL freeze: 562 rows of 0.270 um, twice as wide as high, for
+# 52% start utilization. The netlist must start within the range.
+set die_width          303.48   ;# um
+set die_height         151.74   ;# um
+set start_utilization_range {0.51 0.53}
 set row_height         0.270
 
 set bank_master        fakeram_256x64

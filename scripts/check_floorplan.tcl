@@ -37,11 +37,13 @@ proc layer_level {name} {
 set faults {}
 set top_level [layer_level M7]
 
-if {abs($start_utilization - 0.52) > 1e-6} {
-    lappend faults "start utilization is $start_utilization, not 0.52"
+# Frozen outline, fixed at RTL freeze
+set frozen_outline {303.48 151.74}
+if {[list $die_width $die_height] ne $frozen_outline} {
+    lappend faults "settings give a $die_width x $die_height um outline, not the frozen [join $frozen_outline { x }] um"
 }
-if {abs($aspect_ratio - 0.5) > 1e-6} {
-    lappend faults "aspect ratio is $aspect_ratio, not 0.5 (height over width)"
+if {$start_utilization_range ne {0.51 0.53}} {
+    lappend faults "start utilization range is $start_utilization_range, not 51% to 53%"
 }
 if {$macro_halo <= 0} {
     lappend faults "macros have no keep-out"
@@ -60,7 +62,7 @@ foreach layer [concat $pin_hor_layers $pin_ver_layers] {
 if {$scan_chains_clk != 8 || $scan_chain_apb != 8} {
     lappend faults "$scan_chains_clk chains on clk and chain $scan_chain_apb on apb_clk, not chains 0 to 7 and chain 8"
 }
-verdict settings $faults "utilization $start_utilization, halo $macro_halo um, layers $signal_layers, [expr {$scan_chains_clk + 1}] chains"
+verdict settings $faults "outline $die_width x $die_height um, halo $macro_halo um, layers $signal_layers, [expr {$scan_chains_clk + 1}] chains"
 
 # ----------------------------------------------------------------------------
 # Utilization and outline
@@ -96,13 +98,16 @@ foreach inst [$block getInsts] {
 set start_percent  [expr {100.0 * $synth_area / $core_area}]
 set placed_percent [expr {100.0 * $placed_area / $core_area}]
 set shape [expr {[um [$die dx]] / [um [$die dy]]}]
-if {abs($start_percent - 52.0) > 0.5} {
-    lappend faults [format "start utilization %.1f%%, not 52%%" $start_percent]
+if {$start_percent < 51.0 || $start_percent > 53.0} {
+    lappend faults [format "start utilization %.2f%%, outside 51%% to 53%%" $start_percent]
+}
+if {abs([um [$die dx]] - [lindex $frozen_outline 0]) > 1e-3 || abs([um [$die dy]] - [lindex $frozen_outline 1]) > 1e-3} {
+    lappend faults [format "outline %.2f x %.2f um, not the frozen %s um" [um [$die dx]] [um [$die dy]] [join $frozen_outline { x }]]
 }
 if {abs($shape - 2.0) > 0.01} {
     lappend faults [format "outline is %.3f:1, not 2:1" $shape]
 }
-verdict utilization $faults [format "start %.1f%%, placed %.1f%%, outline %.1f x %.1f um" \
+verdict utilization $faults [format "start %.2f%%, placed %.1f%%, outline %.2f x %.2f um" \
     $start_percent $placed_percent [um [$die dx]] [um [$die dy]]]
 
 # ----------------------------------------------------------------------------

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Deliberate bad input: check_floorplan.tcl must fail on the design after
-# these edits, which move a west port to the east edge and turn one bank of
-# a mirrored pair so that its pins leave the shared channel.
+# these edits, which move a west port to the east edge, turn one bank of a
+# mirrored pair so that its pins leave the shared channel, and widen the
+# outline by one micron.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -33,3 +34,8 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Outline one micron wider than the frozen one
+set die_box [odb::Rect]
+$die_box init [$die xMin] [$die yMin] [expr {[$die xMax] + [$block getDbUnitsPerMicron]}] [$die yMax]
+$block setDieArea $die_box
