@@ -346,29 +346,15 @@ puts [format "Scan enable      %d nets in %d levels, largest fanout %d" \
 
 report_scene_timing 4_cts_tree
 
-proc instance_names {} {
-    set names [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set names [$inst getName] 1
-    }
-    return $names
-}
-
 # Setup repair takes out no buffer, because it took out the buffer of the
 # rst_n port, which sign-off wants on every port that switches.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
-# Hold repair may use the LVT delay cells, which the platform bars.
-unset_dont_use $hold_buffer_cells
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_percent
-set hold_cells [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $before_hold [$inst getName]]} {
-        dict set hold_cells [$inst getName] 1
-    }
-}
+repair_hold $hold_margin
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+
+# Slew, capacitance and fanout after the last timing repair
+repair_design
 
 detailed_placement
 check_placement -verbose
@@ -404,7 +390,7 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt_count
     }
-    if {[dict exists $hold_cells [$inst getName]]} {
+    if {[odb::dbBoolProperty_find $inst hold_repair] ne "NULL"} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }

@@ -10,7 +10,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_modes
 set_dont_use $dont_use_cells
-unset_dont_use $hold_buffer_cells
 pad_dense_cells
 
 set block [ord::get_db_block]
@@ -76,7 +75,10 @@ report_scene_timing 5_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_hold_percent
+repair_hold $hold_margin
+
+# Slew, capacitance and fanout after the last timing repair
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion.rpt
 

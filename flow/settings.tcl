@@ -263,6 +263,31 @@ proc report_scene_timing {stage} {
     close $channel
 }
 
+# Hold repair alone may use the delay cells, which the platform bars: they
+# are freed for it and barred again at once, so that no later setup repair
+# or design repair takes one as a buffer. Every cell that it inserts is
+# marked in the database, so that the share of hold cells can be counted
+# by query.
+proc repair_hold {margin} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    unset_dont_use $::hold_buffer_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::max_hold_percent
+    set_dont_use $::hold_buffer_cells
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            odb::dbBoolProperty_create $inst hold_repair 1
+            incr count
+        }
+    }
+    puts "Hold repair      $count cells inserted and marked"
+    return $count
+}
+
 proc pad_dense_cells {} {
     set_placement_padding -masters [get_lib_cells $::padded_cells] -left 1 -right 1
 }
