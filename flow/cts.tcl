@@ -365,12 +365,19 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 report_scene_timing 4_cts
-lappend clock_lines {*}[clock_figures "after repair"]
+set repaired_lines [clock_figures "after repair"]
+lappend clock_lines {*}$repaired_lines
 set channel [open $report_dir/4_cts_clock.txt w]
 foreach line $clock_lines {
     puts $channel $line
 }
 close $channel
+
+foreach line $repaired_lines {
+    if {[regexp {clk +all .* skew +([0-9.]+) ps} $line -> skew] && $skew > $clock_skew_limit} {
+        error "skew across flops and SRAM clock pins is $skew ps, over $clock_skew_limit ps: $line"
+    }
+}
 
 # Hold cells are those that hold repair added and that are left at the end;
 # the share counts against all standard cells but taps and fill.

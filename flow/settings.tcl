@@ -145,16 +145,22 @@ set clock_max_skew     20       ;# ps, among the flops
 set clock_trunk_layers M4:M7    ;# double spacing
 set clock_trunk_levels 3
 
+# Skew across flops and SRAM clock pins: the limit of 80 ps less 10 ps kept
+# for routing and extraction. The clock-tree stage stops above it.
+set clock_skew_limit   70.0     ;# ps, at SS and FF
+
 # Each SRAM clock pin gets its own driver, tapped from the tree so that the
-# pin is clocked ahead of the bank's own port registers: the lead aimed at
-# and allowed at FF, where SRAM input hold binds, and the most allowed at
-# SS, where it adds to the skew. The SS aim only ranks the taps.
+# pin is clocked ahead of the bank's own port registers. The lead is aimed at
+# FF, where SRAM input hold binds (21 ps needed, 25 planned), and bounded at
+# SS, where it adds to the spread of the flops in the skew across flops and
+# SRAM pins. With 62 ps allowed at SS the two summed to 76 ps against the
+# limit of 80. The SS aim only ranks the taps.
 set sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set sram_feed_buffer   BUFx4_ASAP7_75t_L
-set sram_clock_lead    32.0     ;# ps at FF
-set sram_lead_range    {27.0 42.0}
-set sram_lead_ss_max   62.0     ;# ps
-set sram_ss_aim        54.0     ;# ps
+set sram_clock_lead    25.0     ;# ps at FF
+set sram_lead_range    {21.0 30.0}
+set sram_lead_ss_max   42.0     ;# ps
+set sram_ss_aim        38.0     ;# ps
 set sram_tap_reach     {90.0 140.0}   ;# um along x and y, first and widened
 
 # -----------------------------------------------------------------------------
