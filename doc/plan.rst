@@ -504,9 +504,10 @@ ends on the first stage of a synchronizer, because that stage may feed only
 the second stage in functional mode. No ASAP7 scan flop has an asynchronous
 reset, so every reset in the block acts synchronously.
 
-``scan_en`` gets its own buffer tree. It is constant in each mode (0 in
-functional mode, 1 in shift mode), so the tree is built to the slew and
-fanout limits. Every clock gate has its test enable on ``scan_en`` and is
+``scan_en`` gets its own buffer tree, built to the slew and fanout limits.
+It is held at 0 in functional mode. In shift mode it is timed as an input on
+``clk`` with the 4.0 ns port budget, so that a change of ``scan_en`` reaches
+every scan mux and clock gate within one shift period of 10 ns. Every clock gate has its test enable on ``scan_en`` and is
 transparent during shift. A shift simulation through every chain runs on the
 final netlist.
 
