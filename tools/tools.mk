@@ -100,18 +100,23 @@ define check_sim_recipe
 	grep -q '^$(5): PASS' $(4) || { echo "$(5): no verdict in $(4)"; exit 1; }
 endef
 
-# $(1) database, $(2) table. The report runs once for each corner and mode,
-# and every run adds its rows to the table.
+# $(1) database, $(2) table, $(3) datasheet. The report runs once for each
+# corner and mode, and every run adds its rows to the table and leaves its
+# figures beside it. The datasheet is written from the figures of all four.
 define clock_report_recipe
 	mkdir -p $(dir $(2))
-	rm -f $(2)
+	rm -f $(2) $(3) $(basename $(2))_*.data
 	status=0; \
 	for corner in ss ff; do for mode in func shift; do \
 	    log=$(basename $(2))_$${corner}_$${mode}.log; \
 	    CLOCK_DB=$(1) CORNER=$$corner MODE=$$mode CLOCK_TABLE=$(2) \
+	        CLOCK_DATA=$(basename $(2))_$${corner}_$${mode}.data \
 	        $(PNR_COMMAND) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -q '^clock report: \(PASS\|FAIL\) at' $$log \
 	        || echo "$$corner $$mode  FAIL  the run ended early, see $$log" >> $(2); \
 	done; done; \
-	cat $(2); exit $$status
+	cat $(2); \
+	CLOCK_SHEET=$(3) CLOCK_DATA="$(foreach run,ss_func ss_shift ff_func ff_shift,$(basename $(2))_$(run).data)" \
+	    tclsh scripts/clock_report.tcl || status=1; \
+	exit $$status
 endef
