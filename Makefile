@@ -205,7 +205,7 @@ checks: check-clock check-cells check-scan check-reset-x
 	@echo "checks: all project checks passed"
 
 check-clock: $(CLOCK_DB) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	$(call clock_report_recipe,$(CLOCK_DB),$(CHECK_DIR)/clock_report.txt)
+	$(call clock_report_recipe,$(CLOCK_DB),$(CHECK_DIR)/clock_report.txt,$(CHECK_DIR)/clock_report.rst)
 
 check-cells: $(CELL_DB) $(NETLIST) scripts/check_cells.tcl
 	$(call pnr_recipe,scripts/check_cells.tcl,$(CHECK_DIR)/check_cells.log,CELL_DB=$(CELL_DB))
@@ -243,15 +243,19 @@ check-clock-bad: check-clock tests/cases/clock_faults.tcl
 	if CLOCK_DB=$(CLOCK_DB) CORNER=ss MODE=func CLOCK_TABLE=$(CHECK_DIR)/clock_bad.txt \
 	    FAULTS=tests/cases/clock_faults.tcl $(PNR_COMMAND) scripts/clock_report.tcl \
 	    > $(CHECK_DIR)/clock_bad.log 2>&1; then \
-	    echo "check-clock-bad: the report passed an SRAM clock pin off the tree"; exit 1; fi
-	grep -E '^ss +func +clk +srams .*FAIL$$' $(CHECK_DIR)/clock_bad.txt
-	@echo "check-clock-bad: the report failed on the spoiled tree, as it must"
+	    echo "check-clock-bad: the report passed the spoiled clock trees"; exit 1; fi
+	grep -E '^ss +func +clk +flops .*FAIL  insertion, skew$$' $(CHECK_DIR)/clock_bad.txt
+	grep -E '^ss +func +clk +srams .*FAIL  (insertion, )?skew$$' $(CHECK_DIR)/clock_bad.txt
+	grep -E '^ss +func +clk +all .*FAIL  insertion, skew$$' $(CHECK_DIR)/clock_bad.txt
+	grep -E '^ss +func +apb_clk +flops .*FAIL  insertion$$' $(CHECK_DIR)/clock_bad.txt
+	@echo "check-clock-bad: the report failed on the spoiled trees, as it must"
 
 check-cells-bad: check-cells tests/cases/cell_faults.tcl
 	if CELL_DB=$(CELL_DB) FAULTS=tests/cases/cell_faults.tcl $(PNR_COMMAND) \
 	    scripts/check_cells.tcl > $(CHECK_DIR)/check_cells_bad.log 2>&1; then \
 	    echo "check-cells-bad: the check passed a spoiled cell mix"; exit 1; fi
 	grep '^FAIL  hold' $(CHECK_DIR)/check_cells_bad.log
+	grep -E '^Hold cells: [1-9][0-9]* delay cells, [1-9][0-9]* marked by hold repair' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  slvt' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  utilization' $(CHECK_DIR)/check_cells_bad.log
 	@echo "check-cells-bad: the check failed on the spoiled cell mix, as it must"

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_cells.tcl    Hold buffer area, SLVT share and utilization
+# check_cells.tcl    Hold cell area, SLVT share and utilization
 # ============================================================================
 
 source flow/settings.tcl
@@ -7,8 +7,8 @@ set_thread_count 4
 
 set max_hold_percent 10.0
 set max_slvt_percent 35.0
-set spec_utilization 0.52
-set outline_margin   0.5
+set frozen_outline   {303.48 151.74}   ;# um
+set start_range      {51.0 53.0}       ;# percent of the outline
 
 foreach name {CELL_DB NETLIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -55,6 +55,8 @@ set slvt_area   0.0
 set hold_count  0
 set hold_area   0.0
 set hold_masters {}
+set by_master   0
+set marked      0
 set unknown_vt  {}
 
 foreach inst [$block getInsts] {
@@ -78,8 +80,14 @@ foreach inst [$block getInsts] {
         lappend unknown_vt $name
     }
 
-    # Hold repair names each buffer or delay cell it inserts holdN.
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    # Hold cells are the delay cells of either threshold and every cell that
+    # hold repair marked when it inserted it.
+    set delay_cell [regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL)$} $name]
+    set property [odb::dbBoolProperty_find $inst hold_repair]
+    set repaired [expr {$property ne "NULL" && [$property getValue]}]
+    incr by_master $delay_cell
+    incr marked $repaired
+    if {$delay_cell || $repaired} {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
         dict incr hold_masters $name
@@ -93,8 +101,9 @@ if {$cell_count == 0} {
 # Start utilization
 # ----------------------------------------------------------------------------
 
-# The outline was derived from the synthesized netlist, cells and macros, at
-# the start utilization. Cell lines of the netlist read "MASTER NAME (".
+# The outline was frozen at RTL freeze, and the synthesized netlist, cells
+# and macros, must fill 51% to 53% of it. Cell lines of the netlist read
+# "MASTER NAME (".
 set netlist_area 0.0
 set netlist_cells 0
 set channel [open $::env(NETLIST)]
@@ -114,6 +123,10 @@ if {$netlist_cells == 0} {
     error "cell check: no cells read from $::env(NETLIST)"
 }
 
+lassign $frozen_outline frozen_width frozen_height
+set die [$block getDieArea]
+set layout_width  [expr {[$die dx] / double($dbu)}]
+set layout_height [expr {[$die dy] / double($dbu)}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
@@ -123,8 +136,8 @@ set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
 set hold_percent  [expr {100.0 * $hold_area / $cell_area}]
 set slvt_percent  [expr {100.0 * $slvt_count / $cell_count}]
-set start_percent [expr {100.0 * $netlist_area / $core_area}]
-set now_percent   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set start_percent [expr {100.0 * $netlist_area / ($frozen_width * $frozen_height)}]
+set placed_percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 set results {}
 proc verdict {check pass figure limit} {
@@ -140,25 +153,33 @@ verdict slvt [expr {$slvt_percent <= $max_slvt_percent && [llength $unknown_vt] 
         [expr {100.0 * $slvt_area / $cell_area}]] \
     [format "at most %.0f%%" $max_slvt_percent]
 
-set outline_pass [expr {abs($start_utilization - $spec_utilization) < 1e-6
-                        && abs($start_percent - 100.0 * $start_utilization) <= $outline_margin}]
+# The settings must give the same outline and range, or the next layout
+# would not have them.
+lassign $start_range start_low start_high
+lassign $start_utilization_range settings_low settings_high
+set settings_pass [expr {abs($die_width - $frozen_width) < 1e-3 && abs($die_height - $frozen_height) < 1e-3
+                         && abs(100.0 * $settings_low - $start_low) < 1e-6
+                         && abs(100.0 * $settings_high - $start_high) < 1e-6}]
+set outline_pass [expr {$settings_pass && $start_percent >= $start_low && $start_percent <= $start_high
+                        && abs($layout_width - $frozen_width) < 1e-3 && abs($layout_height - $frozen_height) < 1e-3}]
 verdict utilization $outline_pass \
-    [format "start %.2f%% (netlist over core), now %.2f%%, core %.1f um2" \
-        $start_percent $now_percent $core_area] \
-    [format "start %.0f%% +- %.1f" [expr {100.0 * $start_utilization}] $outline_margin]
+    [format "start %.2f%%, placed %.2f%%, die %.2f x %.2f um" \
+        $start_percent $placed_percent $layout_width $layout_height] \
+    [format "start %.0f%% to %.0f%%, die %.2f x %.2f um" $start_low $start_high $frozen_width $frozen_height]
 
 puts "Cell checks of $database"
 foreach line $results {
     puts $line
 }
+puts "Hold cells: $by_master delay cells, $marked marked by hold repair, $hold_count in all"
 if {[dict size $hold_masters] > 0} {
     puts "Hold cells by master: $hold_masters"
 }
 if {[llength $unknown_vt] > 0} {
     puts "Masters of no known threshold: [lrange [lsort -unique $unknown_vt] 0 9]"
 }
-if {abs($start_utilization - $spec_utilization) > 1e-6} {
-    puts "flow/settings.tcl starts at utilization $start_utilization, not $spec_utilization"
+if {!$settings_pass} {
+    puts "flow/settings.tcl gives a $die_width x $die_height um outline and start utilization $start_utilization_range"
 }
 
 if {[llength [lsearch -all -inline $results FAIL*]] > 0} {
