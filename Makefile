@@ -161,12 +161,22 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
 # run on the final layout after the sign-off command, also when it fails,
 # and the target fails if either does.
-signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds
+signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
 	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
 	exit $$status
+
+# The IR feed points are generated from the final DEF. Sign-off reads the
+# committed copy, which must equal the one generated here.
+POWER_SOURCES := signoff/rdo_top.power.toml
+
+power-sources: $(FLOW_DIR)/6_final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< $(FLOW_DIR)/rdo_top.power.toml
+	cmp $(FLOW_DIR)/rdo_top.power.toml $(POWER_SOURCES) \
+	    || { echo "power-sources: $(POWER_SOURCES) differs from the one generated from $<"; exit 1; }
+.PHONY: power-sources
 
 PICTURE_STAGE ?= 3_place
 
