@@ -9,7 +9,6 @@ set_parasitics_model
 set ::clock_tree_built 1
 read_modes
 set_dont_use $dont_use_cells
-unset_dont_use $hold_buffer_cells
 pad_dense_cells
 
 set block [ord::get_db_block]
@@ -19,17 +18,83 @@ tool_extract_for_timing $rules
 report_scene_timing 5_eco_before
 
 # -----------------------------------------------------------------------------
-# Failing endpoints
+# Violators
 # -----------------------------------------------------------------------------
 
-set failing 0
-foreach scene $scenes {
-    foreach delay {max min} {
-        incr failing [llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
-            -group_path_count 1000000 -endpoint_path_count 1]]
+# Failing setup and hold endpoints, and the drivers of nets over the slew,
+# capacitance or fanout limit, all read from the extracted timing.
+proc failing_endpoints {{delays {max min}}} {
+    set count 0
+    foreach scene $::scenes {
+        foreach delay $delays {
+            incr count [llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+                -group_path_count 1000000 -endpoint_path_count 1]]
+        }
     }
+    return $count
 }
-puts "ECO              $failing failing endpoints over all scenes"
+
+proc electrical_drivers {} {
+    set drivers [dict create]
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+        with_output_to_variable text {
+            report_check_types $check -violators
+        }
+        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $text] {
+            set pin [get_pins -quiet $name]
+            set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports $name]]}]
+            if {[llength $net] == 0} {
+                error "no net found for the violating pin $name"
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+
+set setup_failing [failing_endpoints max]
+set hold_failing  [failing_endpoints min]
+set drivers [electrical_drivers]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "ECO              $setup_failing failing setup and $hold_failing failing hold endpoints over all scenes, [llength $drivers] drivers of nets over the slew, capacitance or fanout limit"
+
+# Next larger cell of the same function that the flow may use. A delay
+# cell that drives a net is replaced by a buffer.
+proc barred {name} {
+    foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc larger_cell {cell} {
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set name     [get_name $lib_cell]
+    if {![regexp {^([A-Z]+[0-9]*?)(x|xp)[0-9p]+[a-z]*(_ASAP7_75t_.*)$} $name -> stem size suffix]} {
+        return ""
+    }
+    if {$stem in {HB1 HB2 HB3 HB4}} {
+        set stem BUF
+    }
+    set area [get_property $lib_cell area]
+    set best ""
+    foreach candidate [get_lib_cells */${stem}x*$suffix] {
+        set candidate_name [get_name $candidate]
+        set candidate_area [get_property $candidate area]
+        if {[barred $candidate_name] || $candidate_area <= $area
+            || ![sta::equiv_cells $lib_cell $candidate]} {
+            continue
+        }
+        if {$best eq "" || $candidate_area < [get_property $best area]} {
+            set best $candidate
+        }
+    }
+    return $best
+}
 
 # -----------------------------------------------------------------------------
 # Repair and incremental routing
@@ -45,12 +110,45 @@ proc placements {} {
     return $places
 }
 
-if {$failing > 0} {
+set repair [expr {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0}]
+if {$repair} {
     remove_fillers
     set before [placements]
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
-    repair_timing -hold -hold_margin 0 -max_buffer_percent $max_hold_percent
+
+    # Resize first: each driver of a violating net one size up, for up to
+    # three rounds, then buffers where resizing did not serve.
+    for {set round 1} {$round <= 3 && [llength $drivers] > 0} {incr round} {
+        set resized 0
+        foreach name $drivers {
+            set larger [larger_cell [get_cells $name]]
+            if {$larger ne ""} {
+                set from [get_name [get_lib_cells -of_objects [get_cells $name]]]
+                replace_cell [get_cells $name] $larger
+                puts "ECO              resize $name $from -> [get_name $larger]"
+                incr resized
+            }
+        }
+        estimate_parasitics -global_routing
+        set drivers [electrical_drivers]
+        puts "ECO              resize round $round: $resized cells resized, [llength $drivers] drivers still over a limit"
+        if {$resized == 0} {
+            break
+        }
+    }
+    # Timing repair runs only for the checks that fail, because a run with
+    # nothing failing still resizes cells on paths that meet, which on a
+    # routed database only adds nets to route again.
+    repair_design
+    if {$setup_failing > 0} {
+        repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    }
+    if {$hold_failing > 0} {
+        repair_hold 0
+    }
+
+    # Slew, capacitance and fanout after the last timing repair
+    repair_design
     detailed_placement
 
     set touched [dict create]
@@ -89,7 +187,7 @@ if {$failing > 0} {
 lassign $detail_layers bottom_layer top_layer
 tool_check_routing $report_dir/5_eco_drc_check.rpt
 set violations [drc_count $report_dir/5_eco_drc_check.rpt]
-for {set call 1} {($failing > 0 || $violations > 0) && $call <= $detail_route_calls} {incr call} {
+for {set call 1} {($repair || $violations > 0) && $call <= $detail_route_calls} {incr call} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $report_dir/5_eco_drc.rpt
     tool_check_routing $report_dir/5_eco_drc_check.rpt
@@ -104,3 +202,4 @@ save_stage 5_eco
 
 tool_extract_for_timing $rules
 report_scene_timing 5_eco
+puts "ECO              after repair: [failing_endpoints] failing endpoints, [llength [electrical_drivers]] drivers of nets over a limit"

@@ -1,0 +1,42 @@
+# =============================================================================
+# eco_faults.tcl    Routed database with a weak rebuffer, for the ECO
+# =============================================================================
+
+# Deliberate bad input for the ECO stage: the routed database of BUILD_DIR
+# with the buffer of largest fanout, outside the clock and scan enable
+# trees, turned into the delay cell HB1xp67, as setup repair did in run
+# r06. It is written as 5_route.odb of FAULT_DIR, where the ECO stage then
+# runs.
+
+source flow/settings.tcl
+load_libraries
+read_db $build_dir/5_route.odb
+
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chosen ""
+set chosen_loads 0
+foreach inst [$block getInsts] {
+    if {![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || $net eq $scan_enable} {
+        continue
+    }
+    set loads [llength [$net getITerms]]
+    if {$loads > $chosen_loads} {
+        set chosen $inst
+        set chosen_loads $loads
+    }
+}
+if {$chosen eq ""} {
+    error "no buffer found to spoil"
+}
+
+set old_master [[$chosen getMaster] getName]
+$chosen swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+puts "ECO fault        [$chosen getName] $old_master -> HB1xp67_ASAP7_75t_L, [expr {$chosen_loads - 1}] loads"
+
+file mkdir $::env(FAULT_DIR)
+write_db $::env(FAULT_DIR)/5_route.odb
