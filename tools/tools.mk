@@ -88,6 +88,7 @@ endef
 # Netlists run from X with the kit's cell models, without their timing.
 SIM_CHECK           = $(SIM) --seed $(SEED) --threads 4 --timescale 1ns/1ps
 SIM_NETLIST_OPTIONS = -nospecify
+SIM_DEFINE          = -D
 
 # $(1) bench top, $(2) sources and options, $(3) plusargs, $(4) log, $(5) the
 # bench's name in its verdict line, $(6) the first line of its table. A run
