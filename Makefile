@@ -127,7 +127,7 @@ sim:
 
 .PHONY: ci-bench ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
-ci: tools-present ci-bench place ci-equiv ci-early ci-floorplan ci-floorplan-bad
+ci: tools-present ci-bench check-lane-clock-bad place ci-equiv ci-early ci-floorplan ci-floorplan-bad
 	@echo "ci: all checks passed"
 
 ci-bench:
@@ -209,6 +209,7 @@ RESET_SOURCES    = $(wildcard sim/*.v) scripts/reset_x_tb.sv
 RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 
 .PHONY: checks check-clock check-cells check-scan check-reset-x
+.PHONY: check-lane-clock check-lane-clock-bad
 .PHONY: check-bad check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
 
 checks: check-clock check-cells check-scan check-reset-x
@@ -238,6 +239,22 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.
 check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
 	$(call check_sim_recipe,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES),,$(CHECK_DIR)/reset_x.log,reset X,Output )
 
+# The lane clock check of the bench looks inside the design, which the
+# sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
+LANE_DIR  = $(CHECK_DIR)/lane_clock
+LANE_RUNS = $(call design_field,[p.replace(" ", "~") for p in d["bench"]["plusargs"]])
+
+check-lane-clock: $(SIM_FILES)
+	mkdir -p $(LANE_DIR)
+	for run in $(LANE_RUNS); do \
+	    log=$(LANE_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' _).log; \
+	    $(SIM_CHECK) $(SIM_FILES) --top $(BENCH_TOP) $(SIM_DEFINE)LANE_WATCH $${run//\~/ } > $$log 2>&1 \
+	        || { tail -n 20 $$log; echo "lane clock: FAIL in $$run"; exit 1; }; \
+	    grep -q '^lane clock check on' $$log && grep -q '^BENCH PASS' $$log \
+	        || { echo "lane clock: no verdict in $$log"; exit 1; }; \
+	done
+	@echo "lane clock: PASS, $(words $(LANE_RUNS)) runs with the lane clock check"
+
 # ----------------------------------------------------------------------------
 # Project checks on deliberate bad inputs
 # ----------------------------------------------------------------------------
@@ -245,7 +262,7 @@ check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
 # Each check must pass on the design and fail on its bad input from
 # tests/cases/, for the reason that the input was spoiled for.
 
-check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
+check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad
 	@echo "check-bad: every check failed on its bad input, as it must"
 
 check-clock-bad: check-clock tests/cases/clock_faults.tcl
@@ -288,3 +305,19 @@ check-reset-x-bad: check-reset-x tests/cases/reset_x_unreset_valid.patch
 	    echo "check-reset-x-bad: the simulation passed a valid register without reset"; exit 1; fi
 	grep 'reset X: m_dec_tvalid unknown' $(CHECK_DIR)/reset_x_bad.log
 	@echo "check-reset-x-bad: the simulation failed on the register without reset, as it must"
+
+# Both lane clock faults stay unseen at the ports; each must fail the check.
+LANE_BAD_DIR = $(CHECK_DIR)/lane_clock_bad
+
+check-lane-clock-bad: check-lane-clock tests/cases/lane_clock_always_on.patch tests/cases/lane_clock_one_late.patch
+	for fault in always_on:'clock edge at' one_late:'allow'; do \
+	    name=$${fault%%:*}; says=$${fault#*:}; \
+	    rm -rf $(LANE_BAD_DIR)/$$name; mkdir -p $(LANE_BAD_DIR)/$$name; \
+	    cp -r rtl $(LANE_BAD_DIR)/$$name/; \
+	    patch -s -d $(LANE_BAD_DIR)/$$name -p1 < tests/cases/lane_clock_$$name.patch; \
+	    if $(SIM_CHECK) $(addprefix $(LANE_BAD_DIR)/$$name/,$(RTL_FILES)) $(wildcard sim/*.v) $(BENCH_FILES) \
+	        --top $(BENCH_TOP) $(SIM_DEFINE)LANE_WATCH +test=workload > $(LANE_BAD_DIR)/$$name.log 2>&1; then \
+	        echo "check-lane-clock-bad: the bench passed the lane clock fault $$name"; exit 1; fi; \
+	    grep -m 1 "$$says" $(LANE_BAD_DIR)/$$name.log || { echo "check-lane-clock-bad: $$name failed for another reason"; exit 1; }; \
+	done
+	@echo "check-lane-clock-bad: the bench failed on both lane clock faults, as it must"

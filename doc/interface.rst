@@ -273,6 +273,13 @@ The grouping depends on the list alone, so it is the same at any arrival
 timing. Each batch reads the planes for 80 cycles, and the batches of a CU
 follow one another without a gap.
 
+Each SATD lane has a clock gate of its own. A lane's clock runs only in the 80
+cycles of each batch in which the lane has an evaluation and in the six cycles
+after the last read of that batch, so a CU of B batches clocks a lane for at
+most 80 B + 6 cycles. Outside the first three ``clk`` edges after ``rst_n``
+falls, a lane clock runs only while some CU has ended its plane transfer and its
+decision is not yet valid on ``m_dec``.
+
 5. Timing of a CU
 =================
 
