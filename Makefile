@@ -209,10 +209,10 @@ RESET_SOURCES    = $(wildcard sim/*.v) scripts/reset_x_tb.sv
 RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 
 .PHONY: checks check-clock check-cells check-scan check-reset-x
-.PHONY: check-lane-clock check-lane-clock-bad
+.PHONY: check-lane-clock check-lane-clock-bad check-scan-enable check-scan-enable-bad
 .PHONY: check-bad check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
 
-checks: check-clock check-cells check-scan check-reset-x
+checks: check-clock check-cells check-scan check-reset-x check-scan-enable
 	@echo "checks: all project checks passed"
 
 check-clock: $(CLOCK_DB) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -239,6 +239,20 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.
 check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
 	$(call check_sim_recipe,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES),,$(CHECK_DIR)/reset_x.log,reset X,Output )
 
+# Sign-off holds scan_en in shift mode; its tree is timed here, at both
+# corners, against the shift period.
+SCAN_EN_DB   ?= $(CELL_DB)
+SCAN_EN_SPEF ?= $(basename $(SCAN_EN_DB)).spef
+
+check-scan-enable: $(SCAN_EN_DB) $(SCAN_EN_SPEF) scripts/check_scan_enable.tcl $(SDC_SHIFT)
+	for corner in ss ff; do \
+	    CORNER=$$corner SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(PNR_COMMAND) \
+	        scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable_$$corner.log 2>&1; status=$$?; \
+	    sed -n '/^Scan enable timing/,$$p' $(CHECK_DIR)/scan_enable_$$corner.log; \
+	    grep -q "^scan enable: PASS at $$corner" $(CHECK_DIR)/scan_enable_$$corner.log && [ $$status -eq 0 ] \
+	        || { echo "scan enable: FAIL at $$corner, see $(CHECK_DIR)/scan_enable_$$corner.log"; exit 1; }; \
+	done
+
 # The lane clock check of the bench looks inside the design, which the
 # sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
 LANE_DIR  = $(CHECK_DIR)/lane_clock
@@ -262,7 +276,7 @@ check-lane-clock: $(SIM_FILES)
 # Each check must pass on the design and fail on its bad input from
 # tests/cases/, for the reason that the input was spoiled for.
 
-check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad
+check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad check-scan-enable-bad
 	@echo "check-bad: every check failed on its bad input, as it must"
 
 check-clock-bad: check-clock tests/cases/clock_faults.tcl
@@ -321,3 +335,11 @@ check-lane-clock-bad: check-lane-clock tests/cases/lane_clock_always_on.patch te
 	    grep -m 1 "$$says" $(LANE_BAD_DIR)/$$name.log || { echo "check-lane-clock-bad: $$name failed for another reason"; exit 1; }; \
 	done
 	@echo "check-lane-clock-bad: the bench failed on both lane clock faults, as it must"
+
+check-scan-enable-bad: check-scan-enable tests/cases/scan_enable_faults.tcl
+	if CORNER=ss FAULTS=tests/cases/scan_enable_faults.tcl SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) \
+	    $(PNR_COMMAND) scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable_bad.log 2>&1; then \
+	    echo "check-scan-enable-bad: the check passed a late and cut scan enable"; exit 1; fi
+	grep '^FAIL  setup: [0-9]* endpoints fail' $(CHECK_DIR)/scan_enable_bad.log
+	grep '^FAIL  setup: scan_en reaches' $(CHECK_DIR)/scan_enable_bad.log
+	@echo "check-scan-enable-bad: the check failed on the late and cut scan enable, as it must"

@@ -24,10 +24,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# The scan enable is not held by case analysis here. It is timed as an input
-# on clk with the 4.0 ns port budget below, so that a change of scan_en
-# reaches every scan mux and clock gate test enable within one shift period,
-# and its buffer tree is repaired to the slew limits like any other net.
+# Shift mode holds the scan enable high, so every flop takes its scan input
+# and every clock gate is open. Timed here, scan_en would cross from clk to
+# the 154 flops of chain 8 on apb_clk with its 4.0 ns budget, which no bound
+# of at most 1.0 ns on a crossing can hold. Its tree is timed against one
+# shift period by the project's scan enable check instead.
+set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -91,20 +93,6 @@ set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 # left out because the synchronizer samples the level at any edge.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
-
-# ----------------------------------------------------------------------------
-# Scan enable on apb_clk
-# ----------------------------------------------------------------------------
-
-# scan_en also reaches the scan muxes of chain 8 on apb_clk. There it is timed
-# with the same budget from the edge of apb_clk. Its arrival on clk at the
-# apb_clk flops, and on apb_clk at the clk flops, is the same change of the
-# one port seen from the other clock, so those two are not timed.
-set outside [at_mean_arrival apb_clk]
-set_input_delay {*}$outside -add_delay -min 0    [get_ports scan_en]
-set_input_delay {*}$outside -add_delay -max 4000 [get_ports scan_en]
-set_false_path -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and apb_clk

@@ -1,0 +1,94 @@
+# ============================================================================
+# check_scan_enable.tcl    Scan enable tree timed against the shift period
+# ============================================================================
+
+# Sign-off's shift mode holds scan_en at 1. Here the shift constraints are
+# read without that case analysis: scan_en is an input on clk with its
+# 4.0 ns budget, and its way to the 154 flops of chain 8 on apb_clk is
+# bounded by the rest of the 10 ns shift period, 6.0 ns from the port.
+
+source flow/settings.tcl
+
+set corner $::env(CORNER)
+set libs [expr {$corner eq "ss" ? $slow_libs : $fast_libs}]
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $::env(SCAN_EN_DB)
+set ::clock_tree_built 1
+read_sdc $sdc_shift
+read_spef $::env(SCAN_EN_SPEF)
+
+unset_case_analysis [get_ports scan_en]
+set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
+
+if {[info exists ::env(FAULTS)]} {
+    source $::env(FAULTS)
+}
+
+# -----------------------------------------------------------------------------
+# Endpoints of scan_en
+# -----------------------------------------------------------------------------
+
+# Every scan flop and every clock gate has a scan enable pin on the tree.
+set expected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match ICG* $master]} {
+        incr expected
+    }
+}
+
+# Hold is not checked between the clocks, so chain 8 has no hold endpoint.
+set chain8 [llength [all_registers -clock apb_clk]]
+set reached [dict create setup $expected hold [expr {$expected - $chain8}]]
+
+set faults {}
+set lines {}
+foreach {delay check} {max setup min hold} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    set count [llength $paths]
+    set worst 1e9
+    set failing 0
+    set latest 0.0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            incr failing
+        }
+        set latest [expr {max($latest, [get_property $path arrival])}]
+    }
+    if {$count != [dict get $reached $check]} {
+        lappend faults "$check: scan_en reaches $count endpoints, expected [dict get $reached $check]"
+    }
+    if {$count > 0 && $failing > 0} {
+        lappend faults [format "%s: %d endpoints fail, worst %.1f ps" $check $failing $worst]
+    }
+    lappend lines [format "%-2s %-5s %6d endpoints  worst slack %8.1f ps  latest arrival %7.1f ps  failing %d" \
+        $corner $check $count [expr {$count ? $worst : 0.0}] $latest $failing]
+}
+
+# Slew on the scan enable tree, now that it switches
+with_output_to_variable text {
+    report_check_types -max_slew -violators
+}
+set slew_violators [regexp -all -line {\(VIOLATED\)} $text]
+if {$slew_violators > 0} {
+    lappend faults "$slew_violators pins over their slew limit"
+}
+lappend lines [format "%-2s slew  %6d pins over their slew limit" $corner $slew_violators]
+
+puts "Scan enable timing of $::env(SCAN_EN_DB)"
+foreach line $lines {
+    puts $line
+}
+foreach fault $faults {
+    puts "FAIL  $fault"
+}
+if {[llength $faults] > 0} {
+    puts "scan enable: FAIL at $corner"
+    exit 1
+}
+puts "scan enable: PASS at $corner"
