@@ -178,6 +178,18 @@ power-sources: $(FLOW_DIR)/6_final.def scripts/bump_sources.py
 	    || { echo "power-sources: $(POWER_SOURCES) differs from the one generated from $<"; exit 1; }
 .PHONY: power-sources
 
+# Sensitivity of the IR drop to the feed: the same run of the power and IR
+# checks with every other column of bump sites left out. Outside sign-off.
+COARSE_DIR := $(FLOW_DIR)/coarse_feed
+
+ir-coarse-feed: $(FLOW_DIR)/6_final.def scripts/bump_sources.py
+	mkdir -p $(COARSE_DIR)
+	python3 scripts/bump_sources.py $< $(COARSE_DIR)/rdo_top.power.toml --every-other-column
+	sed 's|"$(POWER_SOURCES)"|"$(COARSE_DIR)/rdo_top.power.toml"|' $(CONFIG) > $(COARSE_DIR)/rdo_top.toml
+	grep -q '$(COARSE_DIR)/rdo_top.power.toml' $(COARSE_DIR)/rdo_top.toml
+	signoff run $(COARSE_DIR)/rdo_top.toml -j 4 --only power,ir --out $(COARSE_DIR)/signoff
+.PHONY: ir-coarse-feed
+
 PICTURE_STAGE ?= 3_place
 
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).def
