@@ -125,12 +125,12 @@ pitch, 28 feed points a net) and with every other column of sites left out
 80.3 mW on the workload, of which the SRAMs take 60.0 mW (estimates, from
 typical-only SRAM views).
 
-=======================  ===============  ===============
-Feed                     VDD              VSS
-=======================  ===============  ===============
-40 um, 28 points a net   1.98% (13.8 mV)  1.66% (11.6 mV)
-80 um columns, 16 points 3.23% (22.6 mV)  3.22% (22.5 mV)
-=======================  ===============  ===============
+===========================  ===============  ===============
+Feed                         VDD              VSS
+===========================  ===============  ===============
+40 um, 28 points a net       1.98% (13.8 mV)  1.66% (11.6 mV)
+80 um columns, 16 points     3.23% (22.6 mV)  3.22% (22.5 mV)
+===========================  ===============  ===============
 
 The block's drop therefore depends on the 40 um feed, and the integration
 notes state it as a requirement on the SoC.
