@@ -159,13 +159,14 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 # ----------------------------------------------------------------------------
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
-# run on the final layout after the sign-off command, also when it fails,
-# and the target fails if either does.
+# and the hand-off views with their checks follow the sign-off command on
+# the final layout, also when it fails, and the target fails if any does.
 signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
 	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) views check-views SIGNOFF_RUN=build/signoff/$(notdir $(basename $(CONFIG))) || status=1; \
 	exit $$status
 
 # The IR feed points are generated from the final DEF. Sign-off reads the
@@ -199,6 +200,176 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CI_DIR)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of the final layout for chip integration. The router writes the
+# layout, netlists, parasitics and abstract, and a timing model for each
+# corner in a session of its own. OpenROAD writes the stand-alone
+# constraints, because it times a budget with a reference pin as sign-off
+# does. SIGNOFF_RUN=DIR compares the constraints with that sign-off run's
+# slacks too, on its own netlist and parasitics.
+
+VIEWS_DIR      = $(FLOW_DIR)/views
+VIEW_WORK_DIR  = $(FLOW_DIR)/views_work
+VIEW_CHECK_DIR = $(CHECK_DIR)/views
+VIEW_BAD_DIR   = $(CHECK_DIR)/views_bad
+VIEW_CORNERS  := ss ff
+VIEW_MODES    := func shift
+SRAM_MASTERS  := fakeram_256x64 fakeram7_128x64
+SIGNOFF_RUN   ?=
+OPENROAD       = BUILD_DIR=$(FLOW_DIR) openroad -no_splash -no_init -exit -threads 4
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rdo_top.gds rdo_top.lef rdo_top.v rdo_top.pg.v \
+             $(foreach corner,$(VIEW_CORNERS),rdo_top_$(corner).spef rdo_top_$(corner).lib) \
+             $(foreach mode,$(VIEW_MODES),rdo_top_$(mode).sdc) rdo_top_func_model.sdc)
+
+VIEW_SPEF_CHECKS    := $(addprefix check-views-spef-,$(VIEW_CORNERS))
+VIEW_LIBERTY_CHECKS := $(addprefix check-views-liberty-,$(VIEW_CORNERS))
+VIEW_SDC_CHECKS     := $(foreach mode,$(VIEW_MODES),$(addprefix check-views-sdc-$(mode)-,$(VIEW_CORNERS)))
+
+.PHONY: views check-views check-views-gds check-views-lef check-views-netlist
+.PHONY: check-views-spef check-views-liberty check-views-sdc
+.PHONY: $(VIEW_SPEF_CHECKS) $(VIEW_LIBERTY_CHECKS) $(VIEW_SDC_CHECKS)
+.PHONY: views-bad views-bad-gds views-bad-lef views-bad-netlist views-bad-spef
+.PHONY: views-bad-liberty views-bad-sdc
+
+views: $(VIEW_FILES)
+
+# The abstract is written last, so it stands for all that the session writes.
+$(VIEWS_DIR)/rdo_top.lef: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds \
+        flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl
+	rm -rf $(VIEWS_DIR) $(VIEW_WORK_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(call pnr_recipe,flow/views.tcl,$(VIEW_WORK_DIR)/views.log)
+
+$(VIEWS_DIR)/rdo_top.gds $(VIEWS_DIR)/rdo_top.v $(VIEWS_DIR)/rdo_top.pg.v \
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rdo_top_$(corner).spef): $(VIEWS_DIR)/rdo_top.lef
+
+$(VIEW_WORK_DIR)/arrivals_%.txt: $(VIEWS_DIR)/rdo_top.lef flow/views_sdc.tcl $(SDC_FUNC)
+	mkdir -p $(VIEW_WORK_DIR)
+	STEP=arrivals CORNER=$* $(OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK_DIR)/arrivals_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEW_WORK_DIR)/arrivals_$*.log; exit 1; }
+
+# The model constraints are written last.
+$(VIEWS_DIR)/rdo_top_func_model.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK_DIR)/arrivals_$(corner).txt) \
+        flow/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	STEP=write $(OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK_DIR)/sdc.log 2>&1 \
+	    || { tail -n 20 $(VIEW_WORK_DIR)/sdc.log; exit 1; }
+	grep '^Reference' $(VIEW_WORK_DIR)/sdc.log
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/rdo_top_$(mode).sdc): $(VIEWS_DIR)/rdo_top_func_model.sdc
+
+$(VIEWS_DIR)/rdo_top_%.lib: $(VIEWS_DIR)/rdo_top_func_model.sdc $(VIEWS_DIR)/rdo_top_%.spef flow/views_liberty.tcl
+	$(call pnr_recipe,flow/views_liberty.tcl,$(VIEW_WORK_DIR)/liberty_$*.log,CORNER=$*)
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+# $(1) command, $(2) log, $(3) the first line of its report. A check passes
+# only with exit 0 and its PASS verdict line.
+define view_check
+	mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1; status=$$?; \
+	sed -n '/^$(3)/,$$p' $(2); \
+	grep -q '^$(3)' $(2) || tail -n 20 $(2); \
+	[ $$status -eq 0 ] && grep -q 'view.*: PASS$$' $(2)
+endef
+
+check-views: check-views-gds check-views-lef check-views-netlist check-views-spef \
+        check-views-liberty check-views-sdc
+	@echo "check-views: every view passed its check"
+
+check-views-gds: views scripts/check_views_gds.py
+	$(call view_check,$(PYTHON_EXE) scripts/check_views_gds.py $(VIEWS_DIR)/rdo_top.gds \
+	    $(FLOW_DIR)/6_final.def --black-boxes $(SRAM_MASTERS),$(VIEW_CHECK_DIR)/gds.log,Layout )
+
+check-views-lef: views scripts/check_views_lef.tcl
+	$(call view_check,VIEWS_DIR=$(VIEWS_DIR) $(PNR_COMMAND) scripts/check_views_lef.tcl,$(VIEW_CHECK_DIR)/lef.log,Abstract )
+
+check-views-netlist: views scripts/check_views_netlist.tcl
+	$(call view_check,BUILD_DIR=$(FLOW_DIR) tclsh scripts/check_views_netlist.tcl \
+	    $(VIEWS_DIR)/rdo_top.v $(VIEWS_DIR)/rdo_top.pg.v,$(VIEW_CHECK_DIR)/netlist.log,Supply netlist)
+
+check-views-spef: $(VIEW_SPEF_CHECKS)
+
+$(VIEW_SPEF_CHECKS): check-views-spef-%: views scripts/check_views_spef.tcl
+	$(call view_check,VIEWS_DIR=$(VIEWS_DIR) CORNER=$* $(PNR_COMMAND) scripts/check_views_spef.tcl,$(VIEW_CHECK_DIR)/spef_$*.log,Parasitics )
+
+# The flat layout's port slacks first, then the model's against them.
+check-views-liberty: $(VIEW_LIBERTY_CHECKS)
+
+$(VIEW_LIBERTY_CHECKS): check-views-liberty-%: views scripts/check_views_liberty.tcl
+	$(call pnr_recipe,scripts/check_views_liberty.tcl,$(VIEW_CHECK_DIR)/liberty_flat_$*.log,VIEWS_DIR=$(VIEWS_DIR) CORNER=$* ROLE=flat PORT_TABLE=$(VIEW_CHECK_DIR)/liberty_ports_$*.txt)
+	$(call view_check,VIEWS_DIR=$(VIEWS_DIR) CORNER=$* ROLE=model PORT_TABLE=$(VIEW_CHECK_DIR)/liberty_ports_$*.txt \
+	    $(PNR_COMMAND) scripts/check_views_liberty.tcl,$(VIEW_CHECK_DIR)/liberty_$*.log,Liberty model)
+
+# The project's constraints first, then the hand-off file against them.
+check-views-sdc: $(VIEW_SDC_CHECKS)
+
+view_mode     = $(word 1,$(subst -, ,$(1)))
+view_corner   = $(word 2,$(subst -, ,$(1)))
+sdc_check_env = VIEWS_DIR=$(VIEWS_DIR) MODE=$(call view_mode,$(1)) CORNER=$(call view_corner,$(1)) \
+                SLACK_TABLE=$(VIEW_CHECK_DIR)/sdc_slacks_$(1).txt \
+                $(if $(SIGNOFF_RUN),VIEW_NETLIST=$(SIGNOFF_RUN)/layout/final.v SIGNOFF_REPORT=$(SIGNOFF_RUN)/report.json \
+                VIEW_SPEF=$(SIGNOFF_RUN)/parasitics/$(shell echo $(call view_corner,$(1)) | tr a-z A-Z).spef)
+
+$(VIEW_SDC_CHECKS): check-views-sdc-%: views scripts/check_views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(call sdc_check_env,$*) ROLE=project $(OPENROAD) scripts/check_views_sdc.tcl \
+	    > $(VIEW_CHECK_DIR)/sdc_project_$*.log 2>&1 || { tail -n 20 $(VIEW_CHECK_DIR)/sdc_project_$*.log; exit 1; }
+	$(call view_check,$(call sdc_check_env,$*) ROLE=handoff $(OPENROAD) scripts/check_views_sdc.tcl,$(VIEW_CHECK_DIR)/sdc_$*.log,Hand-off constraints)
+
+# ----------------------------------------------------------------------------
+# Checks of the views on deliberate bad inputs
+# ----------------------------------------------------------------------------
+
+# $(1) command, $(2) log, $(3) lines that the report must hold, as extended
+# regular expressions without spaces, $(4) what was spoiled.
+define view_bad
+	mkdir -p $(dir $(2))
+	if $(1) > $(2) 2>&1; then echo "$@: the check passed $(4)"; exit 1; fi
+	$(foreach line,$(3),grep -E '$(line)' $(2) || { echo "$@: no line $(line) in $(2)"; exit 1; };)
+	@echo "$@: the check failed on $(4), as it must"
+endef
+
+views-bad: views-bad-gds views-bad-lef views-bad-netlist views-bad-spef views-bad-liberty views-bad-sdc
+	@echo "views-bad: every view check failed on its bad input, as it must"
+
+views-bad-gds: views tests/cases/views_gds_faults.py
+	mkdir -p $(VIEW_BAD_DIR)
+	$(PYTHON_EXE) tests/cases/views_gds_faults.py $(VIEWS_DIR)/rdo_top.gds $(VIEW_BAD_DIR)/rdo_top.gds
+	$(call view_bad,$(PYTHON_EXE) scripts/check_views_gds.py $(VIEW_BAD_DIR)/rdo_top.gds $(FLOW_DIR)/6_final.def \
+	    --black-boxes $(SRAM_MASTERS),$(VIEW_BAD_DIR)/gds.log,^FAIL[[:space:]]+instances ^FAIL[[:space:]]+cells,a layout without an SRAM and a cell layout)
+
+views-bad-lef: views tests/cases/views_lef_faults.tcl
+	mkdir -p $(VIEW_BAD_DIR)
+	tclsh tests/cases/views_lef_faults.tcl $(VIEWS_DIR)/rdo_top.lef $(VIEW_BAD_DIR)/rdo_top.lef
+	$(call view_bad,VIEWS_DIR=$(VIEWS_DIR) VIEW_LEF=$(VIEW_BAD_DIR)/rdo_top.lef $(PNR_COMMAND) scripts/check_views_lef.tcl,$(VIEW_BAD_DIR)/lef.log,^FAIL[[:space:]]+sides ^FAIL[[:space:]]+layers ^FAIL[[:space:]]+supplies,an abstract with a pin on the wrong edge and layer and no VSS strap on M8)
+
+views-bad-netlist: views tests/cases/views_netlist_faults.tcl
+	mkdir -p $(VIEW_BAD_DIR)
+	tclsh tests/cases/views_netlist_faults.tcl $(VIEWS_DIR)/rdo_top.pg.v $(VIEW_BAD_DIR)/rdo_top.pg.v
+	$(call view_bad,BUILD_DIR=$(FLOW_DIR) tclsh scripts/check_views_netlist.tcl $(VIEWS_DIR)/rdo_top.v $(VIEW_BAD_DIR)/rdo_top.pg.v,$(VIEW_BAD_DIR)/netlist.log,^FAIL[[:space:]]+instances ^FAIL[[:space:]]+connections ^FAIL[[:space:]]+supplies,a supply netlist without an SRAM and a VSS pin and with a moved input)
+
+views-bad-spef: views tests/cases/views_spef_faults.tcl
+	mkdir -p $(VIEW_BAD_DIR)
+	tclsh tests/cases/views_spef_faults.tcl $(VIEWS_DIR)/rdo_top_ss.spef $(VIEW_BAD_DIR)/rdo_top_ss.spef
+	$(call view_bad,VIEWS_DIR=$(VIEWS_DIR) CORNER=ss VIEW_SPEF=$(VIEW_BAD_DIR)/rdo_top_ss.spef $(PNR_COMMAND) scripts/check_views_spef.tcl,$(VIEW_BAD_DIR)/spef.log,^FAIL[[:space:]]+annotation,parasitics without every 50th net)
+
+views-bad-liberty: check-views-liberty-ff tests/cases/views_liberty_faults.tcl
+	$(call pnr_recipe,tests/cases/views_liberty_faults.tcl,$(VIEW_BAD_DIR)/liberty_model.log,VIEWS_DIR=$(VIEWS_DIR) FAULT_MODEL=$(VIEW_BAD_DIR)/rdo_top_ff.lib)
+	$(call view_bad,VIEWS_DIR=$(VIEWS_DIR) CORNER=ff ROLE=model MODEL=$(VIEW_BAD_DIR)/rdo_top_ff.lib PORT_TABLE=$(VIEW_CHECK_DIR)/liberty_ports_ff.txt \
+	    $(PNR_COMMAND) scripts/check_views_liberty.tcl,$(VIEW_BAD_DIR)/liberty.log,^FAIL[[:space:]]+setup ^FAIL[[:space:]]+clock-output,an FF model with SS delays)
+
+views-bad-sdc: check-views-sdc-func-ss tests/cases/views_sdc_faults.tcl
+	mkdir -p $(VIEW_BAD_DIR)
+	tclsh tests/cases/views_sdc_faults.tcl $(VIEWS_DIR)/rdo_top_func.sdc $(VIEW_BAD_DIR)/rdo_top_func.sdc
+	$(call view_bad,$(call sdc_check_env,func-ss) ROLE=handoff HANDOFF_SDC=$(VIEW_BAD_DIR)/rdo_top_func.sdc $(OPENROAD) \
+	    scripts/check_views_sdc.tcl,$(VIEW_BAD_DIR)/sdc.log,^FAIL[[:space:]]+input_setup ^FAIL[[:space:]]+output_setup,constraints with a wrong input budget and outputs without their reference)
 
 # ============================================================================
 # Project checks

@@ -37,27 +37,110 @@ to send a decision at most 190 cycles after the first candidate beat of a CU
 whose planes are loaded and whose candidates are free of bank conflicts. Mode
 decision is built around that figure.
 
+Both instances are placed in the block's own orientation (R0), side by side
+or one above the other, each with its inputs facing the motion search on
+the west and its decision facing mode decision on the east. Mirroring about
+the vertical axis would put the stream pins on the wrong side, and
+mirroring about the horizontal axis would move the APB, scan and clock pins
+to the south edge and the block's M9 straps off the bump sites of section 7.
+One abstract, one timing model and one IR result therefore serve both
+instances.
+
 2. Hand-off views
 =================
 
-The project's Makefile builds every view from the checkout. The views are
-listed in the following table.
+The hand-off views are written from the final layout into
+``build/flow/views`` by ``make views``, which ``make signoff`` runs after
+the sign-off command, and ``make check-views`` checks each one. The views
+are listed in the following table. The clock report is
+``doc/clock_report.rst``.
 
-=============  ===============================================================
-View           Content
-=============  ===============================================================
-GDS            full layout, merged with the macros' layouts
-LEF            abstract for the top-level floorplan: outline, pins on their
-               edges and layers, obstructions, supply pins on M9
-Liberty        timing model of the block, one file for each corner, slow
-               (SS, 0.63 V, 100 C) and fast (FF)
-netlist        final Verilog netlist, with the scan chains stitched
-SPEF           parasitics extracted from the final layout
-SDC            one file for each mode, functional (``func``) and scan shift
-               (``shift``)
-clock report   insertion delay and skew for the flops and for the SRAM clock
-               pins, separately and together, at each corner
-=============  ===============================================================
+======================  ================================================================
+File                    Content
+======================  ================================================================
+rdo_top.gds             final layout; the 20 SRAM macros are black boxes, empty cells
+                        placed as in the DEF, whose outline and pins are those of their
+                        LEF
+rdo_top.lef             abstract: outline, signal pins, M1 to M7 obstructions, VDD and
+                        VSS pins on the M8 and M9 straps
+rdo_top.v               final netlist, without taps, fill and decaps
+rdo_top.pg.v            netlist with supply pins for LVS, holding every cell of the layout
+rdo_top_ss.spef,        parasitics for SS and FF
+rdo_top_ff.spef
+rdo_top_func.sdc,       stand-alone constraints of each mode, in ps and fF
+rdo_top_shift.sdc
+rdo_top_ss.lib,         timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+rdo_top_ff.lib
+rdo_top_func_model.sdc  constraints that the timing models were written from
+======================  ================================================================
+
+2.1 Layout, netlists, parasitics and abstract
+---------------------------------------------
+
+The router reads ``6_final.odb`` in one session. The layout and the plain
+netlist are copies of ``6_final.gds`` and ``6_final.v``. The supply netlist
+is written with the supply connections of every instance. The kit's
+extraction rules hold one RC corner only, with no maximum or minimum RC, so
+the SS and FF files hold the same extraction. The abstract takes the
+router's abstract of the block. Its obstructions are kept on M1 to M7, cut
+to the outline and clear of each signal pin by the layer's spacing, and its
+supply pins are the M8 and M9 straps, where the SoC grid lands.
+
+2.2 Constraints
+---------------
+
+The port budgets of the project's constraints count from the mean clock
+arrival at the registers, which the sign-off procedures find at each corner.
+OpenROAD times the final netlist at SS and at FF as sign-off does, and
+records the arrival at every register and the register that sign-off takes.
+Each hand-off file names one reference register for each clock, the one
+whose early and late arrivals come closest to those of sign-off's register
+at both corners, and its header gives the mean and the arrivals at each
+corner. Every other command stands as in the project's file, with variables
+replaced by their values and without the sourced procedures. OpenROAD
+writes these files rather than the router, whose timing of a budget with a
+reference pin put output slack 36 ps off sign-off.
+
+2.3 Timing models
+-----------------
+
+Each model is written in a session of its own with that corner's libraries
+alone, from the functional constraints without a driving cell on the clock
+ports. The setup and hold arcs hold the functional derates. The delay arcs
+hold none and take the SoC's cell derate. Neither holds clock uncertainty.
+
+2.4 Checks
+----------
+
+Each check prints a PASS or FAIL line for each item and a verdict line, and
+fails on a view that it cannot read. ``make views-bad`` runs each check on a
+spoiled copy of its view from ``tests/cases`` and requires it to fail. The
+checks are listed in the following table.
+
+=========  ====================================================================
+View       Check
+=========  ====================================================================
+GDS        one top cell ``rdo_top``, die area as in the DEF, the instances of
+           every master as in the DEF, a layout for every master but the SRAMs
+LEF        outline of the floorplan; a pin for each port of the netlist, with
+           ``s_*`` on the west edge, ``m_dec_*`` on the east edge and the APB,
+           scan, clock and reset ports on the north edge; west and east pins on
+           M4 or M6, north pins on M5 or M7, ``clk`` on M7; obstructions on M1
+           to M7 alone, clear of the pins; VDD and VSS straps on M8 and M9
+netlist    the supply netlist holds the ports, instances and signal
+           connections of the final netlist, besides only taps, fill and
+           decaps, and ties every instance to VDD and VSS
+SPEF       design name and units; every driver with a load annotated
+Liberty    each model in a wrapper against the flat netlist with the corner's
+           parasitics, under the same clocks, drivers, loads and derates: the
+           same ports timed, and the setup, hold and clock-to-output slack of
+           each port within 5 ps
+SDC        the final netlist and the corner's parasitics, once with the
+           project's constraints and once with the hand-off file: the worst
+           setup and hold slack, from the inputs and to the outputs, within
+           2 ps for each mode and corner, and against the sign-off run's
+           reported slacks
+=========  ====================================================================
 
 3. Clocks and resets
 ====================
@@ -110,6 +193,18 @@ After a reset the first CU uses the registers as they were when the first
 snapshot was copied. If software programs CTRL and LAMBDA after the reset ends,
 the candidate source is held back until 200 ns after the last write.
 
+The sequence from power-up is listed below.
+
+#. Run both clocks, hold ``rst_n`` and ``apb_rst_n`` low for at least 50 ns,
+   and release them in either order.
+#. Read INFO (0x008) for the lane count, if software needs it.
+#. Write LAMBDA (0x004), then CTRL (0x000) with the enables and MAX_MERGE
+   of 1 to 6.
+#. Wait 200 ns after the last write, then let the motion search start all
+   three streams at the first beat of one CU.
+#. Between pictures, write new settings at least 200 ns before the first
+   CU that must use them, and read the counters (0x010 to 0x01C) as needed.
+
 A counter read keeps ``apb_pready`` low for at most 200 ``clk`` cycles plus
 8 ``apb_clk`` cycles. It ends with ``apb_pslverr`` while the core is in reset.
 An access ends with ``apb_pslverr``, and changes nothing, when its address is
@@ -132,7 +227,12 @@ Chains   Clock        Flops a chain (est.)  Pins
 With ``scan_en`` high every chain shifts on each rising edge of its clock, at
 up to 100 MHz. Clock gates are transparent while ``scan_en`` is high.
 ``scan_en`` must be low in functional operation. After a shift the functional
-behaviour is undefined until both resets have been applied.
+behaviour is undefined until both resets have been applied. A change of
+``scan_en`` reaches every scan flop and clock gate within one shift period:
+it is timed as an input on ``clk`` with the 4.0 ns budget, and to chain 8 on
+``apb_clk`` within 6.0 ns from the pin, by the project's scan enable check on
+the final layout. The sign-off constraints hold it at 1 in shift mode,
+because their bound on a crossing between the clocks is 1.0 ns.
 
 6. Pins
 =======
@@ -161,18 +261,37 @@ the SoC routes no signal over the block.
 7. Power and IR drop
 ====================
 
-The block's grid ends in M8 and M9 straps, which the SoC feeds from its bumps.
-The IR analysis of the block assumes VDD and VSS bump sites on a 40 um grid,
-alternating along each row and column, each feeding every M9 strap of its own
-net under its pad. The pad is taken as 16 um wide. Over the first outline of
-280 x 140 um that gives 28 sites, 14 for each net. Each SRAM is counted at
-3 mW at 1 GHz. If the SoC places its bumps otherwise, the block's IR result
-does not hold and is rerun with the SoC's sites.
+The block's grid ends in M8 and M9 straps of VDD and VSS, with a strap of
+each net every 10 um on both layers, and the SoC feeds it from its bumps.
+The static drop of the block was computed with the feed below, which the
+SoC must therefore provide at these sites or more densely. Coordinates are
+in um from the block's lower left corner in its R0 orientation.
+
+======================  ====================================================
+Item                    Requirement
+======================  ====================================================
+bump sites              x = 20 + 40i (i = 0 to 6), y = 20 + 40j (j = 0 to 3)
+nets                    VDD and VSS in a checkerboard, VDD at (20, 20)
+sites per net           14
+connection              each site feeds every M9 strap of its net under a
+                        16 um pad, two straps a site, 28 feed points a net
+assumed ideal           each feed point, at the nominal supply
+SRAM power              3.0 mW per macro at 1 GHz
+======================  ====================================================
 
 The specification allows a static drop of 3% per rail. The drop in the SoC's
-supply up to the bump sites adds to the drop inside the block, so the 3% is
+supply up to the feed points adds to the drop inside the block, so the 3% is
 shared between the two levels. The block is designed for at most 2% from its
-feed points, and the SoC keeps its share within the other 1%.
+feed points, and the SoC keeps its share within the other 1%. The sign-off
+run r07 gave 1.98% on VDD and 1.66% on VSS with 80.3 mW on the workload, of
+which the SRAMs take 60.0 mW (estimates, since the SRAM views are typical
+only).
+
+The figure depends on the feed. With every other column of sites left out
+(``make ir-coarse-feed``, 16 feed points a net), the same run read 3.23% on
+VDD and 3.22% on VSS, over the whole limit. The VDD margin under the 2%
+share is small, so a SoC that cannot place its bumps as listed must rerun
+the block's IR check with its own sites.
 
 8. Port timing
 ==============
@@ -197,10 +316,39 @@ every port                          each clock   scan shift  input and output 4.
 A west input must therefore reach its pin no later than 450 ps after the clock
 edge reaches the block's port registers, and an east output is valid at its
 pin no later than 500 ps before the next such edge. The SoC balances its own
-tree to the block's insertion delay, which the clock report and the Liberty
-arcs give. Each input is timed with a BUFx4 driver and each output with a load
+tree to the block's insertion delay at the port registers, given in the
+following table from sign-off run r07. The hand-off constraints write each
+budget as a number and give these arrivals in their comments.
+
+===========  =============  =============  =============
+Clock        SS             TT             FF
+===========  =============  =============  =============
+``clk``      279.7 ps       206.8 ps       166.0 ps
+``apb_clk``  116.1 ps       84.8 ps        67.2 ps
+===========  =============  =============  =============
+
+The spread of the port registers around these means was 12.9 ps (run r07,
+limit 50 ps). Each input is timed with a BUFx4 driver and each output with a load
 of 5 fF.
 
 Hold at the west inputs and the spread of the port registers' clock arrivals
 around their mean are checked on the block after its clock tree, in the
 sign-off timing and the clock report.
+
+9. Estimates and unchecked items
+================================
+
+The following figures and checks of the delivered block rest on models or
+cover only part of it.
+
+* The SRAM views are typical only and serve both corners with a 10% derate.
+  Timing of paths through the SRAMs, the SRAM clock pins' insertion, lead and
+  skew, and the SRAM power and the IR drop are therefore estimates.
+* The SRAMs are black boxes in the GDS, drawn from their LEF. The kit's DRC
+  deck ran on 100 of the die's 496 windows, and LVS traced the metal to the
+  cells' pins, since the kit has no LVS deck and no device was extracted.
+* One set of RC rules serves the slow and the fast corner.
+* The proof that the final netlist matches the RTL is not complete: 2,756 of
+  52,153 compare points rest on 20,000 random cycles (run r07).
+* Scan enable is held by case analysis in the sign-off shift mode and timed
+  by the project's own check (section 5).
