@@ -133,9 +133,11 @@ The findings and their fixes are listed in the following table.
      - The SRAM clock pins are tree sinks with their own drivers, at least
        25 ps ahead of their own port registers at FF. The fallback is one
        delay cell per SRAM input.
-     - run r03: the SRAM clock leads its port registers by 27 to 33 ps at
-       FF; hold met at FF after routing; 258 of 1,479 SRAM inputs keep a
-       delay cell; clock report in ``doc/signoff_excerpts.rst``
+     - run r08: the SRAM clock leads its earliest port register by 14.7 to
+       33.9 ps at FF, four SRAMs under the 21 ps aimed at; SRAM input hold
+       met at FF (+3.5 ps, an estimate) with hold cells at 3.68% of cell
+       area; skew across flops and SRAM pins 65.5 ps at SS;
+       ``doc/clock_report.rst``
    * - R11
      - The middle third of the channel is 93 x 56 = 5,227 um2, and eight
        lanes of 4,160 um2 fill it to 80%.

@@ -282,14 +282,14 @@ SRAM power              3.0 mW per macro at 1 GHz
 The specification allows a static drop of 3% per rail. The drop in the SoC's
 supply up to the feed points adds to the drop inside the block, so the 3% is
 shared between the two levels. The block is designed for at most 2% from its
-feed points, and the SoC keeps its share within the other 1%. The sign-off
-run r07 gave 1.98% on VDD and 1.66% on VSS with 80.3 mW on the workload, of
-which the SRAMs take 60.0 mW (estimates, since the SRAM views are typical
-only).
+feed points, and the SoC keeps its share within the other 1%. The closing
+sign-off run r08 gave 1.98% on VDD and 1.66% on VSS with 80.4 mW on the
+workload, of which the SRAMs take 60.0 mW (estimates, since the SRAM views
+are typical only).
 
 The figure depends on the feed. With every other column of sites left out
-(``make ir-coarse-feed``, 16 feed points a net), the same run read 3.23% on
-VDD and 3.22% on VSS, over the whole limit. The VDD margin under the 2%
+(``make ir-coarse-feed``, 16 feed points a net), run r07 read 3.23% on VDD
+and 3.22% on VSS, over the whole limit. The VDD margin under the 2%
 share is small, so a SoC that cannot place its bumps as listed must rerun
 the block's IR check with its own sites.
 
@@ -317,18 +317,21 @@ A west input must therefore reach its pin no later than 450 ps after the clock
 edge reaches the block's port registers, and an east output is valid at its
 pin no later than 500 ps before the next such edge. The SoC balances its own
 tree to the block's insertion delay at the port registers, given in the
-following table from sign-off run r07. The hand-off constraints write each
+following table from the closing sign-off run r08. The hand-off constraints write each
 budget as a number and give these arrivals in their comments.
 
 ===========  =============  =============  =============
 Clock        SS             TT             FF
 ===========  =============  =============  =============
-``clk``      279.7 ps       206.8 ps       166.0 ps
-``apb_clk``  116.1 ps       84.8 ps        67.2 ps
+``clk``      279.8 ps       206.9 ps       166.0 ps
+``apb_clk``  115.4 ps       84.2 ps        66.9 ps
 ===========  =============  =============  =============
 
-The spread of the port registers around these means was 12.9 ps (run r07,
-limit 50 ps). Each input is timed with a BUFx4 driver and each output with a load
+The port registers lie within 10.9 ps of these means (run r08, limit
+50 ps). The worst hold slack inside the block at FF is +3.5 ps, at an SRAM
+input (run r08, an estimate). Flat timing of the SoC with the block's netlist
+can read inner hold paths a few ps worse than the block alone, so the SoC's
+flat timing must include them. Each input is timed with a BUFx4 driver and each output with a load
 of 5 fF.
 
 Hold at the west inputs and the spread of the port registers' clock arrivals
@@ -348,7 +351,7 @@ cover only part of it.
   deck ran on 100 of the die's 496 windows, and LVS traced the metal to the
   cells' pins, since the kit has no LVS deck and no device was extracted.
 * One set of RC rules serves the slow and the fast corner.
-* The proof that the final netlist matches the RTL is not complete: 2,756 of
-  52,153 compare points rest on 20,000 random cycles (run r07).
+* The proof that the final netlist matches the RTL is not complete: 2,751 of
+  52,153 compare points rest on 20,000 random cycles (run r08).
 * Scan enable is held by case analysis in the sign-off shift mode and timed
   by the project's own check (section 5).

@@ -476,7 +476,13 @@ SRAM gives it up, as section 9.1 shows. The skew limit of 80 ps across flops
 and SRAM pins is shared as 40 ps of SRAM lead at SS and 40 ps of spread among
 the flops. The insertion delay of the flops is expected at about 300 to 320 ps
 (est.) against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
-If the schedule cannot be held, the fallback is one delay cell per SRAM input.
+The project holds the skew across flops and SRAM pins to 70 ps at SS and
+FF, keeping 10 ps of the limit for the difference between the clock-tree
+stage's estimate and the extracted layout (13 ps in run r07). As built
+(run r08), the leads at FF are 14.7 to 33.9 ps, four SRAMs lie under the
+21 ps needed and hold repair pads their inputs, the flops spread by 29.6 ps
+at SS, and the skew across flops and SRAM pins is 65.5 ps at SS and 43.5 ps
+at FF. If the schedule cannot be held, the fallback is one delay cell per SRAM input.
 That is 19 x 74 + 73 = 1,479 cells of 0.058 um2, about 86 um2 or 1.3% of the
 cell area.
 

@@ -22,6 +22,7 @@ r05     b686797     route, IR   +20.3          0         +7.4     0         0   
 r06     b686797     sign-off    +26.0          0         +6.5     0         0     12,450
 r07     1df6fdd     sign-off    +47.2          0         +5.7     0         0     12,567
                     (part)
+r08     1f81167     sign-off    +44.8          0         +3.5     0         0     12,539
 ======  ==========  ==========  =============  ========  =======  ========  ====  ======
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
@@ -41,11 +42,14 @@ The records are:
 * ``r05_grid_rework.rst``: where the IR drop builds up, the M8 and M9
   rework, and the power and IR checks on the rebuilt layout.
 * ``r06_second_signoff.rst``: the second whole sign-off run, which fails
-  only on slew; ``signoff.csv`` held its recorded figures until run r08.
+  only on slew.
 * ``r07_flow_closure.rst``: the causes and fixes of the slew failure and
   the thin skew margin, three forms of the scan enable constraints, the
   first run of the ECO stage's repair branch and the IR drop with a
   coarser feed.
+* ``r08_closing_signoff.rst``: the closing whole sign-off run, SIGNOFF
+  PASS, with the project checks and the hand-off views; ``signoff.csv``
+  holds its recorded figures.
 
 Run r07 ran the sign-off command's layout, logic and timing checks alone;
 its figures are the command's. The message of commit e1c9123 quotes a
