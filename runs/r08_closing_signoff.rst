@@ -115,12 +115,16 @@ stand-alone constraints of shift mode failed their check, which stopped
 
 The project's own shift constraints, read in the same plain timing session,
 miss sign-off's hold at SS by 8.05 ps as well, so the session does not time
-shift mode as sign-off does. The likely cause, not confirmed in this run, is
-that OpenSTA passes no clock edge through a clock gate whose test enable is
-held at 1, so in shift mode the registers behind the 44 lane and unit clock
-gates are left untimed and the mean clock arrival is taken over the rest.
-Sign-off's worst shift hold path ends at such a register. The views were
-written and are delivered, and this check stays open.
+shift mode as sign-off does. The cause was confirmed after the run in an
+OpenROAD session on the run's netlist and SS parasitics: with the functional
+constraints, the hold path of sign-off's worst endpoint
+``u_arbiter.copy_sel[2][1]$_DFF_P_/SI`` has 19.27 ps of slack, equal to
+sign-off; with the shift constraints its clock pin gets no rising ``clk``
+edge and no hold path is found. OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1, so in shift mode the registers behind
+the clock gates are untimed, and the mean clock arrival is taken over the
+rest. A SoC that times the block in shift mode with OpenSTA meets the same
+limit. The views were written and are delivered, and this check stays open.
 
 5. Compared with run r06
 ========================
