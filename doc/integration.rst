@@ -355,3 +355,9 @@ cover only part of it.
   52,153 compare points rest on 20,000 random cycles (run r08).
 * Scan enable is held by case analysis in the sign-off shift mode and timed
   by the project's own check (section 5).
+* OpenSTA passes no clock edge through a clock gate whose test enable is
+  held at 1, so a plain OpenSTA session with the shift constraints, the
+  hand-off file among them, leaves the registers behind the clock gates
+  untimed. Their shift-mode timing is that of the block's sign-off (hold
+  +19.3 ps at SS, +3.5 ps at FF, run r08), and the check of the hand-off
+  shift constraints fails for this reason.
