@@ -39,6 +39,24 @@ if {$role eq "project"} {
 if {![file exists $sdc]} {
     error "no constraints $sdc"
 }
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, so with scan_en held in shift mode the registers behind the gates
+# would be untimed here, while sign-off times them. In shift mode the
+# constant on scan_en is put on the scan flops' enables alone, for both
+# files, which leaves the gates clocked as sign-off has them.
+if {$mode eq "shift"} {
+    rename set_case_analysis set_case_analysis_of_sdc
+    proc set_case_analysis {value objects} {
+        if {[llength $objects] == 1 && [get_name $objects] eq "scan_en"
+            && [llength [get_ports -quiet scan_en]] == 1} {
+            set flops [get_cells -filter "ref_name =~ SDF*"]
+            set objects [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+            puts "Scan enable      held at $value on [llength $objects] scan flop enables"
+        }
+        set_case_analysis_of_sdc $value $objects
+    }
+}
 read_sdc $sdc
 
 # ----------------------------------------------------------------------------
