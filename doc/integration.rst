@@ -358,6 +358,8 @@ cover only part of it.
 * OpenSTA passes no clock edge through a clock gate whose test enable is
   held at 1, so a plain OpenSTA session with the shift constraints, the
   hand-off file among them, leaves the registers behind the clock gates
-  untimed. Their shift-mode timing is that of the block's sign-off (hold
-  +19.3 ps at SS, +3.5 ps at FF, run r08), and the check of the hand-off
-  shift constraints fails for this reason.
+  untimed. A SoC that times the block in shift mode with OpenSTA must put
+  the constant of ``scan_en`` on the scan flops' ``SE`` pins alone, as the
+  check of the hand-off constraints does. With that, the hand-off shift
+  constraints give sign-off's hold slack (+19.3 ps at SS, +3.5 ps at FF,
+  run r08).
