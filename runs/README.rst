@@ -23,6 +23,7 @@ r06     b686797     sign-off    +26.0          0         +6.5     0         0   
 r07     1df6fdd     sign-off    +47.2          0         +5.7     0         0     12,567
                     (part)
 r08     1f81167     sign-off    +44.8          0         +3.5     0         0     12,539
+r09     1f81167     release     +44.8          0         +3.5     0         0     12,539
 ======  ==========  ==========  =============  ========  =======  ========  ====  ======
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
@@ -50,6 +51,8 @@ The records are:
 * ``r08_closing_signoff.rst``: the closing whole sign-off run, SIGNOFF
   PASS, with the project checks and the hand-off views; ``signoff.csv``
   holds its recorded figures.
+* ``r09_release.rst``: the release 1.0 run on the build of run r08, which
+  passes the release bars.
 
 Run r07 ran the sign-off command's layout, logic and timing checks alone;
 its figures are the command's. The message of commit e1c9123 quotes a
