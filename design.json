@@ -48,7 +48,9 @@
     "files": [
       "model/rdo_model.sv",
       "tests/cases/rdo_cases.sv",
-      "tb/rdo_tb.sv"
+      "tb/rdo_tb_pkg.sv",
+      "tb/rdo_tb.sv",
+      "tb/rdo_gate_watch.sv"
     ],
     "inc": [],
     "data": [],

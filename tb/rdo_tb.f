@@ -19,4 +19,6 @@ sim/fakeram7_128x64.v
 sim/ICGx1_ASAP7_75t_L.v
 model/rdo_model.sv
 tests/cases/rdo_cases.sv
+tb/rdo_tb_pkg.sv
 tb/rdo_tb.sv
+tb/rdo_gate_watch.sv
