@@ -85,20 +85,23 @@ endef
 # Project checks
 # ----------------------------------------------------------------------------
 
-# Netlists run from X with the kit's cell models, without their timing.
-SIM_CHECK           = $(SIM) --seed $(SEED) --threads 4 --timescale 1ns/1ps
-SIM_NETLIST_OPTIONS = -nospecify
-SIM_DEFINE          = -D
+SIM_CHECK = $(SIM) --seed $(SEED) --threads 4 --timescale 1ns/1ps
 
-# $(1) bench top, $(2) sources and options, $(3) plusargs, $(4) log, $(5) the
-# bench's name in its verdict line, $(6) the first line of its table. A run
-# passes only with exit 0 and its verdict line.
+# Command lines of the checks. $(1) bench top, $(2) sources, $(3) macros to
+# define. Netlists run from X with the kit's cell models, without their
+# timing.
+sim_command         = $(SIM_CHECK) $(2) --top $(1) $(addprefix -D,$(3))
+sim_netlist_command = $(SIM_CHECK) -nospecify $(2) --top $(1)
+
+# $(1) command with its plusargs, $(2) log, $(3) the bench's name in its
+# verdict line, $(4) the first line of its table. A run passes only with
+# exit 0 and its verdict line.
 define check_sim_recipe
-	mkdir -p $(dir $(4))
-	$(SIM_CHECK) $(2) --top $(1) $(3) > $(4) 2>&1 \
-	    || { tail -n 30 $(4); echo "$(5): FAIL, see $(4)"; exit 1; }
-	sed -n '/^$(6)/,$$p' $(4)
-	grep -q '^$(5): PASS' $(4) || { echo "$(5): no verdict in $(4)"; exit 1; }
+	mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1 \
+	    || { tail -n 30 $(2); echo "$(3): FAIL, see $(2)"; exit 1; }
+	sed -n '/^$(4)/,$$p' $(2)
+	grep -q '^$(3): PASS' $(2) || { echo "$(3): no verdict in $(2)"; exit 1; }
 endef
 
 # $(1) database, $(2) table, $(3) datasheet. The report runs once for each
