@@ -417,10 +417,10 @@ $(CHECK_DIR)/cells/cells_%.v: $(wildcard $(KIT_CELL_MODELS)/*.v)
 	mv $@.new $@
 
 check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.sv
-	$(call check_sim_recipe,scan_shift_tb,$(SIM_NETLIST_OPTIONS) $(SCAN_SOURCES) $(SCAN_NETLIST),+chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,scan shift,Chain )
+	$(call check_sim_recipe,$(call sim_netlist_command,scan_shift_tb,$(SCAN_SOURCES) $(SCAN_NETLIST)) +chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,scan shift,Chain )
 
 check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
-	$(call check_sim_recipe,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES),,$(CHECK_DIR)/reset_x.log,reset X,Output )
+	$(call check_sim_recipe,$(call sim_command,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES)),$(CHECK_DIR)/reset_x.log,reset X,Output )
 
 # Sign-off holds scan_en in shift mode; its tree is timed here, at both
 # corners, against the shift period.
@@ -445,7 +445,7 @@ check-lane-clock: $(SIM_FILES)
 	mkdir -p $(LANE_DIR)
 	for run in $(LANE_RUNS); do \
 	    log=$(LANE_DIR)/$$(echo $$run | tr -c 'a-z0-9_\n' _).log; \
-	    $(SIM_CHECK) $(SIM_FILES) --top $(BENCH_TOP) $(SIM_DEFINE)LANE_WATCH $${run//\~/ } > $$log 2>&1 \
+	    $(call sim_command,$(BENCH_TOP),$(SIM_FILES),LANE_WATCH) $${run//\~/ } > $$log 2>&1 \
 	        || { tail -n 20 $$log; echo "lane clock: FAIL in $$run"; exit 1; }; \
 	    grep -q '^lane clock check on' $$log && grep -q '^BENCH PASS' $$log \
 	        || { echo "lane clock: no verdict in $$log"; exit 1; }; \
@@ -486,8 +486,8 @@ check-cells-bad: check-cells tests/cases/cell_faults.tcl
 
 check-scan-bad: check-scan $(SCAN_DB) tests/cases/scan_faults.tcl
 	$(call pnr_recipe,tests/cases/scan_faults.tcl,$(CHECK_DIR)/scan_fault.log,SCAN_DB=$(SCAN_DB) FAULT_NETLIST=$(CHECK_DIR)/scan_fault.v)
-	if $(SIM_CHECK) $(SIM_NETLIST_OPTIONS) $(SCAN_SOURCES) $(CHECK_DIR)/scan_fault.v \
-	    --top scan_shift_tb +chains=$(SCAN_CHAINS) > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
+	if $(call sim_netlist_command,scan_shift_tb,$(SCAN_SOURCES) $(CHECK_DIR)/scan_fault.v) \
+	    +chains=$(SCAN_CHAINS) > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
 	    echo "check-scan-bad: the shift test passed a chain that leaves out a flop"; exit 1; fi
 	grep 'scan shift: chain 5 returns its walking one' $(CHECK_DIR)/scan_shift_bad.log
 	@echo "check-scan-bad: the shift test failed on the short chain, as it must"
@@ -497,8 +497,8 @@ check-reset-x-bad: check-reset-x tests/cases/reset_x_unreset_valid.patch
 	mkdir -p $(RESET_BAD_DIR)
 	cp -r rtl $(RESET_BAD_DIR)/
 	patch -s -d $(RESET_BAD_DIR) -p1 < tests/cases/reset_x_unreset_valid.patch
-	if $(SIM_CHECK) $(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(RESET_SOURCES) \
-	    --top reset_x_tb > $(CHECK_DIR)/reset_x_bad.log 2>&1; then \
+	if $(call sim_command,reset_x_tb,$(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(RESET_SOURCES)) \
+	    > $(CHECK_DIR)/reset_x_bad.log 2>&1; then \
 	    echo "check-reset-x-bad: the simulation passed a valid register without reset"; exit 1; fi
 	grep 'reset X: m_dec_tvalid unknown' $(CHECK_DIR)/reset_x_bad.log
 	@echo "check-reset-x-bad: the simulation failed on the register without reset, as it must"
@@ -512,8 +512,8 @@ check-lane-clock-bad: check-lane-clock tests/cases/lane_clock_always_on.patch te
 	    rm -rf $(LANE_BAD_DIR)/$$name; mkdir -p $(LANE_BAD_DIR)/$$name; \
 	    cp -r rtl $(LANE_BAD_DIR)/$$name/; \
 	    patch -s -d $(LANE_BAD_DIR)/$$name -p1 < tests/cases/lane_clock_$$name.patch; \
-	    if $(SIM_CHECK) $(addprefix $(LANE_BAD_DIR)/$$name/,$(RTL_FILES)) $(wildcard sim/*.v) $(BENCH_FILES) \
-	        --top $(BENCH_TOP) $(SIM_DEFINE)LANE_WATCH +test=workload > $(LANE_BAD_DIR)/$$name.log 2>&1; then \
+	    if $(call sim_command,$(BENCH_TOP),$(addprefix $(LANE_BAD_DIR)/$$name/,$(RTL_FILES)) $(wildcard sim/*.v) $(BENCH_FILES),LANE_WATCH) \
+	        +test=workload > $(LANE_BAD_DIR)/$$name.log 2>&1; then \
 	        echo "check-lane-clock-bad: the bench passed the lane clock fault $$name"; exit 1; fi; \
 	    grep -m 1 "$$says" $(LANE_BAD_DIR)/$$name.log || { echo "check-lane-clock-bad: $$name failed for another reason"; exit 1; }; \
 	done
