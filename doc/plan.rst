@@ -251,32 +251,42 @@ to five distinct evaluations on one bank in every CU.
 4. Outline
 ==========
 
-The outline follows from the starting utilization of 52%, as derived in the
-following table.
+The outline follows from a starting utilization of 52% at an aspect ratio of
+2:1. The first estimate and the frozen outline are derived in the following
+table.
 
-======================================  ======================
-Item                                    Value
-======================================  ======================
-standard cells at N_LANES = 8 (est.)    6,500 um2
-plane banks, 19 x 16.72 x 42.0          13,342.6 um2
-original RAM, 16.72 x 21.6              361.2 um2
-placed area                             20,203.8 um2
-outline at 52%                          38,853 um2
-2:1 rectangle                           278.8 x 139.4 um
-first estimate                          280 x 140 um, 51.5%
-frozen outline                          303.48 x 151.74 um
-======================================  ======================
+======================================  ====================  ====================
+Item                                    First estimate        RTL freeze
+======================================  ====================  ====================
+standard cells at N_LANES = 8           6,500 um2 (est.)      10,171.9 um2
+plane banks, 19 x 16.72 x 42.0          13,342.6 um2          13,342.6 um2
+original RAM, 16.72 x 21.6              361.2 um2             361.2 um2
+placed area                             20,203.8 um2          23,875.6 um2
+outline at 52%                          38,853 um2            45,915 um2
+2:1 rectangle                           278.8 x 139.4 um      303.04 x 151.52 um
+outline taken                           280 x 140 um          303.48 x 151.74 um
+start utilization                       51.5%                 51.85%
+central channel, height less 2 x 42.0   56 um                 67.74 um
+======================================  ====================  ====================
 
-The cell area is estimated at about 0.13 um2 a cell. The outline is fixed at
-RTL freeze from the cell area of that synthesis, and the frozen value is
-entered in the last row. The RTL was frozen at commit a14729b. Its synthesis
-gives 65,301 cells of 10,172 um2, which with 13,704 um2 of macros over the
-frozen die of 46,050 um2 (303.48 x 151.74 um, 562 rows of 0.27 um) is a
-starting utilization of 51.85%. The cell area is larger than estimated (run
-r01), so the die is 8% wider and taller than the first estimate. Scan flops (about 0.07 um2 more each, about 650 um2
-in all), the clock tree and hold buffers then raise the placed density to
-about 55% (est.). A height of 140 um leaves 140 - 2 x 42 = 56 um for the
-central channel.
+The first estimate took about 0.13 um2 a cell. The frozen outline uses the
+cell area of the frozen RTL (commit a14729b), as the floorplan of run r08
+(commit 1f81167, same RTL) reports it::
+
+    Outline          303.48 x 151.74 um
+    Cell area        10171.9 um2
+    Macro area       13703.7 um2
+    Utilization      51.85 %
+
+The height of 151.52 um is rounded up to 562 rows of 0.27 um, 151.74 um, and
+the width is twice that, 303.48 um, for a die of 46,050 um2. Both sides are
+8% longer than in the first estimate. The bank rows are 42.0 um high, so the
+central channel is 151.74 - 2 x 42.0 = 67.74 um high. As placed in run r08,
+with their pins on tracks, the macros span y = 0.024 to 42.024 um in the
+south row and y = 109.728 to 151.728 um in the north row. That leaves
+67.70 um between the rows and 65.70 um inside the 1 um keep-outs. Scan
+flops (about 0.07 um2 more each, about 650 um2 in all), the clock tree and
+hold buffers then raise the placed density to about 55% (est.).
 
 5. Floorplan
 ============

@@ -1,5 +1,5 @@
 # =============================================================================
-# merge_gds.py    Final GDS from the DEF and the kit's cell layouts
+# merge_gds.py    Final GDS from the DEF and kit cell layouts
 # =============================================================================
 
 import argparse

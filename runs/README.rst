@@ -8,27 +8,64 @@ rdo_top run records
 
 Each run that decided something has a record in this folder. The table gives
 the furthest stage that each run reached and its main figures. Slack is the
-worst at SS in the functional mode, in ps; hold is the worst over SS and FF.
-Area is the standard-cell area of the stage's database, in um2.
+worst at SS in the functional mode, in ps, and hold is the worst over SS and
+FF (SS alone for r02). TNS is 0 wherever the worst slack is positive or the
+slack check passed. DRC counts the sign-off deck's markers beyond those that
+stock blocks also have. Area is the standard-cell area in um2, of the
+synthesized netlist for r01 and r02 and of the final database for the
+others. A dash marks a figure that the stage does not have or a check that
+did not run, and n.r. a figure that no record or kept report gives.
 
-======  ==========  ==========  =============  ========  =======  ========  ====  ======
-Run     Commit      Stage       WNS            TNS       Hold     Overflow  DRC   Area
-======  ==========  ==========  =============  ========  =======  ========  ====  ======
-r01     5baefba     synthesis   -24 (est.)     \-        \-       \-        \-    10,153
-r02     e1cca60     groute      -6.7 (ideal)   -10.2     +18.4    85        \-    10,153
-r03     8e60598     route       +23.8          0         +5.5     0         0     12,466
-r04     4c58b01     sign-off    +33.9          0         +5.6     0         1     12,466
-r05     b686797     route, IR   +20.3          0         +7.4     0         0     \-
-r06     b686797     sign-off    +26.0          0         +6.5     0         0     12,450
-r07     1df6fdd     sign-off    +47.2          0         +5.7     0         0     12,567
-                    (part)
-r08     1f81167     sign-off    +44.8          0         +3.5     0         0     12,539
-r09     1f81167     release     +44.8          0         +3.5     0         0     12,539
-======  ==========  ==========  =============  ========  =======  ========  ====  ======
+======  =======  ==========  ============  =====  =====  ========  ===  ======
+Run     Commit   Stage       WNS           TNS    Hold   Overflow  DRC  Area
+======  =======  ==========  ============  =====  =====  ========  ===  ======
+r01     5baefba  synthesis   -24 (est.)    \-     \-     \-        \-   10,153
+r02     e1cca60  groute      -6.7 (ideal)  -10.2  +18.4  85        \-   10,153
+r03     8e60598  route       +23.8         0      +5.5   0         \-   n.r.
+r04     4c58b01  sign-off    n.r. (pass)   0      n.r.   0         1    n.r.
+r05     b686797  route, IR   +20.3         0      +7.4   0         \-   n.r.
+r06     b686797  sign-off    +26.0         0      +6.5   0         0    12,450
+r07     1df6fdd  sign-off    +47.2         0      +5.7   0         0    12,567
+                 (part)
+r08     1f81167  sign-off    +44.8         0      +3.5   0         0    12,539
+r09     1f81167  release     +44.8         0      +3.5   0         0    12,539
+======  =======  ==========  ============  =====  =====  ========  ===  ======
+
+The figures come from the records and report lines below. Where a report was
+not kept, the record's own table is the source.
+
+* r01: slack from the record, section 3 (the synthesizer's estimate). Area
+  from the floorplan log of run r02, which read this netlist:
+  ``Cell area        10153.3 um2``.
+* r02: the placement timing summary, ``worst slack max -6.7``,
+  ``tns max -10.2`` and ``worst slack min 18.4``. Overflow from the record,
+  section 3. Area as for r01.
+* r03: the record, section 3 (the flow's timer, routed and extracted) and
+  section 4 (overflow). Its partial sign-off did not run the DRC deck.
+* r04: DRC from the record, section 1 (one ``V0.M1.AUX.3`` marker). The
+  slack check passed, but no slack or hold of this layout was recorded.
+  The +26.2 ps and +6.7 ps of the record, also quoted by commit e1c9123,
+  are the flow's timer on the layout rebuilt with signals on M2 to M7.
+* r05: the record, section 3 (the flow's timer). DRC did not run.
+* r06: the record, and ``runs/signoff.csv`` as the run wrote it (commit
+  f8e0c82): ``setup_slack_ns,0.025997``, ``hold_slack_ns,0.006535``,
+  ``cell_area_um2,12450.5``.
+* r07: the record, section 6, and the run's sign-off report:
+  ``"setup_slack_ns": 0.047199``, ``"hold_slack_ns": 0.005725``,
+  ``"cell_area_um2": 12566.66238``, ``"drc_violations": 0``.
+* r08 and r09: ``runs/signoff.csv`` (commit 710192f),
+  ``setup_slack_ns,0.044778``, ``hold_slack_ns,0.003529`` and
+  ``cell_area_um2,12538.6``, and ``"drc_violations": 0`` in both runs'
+  reports.
+* Overflow of r04 and r06 to r09: since commit 8e60598 the route stage
+  stops on any overflow before detailed routing, as run r08's log shows:
+  ``Overflow         0 tracks over capacity before detailed routing``.
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
 time, run r02 placed that netlist. Run r03 used the scripts of commit
-8e60598 on the RTL of commit e23f809.
+8e60598 on the RTL of commit e23f809. Run r07 ran the sign-off command's
+layout, logic and timing checks alone, on a layout built from the scripts of
+commit 1df6fdd.
 
 The records are:
 
@@ -53,11 +90,3 @@ The records are:
   holds its recorded figures.
 * ``r09_release.rst``: the release 1.0 run on the build of run r08, which
   passes the release bars.
-
-Run r07 ran the sign-off command's layout, logic and timing checks alone;
-its figures are the command's. The message of commit e1c9123 quotes a
-slack that no recorded run gave.
-Run r05's slack and hold are the flow's timer's on the rebuilt layout. Run
-r04's slack and hold are the sign-off command's, from extracted
-parasitics; its DRC count is of the sign-off deck, beyond the markers that
-stock blocks also have.

@@ -42,13 +42,19 @@ Setup TNS      -10.2 ps
 Hold WNS       +18.4 ps
 =============  ==========
 
-Two endpoints fail, both in a lane::
+Two endpoints fail, in lanes 1 and 0 (-6.7 and -3.5 ps). The worst path
+is abridged below from the placement timing report. The clock edge less
+30 ps of uncertainty is at 970.0 ps, and the library setup time of the
+capturing flop brings the required time to 931.8 ps::
 
-    Startpoint: g_lane[1].u_lane.align_select[3]
-    Endpoint:   g_lane[1].u_lane.row_hadamard[37]
-    ... 13 FAx1 carry stages ...
-    938.5   data arrival time
-    970.0   required (1000 - 30 uncertainty)
+    Startpoint: g_lane[1].u_lane.align_select[3]$_SDFFE_PP0P_
+    Endpoint: g_lane[1].u_lane.row_hadamard[37]$_DFF_P_
+    ... 12 FAx1 full adders, 10 of them through the carry ...
+                             938.5   data arrival time
+                      -30.0  970.0   clock uncertainty
+                      -38.2  931.8   library setup time
+                             931.8   data required time
+                              -6.7   slack (VIOLATED)
 
 The path is logic, not wire. It is within the 50 ps allowed at this stage,
 and is left to timing repair after the clock tree.

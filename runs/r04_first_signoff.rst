@@ -33,8 +33,10 @@ record         no ``runs/signoff.csv`` yet                                record
 The structure items are bits that the interface datasheet leaves unused:
 registers are at most 16 bits wide, and the APB slave ignores address bits
 1:0. With detailed routing on M2 to M7 the DRC deck passed on a rebuilt
-layout, with setup at +26.2 ps and hold at +6.7 ps (FF), so the change costs
-no timing.
+layout. On that layout the flow's timer gave setup at SS of +26.2 ps and
+hold at FF of +6.7 ps, against +23.8 and +5.5 ps in run r03, so the change
+costs no timing. They are not sign-off figures, and no slack of this run's
+own layout was recorded.
 
 2. IR drop
 ==========

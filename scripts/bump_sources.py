@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# bump_sources.py    IR feed points of the SoC bumps, from a DEF
+# bump_sources.py    IR feed points of SoC bumps, from a DEF
 # =============================================================================
 """Usage: bump_sources.py FINAL.def OUT.toml [--every-other-column]"""
 
