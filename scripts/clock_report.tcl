@@ -450,7 +450,7 @@ foreach net [$block getNets] {
 }
 set_parasitics_model
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    tool_extract_for_timing $platform_dir/rcx_patterns.rules
     set parasitics "extracted from the routing"
 } else {
     estimate_parasitics -placement
