@@ -71,7 +71,7 @@ synth: $(NETLIST)
 # and .def. $(1) stage, $(2) its database, $(3) the file it starts from,
 # $(4) the other files it reads: flow scripts and constraints.
 define layout_stage
-$(FLOW_DIR)/$(1).sha256: $(3) flow/$(1).tcl flow/settings.tcl tools/layout_hooks.tcl $(4) FORCE
+$(FLOW_DIR)/$(1).sha256: $(3) flow/$(1).tcl flow/settings.tcl constraints/scan_chains.tcl tools/layout_hooks.tcl $(4) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),,$$(PNR_VERSION))
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(1).sha256
@@ -255,7 +255,7 @@ $(VIEW_WORK_DIR)/arrivals_%.txt: $(VIEWS_DIR)/rdo_top.lef flow/views_sdc.tcl $(S
 
 # The model constraints are written last.
 $(VIEWS_DIR)/rdo_top_func_model.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK_DIR)/arrivals_$(corner).txt) \
-        flow/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+        flow/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/scan_chains.tcl
 	STEP=write $(OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK_DIR)/sdc.log 2>&1 \
 	    || { tail -n 20 $(VIEW_WORK_DIR)/sdc.log; exit 1; }
 	grep '^Reference' $(VIEW_WORK_DIR)/sdc.log
@@ -365,11 +365,15 @@ views-bad-liberty: check-views-liberty-ff tests/cases/views_liberty_faults.tcl
 	$(call view_bad,VIEWS_DIR=$(VIEWS_DIR) CORNER=ff ROLE=model MODEL=$(VIEW_BAD_DIR)/rdo_top_ff.lib PORT_TABLE=$(VIEW_CHECK_DIR)/liberty_ports_ff.txt \
 	    $(PNR_COMMAND) scripts/check_views_liberty.tcl,$(VIEW_BAD_DIR)/liberty.log,^FAIL[[:space:]]+setup ^FAIL[[:space:]]+clock-output,an FF model with SS delays)
 
-views-bad-sdc: check-views-sdc-func-ss tests/cases/views_sdc_faults.tcl
+views-bad-sdc: check-views-sdc-func-ss check-views-sdc-shift-ss tests/cases/views_sdc_faults.tcl \
+        tests/cases/views_sdc_scan_faults.tcl
 	mkdir -p $(VIEW_BAD_DIR)
 	tclsh tests/cases/views_sdc_faults.tcl $(VIEWS_DIR)/rdo_top_func.sdc $(VIEW_BAD_DIR)/rdo_top_func.sdc
 	$(call view_bad,$(call sdc_check_env,func-ss) ROLE=handoff HANDOFF_SDC=$(VIEW_BAD_DIR)/rdo_top_func.sdc $(OPENROAD) \
 	    scripts/check_views_sdc.tcl,$(VIEW_BAD_DIR)/sdc.log,^FAIL[[:space:]]+input_setup ^FAIL[[:space:]]+output_setup,constraints with a wrong input budget and outputs without their reference)
+	tclsh tests/cases/views_sdc_scan_faults.tcl $(VIEWS_DIR)/rdo_top_shift.sdc $(VIEW_BAD_DIR)/rdo_top_shift.sdc
+	$(call view_bad,$(call sdc_check_env,shift-ss) ROLE=handoff HANDOFF_SDC=$(VIEW_BAD_DIR)/rdo_top_shift.sdc $(OPENROAD) \
+	    scripts/check_views_sdc.tcl,$(VIEW_BAD_DIR)/sdc_scan.log,^FAIL[[:space:]]+clocked,shift constraints that hold scan_en on the port)
 
 # ============================================================================
 # Project checks
@@ -422,7 +426,8 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.
 check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
 	$(call check_sim_recipe,$(call sim_command,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES)),$(CHECK_DIR)/reset_x.log,reset X,Output )
 
-# Sign-off holds scan_en in shift mode; its tree is timed here, at both
+# Sign-off holds the scan flops' enables in shift mode and times scan_en to
+# the clock gates alone. The tree to the scan flops is timed here, at both
 # corners, against the shift period.
 SCAN_EN_DB   ?= $(CELL_DB)
 SCAN_EN_SPEF ?= $(basename $(SCAN_EN_DB)).spef

@@ -53,9 +53,10 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source constraints/scan_chains.tcl
 
-set core_inputs  [get_ports -filter "direction == input"  {s_* m_dec_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports -filter "direction == output" {s_* m_dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs  [get_ports -filter "direction == input"  [concat {s_* m_dec_* scan_en} [dict get $scan_inputs clk]]]
+set core_outputs [get_ports -filter "direction == output" [concat {s_* m_dec_*} [dict get $scan_outputs clk]]]
 
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -min 0   $core_inputs
@@ -64,7 +65,7 @@ set_output_delay {*}$outside -min 0   $core_outputs
 set_output_delay {*}$outside -max 500 $core_outputs
 
 # ----------------------------------------------------------------------------
-# APB interface and chain 8 on apb_clk
+# APB interface and the scan chain on apb_clk
 # ----------------------------------------------------------------------------
 
 set apb_inputs  [get_ports -filter "direction == input"  {apb_p*}]
@@ -76,10 +77,10 @@ set_input_delay  {*}$outside -max 4000 $apb_inputs
 set_output_delay {*}$outside -min 0    $apb_outputs
 set_output_delay {*}$outside -max 4000 $apb_outputs
 
-set_input_delay  {*}$outside -min 0   [get_ports scan_in[8]]
-set_input_delay  {*}$outside -max 450 [get_ports scan_in[8]]
-set_output_delay {*}$outside -min 0   [get_ports scan_out[8]]
-set_output_delay {*}$outside -max 500 [get_ports scan_out[8]]
+set_input_delay  {*}$outside -min 0   [get_ports [dict get $scan_inputs apb_clk]]
+set_input_delay  {*}$outside -max 450 [get_ports [dict get $scan_inputs apb_clk]]
+set_output_delay {*}$outside -min 0   [get_ports [dict get $scan_outputs apb_clk]]
+set_output_delay {*}$outside -max 500 [get_ports [dict get $scan_outputs apb_clk]]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

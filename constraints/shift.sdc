@@ -24,12 +24,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high, so every flop takes its scan input
-# and every clock gate is open. Timed here, scan_en would cross from clk to
-# the 154 flops of chain 8 on apb_clk with its 4.0 ns budget, which no bound
-# of at most 1.0 ns on a crossing can hold. Its tree is timed against one
-# shift period by the project's scan enable check instead.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop's enable is held high, so each takes its scan input. The
+# constant is put on the flops' SE pins, not on scan_en: the timer passes no
+# clock edge through a clock gate whose SE is held at 1, which would leave
+# every register behind a gate unclocked. The clock gates, all on clk, take
+# scan_en as a signal timed with its input budget. The way from scan_en to
+# the flops' enables, the chain on apb_clk included, is timed by the
+# project's scan enable check.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -56,9 +58,10 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source constraints/scan_chains.tcl
 
-set core_inputs  [get_ports -filter "direction == input"  {s_* m_dec_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports -filter "direction == output" {s_* m_dec_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs  [get_ports -filter "direction == input"  [concat {s_* m_dec_* scan_en} [dict get $scan_inputs clk]]]
+set core_outputs [get_ports -filter "direction == output" [concat {s_* m_dec_*} [dict get $scan_outputs clk]]]
 
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -min 0    $core_inputs
@@ -70,8 +73,8 @@ set_output_delay {*}$outside -max 4000 $core_outputs
 # Ports on apb_clk
 # ----------------------------------------------------------------------------
 
-set apb_inputs  [get_ports -filter "direction == input"  {apb_p* scan_in[8]}]
-set apb_outputs [get_ports -filter "direction == output" {apb_p* scan_out[8]}]
+set apb_inputs  [get_ports -filter "direction == input"  [concat apb_p* [dict get $scan_inputs apb_clk]]]
+set apb_outputs [get_ports -filter "direction == output" [concat apb_p* [dict get $scan_outputs apb_clk]]]
 
 set outside [at_mean_arrival apb_clk]
 set_input_delay  {*}$outside -min 0    $apb_inputs

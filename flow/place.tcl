@@ -13,32 +13,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Constraints
-# -----------------------------------------------------------------------------
-
-# A constraint that matches no object is only a warning to the timer, so any
-# warning or error printed while reading is made fatal here.
-proc read_constraints {file args} {
-    if {![file exists $file]} {
-        error "constraint file $file not found"
-    }
-    with_output_to_variable messages {
-        read_sdc {*}$args $file
-    }
-    puts -nonewline $messages
-    set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
-    if {[llength $problems] > 0} {
-        error "[llength $problems] problems while reading $file"
-    }
-}
-
-# The shift constraints are only checked for objects that they miss: set_mode
-# then replaces them, and placement is timed in the functional mode alone.
-read_constraints $sdc_shift
-set_mode func
-read_constraints $sdc_func
-
-# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
@@ -128,6 +102,33 @@ if {[llength $unswappable] > 0} {
 puts "Scan flops       $swapped swapped"
 
 # -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# A constraint that matches no object is only a warning to the timer, so any
+# warning or error printed while reading is made fatal here.
+proc read_constraints {file args} {
+    if {![file exists $file]} {
+        error "constraint file $file not found"
+    }
+    with_output_to_variable messages {
+        read_sdc {*}$args $file
+    }
+    puts -nonewline $messages
+    set problems [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $messages]
+    if {[llength $problems] > 0} {
+        error "[llength $problems] problems while reading $file"
+    }
+}
+
+# The shift constraints are only checked for objects that they miss, once
+# the scan flops stand: set_mode then replaces them, and placement is timed
+# in the functional mode alone.
+read_constraints $sdc_shift
+set_mode func
+read_constraints $sdc_func
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
@@ -138,8 +139,7 @@ global_placement -timing_driven -density $place_density
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Registers by clock domain. Chains 0 to 7 share the clk registers evenly,
-# chain 8 takes the apb_clk registers, so no chain crosses clock domains.
+# Registers by clock domain, so that no chain crosses clock domains
 proc registers_of {clock} {
     set insts {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -227,17 +227,25 @@ proc chain_order {insts} {
     return $order
 }
 
+# Each clock's registers are cut into as many chains as the list gives it,
+# by slices along x.
+set registers_of_clock [dict create clk $core_registers apb_clk $apb_registers]
 set chains {}
-set core_sorted [lmap point [lsort -integer -index 1 [lmap inst $core_registers {
-    list $inst [lindex [$inst getLocation] 0]
-}]] {lindex $point 0}]
-set core_count [llength $core_sorted]
-for {set c 0} {$c < $scan_chains_clk} {incr c} {
-    set first [expr {$c * $core_count / $scan_chains_clk}]
-    set last  [expr {($c + 1) * $core_count / $scan_chains_clk - 1}]
-    lappend chains [list clk [chain_order [lrange $core_sorted $first $last]]]
+set slice_of [dict create]
+foreach clock $scan_chain_clocks {
+    if {![dict exists $registers_of_clock $clock]} {
+        error "scan chain on $clock, which clocks no scan flop"
+    }
+    set sorted [lmap point [lsort -integer -index 1 [lmap inst [dict get $registers_of_clock $clock] {
+        list $inst [lindex [$inst getLocation] 0]
+    }]] {lindex $point 0}]
+    set share [llength [lsearch -all -exact $scan_chain_clocks $clock]]
+    set slice [expr {[dict exists $slice_of $clock] ? [dict get $slice_of $clock] : 0}]
+    dict set slice_of $clock [expr {$slice + 1}]
+    set first [expr {$slice * [llength $sorted] / $share}]
+    set last  [expr {($slice + 1) * [llength $sorted] / $share - 1}]
+    lappend chains [list $clock [chain_order [lrange $sorted $first $last]]]
 }
-lappend chains [list apb_clk [chain_order $apb_registers]]
 
 proc net_of_port {name} {
     set bterm [$::block findBTerm $name]

@@ -115,8 +115,7 @@ set place_density      0.60
 # fault that further calls did not clear.
 set padded_cells       {AO33* OA33*}
 
-set scan_chains_clk    8
-set scan_chain_apb     8        ;# index of the chain on apb_clk
+source [file join [file dirname [info script]] .. constraints scan_chains.tcl]
 set port_buffer_cell   BUFx4_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------

@@ -59,10 +59,11 @@ foreach layer [concat $pin_hor_layers $pin_ver_layers] {
         lappend faults "pins may use $layer, above M7"
     }
 }
-if {$scan_chains_clk != 8 || $scan_chain_apb != 8} {
-    lappend faults "$scan_chains_clk chains on clk and chain $scan_chain_apb on apb_clk, not chains 0 to 7 and chain 8"
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {[llength $scan_chain_clocks] != $scan_ports} {
+    lappend faults "[llength $scan_chain_clocks] chains listed for $scan_ports scan inputs"
 }
-verdict settings $faults "outline $die_width x $die_height um, halo $macro_halo um, layers $signal_layers, [expr {$scan_chains_clk + 1}] chains"
+verdict settings $faults "outline $die_width x $die_height um, halo $macro_halo um, layers $signal_layers, [llength $scan_chain_clocks] chains"
 
 # ----------------------------------------------------------------------------
 # Utilization and outline
@@ -338,8 +339,8 @@ proc source_port {net} {
 set faults {}
 set chained 0
 set lengths {}
-for {set chain 0} {$chain <= 8} {incr chain} {
-    set wanted_clock [expr {$chain == $scan_chain_apb ? "apb_clk" : "clk"}]
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    set wanted_clock [lindex $scan_chain_clocks $chain]
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {
         lappend faults "no port scan_in\[$chain\]"
@@ -394,12 +395,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_lengths [lrange $lengths 0 7]
-set mean [expr {[tcl::mathop::+ {*}$core_lengths] / 8.0}]
-foreach length $core_lengths {
-    if {abs($length - $mean) > 0.1 * $mean} {
-        lappend faults [format "chains 0 to 7 are unbalanced: %s" $core_lengths]
-        break
+# The chains of one clock share its flops within 10%.
+foreach clock [lsort -unique $scan_chain_clocks] {
+    set same [lmap chain [lsearch -all -exact $scan_chain_clocks $clock] {lindex $lengths $chain}]
+    set mean [expr {[tcl::mathop::+ {*}$same] / double([llength $same])}]
+    foreach length $same {
+        if {abs($length - $mean) > 0.1 * $mean} {
+            lappend faults [format "the chains on %s are unbalanced: %s" $clock $same]
+            break
+        }
     }
 }
 if {[llength $faults] > 20} {

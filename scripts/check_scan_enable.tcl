@@ -2,10 +2,11 @@
 # check_scan_enable.tcl    Scan enable tree timed against the shift period
 # ============================================================================
 
-# Sign-off's shift mode holds scan_en at 1. Here the shift constraints are
-# read without that case analysis: scan_en is an input on clk with its
-# 4.0 ns budget, and its way to the 154 flops of chain 8 on apb_clk is
-# bounded by the rest of the 10 ns shift period, 6.0 ns from the port.
+# Sign-off's shift mode holds the scan flops' enables at 1 and times scan_en
+# to the clock gates alone. Here the shift constraints are read without that
+# case analysis: scan_en is an input on clk with its 4.0 ns budget, and its
+# way to the flops of the chain on apb_clk is bounded by the rest of the
+# 10 ns shift period, 6.0 ns from the port.
 
 source flow/settings.tcl
 
@@ -19,7 +20,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_shift
 read_spef $::env(SCAN_EN_SPEF)
 
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
 
 if {[info exists ::env(FAULTS)]} {
@@ -39,9 +40,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Hold is not checked between the clocks, so chain 8 has no hold endpoint.
-set chain8 [llength [all_registers -clock apb_clk]]
-set reached [dict create setup $expected hold [expr {$expected - $chain8}]]
+# Hold is not checked between the clocks, so the flops on apb_clk have no
+# hold endpoint.
+set apb_flops [llength [all_registers -clock apb_clk]]
+set reached [dict create setup $expected hold [expr {$expected - $apb_flops}]]
 
 set faults {}
 set lines {}

@@ -16,7 +16,8 @@ set role        $::env(ROLE)
 set slack_table $::env(SLACK_TABLE)
 set netlist     [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$views_dir/rdo_top.v"}]
 set spef        [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$views_dir/rdo_top_$corner.spef"}]
-set tolerance   2.0   ;# ps
+set tolerance   2.0   ;# ps, against the project's file
+set signoff_tolerance 1.0   ;# ps, against sign-off's report
 
 source flow/settings.tcl
 set_thread_count 4
@@ -40,23 +41,6 @@ if {![file exists $sdc]} {
     error "no constraints $sdc"
 }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, so with scan_en held in shift mode the registers behind the gates
-# would be untimed here, while sign-off times them. In shift mode the
-# constant on scan_en is put on the scan flops' enables alone, for both
-# files, which leaves the gates clocked as sign-off has them.
-if {$mode eq "shift"} {
-    rename set_case_analysis set_case_analysis_of_sdc
-    proc set_case_analysis {value objects} {
-        if {[llength $objects] == 1 && [get_name $objects] eq "scan_en"
-            && [llength [get_ports -quiet scan_en]] == 1} {
-            set flops [get_cells -filter "ref_name =~ SDF*"]
-            set objects [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
-            puts "Scan enable      held at $value on [llength $objects] scan flop enables"
-        }
-        set_case_analysis_of_sdc $value $objects
-    }
-}
 read_sdc $sdc
 
 # ----------------------------------------------------------------------------
@@ -101,7 +85,26 @@ set slacks [dict create \
     output_setup  [worst_slack -to [all_outputs] -path_delay max -group_path_count 1] \
     output_hold   [worst_slack -to [all_outputs] -path_delay min -group_path_count 1]]
 
+# Registers with a clock: a clock gate that passes no edge leaves those
+# behind it without an arrival, and their paths untimed.
+set registers [all_registers -clock_pins]
+set clocked 0
+foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        incr clocked
+    }
+}
+set unclocked [expr {[llength $registers] - $clocked}]
+set clock_line [format "%s  %-22s %d of %d registers have a clock" \
+    [expr {$unclocked ? "FAIL" : "PASS"}] "clocked registers" $clocked [llength $registers]]
+
 if {$role eq "project"} {
+    puts $clock_line
+    if {$unclocked} {
+        puts "Worst slacks with $sdc at [string toupper $corner]: $unclocked registers without a clock"
+        exit 1
+    }
     file mkdir [file dirname $slack_table]
     set channel [open $slack_table w]
     puts $channel $slacks
@@ -118,16 +121,19 @@ set channel [open $slack_table]
 set project [read $channel]
 close $channel
 
-set lines {}
-set failed 0
-proc compare {label value reference source {note ""}} {
+set lines [list $clock_line]
+set failed [expr {$unclocked ? 1 : 0}]
+proc compare {label value reference source {note ""} {tolerance ""}} {
+    if {$tolerance eq ""} {
+        set tolerance $::tolerance
+    }
     if {$value eq "" || $reference eq ""} {
         set ok [expr {$value eq $reference}]
         set text "hand-off [expr {$value eq {} ? {untimed} : [format %.2f $value]}],\
             $source [expr {$reference eq {} ? {untimed} : [format %.2f $reference]}]"
     } else {
         set difference [expr {$value - $reference}]
-        set ok [expr {abs($difference) <= $::tolerance}]
+        set ok [expr {abs($difference) <= $tolerance}]
         set text [format "hand-off %8.2f ps, %s %8.2f ps, %+.2f ps" $value $source $reference $difference]
     }
     append text $note
@@ -164,12 +170,13 @@ if {[info exists ::env(SIGNOFF_REPORT)] && $::env(SIGNOFF_REPORT) ne ""} {
         set reported [expr {$value * 1000.0}]
         set own [dict get $project $item]
         set note [expr {$own eq "" ? "" : [format " (project file %+.2f ps)" [expr {$own - $reported}]]}]
-        compare "sign-off $item" [dict get $slacks $item] $reported sign-off $note
+        compare "sign-off $item" [dict get $slacks $item] $reported sign-off $note $signoff_tolerance
     }
 }
 
 puts "Hand-off constraints [file tail $sdc] against [file tail [dict get [dict create func $sdc_func shift $sdc_shift] $mode]],\
-    $mode mode at [string toupper $corner], within $tolerance ps"
+    $mode mode at [string toupper $corner], within $tolerance ps of the project's file\
+    and $signoff_tolerance ps of sign-off's report"
 puts "Netlist $netlist, parasitics $spef"
 foreach line $lines {
     puts $line
