@@ -76,9 +76,9 @@ puts "Clock trunk      $trunk_nets nets in $clock_trunk_levels levels with doubl
 # SRAM clock drivers
 # -----------------------------------------------------------------------------
 
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes
-estimate_parasitics -placement
 
 proc pin_arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -344,6 +344,8 @@ puts [format "Scan enable      %d nets in %d levels, largest fanout %d" \
 # Timing repair
 # -----------------------------------------------------------------------------
 
+# The port budgets count from the tree as it now stands.
+read_modes
 report_scene_timing 4_cts_tree
 
 # Setup repair takes out no buffer, because it took out the buffer of the
@@ -379,38 +381,6 @@ foreach line $repaired_lines {
     }
 }
 
-# Hold cells are those that hold repair added and that are left at the end;
-# the share counts against all standard cells but taps and fill.
-set cell_area 0.0
-set hold_area 0.0
-set hold_count 0
-set cell_count 0
-set slvt_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-        continue
-    }
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    set cell_area [expr {$cell_area + $area}]
-    incr cell_count
-    if {[string match *_SL [$master getName]]} {
-        incr slvt_count
-    }
-    if {[odb::dbBoolProperty_find $inst hold_repair] ne "NULL"} {
-        set hold_area [expr {$hold_area + $area}]
-        incr hold_count
-    }
-}
-set hold_percent [expr {100 * $hold_area / $cell_area}]
-set slvt_percent [expr {100.0 * $slvt_count / $cell_count}]
-puts [format "Hold cells       %d, %.1f um2, %.2f%% of %.1f um2 of cells (limit %.0f%%)" \
-    $hold_count $hold_area $hold_percent $cell_area $max_hold_percent]
-puts [format "SLVT cells       %d of %d, %.2f%% (limit %.0f%%)" \
-    $slvt_count $cell_count $slvt_percent $max_slvt_percent]
-if {$hold_percent >= $max_hold_percent || $slvt_percent > $max_slvt_percent} {
-    error "hold cells or SLVT cells over their limit"
-}
-
+cell_shares
 report_design_area
 save_stage 4_cts

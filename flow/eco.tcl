@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 open_stage_scenes 5_route
 set_parasitics_model
-set ::clock_tree_built 1
-read_modes
 set_dont_use $dont_use_cells
 pad_dense_cells
 
@@ -15,6 +13,8 @@ set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
 
 tool_extract_for_timing $rules
+set ::clock_tree_built 1
+read_modes
 report_scene_timing 5_eco_before
 
 # -----------------------------------------------------------------------------
@@ -117,10 +117,14 @@ if {$repair} {
     global_route -start_incremental
 
     # Resize first: each driver of a violating net one size up, for up to
-    # three rounds, then buffers where resizing did not serve.
+    # three rounds, then buffers where resizing did not serve. Cells kept
+    # untouched, the SRAM clock drivers among them, stay as they are.
     for {set round 1} {$round <= 3 && [llength $drivers] > 0} {incr round} {
         set resized 0
         foreach name $drivers {
+            if {[[$block findInst $name] isDoNotTouch]} {
+                continue
+            }
             set larger [larger_cell [get_cells $name]]
             if {$larger ne ""} {
                 set from [get_name [get_lib_cells -of_objects [get_cells $name]]]
@@ -201,5 +205,16 @@ puts "Routing          $violations violations after the ECO"
 save_stage 5_eco
 
 tool_extract_for_timing $rules
+read_modes
 report_scene_timing 5_eco
-puts "ECO              after repair: [failing_endpoints] failing endpoints, [llength [electrical_drivers]] drivers of nets over a limit"
+
+# Nothing after this stage repairs timing, limits or routing.
+set setup_failing [failing_endpoints max]
+set hold_failing  [failing_endpoints min]
+set drivers [electrical_drivers]
+puts "ECO              after repair: $setup_failing setup and $hold_failing hold endpoints failing,\
+    [llength $drivers] drivers of nets over a limit, $violations router violations"
+if {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0 || $violations > 0} {
+    error "the ECO left $setup_failing failing setup endpoints, $hold_failing failing hold endpoints,\
+        [llength $drivers] drivers over the slew, capacitance or fanout limit and $violations router violations"
+}

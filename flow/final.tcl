@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 open_stage_scenes 5_eco
 set_parasitics_model
-set ::clock_tree_built 1
-read_modes
 
 set block [ord::get_db_block]
 
@@ -53,7 +51,7 @@ save_stage 6_final
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        if {[is_physical $master]} {
             lappend physical [$master getName]
         }
     }
@@ -64,37 +62,7 @@ write_verilog -remove_cells $physical $build_dir/6_final.v
 # Cell shares
 # -----------------------------------------------------------------------------
 
-# Hold repair names each cell that it adds holdN. Shares count against all
-# standard cells but taps, fill and decaps.
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set hold_area 0.0
-set cell_count 0
-set slvt_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getName] in $physical} {
-        continue
-    }
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    set cell_area [expr {$cell_area + $area}]
-    incr cell_count
-    if {[string match *_SL [$master getName]]} {
-        incr slvt_count
-    }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
-        set hold_area [expr {$hold_area + $area}]
-    }
-}
-set hold_percent [expr {100 * $hold_area / $cell_area}]
-set slvt_percent [expr {100.0 * $slvt_count / $cell_count}]
-puts [format "Hold cells       %.1f um2, %.2f%% of %.1f um2 of cells (limit %.0f%%)" \
-    $hold_area $hold_percent $cell_area $max_hold_percent]
-puts [format "SLVT cells       %d of %d, %.2f%% (limit %.0f%%)" \
-    $slvt_count $cell_count $slvt_percent $max_slvt_percent]
-if {$hold_percent >= $max_hold_percent || $slvt_percent > $max_slvt_percent} {
-    error "hold cells or SLVT cells over their limit"
-}
+cell_shares
 
 # -----------------------------------------------------------------------------
 # Parasitics and timing
@@ -103,5 +71,15 @@ if {$hold_percent >= $max_hold_percent || $slvt_percent > $max_slvt_percent} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_modes
 report_scene_timing 6_final
 report_design_area
+
+# -----------------------------------------------------------------------------
+# Clocked registers, port slacks and SRAM inputs
+# -----------------------------------------------------------------------------
+
+report_clocked_registers 6_final
+report_port_slacks 6_final
+report_sram_inputs 6_final

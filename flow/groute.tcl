@@ -26,10 +26,12 @@ global_route -allow_congestion -congestion_report_file $report_dir/4_groute_cong
 # Overflow
 # -----------------------------------------------------------------------------
 
+set total_over [routing_overflow $report_dir/4_groute_overflow.txt]
+puts "Overflow         $total_over tracks over capacity"
+
 set grid    [$block getGCellGrid]
 set grid_x  [$grid getGridX]
 set grid_y  [$grid getGridY]
-set columns [llength $grid_x]
 set rows    [llength $grid_y]
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_layers {}
@@ -37,35 +39,6 @@ for {set level [[$tech findLayer $bottom_layer] getRoutingLevel]} \
     {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
     lappend route_layers [$tech findRoutingLayer $level]
 }
-
-set overflow_report [open $report_dir/4_groute_overflow.txt w]
-puts $overflow_report [format "%-6s %10s %10s %8s %10s %10s" \
-    Layer Capacity Usage Percent "Over gcells" "Over tracks"]
-set total_over 0
-foreach layer $route_layers {
-    set capacity 0
-    set usage 0
-    set over_cells 0
-    set over_tracks 0
-    for {set i 0} {$i < $columns} {incr i} {
-        for {set j 0} {$j < $rows} {incr j} {
-            set c [expr {int([$grid getCapacity $layer $i $j])}]
-            set u [expr {int([$grid getUsage $layer $i $j])}]
-            incr capacity $c
-            incr usage $u
-            if {$u > $c} {
-                incr over_cells
-                incr over_tracks [expr {$u - $c}]
-            }
-        }
-    }
-    set percent [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}]
-    puts $overflow_report [format "%-6s %10d %10d %7.1f%% %10d %10d" \
-        [$layer getName] $capacity $usage $percent $over_cells $over_tracks]
-    incr total_over $over_tracks
-}
-close $overflow_report
-puts "Overflow         $total_over tracks over capacity"
 
 # -----------------------------------------------------------------------------
 # Track counts across the bank rows and the channel

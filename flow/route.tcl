@@ -7,8 +7,6 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage_scenes 4_cts
 set_parasitics_model
 set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_modes
 set_dont_use $dont_use_cells
 pad_dense_cells
 
@@ -24,43 +22,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-proc routing_overflow {file} {
-    set block  [ord::get_db_block]
-    set tech   [[ord::get_db] getTech]
-    set grid   [$block getGCellGrid]
-    set columns [llength [$grid getGridX]]
-    set rows    [llength [$grid getGridY]]
-    lassign [split $::signal_layers -] bottom top
-    set total 0
-    set channel [open $file w]
-    puts $channel [format "%-6s %10s %10s %8s %12s %12s" Layer Capacity Usage Percent "Over gcells" "Over tracks"]
-    for {set level [[$tech findLayer $bottom] getRoutingLevel]} \
-        {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
-        set layer [$tech findRoutingLayer $level]
-        set capacity 0
-        set usage 0
-        set over_cells 0
-        set over_tracks 0
-        for {set i 0} {$i < $columns} {incr i} {
-            for {set j 0} {$j < $rows} {incr j} {
-                set c [expr {int([$grid getCapacity $layer $i $j])}]
-                set u [expr {int([$grid getUsage $layer $i $j])}]
-                incr capacity $c
-                incr usage $u
-                if {$u > $c} {
-                    incr over_cells
-                    incr over_tracks [expr {$u - $c}]
-                }
-            }
-        }
-        puts $channel [format "%-6s %10d %10d %7.1f%% %12d %12d" [$layer getName] $capacity $usage \
-            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $over_cells $over_tracks]
-        incr total $over_tracks
-    }
-    close $channel
-    return $total
-}
-
 global_route -allow_congestion -congestion_report_file $report_dir/5_route_congestion.rpt
 set overflow [routing_overflow $report_dir/5_route_overflow.txt]
 puts "Overflow         $overflow tracks over capacity after the first global route"
@@ -70,6 +31,8 @@ puts "Overflow         $overflow tracks over capacity after the first global rou
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_modes
 report_scene_timing 5_route_global
 
 global_route -start_incremental
@@ -126,6 +89,12 @@ set antennas   [check_antennas -report_file $report_dir/5_route_antenna.rpt]
 set faults     [tool_check_wiring]
 puts "Routing          $violations violations, $antennas antenna nets, $faults wiring faults"
 
+# Router violations that are left go to the ECO stage, whose router calls
+# take them up. No later stage repairs antennas or wiring faults.
+if {$antennas > 0 || $faults > 0} {
+    error "routing left $antennas antenna nets and $faults wiring faults"
+}
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 5_route
@@ -135,6 +104,7 @@ save_stage 5_route
 # -----------------------------------------------------------------------------
 
 tool_extract_for_timing $platform_dir/rcx_patterns.rules
+read_modes
 report_scene_timing 5_route
 set channel [open $report_dir/5_route_clock.txt w]
 foreach line [clock_figures "after routing"] {

@@ -168,6 +168,12 @@ set sram_tap_reach     {90.0 140.0}   ;# um along x and y, first and widened
 
 set setup_margin       5.0      ;# ps
 set hold_margin        5.0      ;# ps
+
+# SRAM inputs get 10 ps more in hold repair. Their hold rests on a typical
+# view alone, and the lead of each SRAM's clock over its port registers
+# differs by SRAM. At +3.5 ps the SRAM inputs held the least hold slack of
+# the block at FF.
+set sram_hold_margin   10.0     ;# ps, beyond hold_margin
 set hold_buffer_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_hold_percent   10.0     ;# of standard cell area
 set max_slvt_percent   35.0     ;# of cells
@@ -219,25 +225,136 @@ proc open_stage {stage} {
     read_db $::build_dir/$stage.odb
 }
 
-# Both modes at both corners, for the clock tree and timing repair. The
-# constraints are read again by read_modes once the tree stands.
+# Both modes at both corners, for the clock tree and timing repair. Each
+# scene has a mode of its own, so that its port budgets can count from its
+# own corner's clock arrival. The constraints are read again by read_modes
+# once the tree stands and its parasitics are set.
 set scenes {func_ss func_ff shift_ss shift_ff}
+
+proc scene_sdc {scene} {
+    return [dict get [dict create func $::sdc_func shift $::sdc_shift] [lindex [split $scene _] 0]]
+}
+
+proc scene_libs {scene} {
+    return [dict get [dict create ss $::slow_libs ff $::fast_libs] [lindex [split $scene _] 1]]
+}
 
 proc open_stage_scenes {stage} {
     foreach lib [concat $::slow_libs $::fast_libs] {
         read_liberty $lib
     }
     read_db $::build_dir/$stage.odb
-    read_modes
-    foreach mode {func shift} {
-        define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
-        define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+    foreach scene $::scenes {
+        read_sdc -mode $scene [scene_sdc $scene]
+        define_scene $scene -mode $scene -liberty [scene_libs $scene]
     }
 }
 
+# Port budgets count from the clock arrival at a reference register, early
+# for -min and late for -max, as sign-off times them. The router's timer
+# counts them the other way round, which put output hold 18 ps under
+# sign-off's at FF. Each scene's budgets are therefore set from the clock
+# edge, with the arrival at the register nearest that corner's mean added.
 proc read_modes {} {
-    read_sdc -mode func  $::sdc_func
-    read_sdc -mode shift $::sdc_shift
+    foreach command {set_input_delay set_output_delay} {
+        rename ::$command ::sdc_$command
+        interp alias {} ::$command {} ::scene_port_delay $command
+    }
+    set ::scene_references [dict create]
+    foreach scene $::scenes {
+        set ::reading_scene $scene
+        set failed [catch {read_sdc -mode $scene [scene_sdc $scene]} message options]
+        if {$failed} {
+            break
+        }
+    }
+    foreach command {set_input_delay set_output_delay} {
+        interp alias {} ::$command {}
+        rename ::sdc_$command ::$command
+    }
+    if {$failed} {
+        return -options $options $message
+    }
+}
+
+proc scene_port_delay {command args} {
+    set words {}
+    set clock ""
+    set reference ""
+    set sides {}
+    set values {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        switch -- $word {
+            -clock         {set clock [lindex $args [incr i]]; lappend words -clock $clock}
+            -reference_pin {set reference [lindex $args [incr i]]}
+            -max - -min    {lappend sides $word}
+            default {
+                if {[string match -* $word] && ![string is double -strict $word]} {
+                    lappend words $word
+                } else {
+                    lappend values $word
+                }
+            }
+        }
+    }
+    if {$reference eq ""} {
+        return [::sdc_$command {*}$args]
+    }
+    if {[llength $values] != 2 || $clock eq ""} {
+        error "$command: cannot read the budget in: $args"
+    }
+    lassign $values delay objects
+    lassign [scene_reference [get_name [get_clocks $clock]]] early late
+    if {[llength $sides] == 0} {
+        set sides {-max -min}
+    }
+    foreach side $sides {
+        set arrival [expr {$side eq "-max" ? $late : $early}]
+        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+        ::sdc_$command {*}$words $side $value $objects
+    }
+}
+
+# Early and late arrival at the register whose mid arrival lies nearest the
+# mean of the clock's rising-edge registers at the scene being read. Macros
+# and clock gates are left out.
+proc scene_reference {clock} {
+    set scene $::reading_scene
+    if {[dict exists $::scene_references $scene $clock]} {
+        return [dict get $::scene_references $scene $clock]
+    }
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] > 0} {
+            continue
+        }
+        with_output_to_variable text {
+            report_arrival -scene $scene -digits 6 $pin
+        }
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            lappend times [list [get_full_name $pin] $early $late]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no register of $clock has a rising arrival in $scene"
+    }
+    set total 0.0
+    foreach entry $times {
+        set total [expr {$total + ([lindex $entry 1] + [lindex $entry 2]) / 2.0}]
+    }
+    set mean [expr {$total / [llength $times]}]
+    set ranked [lmap entry $times {
+        list [expr {abs(([lindex $entry 1] + [lindex $entry 2]) / 2.0 - $mean)}] {*}$entry
+    }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pin early late
+    puts [format "Port reference   %-8s %-10s %s, %.1f to %.1f ps, mean %.1f ps" $scene $clock $pin $early $late $mean]
+    dict set ::scene_references $scene $clock [list $early $late]
+    return [list $early $late]
 }
 
 # Worst slack, total negative slack and failing endpoints of every scene,
@@ -272,16 +389,28 @@ proc report_scene_timing {stage} {
 # are freed for it and barred again at once, so that no later setup repair
 # or design repair takes one as a buffer. Every cell that it inserts is
 # marked in the database, so that the share of hold cells can be counted
-# by query.
+# by query. A clock uncertainty on a pin replaces the clock's own, so the
+# SRAM clock pins get the clock's hold uncertainty plus the SRAM margin
+# while hold repair runs.
 proc repair_hold {margin} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
+    set clock_pins [sram_clock_pins]
+    foreach scene $::scenes {
+        set uncertainty [hold_uncertainty $scene]
+        set_mode $scene
+        set_clock_uncertainty -hold [expr {$uncertainty + $::sram_hold_margin}] $clock_pins
+    }
     unset_dont_use $::hold_buffer_cells
     repair_timing -hold -hold_margin $margin -max_buffer_percent $::max_hold_percent
     set_dont_use $::hold_buffer_cells
+    foreach scene $::scenes {
+        set_mode $scene
+        unset_clock_uncertainty -hold $clock_pins
+    }
     set count 0
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} {
@@ -293,8 +422,131 @@ proc repair_hold {margin} {
     return $count
 }
 
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isBlock]} {
+            lappend pins [get_pins [$inst getName]/clk]
+        }
+    }
+    return $pins
+}
+
+# Hold uncertainty of clk in a scene, as its SDC sets it, read from the
+# worst hold path to the SRAM inputs.
+proc hold_uncertainty {scene} {
+    set inputs {}
+    foreach pin [sram_clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        lappend inputs {*}[get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    }
+    with_output_to_variable text {
+        report_checks -to $inputs -path_delay min -scenes $scene -format full -digits 3
+    }
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $text -> uncertainty]} {
+        error "no clock uncertainty on the SRAM inputs' hold path in $scene"
+    }
+    return $uncertainty
+}
+
+# Hold cells are the delay cells of either threshold and every cell that
+# hold repair marked when it inserted it.
+proc is_hold_cell {inst} {
+    set property [odb::dbBoolProperty_find $inst hold_repair]
+    return [expr {[regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]
+                  || ($property ne "NULL" && [$property getValue])}]
+}
+
+# Taps, fill and decap carry no logic and stay out of every count.
+proc is_physical {master} {
+    return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+                  || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+# Counts and areas of the standard cells, the hold cells and the SLVT cells.
+# Fails the stage when hold or SLVT cells pass their limit.
+proc cell_shares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set shares [dict create cells 0 cell_area 0.0 hold 0 hold_area 0.0 slvt 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_physical $master]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        dict incr shares cells
+        dict set shares cell_area [expr {[dict get $shares cell_area] + $area}]
+        if {[string match *_SL [$master getName]]} {
+            dict incr shares slvt
+        }
+        if {[is_hold_cell $inst]} {
+            dict incr shares hold
+            dict set shares hold_area [expr {[dict get $shares hold_area] + $area}]
+        }
+    }
+    set hold_percent [expr {100.0 * [dict get $shares hold_area] / [dict get $shares cell_area]}]
+    set slvt_percent [expr {100.0 * [dict get $shares slvt] / [dict get $shares cells]}]
+    puts [format "Hold cells       %d, %.1f um2, %.2f%% of %.1f um2 of cells (limit %.0f%%)" \
+        [dict get $shares hold] [dict get $shares hold_area] $hold_percent [dict get $shares cell_area] $::max_hold_percent]
+    puts [format "SLVT cells       %d of %d, %.2f%% (limit %.0f%%)" \
+        [dict get $shares slvt] [dict get $shares cells] $slvt_percent $::max_slvt_percent]
+    if {$hold_percent >= $::max_hold_percent || $slvt_percent > $::max_slvt_percent} {
+        error "hold cells or SLVT cells over their limit"
+    }
+    return $shares
+}
+
+proc write_report_lines {name lines} {
+    set channel [open $::report_dir/$name.txt w]
+    foreach line $lines {
+        puts "Report           $line"
+        puts $channel $line
+    }
+    close $channel
+}
+
 proc pad_dense_cells {} {
     set_placement_padding -masters [get_lib_cells $::padded_cells] -left 1 -right 1
+}
+
+# Tracks over capacity on the signal layers after a global route, by layer
+# into a report file; returns the total.
+proc routing_overflow {file} {
+    set block  [ord::get_db_block]
+    set tech   [[ord::get_db] getTech]
+    set grid   [$block getGCellGrid]
+    set columns [llength [$grid getGridX]]
+    set rows    [llength [$grid getGridY]]
+    lassign [split $::signal_layers -] bottom top
+    set total 0
+    set channel [open $file w]
+    puts $channel [format "%-6s %10s %10s %8s %12s %12s" Layer Capacity Usage Percent "Over gcells" "Over tracks"]
+    for {set level [[$tech findLayer $bottom] getRoutingLevel]} \
+        {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        set capacity 0
+        set usage 0
+        set over_cells 0
+        set over_tracks 0
+        for {set i 0} {$i < $columns} {incr i} {
+            for {set j 0} {$j < $rows} {incr j} {
+                set c [expr {int([$grid getCapacity $layer $i $j])}]
+                set u [expr {int([$grid getUsage $layer $i $j])}]
+                incr capacity $c
+                incr usage $u
+                if {$u > $c} {
+                    incr over_cells
+                    incr over_tracks [expr {$u - $c}]
+                }
+            }
+        }
+        puts $channel [format "%-6s %10d %10d %7.1f%% %12d %12d" [$layer getName] $capacity $usage \
+            [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}] $over_cells $over_tracks]
+        incr total $over_tracks
+    }
+    close $channel
+    return $total
 }
 
 # Violations in a report of the router's checker.
@@ -351,4 +603,88 @@ proc late_arrival_of {pin clock corner} {
         error "no rising $clock arrival at [get_full_name $pin] in $corner"
     }
     return $late
+}
+
+# -----------------------------------------------------------------------------
+# Final reports
+# -----------------------------------------------------------------------------
+
+# A clock gate that passes no edge in one mode leaves the registers behind
+# it untimed there, so every scene must clock every register.
+proc report_clocked_registers {stage} {
+    set registers [all_registers -clock_pins]
+    set lines {}
+    set unclocked {}
+    foreach scene $::scenes {
+        set clocked 0
+        foreach pin $registers {
+            with_output_to_variable text {
+                report_arrival -scene $scene $pin
+            }
+            if {[regexp {\((clk|apb_clk) \^\) r} $text]} {
+                incr clocked
+            }
+        }
+        lappend lines [format "%-10s %6d of %6d registers clocked" $scene $clocked [llength $registers]]
+        if {$clocked != [llength $registers]} {
+            lappend unclocked "$scene [expr {[llength $registers] - $clocked}]"
+        }
+    }
+    write_report_lines ${stage}_clocked $lines
+    if {[llength $unclocked] > 0} {
+        error "registers without a clock: [join $unclocked {, }]"
+    }
+}
+
+# Worst slack over the paths of every group, or untimed
+proc worst_slack_text {paths} {
+    if {[llength $paths] == 0} {
+        return untimed
+    }
+    return [format %.1f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
+}
+
+# Worst slack of the paths from the inputs and to the outputs, by scene
+proc report_port_slacks {stage} {
+    set lines [list [format "%-10s %-7s %10s %10s" Scene Ports "Setup ps" "Hold ps"]]
+    set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+    set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+    foreach scene $::scenes {
+        foreach {label direction ports} [list inputs -from $data_inputs outputs -to [all_outputs]] {
+            set worst {}
+            foreach delay {max min} {
+                lappend worst [worst_slack_text [find_timing_paths $direction $ports -path_delay $delay \
+                    -scenes $scene -group_path_count 1]]
+            }
+            lappend lines [format "%-10s %-7s %10s %10s" $scene $label {*}$worst]
+        }
+    }
+    write_report_lines ${stage}_ports $lines
+}
+
+# Lead of each SRAM's clock over its earliest port register, and the worst
+# hold at its inputs, at FF
+proc report_sram_inputs {stage} {
+    set lines [list [format "%-44s %8s %10s %10s" SRAM "Lead ps" "Hold func" "Hold shift"]]
+    foreach clock_pin [sram_clock_pins] {
+        set cell [get_cells -of_objects $clock_pin]
+        set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+        set earliest 1e9
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            if {[get_property $start is_port]} {
+                continue
+            }
+            foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"] {
+                set earliest [expr {min($earliest, [late_arrival_of $pin clk ff])}]
+            }
+        }
+        set holds {}
+        foreach scene {func_ff shift_ff} {
+            lappend holds [worst_slack_text [find_timing_paths -to $inputs -path_delay min -scenes $scene \
+                -group_path_count 1]]
+        }
+        lappend lines [format "%-44s %8.1f %10s %10s" [get_full_name $cell] \
+            [expr {$earliest - [late_arrival_of $clock_pin clk ff]}] {*}$holds]
+    }
+    write_report_lines ${stage}_srams $lines
 }

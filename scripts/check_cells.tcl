@@ -37,12 +37,6 @@ proc master_area {master} {
     return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
 }
 
-# Taps, fill and decap carry no logic and stay out of every count.
-proc is_physical {master} {
-    return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
-                  || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
-}
-
 # ----------------------------------------------------------------------------
 # Cell census
 # ----------------------------------------------------------------------------
@@ -55,8 +49,6 @@ set slvt_area   0.0
 set hold_count  0
 set hold_area   0.0
 set hold_masters {}
-set by_master   0
-set marked      0
 set unknown_vt  {}
 
 foreach inst [$block getInsts] {
@@ -80,14 +72,7 @@ foreach inst [$block getInsts] {
         lappend unknown_vt $name
     }
 
-    # Hold cells are the delay cells of either threshold and every cell that
-    # hold repair marked when it inserted it.
-    set delay_cell [regexp {^HB[1-4]xp67_ASAP7_75t_(L|SL)$} $name]
-    set property [odb::dbBoolProperty_find $inst hold_repair]
-    set repaired [expr {$property ne "NULL" && [$property getValue]}]
-    incr by_master $delay_cell
-    incr marked $repaired
-    if {$delay_cell || $repaired} {
+    if {[is_hold_cell $inst]} {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
         dict incr hold_masters $name
@@ -171,7 +156,7 @@ puts "Cell checks of $database"
 foreach line $results {
     puts $line
 }
-puts "Hold cells: $by_master delay cells, $marked marked by hold repair, $hold_count in all"
+puts "Hold cells: $hold_count"
 if {[dict size $hold_masters] > 0} {
     puts "Hold cells by master: $hold_masters"
 }

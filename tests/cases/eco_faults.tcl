@@ -38,5 +38,13 @@ set old_master [[$chosen getMaster] getName]
 $chosen swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 puts "ECO fault        [$chosen getName] $old_master -> HB1xp67_ASAP7_75t_L, [expr {$chosen_loads - 1}] loads"
 
+# With KEEP set, the spoiled buffer and its net are kept untouched, so that
+# no repair can mend them and the ECO stage must stop on the slew.
+if {[info exists ::env(KEEP)]} {
+    $chosen setDoNotTouch 1
+    [[$chosen getFirstOutput] getNet] setDoNotTouch 1
+    puts "ECO fault        [$chosen getName] and its net kept untouched"
+}
+
 file mkdir $::env(FAULT_DIR)
 write_db $::env(FAULT_DIR)/5_route.odb
