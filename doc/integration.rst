@@ -97,9 +97,24 @@ Each hand-off file names one reference register for each clock, the one
 whose early and late arrivals come closest to those of sign-off's register
 at both corners, and its header gives the mean and the arrivals at each
 corner. Every other command stands as in the project's file, with variables
-replaced by their values and without the sourced procedures. OpenROAD
-writes these files rather than the router, whose timing of a budget with a
-reference pin put output slack 36 ps off sign-off.
+replaced by their values, object queries kept as queries and without the
+sourced procedures. OpenROAD writes these files rather than the router,
+whose timing of a budget with a reference pin put output slack 36 ps off
+sign-off.
+
+In shift mode the constant 1 is held on the ``SE`` pin of every scan flop,
+not on ``scan_en``. The pins are found by a query on the cell type::
+
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+
+The hand-off shift file holds the same command, so the SoC reads it as
+delivered. A constant on ``scan_en`` itself would also reach the ``SE`` pins
+of the clock gates, and OpenSTA passes no clock edge through a gate whose
+``SE`` is held at 1, which would leave every register behind a gate without
+a clock. ``scan_en`` stays an input on ``clk`` with the 4.0 ns shift budget
+and is timed to the clock gates (section 5). The shift-mode slacks with
+these constraints are given in the release 1.1 record,
+``runs/r10_release.rst``.
 
 2.3 Timing models
 -----------------
@@ -136,10 +151,11 @@ Liberty    each model in a wrapper against the flat netlist with the corner's
            same ports timed, and the setup, hold and clock-to-output slack of
            each port within 5 ps
 SDC        the final netlist and the corner's parasitics, once with the
-           project's constraints and once with the hand-off file: the worst
-           setup and hold slack, from the inputs and to the outputs, within
-           2 ps for each mode and corner, and against the sign-off run's
-           reported slacks
+           project's constraints and once with the hand-off file as
+           delivered: a clock at every register, and the worst setup and
+           hold slack, from the inputs and to the outputs, within 2 ps for
+           each mode and corner, and against the sign-off run's reported
+           slacks
 =========  ====================================================================
 
 3. Clocks and resets
@@ -227,12 +243,17 @@ Chains   Clock        Flops a chain (est.)  Pins
 With ``scan_en`` high every chain shifts on each rising edge of its clock, at
 up to 100 MHz. Clock gates are transparent while ``scan_en`` is high.
 ``scan_en`` must be low in functional operation. After a shift the functional
-behaviour is undefined until both resets have been applied. A change of
-``scan_en`` reaches every scan flop and clock gate within one shift period:
-it is timed as an input on ``clk`` with the 4.0 ns budget, and to chain 8 on
-``apb_clk`` within 6.0 ns from the pin, by the project's scan enable check on
-the final layout. The sign-off constraints hold it at 1 in shift mode,
-because their bound on a crossing between the clocks is 1.0 ns.
+behaviour is undefined until both resets have been applied.
+
+A change of ``scan_en`` reaches every scan flop and clock gate within one
+shift period. ``scan_en`` drives nothing but the ``SE`` pins of the scan
+flops and of the 44 clock gates (run r08). In sign-off's shift mode the scan
+flops' ``SE`` pins are held at 1 (section 2.2), and the clock gates are all
+on ``clk``, so ``scan_en`` crosses to no ``apb_clk`` logic there. Sign-off
+times it to the clock gates as an input on ``clk`` with the 4.0 ns budget.
+The project's scan enable check (``make check-scan-enable``) times it on the
+final layout to the scan flops, with the same budget and with a bound of
+6.0 ns from the pin to the flops of chain 8 on ``apb_clk``.
 
 6. Pins
 =======
@@ -351,15 +372,12 @@ cover only part of it.
   deck ran on 100 of the die's 496 windows, and LVS traced the metal to the
   cells' pins, since the kit has no LVS deck and no device was extracted.
 * One set of RC rules serves the slow and the fast corner.
-* The proof that the final netlist matches the RTL is not complete: 2,751 of
-  52,153 compare points rest on 20,000 random cycles (run r08).
-* Scan enable is held by case analysis in the sign-off shift mode and timed
-  by the project's own check (section 5).
-* OpenSTA passes no clock edge through a clock gate whose test enable is
-  held at 1, so a plain OpenSTA session with the shift constraints, the
-  hand-off file among them, leaves the registers behind the clock gates
-  untimed. A SoC that times the block in shift mode with OpenSTA must put
-  the constant of ``scan_en`` on the scan flops' ``SE`` pins alone, as the
-  check of the hand-off constraints does. With that, the hand-off shift
-  constraints give sign-off's hold slack (+19.3 ps at SS, +3.5 ps at FF,
-  run r08).
+* The check of the synthesized netlist against the RTL proves the next
+  state of 14,105 of the 16,856 registers. For the rest, 2,751 of its
+  52,153 compare points rest on 20,000 random cycles, in which 64 random
+  runs found no difference. The final netlist is proved equal to the
+  synthesized one with ``scan_en`` at 0, so the gap lies in the step from
+  the RTL to the synthesized netlist alone (run r08, commit 1f81167).
+* Sign-off holds the scan flops' ``SE`` pins at 1 in shift mode, so the
+  paths from ``scan_en`` to the scan flops are timed by the project's own
+  check alone (section 5).

@@ -323,15 +323,20 @@ Item                           Position
 =============================  =================================================
 pair k (k = 0 to 4)            x = 45.44k + 39.14 to 45.44k + 82.58 um
 pair channel k                 x = 45.44k + 55.86 to 45.44k + 65.86 um
-north row                      y = 109.73 to 151.74 um
-south row                      y = 0 to 42.01 um (original RAM from y = 0)
+north row                      y = 109.728 to 151.728 um
+south row                      y = 0.024 to 42.024 um (original RAM to
+                               y = 21.624 um)
 gaps between pairs             2 um, keep-out only
 row ends                       x = 0 to 39.14 and 264.34 to 303.48 um
 =============================  =================================================
 
+The macros' pins are put on M4 tracks, which leaves each row up to half a
+track (0.024 um) off its die edge. The rows therefore stand 67.70 um apart,
+against the 67.74 um of section 4.
+
 The rows are centred on the die because every bank's read word runs to the
 crossbar at the centre. Centred, the farthest read data pin lies about
-96 um from x = 151.7 um, against about 135 um for a row flush with the west
+96 um from x = 151.74 um, against about 135 um for a row flush with the west
 edge. The four row ends then hold standard cells only. The west ends hold the
 input registers of the ``s_pln`` pins above and below the channel, and the
 east ends lie beside the ``m_dec`` output registers. The placement density
@@ -345,14 +350,17 @@ tried, so whether that would relieve the central channel is open.
 5.2 Central channel
 -------------------
 
-The channel (y = 42.01 to 109.73 um) holds the logic in data-flow order. The plane
-beat register, candidate ingest and rate unit sit at the west end, and the
-original path next to the original RAM. The crossbar sits at the centre (x =
-151.7 um), between pair channel 2 of the two rows, and the lanes spread on both
-sides of it over x = 66 to 214 um. Lanes and crossbar take about 4,810 um2
-(est.) of that 8,288 um2 band, 58%. The scheduler, the arbiter and the decision
-register sit at the east end. Over the whole block the cells fill about 25% of
-the area left by the macros (6,500 of 25,496 um2).
+The channel (y = 42.024 to 109.728 um, 67.70 um high) holds the logic in
+data-flow order. The plane beat register, candidate ingest and rate unit sit
+at the west end, and the original path next to the original RAM. The
+crossbar sits at the centre (x = 151.74 um), between pair channel 2 of the
+two rows, and the lanes spread 74 um to each side of it, over x = 78 to
+226 um. Lanes and crossbar hold 37,000 of the 50,600 cells of section 2.1.
+At the frozen cell area that is about 37,000 / 50,600 x 10,171.9 = 7,440 um2
+(est.), 74% of the 148 x 67.70 = 10,020 um2 band. The scheduler, the arbiter
+and the decision register sit at the east end. Over the whole block the
+cells fill about 31% of the area left by the macros, 10,171.9 of
+303.48 x 151.74 - 13,703.7 = 32,346 um2.
 
 As built, placement is not fenced. The bank port registers, the crossbar and
 the lanes go where timing-driven placement puts them, because holding the port
@@ -365,7 +373,8 @@ north row and the original RAM and banks 10 to 13 in the south row, and five
 words of 64 bits lie on each side in each row. At most 320 wires therefore
 cross any cut of a row. The plane beat, the original word, the bank requests
 and the crossbar outputs run along the channel on M4 and M6. At the busiest
-cut, near x = 100 um, they are counted in the following table.
+cut, near x = 112 um just east of pair channel 1, they are counted in the
+following table.
 
 =========================================================  ==============
 Signals along the channel                                  Wires (est.)
@@ -378,10 +387,12 @@ crossbar outputs to the four lanes west of the centre      256
 total                                                      about 1,055
 =========================================================  ==============
 
-The channel offers 1,166 M4 tracks and 875 M6 tracks, of which about 719
-remain beside the M6 straps. With the router's layer adjustment of 0.25 that
-is about 1,414 tracks, so the busiest cut uses about 75%. The first global
-route checks this count.
+Over its 67.70 um the channel offers 1,410 M4 tracks and 1,057 M6 tracks.
+Each VDD and VSS pair of M6 straps, 0.288 um wide every 5.4 um, closes
+12 tracks, so about 1,057 - 67.70 / 5.4 x 12 = 907 M6 tracks remain. With
+the router's layer adjustment of 0.25 that is about (1,410 + 907) x 0.75 =
+1,738 tracks, so the busiest cut uses about 61%. The first global route
+checks this count.
 
 5.3 Pins
 --------
@@ -393,21 +404,27 @@ or for a crossing of the die.
 ======  ====================================  =====  ===============================
 Edge    Ports                                 Pins   Position
 ======  ====================================  =====  ===============================
-west    ``s_pln_*``                           515    upper part
-west    ``s_cand_*``                          67     middle
-west    ``s_org_*``                           163    lower part, next to the RAM
-east    ``m_dec_*``                           50     middle of the channel
-north   ``clk``, ``apb_clk``, resets          4      centre
-north   ``apb_p*``                            81     centre
-north   ``scan_en``, ``scan_in``,             19     centre
+west    ``s_pln_*``                           515    y = 62.72 to 108.74 um
+west    ``s_cand_*``                          67     y = 52.86 to 62.72 um
+west    ``s_org_*``                           163    y = 22.62 to 52.86 um, above
+                                                     the RAM
+east    ``m_dec_*``                           50     y = 65.87 to 85.87 um
+north   ``clk``, ``apb_clk``, resets          4      x = 121.74 to 181.74 um
+north   ``apb_p*``                            81     x = 121.74 to 181.74 um
+north   ``scan_en``, ``scan_in``,             19     x = 121.74 to 181.74 um
         ``scan_out``
 ======  ====================================  =====  ===============================
 
-The 745 west pins are spread over y = 10 to 130 um, about 0.16 um a pin. They
-alternate between M4 and M6, which puts a pin on about every seventh M4 track
-and every fifth M6 track. Pins beside the bank rows use M6, which the macros do
-not block. The 104 north pins lie over pair 2 (x = 118 to 162 um) on M5 and
-M7, about 0.42 um a pin, and their wires run south over that pair.
+The west regions are set from the channel inside the macro keep-outs,
+y = 43.00 to 108.74 um, which is 65.74 um high. The ``s_org`` pins start
+above the original RAM's keep-out and end at 15% of that height,
+43.00 + 0.15 x 65.74 = 52.86 um, and the ``s_cand`` pins end at 30%,
+62.72 um. The ``s_pln`` pins are the densest, 515 in 46.02 um or about
+0.09 um a pin, spread over M4 and M6. The ``m_dec`` pins take 20 um at the
+middle of the channel. The north pins lie within 60 um centred on the edge,
+over pair 2 (x = 130.02 to 173.46 um) and the inner ends of pairs 1 and 3,
+on M5 and M7, about 0.58 um a pin. ``clk`` is placed on M7 over the middle
+of pair channel 2, and its wire runs south through that channel.
 
 5.4 Routing layers
 ------------------
@@ -436,10 +453,10 @@ following table.
 Item                                                        M6 tracks
 ==========================================================  ===========
 over a 42 um bank row at 64 nm                              656
-beside the straps (0.288 um pairs every 4.32 um)            about 544
-after the router's layer adjustment of 0.25                 about 408
+beside the straps, 656 - 42 / 5.4 x 12                      about 563
+after the router's layer adjustment of 0.25, 563 x 0.75     about 422
 read wires crossing a cut (five banks x 64)                 320
-spare                                                       about 88
+spare                                                       about 102
 ==========================================================  ===========
 
 A crossbar with a bus per lane over each row would need 8 x 64 = 512 wires, so

@@ -93,6 +93,18 @@ coverage, lines / branches             99.8% / 99.7%
 mutants, all / control                 27 of 30 / 17 of 20
 =====================================  ====================================
 
+The scan enable check's setup slack fell from +1,388.1 ps on the layout of
+run r07 to +557.6 ps here. Run r07's layout was built with ``scan_en``
+timed in shift mode, so the flow's setup repair sized its buffer tree, with
+SLVT buffers up to BUFx16f and slews of 12 to 78 ps. This layout was built
+with ``scan_en`` held in shift mode, so its tree was sized for slew alone,
+with LVT BUFx2 to BUFx8 and slews of 100 to 235 ps at SS. The worst path,
+to a flop of chain 8, arrives at 4,558.0 ps on r07's layout and 5,396.1 ps
+here, against its 6.0 ns bound, and the latest arrival at any scan flop
+rose from 4,930.6 to 5,822.7 ps. Both paths were read by
+``report_checks -from scan_en`` at SS on each layout's final database and
+parasitics, with the check's own constraints.
+
 The scan shift simulation of all nine chains on the final netlist and the
 four-state reset simulation passed. The sign-off mutant check builds the
 bench without the lane clock check, so it still counts mutants M3 and M4 as
