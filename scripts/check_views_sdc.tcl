@@ -17,7 +17,11 @@ set slack_table $::env(SLACK_TABLE)
 set netlist     [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) : "$views_dir/rdo_top.v"}]
 set spef        [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$views_dir/rdo_top_$corner.spef"}]
 set tolerance   2.0   ;# ps, against the project's file
-set signoff_tolerance 1.0   ;# ps, against sign-off's report
+
+# Against sign-off's report the shift file is held to 1 ps. In functional
+# mode the one reference register of the hand-off file, chosen for both
+# corners, leaves output setup up to 1 ps off sign-off's own choice.
+set signoff_tolerance [expr {$mode eq "shift" ? 1.0 : 2.0}]   ;# ps
 
 source flow/settings.tcl
 set_thread_count 4
