@@ -484,7 +484,7 @@ check-cells-bad: check-cells tests/cases/cell_faults.tcl
 	    scripts/check_cells.tcl > $(CHECK_DIR)/check_cells_bad.log 2>&1; then \
 	    echo "check-cells-bad: the check passed a spoiled cell mix"; exit 1; fi
 	grep '^FAIL  hold' $(CHECK_DIR)/check_cells_bad.log
-	grep -E '^Hold cells: [1-9][0-9]* delay cells, [1-9][0-9]* marked by hold repair' $(CHECK_DIR)/check_cells_bad.log
+	grep -E '^Hold cells by master: .*HB4xp67_ASAP7_75t_L [1-9]' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  slvt' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  utilization' $(CHECK_DIR)/check_cells_bad.log
 	@echo "check-cells-bad: the check failed on the spoiled cell mix, as it must"

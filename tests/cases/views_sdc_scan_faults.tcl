@@ -13,7 +13,7 @@ set input  [open $good]
 set output [open $bad w]
 set edits 0
 while {[gets $input line] >= 0} {
-    if {[string match "set_case_analysis 1 \[get_pins *SE*" $line]} {
+    if {[string match {set_case_analysis 1 \[get_pins *lib_pin_name == SE*} $line]} {
         set line "set_case_analysis 1 \[get_ports scan_en\]"
         incr edits
     }
