@@ -29,6 +29,8 @@ r07     1df6fdd  sign-off    +47.2         0      +5.7   0         0    12,567
                  (part)
 r08     1f81167  sign-off    +44.8         0      +3.5   0         0    12,539
 r09     1f81167  release     +44.8         0      +3.5   0         0    12,539
+r10     998909e  sign-off,   +32.9         0      +6.7   0         0    12,623
+                 release
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -57,7 +59,10 @@ not kept, the record's own table is the source.
   ``setup_slack_ns,0.044778``, ``hold_slack_ns,0.003529`` and
   ``cell_area_um2,12538.6``, and ``"drc_violations": 0`` in both runs'
   reports.
-* Overflow of r04 and r06 to r09: since commit 8e60598 the route stage
+* r10: ``runs/signoff.csv`` as the run renewed it,
+  ``setup_slack_ns,0.032931``, ``hold_slack_ns,0.006724`` and
+  ``cell_area_um2,12623.2``, and ``"drc_violations": 0`` in its report.
+* Overflow of r04 and r06 to r10: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -90,3 +95,7 @@ The records are:
   holds its recorded figures.
 * ``r09_release.rst``: the release 1.0 run on the build of run r08, which
   passes the release bars.
+* ``r10_release.rst``: the release 1.1 runs, a whole ``make signoff`` that
+  ends with exit status 0 and the release run on its build, with the shift
+  constraints, SRAM input hold and port budgets compared with run r08;
+  ``signoff.csv`` holds its recorded figures.
