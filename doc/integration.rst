@@ -247,7 +247,7 @@ behaviour is undefined until both resets have been applied.
 
 A change of ``scan_en`` reaches every scan flop and clock gate within one
 shift period. ``scan_en`` drives nothing but the ``SE`` pins of the scan
-flops and of the 44 clock gates (run r08). In sign-off's shift mode the scan
+flops and of the 44 clock gates (runs r08 and r10). In sign-off's shift mode the scan
 flops' ``SE`` pins are held at 1 (section 2.2), and the clock gates are all
 on ``clk``, so ``scan_en`` crosses to no ``apb_clk`` logic there. Sign-off
 times it to the clock gates as an input on ``clk`` with the 4.0 ns budget.
@@ -304,9 +304,9 @@ The specification allows a static drop of 3% per rail. The drop in the SoC's
 supply up to the feed points adds to the drop inside the block, so the 3% is
 shared between the two levels. The block is designed for at most 2% from its
 feed points, and the SoC keeps its share within the other 1%. The closing
-sign-off run r08 gave 1.98% on VDD and 1.66% on VSS with 80.4 mW on the
-workload, of which the SRAMs take 60.0 mW (estimates, since the SRAM views
-are typical only).
+sign-off run r10 gave 1.89% on VDD and 1.67% on VSS of the 0.7 V supply at
+TT, with 80.4 mW on the workload, of which the SRAMs take 60.0 mW
+(estimates, since the SRAM views are typical only).
 
 The figure depends on the feed. With every other column of sites left out
 (``make ir-coarse-feed``, 16 feed points a net), run r07 read 3.23% on VDD
@@ -338,19 +338,20 @@ A west input must therefore reach its pin no later than 450 ps after the clock
 edge reaches the block's port registers, and an east output is valid at its
 pin no later than 500 ps before the next such edge. The SoC balances its own
 tree to the block's insertion delay at the port registers, given in the
-following table from the closing sign-off run r08. The hand-off constraints write each
+following table from the closing sign-off run r10. The hand-off constraints write each
 budget as a number and give these arrivals in their comments.
 
 ===========  =============  =============  =============
 Clock        SS             TT             FF
 ===========  =============  =============  =============
-``clk``      279.8 ps       206.9 ps       166.0 ps
-``apb_clk``  115.4 ps       84.2 ps        66.9 ps
+``clk``      280.0 ps       207.0 ps       166.0 ps
+``apb_clk``  116.0 ps       84.7 ps        67.1 ps
 ===========  =============  =============  =============
 
-The port registers lie within 10.9 ps of these means (run r08, limit
-50 ps). The worst hold slack inside the block at FF is +3.5 ps, at an SRAM
-input (run r08, an estimate). Flat timing of the SoC with the block's netlist
+The port registers lie within 9.8 ps of these means (run r10, limit
+50 ps). The worst hold slack inside the block at FF is +6.7 ps, at a scan
+input, and every SRAM input holds at least +15.3 ps at FF (run r10, an
+estimate). Flat timing of the SoC with the block's netlist
 can read inner hold paths a few ps worse than the block alone, so the SoC's
 flat timing must include them. Each input is timed with a BUFx4 driver and each output with a load
 of 5 fF.

@@ -506,10 +506,11 @@ the flops. The insertion delay of the flops is expected at about 300 to 320 ps
 The project holds the skew across flops and SRAM pins to 70 ps at SS and
 FF, keeping 10 ps of the limit for the difference between the clock-tree
 stage's estimate and the extracted layout (13 ps in run r07). As built
-(run r08), the leads at FF are 14.7 to 33.9 ps, four SRAMs lie under the
-21 ps needed and hold repair pads their inputs, the flops spread by 29.6 ps
-at SS, and the skew across flops and SRAM pins is 65.5 ps at SS and 43.5 ps
-at FF. If the schedule cannot be held, the fallback is one delay cell per SRAM input.
+(run r10), the leads at FF are 14.5 to 33.2 ps and four SRAMs lie under the
+21 ps needed. Hold repair therefore gives every SRAM input 10 ps more margin
+than the flops, and the SRAM inputs hold at least +15.3 ps at FF. The flops
+spread by 28.9 ps at SS, and the skew across flops and SRAM pins is 65.3 ps
+at SS and 40.8 ps at FF. If the schedule cannot be held, the fallback is one delay cell per SRAM input.
 That is 19 x 74 + 73 = 1,479 cells of 0.058 um2, about 86 um2 or 1.3% of the
 cell area.
 
