@@ -8,7 +8,7 @@ Run r10: release 1.1 runs
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
 998909e, with the RTL of commit a14729b unchanged. It rebuilt every stage
-from synthesis to the GDS in 15 minutes, ran the whole sign-off in 39
+from synthesis to the GDS in 11 minutes, ran the whole sign-off in 39
 minutes with four jobs, then the project's checks and the hand-off views
 with their checks, and ended with exit status 0 after 59 minutes. The
 sign-off verdict was::
