@@ -188,10 +188,14 @@ sign-off's. With its own extraction, input and output setup lie 2.3 and
 and sign-off's give different wire capacitance: over the 87,424 nets in
 both files of this run, the median ratio of sign-off's total net
 capacitance to the flow's is 0.84, and the ratio of the sums is 0.92.
-Setting sign-off's via resistances on the technology layers before the
-flow's extraction was tried and left the parasitics file unchanged byte
-for byte, so it was taken out again. The difference lies on the
-pessimistic side for setup.
+Three changes to the flow's extraction were tried on this layout, and
+none moved its capacitance: sign-off's via resistances set on the
+technology layers (the parasitics file came out unchanged byte for byte,
+so the setting was taken out again), and, after the run, the extractor's
+coupling model and context depth set to OpenROAD's defaults, or its
+resistance taken from the LEF (median ratio 0.845 and ratio of sums 0.923
+in every case). The difference lies on the pessimistic side for setup, and
+it stays open.
 
 5. Flow corrections
 ===================
