@@ -34,8 +34,21 @@ read_liberty -dont_use *_ASAP7_75t_R $nldm/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122
 read_liberty $nldm/fakeram_256x64.lib
 read_liberty $nldm/fakeram7_128x64.lib
 
-# Cells that the platform bars, then every flop without a scan twin: the
-# scan step swaps DFFHQN for SDFH, and no scan flop has a reset or a Q pin.
+# Cells kept out of the netlist
+#
+# *xp* and *x1p* are the kit's own bar (DONT_USE_CELLS in the platform's
+# config.mk, to ease congestion and pin access in detailed routing). The
+# fractional drive cells carry about twice the signal pins per site of the
+# other logic cells, and they drive weakly: into 10 fF at SS, NAND2xp33's
+# output slew is 353 ps, over the 320 ps limit. HAxp5, MAJIxp5 and the wide
+# AOI and OAI cells come in no other drive, so adders are built from FAx1,
+# MAJx2 and the x2 XOR and XNOR cells instead. The kit gives the two x1p5
+# cells (NAND2x1p5, NOR2x1p5) no reason of their own.
+#
+# The scan step turns DFFHQN into SDFH and no other flop. DFFHQx4 has a Q
+# pin, which no scan flop has, DFFLQ* take the falling edge and DFFASRHQN*
+# has a set and a reset. The latches DHL* and DLL* have no scan form, and
+# SDF* come from the scan step alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 

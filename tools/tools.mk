@@ -91,7 +91,7 @@ SIM_CHECK = $(SIM) --seed $(SEED) --threads 4 --timescale 1ns/1ps
 # define. Netlists run from X with the kit's cell models, without their
 # timing.
 sim_command         = $(SIM_CHECK) $(2) --top $(1) $(addprefix -D,$(3))
-sim_netlist_command = $(SIM_CHECK) -nospecify $(2) --top $(1)
+sim_netlist_command = $(SIM_CHECK) -nospecify $(2) --top $(1) $(addprefix -D,$(3))
 
 # $(1) command with its plusargs, $(2) log, $(3) the bench's name in its
 # verdict line, $(4) the first line of its table. A run passes only with
