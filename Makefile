@@ -158,15 +158,20 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 # Sign-off and pictures
 # ----------------------------------------------------------------------------
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
-# and the hand-off views with their checks follow the sign-off command on
-# the final layout, also when it fails, and the target fails if any does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks,
+# the hand-off views with their checks, and then every check on its bad
+# input follow the sign-off command on the final layout, also when it
+# fails. The target fails if any of them does. They run in one make call
+# with -k, so that a failed check stops only the targets that need it and
+# no check runs twice.
+SIGNOFF_OUT  := build/signoff/$(notdir $(basename $(CONFIG)))
+FINAL_INPUTS  = CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
+                SCAN_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_RUN=$(SIGNOFF_OUT)
+
 signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
-	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
-	$(MAKE) views check-views SIGNOFF_RUN=build/signoff/$(notdir $(basename $(CONFIG))) || status=1; \
+	$(MAKE) -k checks check-sram-hold views check-views check-bad views-bad $(FINAL_INPUTS) || status=1; \
 	exit $$status
 
 # The IR feed points are generated from the final DEF. Sign-off reads the
@@ -397,6 +402,7 @@ RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 
 .PHONY: checks check-clock check-cells check-scan check-reset-x
 .PHONY: check-lane-clock check-lane-clock-bad check-scan-enable check-scan-enable-bad
+.PHONY: check-sram-hold check-sram-hold-bad
 .PHONY: check-bad check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
 
 checks: check-clock check-cells check-scan check-reset-x check-scan-enable
@@ -420,8 +426,15 @@ $(CHECK_DIR)/cells/cells_%.v: $(wildcard $(KIT_CELL_MODELS)/*.v)
 	    | sed '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' > $@.new
 	mv $@.new $@
 
-check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.sv
-	$(call check_sim_recipe,$(call sim_netlist_command,scan_shift_tb,$(SCAN_SOURCES) $(SCAN_NETLIST)) +chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,scan shift,Chain )
+# The shift test takes the chain count and the one chain on apb_clk from
+# the list that the constraints and the scan stage read.
+SCAN_DEFINES := $(shell echo 'source constraints/scan_chains.tcl; \
+                    set apb [lsearch -all -exact $$scan_chain_clocks apb_clk]; \
+                    if {[llength $$apb] == 1} {puts "SCAN_CHAINS=[llength $$scan_chain_clocks] SCAN_APB_CHAIN=$$apb"}' | tclsh)
+
+check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS) scripts/scan_shift_tb.sv constraints/scan_chains.tcl
+	@test -n "$(SCAN_DEFINES)" || { echo "scan shift: FAIL, constraints/scan_chains.tcl gives no single chain on apb_clk"; exit 1; }
+	$(call check_sim_recipe,$(call sim_netlist_command,scan_shift_tb,$(SCAN_SOURCES) $(SCAN_NETLIST),$(SCAN_DEFINES)) +chains=$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift.log,scan shift,Chain )
 
 check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
 	$(call check_sim_recipe,$(call sim_command,reset_x_tb,$(RTL_FILES) $(RESET_SOURCES)),$(CHECK_DIR)/reset_x.log,reset X,Output )
@@ -440,6 +453,22 @@ check-scan-enable: $(SCAN_EN_DB) $(SCAN_EN_SPEF) scripts/check_scan_enable.tcl $
 	    grep -q "^scan enable: PASS at $$corner" $(CHECK_DIR)/scan_enable_$$corner.log && [ $$status -eq 0 ] \
 	        || { echo "scan enable: FAIL at $$corner, see $(CHECK_DIR)/scan_enable_$$corner.log"; exit 1; }; \
 	done
+
+# Every SRAM input must hold by 10 ps at FF in both modes, on sign-off's
+# netlist and parasitics. SIGNOFF_RUN=DIR names the sign-off run, which
+# make signoff gives; without one the check fails.
+SRAM_HOLD_NETLIST ?= $(SIGNOFF_RUN)/layout/final.v
+SRAM_HOLD_SPEF    ?= $(SIGNOFF_RUN)/parasitics/FF.spef
+SRAM_HOLD_ENV      = SRAM_HOLD_NETLIST=$(SRAM_HOLD_NETLIST) SRAM_HOLD_SPEF=$(SRAM_HOLD_SPEF)
+
+check-sram-hold: scripts/check_sram_hold.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@test -n "$(SIGNOFF_RUN)" || { echo "sram hold: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	$(SRAM_HOLD_ENV) $(PNR_COMMAND) scripts/check_sram_hold.tcl > $(CHECK_DIR)/sram_hold.log 2>&1; status=$$?; \
+	sed -n '/^SRAM input hold/,$$p' $(CHECK_DIR)/sram_hold.log; \
+	grep -q '^SRAM input hold' $(CHECK_DIR)/sram_hold.log || tail -n 20 $(CHECK_DIR)/sram_hold.log; \
+	grep -q '^sram hold: PASS at ff' $(CHECK_DIR)/sram_hold.log && [ $$status -eq 0 ] \
+	    || { echo "sram hold: FAIL, see $(CHECK_DIR)/sram_hold.log"; exit 1; }
 
 # The lane clock check of the bench looks inside the design, which the
 # sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
@@ -464,7 +493,8 @@ check-lane-clock: $(SIM_FILES)
 # Each check must pass on the design and fail on its bad input from
 # tests/cases/, for the reason that the input was spoiled for.
 
-check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad check-scan-enable-bad
+check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad check-scan-enable-bad \
+        check-sram-hold-bad
 	@echo "check-bad: every check failed on its bad input, as it must"
 
 check-clock-bad: check-clock tests/cases/clock_faults.tcl
@@ -485,13 +515,14 @@ check-cells-bad: check-cells tests/cases/cell_faults.tcl
 	    echo "check-cells-bad: the check passed a spoiled cell mix"; exit 1; fi
 	grep '^FAIL  hold' $(CHECK_DIR)/check_cells_bad.log
 	grep -E '^Hold cells by master: .*HB4xp67_ASAP7_75t_L [1-9]' $(CHECK_DIR)/check_cells_bad.log
+	grep -E '^Hold cells by master: .*BUFx2_ASAP7_75t_L 200( |$$)' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  slvt' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  utilization' $(CHECK_DIR)/check_cells_bad.log
 	@echo "check-cells-bad: the check failed on the spoiled cell mix, as it must"
 
 check-scan-bad: check-scan $(SCAN_DB) tests/cases/scan_faults.tcl
 	$(call pnr_recipe,tests/cases/scan_faults.tcl,$(CHECK_DIR)/scan_fault.log,SCAN_DB=$(SCAN_DB) FAULT_NETLIST=$(CHECK_DIR)/scan_fault.v)
-	if $(call sim_netlist_command,scan_shift_tb,$(SCAN_SOURCES) $(CHECK_DIR)/scan_fault.v) \
+	if $(call sim_netlist_command,scan_shift_tb,$(SCAN_SOURCES) $(CHECK_DIR)/scan_fault.v,$(SCAN_DEFINES)) \
 	    +chains=$(SCAN_CHAINS) > $(CHECK_DIR)/scan_shift_bad.log 2>&1; then \
 	    echo "check-scan-bad: the shift test passed a chain that leaves out a flop"; exit 1; fi
 	grep 'scan shift: chain 5 returns its walking one' $(CHECK_DIR)/scan_shift_bad.log
@@ -531,3 +562,17 @@ check-scan-enable-bad: check-scan-enable tests/cases/scan_enable_faults.tcl
 	grep '^FAIL  setup: [0-9]* endpoints fail' $(CHECK_DIR)/scan_enable_bad.log
 	grep '^FAIL  setup: scan_en reaches' $(CHECK_DIR)/scan_enable_bad.log
 	@echo "check-scan-enable-bad: the check failed on the late and cut scan enable, as it must"
+
+# The clock drivers of two SRAMs swapped for delay cells: each must fail
+# in both modes, and no other SRAM may.
+check-sram-hold-bad: check-sram-hold tests/cases/sram_hold_faults.tcl
+	if FAULTS=tests/cases/sram_hold_faults.tcl $(SRAM_HOLD_ENV) $(PNR_COMMAND) scripts/check_sram_hold.tcl \
+	    > $(CHECK_DIR)/sram_hold_bad.log 2>&1; then \
+	    echo "check-sram-hold-bad: the check passed two SRAMs clocked late"; exit 1; fi
+	grep -E '^FAIL  u_org_path\.u_ram\.u_ram: hold .* in func mode' $(CHECK_DIR)/sram_hold_bad.log
+	grep -E '^FAIL  u_org_path\.u_ram\.u_ram: hold .* in shift mode' $(CHECK_DIR)/sram_hold_bad.log
+	grep -E '^FAIL  u_plane_write\.g_bank\[14\]\.u_bank\.u_ram: hold .* in func mode' $(CHECK_DIR)/sram_hold_bad.log
+	grep -E '^FAIL  u_plane_write\.g_bank\[14\]\.u_bank\.u_ram: hold .* in shift mode' $(CHECK_DIR)/sram_hold_bad.log
+	[ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_hold_bad.log) -eq 4 ] \
+	    || { echo "check-sram-hold-bad: other SRAMs fail too"; exit 1; }
+	@echo "check-sram-hold-bad: the check failed on the two SRAMs clocked late, as it must"

@@ -34,13 +34,26 @@ proc failing_endpoints {{delays {max min}}} {
     return $count
 }
 
+# The violating pins are read from the report, and their number must equal
+# the timer's own count, or the stage stops: a report in another form
+# would otherwise read as no violations.
 proc electrical_drivers {} {
     set drivers [dict create]
-    foreach check {-max_slew -max_capacitance -max_fanout} {
+    foreach {check counter} {
+        -max_slew        sta::max_slew_violation_count
+        -max_capacitance sta::max_capacitance_violation_count
+        -max_fanout      sta::max_fanout_violation_count
+    } {
         with_output_to_variable text {
             report_check_types $check -violators
         }
-        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $text] {
+        set names [lmap {line name} [regexp -all -inline -line \
+            {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $text] {set name}]
+        set count [$counter]
+        if {[llength $names] != $count} {
+            error "report_check_types $check lists [llength $names] violating pins, the timer counts $count"
+        }
+        foreach name $names {
             set pin [get_pins -quiet $name]
             set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports $name]]}]
             if {[llength $net] == 0} {

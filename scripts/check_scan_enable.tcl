@@ -2,13 +2,8 @@
 # check_scan_enable.tcl    Scan enable tree timed against the shift period
 # ============================================================================
 
-# Sign-off's shift mode holds the scan flops' enables at 1 and times scan_en
-# to the clock gates alone. Here the shift constraints are read without that
-# case analysis: scan_en is an input on clk with its 4.0 ns budget, and its
-# way to the flops of the chain on apb_clk is bounded by the rest of the
-# 10 ns shift period, 6.0 ns from the port.
-
 source flow/settings.tcl
+set_thread_count 4
 
 set corner $::env(CORNER)
 set libs [expr {$corner eq "ss" ? $slow_libs : $fast_libs}]
@@ -20,6 +15,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_shift
 read_spef $::env(SCAN_EN_SPEF)
 
+# The shift constraints hold the scan flops' enables at 1, as sign-off
+# times them. That case analysis is taken off, so that scan_en is timed to
+# the flops as an input on clk with its 4.0 ns budget. To the chain on
+# apb_clk it is bounded by the rest of the 10 ns shift period instead.
 unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
 
@@ -72,11 +71,17 @@ foreach {delay check} {max setup min hold} {
         $corner $check $count [expr {$count ? $worst : 0.0}] $latest $failing]
 }
 
-# Slew on the scan enable tree, now that it switches
+# Slew on the scan enable tree, now that it switches. The report's lines
+# must agree with the timer's count, so that a report in another form
+# cannot pass as free of violations.
 with_output_to_variable text {
     report_check_types -max_slew -violators
 }
-set slew_violators [regexp -all -line {\(VIOLATED\)} $text]
+set slew_violators [sta::max_slew_violation_count]
+set slew_lines [regexp -all -line {\(VIOLATED\)} $text]
+if {$slew_lines != $slew_violators} {
+    lappend faults "slew: the report lists $slew_lines pins over their limit, the timer counts $slew_violators"
+}
 if {$slew_violators > 0} {
     lappend faults "$slew_violators pins over their slew limit"
 }

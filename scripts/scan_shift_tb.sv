@@ -6,8 +6,10 @@
 
 module scan_shift_tb;
 
-  localparam int  CHAINS       = 9;
-  localparam int  APB_CHAIN    = 8;
+  // The chain count and the chain on apb_clk come from
+  // constraints/scan_chains.tcl, defined on the command line.
+  localparam int  CHAINS       = `SCAN_CHAINS;
+  localparam int  APB_CHAIN    = `SCAN_APB_CHAIN;
   localparam real SHIFT_PERIOD = 10.0;
   localparam int  WALK_BITS    = 32;
   localparam int  WORD_BITS    = 64;
