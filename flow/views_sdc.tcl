@@ -2,15 +2,6 @@
 # views_sdc.tcl    Stand-alone constraints of the final layout
 # =============================================================================
 
-# OpenROAD runs this as sign-off times a layout, on the final netlist with
-# one corner's libraries and parasitics. The router's own timer counts a
-# budget with a reference pin from another arrival of that pin, which put
-# the output slack 36 ps off sign-off's at SS. STEP=arrivals, once for each corner,
-# reads the functional constraints and writes the clock arrival at every
-# register and the register that at_mean_arrival counts the port budgets
-# from. STEP=write then writes the constraints of each mode without the
-# sign-off's SDC procedures, with one reference register for each clock.
-
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
 
@@ -35,6 +26,11 @@ proc pin_arrival {pin clock} {
 # Arrivals at one corner
 # -----------------------------------------------------------------------------
 
+# STEP=arrivals, once for each corner, writes the clock arrival at every
+# register and the register that at_mean_arrival counts the port budgets
+# from. OpenROAD runs it, not the router, whose timer counts a budget with
+# a reference pin from another arrival of that pin and put output slack
+# 36 ps off sign-off's at SS.
 if {$::env(STEP) eq "arrivals"} {
     set corner $::env(CORNER)
     load_lefs

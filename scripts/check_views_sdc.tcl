@@ -2,13 +2,6 @@
 # check_views_sdc.tcl    Hand-off constraints held to the project's slack
 # ============================================================================
 
-# OpenROAD runs this twice for each mode and corner, as sign-off times them:
-# the final netlist with the corner's parasitics and one set of constraints.
-# ROLE=project reads the project's file and writes its worst slacks to
-# SLACK_TABLE. ROLE=handoff reads the stand-alone file and compares. With
-# SIGNOFF_REPORT set, the slacks are also compared with those that the
-# sign-off run reports for the same mode and corner.
-
 set views_dir   $::env(VIEWS_DIR)
 set mode        $::env(MODE)
 set corner      $::env(CORNER)
@@ -18,9 +11,10 @@ set netlist     [expr {[info exists ::env(VIEW_NETLIST)] ? $::env(VIEW_NETLIST) 
 set spef        [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$views_dir/rdo_top_$corner.spef"}]
 set tolerance   2.0   ;# ps, against the project's file
 
-# Against sign-off's report the shift file is held to 1 ps. In functional
-# mode the one reference register of the hand-off file, chosen for both
-# corners, leaves output setup up to 1 ps off sign-off's own choice.
+# Against sign-off's report the shift file is held to 1 ps and the
+# functional file to 2 ps. The functional file's one reference register,
+# chosen for both corners, put its output setup at SS 0.99 ps off sign-off's
+# in run r10, too close to 1 ps.
 set signoff_tolerance [expr {$mode eq "shift" ? 1.0 : 2.0}]   ;# ps
 
 source flow/settings.tcl
@@ -35,6 +29,9 @@ read_verilog $netlist
 link_design $design_top
 read_spef $spef
 
+# Each mode and corner runs twice. ROLE=project reads the project's
+# constraints and writes their worst slacks to SLACK_TABLE, and
+# ROLE=handoff reads the stand-alone file and compares.
 if {$role eq "project"} {
     set sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
     set ::clock_tree_built 1

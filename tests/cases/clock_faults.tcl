@@ -1,7 +1,9 @@
-# Deliberate bad input: delay at both clock roots and on one flop, one bank clocked from the port.
 # ============================================================================
 # clock_faults.tcl    Clock trees spoiled for the clock report's test
 # ============================================================================
+
+# Deliberate bad input: delay at both clock roots and on one flop, and one
+# bank clocked from the port.
 
 # Delay at the clk root and on the clock branch of one flop lifts and
 # spreads the clk flops at SS, and a bank clock pin on the port net, ahead

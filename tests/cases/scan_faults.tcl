@@ -1,7 +1,9 @@
-# Deliberate bad input: chain 5 bypasses one of its flops, so it is one flop short.
 # ============================================================================
 # scan_faults.tcl    Scan chain spoiled for the shift test
 # ============================================================================
+
+# Deliberate bad input: chain 5 bypasses one of its flops, so it is one flop
+# short.
 
 # The hundredth flop of chain 5 in SCAN_DB, the database of the netlist
 # under test, is left out: its successor takes its scan input. The netlist
