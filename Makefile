@@ -55,7 +55,7 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYNTH_DIR)/synth.sha256: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) FORCE
+$(SYNTH_DIR)/synth.sha256: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) constraints/clock_margins.tcl constraints/scan_chains.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),N_LANES=$(N_LANES),$(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sha256
@@ -71,7 +71,7 @@ synth: $(NETLIST)
 # and .def. $(1) stage, $(2) its database, $(3) the file it starts from,
 # $(4) the other files it reads: flow scripts and constraints.
 define layout_stage
-$(FLOW_DIR)/$(1).sha256: $(3) flow/$(1).tcl flow/settings.tcl constraints/scan_chains.tcl tools/layout_hooks.tcl $(4) FORCE
+$(FLOW_DIR)/$(1).sha256: $(3) flow/$(1).tcl flow/settings.tcl constraints/scan_chains.tcl constraints/clock_margins.tcl tools/layout_hooks.tcl $(4) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),,$$(PNR_VERSION))
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(1).sha256
@@ -260,7 +260,7 @@ $(VIEW_WORK_DIR)/arrivals_%.txt: $(VIEWS_DIR)/rdo_top.lef flow/views_sdc.tcl $(S
 
 # The model constraints are written last.
 $(VIEWS_DIR)/rdo_top_func_model.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK_DIR)/arrivals_$(corner).txt) \
-        flow/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/scan_chains.tcl
+        flow/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) constraints/scan_chains.tcl constraints/clock_margins.tcl
 	STEP=write $(OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK_DIR)/sdc.log 2>&1 \
 	    || { tail -n 20 $(VIEW_WORK_DIR)/sdc.log; exit 1; }
 	grep '^Reference' $(VIEW_WORK_DIR)/sdc.log
@@ -408,6 +408,7 @@ RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 checks: check-clock check-cells check-scan check-reset-x check-scan-enable
 	@echo "checks: all project checks passed"
 
+check-clock: export SIGNOFF_RUN := $(SIGNOFF_RUN)
 check-clock: $(CLOCK_DB) scripts/clock_report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(call clock_report_recipe,$(CLOCK_DB),$(CHECK_DIR)/clock_report.txt,$(CHECK_DIR)/clock_report.rst)
 

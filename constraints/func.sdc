@@ -11,8 +11,9 @@
 create_clock -name clk     -period 1000  [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+source constraints/clock_margins.tcl
+set_clock_uncertainty -setup $clock_setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $clock_hold_uncertainty  [all_clocks]
 
 # Clocks stay ideal until the tree is built. The flow sets clock_tree_built
 # and reads this file again once the tree stands.

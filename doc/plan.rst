@@ -483,9 +483,8 @@ own at the north centre, where the APB registers and the APB side of the
 handshake are placed.
 
 The SRAM clock pins are sinks of the tree with their own leaf drivers. Each is
-scheduled ahead of its own port registers, by at least 25 ps at FF and about
-40 ps at SS. The lead is derived from the SRAM's hold check in the following
-table.
+scheduled ahead of its own port registers. The lead needed at FF is derived
+from the SRAM's hold check in the following table.
 
 =======================================================  ==========
 Item                                                     At FF
@@ -495,24 +494,51 @@ with the 10% derate of a typical-only view               55 ps
 plus hold uncertainty                                    63 ps
 port register clock to output and wire (est.)            about 42 ps
 lead needed                                              21 ps
-lead planned                                             25 ps
+lead aimed at                                            28 ps
 =======================================================  ==========
 
-The read path gains the same time, and the path from the port register into the
-SRAM gives it up, as section 9.1 shows. The skew limit of 80 ps across flops
-and SRAM pins is shared as 40 ps of SRAM lead at SS and 40 ps of spread among
-the flops. The insertion delay of the flops is expected at about 300 to 320 ps
-(est.) against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
-The project holds the skew across flops and SRAM pins to 70 ps at SS and
-FF, keeping 10 ps of the limit for the difference between the clock-tree
-stage's estimate and the extracted layout (13 ps in run r07). As built
-(run r10), the leads at FF are 14.5 to 33.2 ps and four SRAMs lie under the
-21 ps needed. Hold repair therefore gives every SRAM input 10 ps more margin
-than the flops, and the SRAM inputs hold at least +15.3 ps at FF. The flops
-spread by 28.9 ps at SS, and the skew across flops and SRAM pins is 65.3 ps
-at SS and 40.8 ps at FF. If the schedule cannot be held, the fallback is one delay cell per SRAM input.
-That is 19 x 74 + 73 = 1,479 cells of 0.058 um2, about 86 um2 or 1.3% of the
-cell area.
+The first window, 21 to 30 ps at FF and at most 42 ps at SS, assumed that
+the lead would change little between the corners. It grows by 1.4 to 1.9
+from FF to SS instead, because the buffers of the tree slow down more than
+its wires, so only about 21 to 25 ps at FF met both bounds. That is less
+than the difference between the clock-tree stage's estimate and the routed
+layout (up to 10 ps in run r10). The window is therefore derived from what
+the lead protects, as listed below.
+
+===============================  ==========================================
+Protected figure                 Bound on the SRAM clock
+===============================  ==========================================
+SRAM input hold at FF            lead over the earliest port register at
+                                 least 21 ps
+skew across flops and SRAM       SRAM pin at most 70 ps ahead of the latest
+pins at SS                       flop of ``clk``
+read path and write path         none, with slacks of about 390 and 810 ps
+                                 (section 9.1)
+===============================  ==========================================
+
+The skew bound is the limit of 80 ps less 10 ps kept for routing and
+extraction. It binds an SRAM whose port registers are clocked early in the
+tree, and it leaves no separate bound on the lead at FF.
+
+The clock-tree stage times every tap on global routes, whose leads came
+within 6 ps of the routed layout's at FF and within 8 ps at SS on the layout
+of run r10, against up to 10 ps for placement estimates. It aims each SRAM
+at 28 ps at FF, and at least 4 ps inside both bounds, and stops when an SRAM
+that is not listed in the settings lies outside the window. The ECO stage
+measures the window again on the routed layout and resizes the feeder and
+driver of any SRAM outside it. The SRAM input hold itself is checked at
++10 ps at FF on the final layout with sign-off's parasitics. Hold repair
+gives an SRAM's inputs 10 ps of margin beyond that of the flops only where
+they hold less than 15 ps before repair. The port register's clock to
+output and wire came out between 21 and 76 ps (est., clock-tree stage of
+run r11), under the 42 ps of the table at half of the SRAMs, so at leads of
+17 to 31 ps, 15 of the 20 SRAMs held less than 15 ps before repair and
+took the margin. If the schedule cannot be held, the fallback is
+one delay cell per SRAM input. That is 19 x 74 + 73 = 1,479 cells of
+0.058 um2, about 86 um2 or 1.3% of the cell area.
+
+The insertion delay of the flops is expected at about 300 to 320 ps (est.)
+against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
 
 The clock report of the project gives insertion delay and skew for the flops
 and for the SRAM pins, separately and together, at SS and FF.
@@ -655,7 +681,7 @@ registers.
 --------
 
 Hold is met at SS and at FF with 8 ps of uncertainty. The SRAM inputs are
-covered by the clock lead of section 6. The west inputs have a minimum input
+covered by the clock lead of section 6 and by hold repair. The west inputs have a minimum input
 delay of 0 from the mean arrival, so a port register clocked later than the
 mean needs that much more delay on its input. This is checked after the clock
 tree. Hold buffers stay under 10% of the standard-cell area and are expected

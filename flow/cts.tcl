@@ -158,11 +158,46 @@ puts "Clock tree       [llength $tree_nets] nets in the ungated clk tree"
 # flops by 40 ps. Taps are ranked by the arrival at SS that they promise,
 # from the arrival at that pin and the way on, and the first few are timed
 # in place at both corners. The tap whose lead at FF comes nearest the aim,
-# within the lead allowed at SS, stays. A second round takes up the SRAMs
-# whose lead moved out of range as later taps loaded the tree.
+# within the window, stays.
 set buffer_master [$db findMaster $sram_clock_buffer]
 set feeder_master [$db findMaster $sram_feed_buffer]
 set wire_delay    0.3           ;# ps per um of way from the tap, at SS
+
+# Latest flop of clk at SS, from which the skew across flops and SRAM pins
+# is counted.
+proc latest_flop_ss {} {
+    set latest 0.0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            set latest [expr {max($latest, [pin_arrival $pin])}]
+        }
+    }
+    return $latest
+}
+
+# Lead at SS and FF, and how far the pin lies ahead of the latest flop at SS
+proc sram_leads {sram} {
+    set ahead [expr {$::latest_flop - [late_arrival_of [get_pins [$sram getName]/clk] clk ss]}]
+    return [list [sram_lead $sram ss] [sram_lead $sram ff] $ahead]
+}
+
+# Distance from the aim at FF, with a penalty beyond either edge of the
+# window that the stage holds.
+proc lead_miss {leads} {
+    global sram_clock_lead sram_lead_ff_min sram_skew_ss_max sram_lead_guard
+    lassign $leads lead_ss lead_ff ahead
+    lassign $sram_lead_guard guard_ff guard_ss
+    set miss [expr {abs($lead_ff - $sram_clock_lead)}]
+    set short [expr {$sram_lead_ff_min + $guard_ff - $lead_ff}]
+    set over  [expr {$ahead - ($sram_skew_ss_max - $guard_ss)}]
+    if {$short > 0} {
+        set miss [expr {$miss + 100.0 + $short}]
+    }
+    if {$over > 0} {
+        set miss [expr {$miss + 100.0 + $over}]
+    }
+    return $miss
+}
 
 # Taps within reach, as {miss tap distance x y promise}, best first.
 proc rank_taps {sram target} {
@@ -195,32 +230,34 @@ proc rank_taps {sram target} {
     return [lsort -real -index 0 $ranked]
 }
 
-# Times the SRAM's buffer on one tap and returns the leads at SS and FF.
-proc try_tap {sram candidate} {
+proc connect_tap {sram candidate} {
     lassign $candidate miss tap distance x y promise
     set buffer $::feeder_of($sram)
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    [$buffer findITerm A] connect $tap
-    estimate_parasitics -placement
-    return [list [sram_lead $sram ss] [sram_lead $sram ff]]
+    $input connect $tap
+    set ::tap_of($sram) [list $tap $distance]
+    set ::candidate_of($sram) $candidate
 }
 
-proc lead_miss {leads} {
-    lassign $leads lead_ss lead_ff
-    set miss [expr {abs($lead_ff - $::sram_clock_lead)}]
-    if {$lead_ss > $::sram_lead_ss_max} {
-        set miss [expr {$miss + 100.0}]
-    }
-    return $miss
+# Times the SRAM's buffer on one tap on global routes, legalized, since a
+# legal site can lie some way off where the tap's pin sits in a macro's
+# keep-out. Only the nets that changed are routed again.
+proc try_tap {sram candidate} {
+    global_route -start_incremental
+    connect_tap $sram $candidate
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return [sram_leads $sram]
 }
 
 # The guess for the buffer's delay is set from a first tap, timed in place.
 proc choose_tap {sram} {
-    global sram_ss_aim sram_tap_radius sram_tap_reach
-    set input  [$::feeder_of($sram) findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
+    global sram_ss_aim sram_tap_radius sram_tap_reach sram_tap_tries
     set earliest 1e9
     foreach pin $::first_pins($sram) {
         set earliest [expr {min($earliest, [pin_arrival $pin])}]
@@ -230,36 +267,28 @@ proc choose_tap {sram} {
     set sram_tap_radius [lindex $sram_tap_reach 0]
     set first [lindex [rank_taps $sram $target] 0]
     lassign [try_tap $sram $first] lead_ss
-    $input disconnect
     set error [expr {$earliest - $lead_ss - [lindex $first 5]}]
     set ::buffer_delay [expr {min(80.0, max(10.0, $::buffer_delay + $error))}]
 
-    # Where no tap within reach gives the lead, the reach grows once.
+    # Where no tap within reach gives the window, the reach grows once.
     set best {}
     foreach sram_tap_radius $sram_tap_reach {
-        foreach candidate [lrange [rank_taps $sram $target] 0 15] {
+        foreach candidate [lrange [rank_taps $sram $target] 0 [expr {$sram_tap_tries - 1}]] {
             set leads [try_tap $sram $candidate]
-            $input disconnect
             if {$best eq "" || [lead_miss $leads] < [lead_miss [lindex $best 0]]} {
                 set best [list $leads $candidate]
             }
-            if {[lead_miss $leads] < 2.0} {
+            if {[lead_miss $leads] < $::sram_aim_tolerance} {
                 break
             }
         }
-        if {[lindex $best 0 1] >= [lindex $::sram_lead_range 0]} {
+        if {[lead_miss [lindex $best 0]] < 100.0} {
             break
         }
     }
-    lassign $best leads candidate
-    try_tap $sram $candidate
-    lassign $candidate miss tap distance
-    set ::tap_of($sram) [list $tap $distance]
-
-    # The buffers were timed where they were put; legal sites can lie some
-    # way off, where the pin sits in a macro's keep-out.
-    detailed_placement
-    estimate_parasitics -placement
+    lassign [try_tap $sram [lindex $best 1]] lead_ss lead_ff ahead
+    puts [format "SRAM clock       %-44s lead %5.1f ps SS, %5.1f ps FF, %5.1f ps ahead at SS" \
+        [$sram getName] $lead_ss $lead_ff $ahead]
 }
 
 foreach sram $srams {
@@ -282,27 +311,58 @@ foreach sram $srams {
     [$sram findITerm clk] connect $net
     set feeder_of($sram) $feeder
     set driver_of($sram) $driver
+}
+
+# Placement estimates put the SRAM leads up to 10 ps off those of the routed
+# layout, mostly on the long ways and the double-spaced trunk. Leads on
+# global routes came within 4 ps at FF and 8 ps at SS (run r10), so every
+# tap is timed there. A second round takes up the SRAMs that later taps,
+# loading the tree, moved out of the window.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set latest_flop [latest_flop_ss]
+puts [format "SRAM clock       latest flop %.1f ps at SS on global routes" $latest_flop]
+foreach sram $srams {
     choose_tap $sram
 }
-estimate_parasitics -placement
-lassign $sram_lead_range lead_low lead_high
+set latest_flop [latest_flop_ss]
 foreach sram $srams {
-    set lead_ss [sram_lead $sram ss]
-    set lead_ff [sram_lead $sram ff]
-    if {$lead_ff < $lead_low || $lead_ff > $lead_high || $lead_ss > $sram_lead_ss_max} {
+    if {[lead_miss [sram_leads $sram]] >= 100.0} {
         choose_tap $sram
-        estimate_parasitics -placement
     }
 }
+
+set latest_flop [latest_flop_ss]
+
+# The stage holds the window itself here. The taps were aimed inside it by
+# the guards.
+set outside {}
 foreach sram $srams {
     foreach buffer [list $feeder_of($sram) $driver_of($sram)] {
         set_dont_touch [list [$buffer getName] [[[$buffer findITerm Y] getNet] getName]]
     }
     lassign $tap_of($sram) tap distance
-    puts [format "SRAM clock       %-44s tap %-24s %5.1f um  lead %5.1f ps at SS, %5.1f ps at FF" \
-        [$sram getName] [$tap getName] $distance [sram_lead $sram ss] [sram_lead $sram ff]]
+    lassign [sram_leads $sram] lead_ss lead_ff ahead
+    set name [string map {\\ {}} [$sram getName]]
+    if {$lead_ff >= $sram_lead_ff_min && $ahead <= $sram_skew_ss_max} {
+        set verdict "in window"
+    } elseif {$name in $sram_window_misses} {
+        set verdict "outside, listed"
+    } else {
+        set verdict "OUTSIDE"
+        lappend outside [format "%s (lead %.1f ps at SS and %.1f ps at FF, %.1f ps ahead of the latest flop at SS)" \
+            $name $lead_ss $lead_ff $ahead]
+    }
+    puts [format "SRAM clock       %-44s tap %-24s %5.1f um  lead %5.1f ps SS, %5.1f ps FF, %5.1f ps ahead at SS  %s" \
+        $name [$tap getName] $distance $lead_ss $lead_ff $ahead $verdict]
 }
-detailed_placement
+if {[llength $outside] > 0} {
+    error [format "%d SRAMs outside the window on global routes (lead at least %.1f ps at FF, at most %.1f ps ahead of the latest flop at SS): %s" \
+        [llength $outside] $sram_lead_ff_min $sram_skew_ss_max [join $outside {, }]]
+}
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -375,9 +435,15 @@ foreach line $clock_lines {
 }
 close $channel
 
-foreach line $repaired_lines {
-    if {[regexp {clk +all .* skew +([0-9.]+) ps} $line -> skew] && $skew > $clock_skew_limit} {
-        error "skew across flops and SRAM clock pins is $skew ps, over $clock_skew_limit ps: $line"
+foreach corner {ss ff} {
+    set key "after repair $corner clk all"
+    if {![dict exists $clock_skews $key]} {
+        error "no skew across flops and SRAM clock pins of clk at [string toupper $corner]"
+    }
+    set skew [dict get $clock_skews $key]
+    if {$skew > $clock_skew_limit} {
+        error [format "skew across flops and SRAM clock pins is %.1f ps at %s, over %.1f ps" \
+            $skew [string toupper $corner] $clock_skew_limit]
     }
 }
 

@@ -58,6 +58,17 @@ set site_name     asap7sc7p5t
 set rc_script     $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
+# The kit bars the fractional-drive cells (*xp*, *x1p*) to ease pin access
+# in detailed routing. They carry about twice the signal pins per site of
+# the other logic cells and drive weakly: NAND2xp33 into 10 fF at SS gives
+# 353 ps of slew, over the 320 ps limit. HAxp5, MAJIxp5 and the wide AOI
+# and OAI cells come in no other drive and go with them. The kit gives the
+# two x1p5 cells no reason of their own. The HB delay cells fall under *xp*
+# too, and hold repair alone frees them. The kit bars SDF* and ICG* as
+# well, since scan flops come from the scan step and clock gates from the
+# RTL. The scan step swaps only DFFHQN, so DFFHQx4 (Q pin), DFFLQ* (falling
+# edge) and DFFASRHQN* (set and reset) stay out. The RVT cells have no LEF
+# here and model only the port driver of the constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_ASAP7_75t_R}
 
 # -----------------------------------------------------------------------------
@@ -149,18 +160,33 @@ set clock_trunk_levels 3
 set clock_skew_limit   70.0     ;# ps, at SS and FF
 
 # Each SRAM clock pin gets its own driver, tapped from the tree so that the
-# pin is clocked ahead of the bank's own port registers. The lead is aimed at
-# FF, where SRAM input hold binds (21 ps needed, 25 planned), and bounded at
-# SS, where it adds to the spread of the flops in the skew across flops and
-# SRAM pins. With 62 ps allowed at SS the two summed to 76 ps against the
-# limit of 80. The SS aim only ranks the taps.
+# pin is clocked ahead of its own port registers. The window is derived in
+# the plan: at FF the lead over the earliest port register is at least
+# 21 ps, for the SRAM's input hold, and at SS the pin lies at most 70 ps
+# ahead of the latest flop, the skew kept across flops and SRAM pins. The
+# lead grows by about 1.7 from FF to SS, so no upper bound at FF is set
+# apart from that. The clock-tree stage aims the taps inside the window by
+# guards for the difference between global routes and the routed layout,
+# and stops when an SRAM that is not listed below lies outside it. The SS
+# aim only ranks the taps.
 set sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set sram_feed_buffer   BUFx4_ASAP7_75t_L
-set sram_clock_lead    25.0     ;# ps at FF
-set sram_lead_range    {21.0 30.0}
-set sram_lead_ss_max   42.0     ;# ps
-set sram_ss_aim        38.0     ;# ps
+set sram_lead_ff_min   21.0     ;# ps at FF
+set sram_skew_ss_max   70.0     ;# ps at SS, ahead of the latest flop
+set sram_lead_guard    {4.0 8.0}   ;# ps at FF and SS
+set sram_clock_lead    28.0     ;# ps at FF, aim
+set sram_ss_aim        46.0     ;# ps
 set sram_tap_reach     {90.0 140.0}   ;# um along x and y, first and widened
+set sram_aim_tolerance 3.0     ;# ps at FF, from the aim within the window
+set sram_tap_tries     16       ;# taps timed for each SRAM and reach
+
+# SRAMs that the schedule leaves outside the window on global routes after
+# three attempts (runs/r11_release.rst, section 3). The ECO stage takes
+# them up on the routed layout.
+set sram_window_misses {
+    u_plane_write.g_bank[1].u_bank.u_ram
+    u_plane_write.g_bank[11].u_bank.u_ram
+}
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -169,10 +195,12 @@ set sram_tap_reach     {90.0 140.0}   ;# um along x and y, first and widened
 set setup_margin       5.0      ;# ps
 set hold_margin        5.0      ;# ps
 
-# SRAM inputs get 10 ps more in hold repair. Their hold rests on a typical
-# view alone, and the lead of each SRAM's clock over its port registers
-# differs by SRAM. At +3.5 ps the SRAM inputs held the least hold slack of
-# the block at FF.
+source [file join [file dirname [info script]] .. constraints clock_margins.tcl]
+
+# An SRAM whose inputs hold less than hold_margin plus 10 ps at FF before
+# hold repair gets the 10 ps as well. Their hold rests on a typical view
+# alone, and the project's check asks +10 ps of them on the final layout
+# with sign-off's parasitics.
 set sram_hold_margin   10.0     ;# ps, beyond hold_margin
 set hold_buffer_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_hold_percent   10.0     ;# of standard cell area
@@ -253,74 +281,79 @@ proc open_stage_scenes {stage} {
 # Port budgets count from the clock arrival at a reference register, early
 # for -min and late for -max, as sign-off times them. The router's timer
 # counts them the other way round, which put output hold 18 ps under
-# sign-off's at FF. Each scene's budgets are therefore set from the clock
-# edge, with the arrival at the register nearest that corner's mean added.
+# sign-off's at FF. Each mode's constraints are read as written, and a file
+# of plain port delays for the scene follows them in build/sdc: every budget
+# that names a reference pin, counted from the clock edge with the arrival
+# at the register nearest that corner's mean added.
 proc read_modes {} {
-    foreach command {set_input_delay set_output_delay} {
-        rename ::$command ::sdc_$command
-        interp alias {} ::$command {} ::scene_port_delay $command
-    }
+    set folder $::build_dir/sdc
+    file mkdir $folder
     set ::scene_references [dict create]
     foreach scene $::scenes {
-        set ::reading_scene $scene
-        set failed [catch {read_sdc -mode $scene [scene_sdc $scene]} message options]
-        if {$failed} {
-            break
-        }
-    }
-    foreach command {set_input_delay set_output_delay} {
-        interp alias {} ::$command {}
-        rename ::sdc_$command ::$command
-    }
-    if {$failed} {
-        return -options $options $message
+        read_sdc -mode $scene [scene_sdc $scene]
+        set_mode $scene
+        write_sdc -no_timestamp $folder/${scene}_read.sdc
+        write_port_delays $scene $folder/${scene}_read.sdc $folder/${scene}_ports.sdc
+        read_sdc -mode $scene $folder/${scene}_ports.sdc
     }
 }
 
-proc scene_port_delay {command args} {
-    set words {}
-    set clock ""
-    set reference ""
-    set sides {}
-    set values {}
-    for {set i 0} {$i < [llength $args]} {incr i} {
-        set word [lindex $args $i]
-        switch -- $word {
-            -clock         {set clock [lindex $args [incr i]]; lappend words -clock $clock}
-            -reference_pin {set reference [lindex $args [incr i]]}
-            -max - -min    {lappend sides $word}
-            default {
-                if {[string match -* $word] && ![string is double -strict $word]} {
-                    lappend words $word
-                } else {
-                    lappend values $word
-                }
-            }
+# The budgets are taken from the constraints as the timer holds them. Every
+# line that names a reference pin must be understood, or the stage stops.
+proc write_port_delays {scene written target} {
+    set channel [open $written]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pattern {^(set_input_delay|set_output_delay) (-?[0-9.]+) -clock \[get_clocks \{([^ {}]+)\}\]( -min| -max)? -add_delay -reference_pin \[get_pins \{[^{}]+\}\] \[get_ports \{([^ {}]+)\}\]$}
+    set budgets {}
+    set referenced 0
+    foreach line $lines {
+        if {![string match *-reference_pin* $line]} {
+            continue
+        }
+        incr referenced
+        if {![regexp $pattern $line -> command delay clock side port]} {
+            error "port budget not understood in $written: $line"
+        }
+        lappend budgets [list $command $delay $clock [string trim $side] $port]
+    }
+    if {$referenced == 0} {
+        error "no port budget with a reference pin in $written"
+    }
+    set channel [open $target w]
+    puts $channel "# Port delays of scene $scene, written by the flow's read_modes (flow/settings.tcl)."
+    puts $channel "# The router's timer counts a -reference_pin budget from the late arrival for"
+    puts $channel "# -min and the early one for -max, the reverse of sign-off. Each budget that"
+    puts $channel "# names a reference pin is therefore replaced by a plain delay from the clock"
+    puts $channel "# edge, with the reference register's arrival in this scene's corner added."
+    set cleared [dict create]
+    foreach budget $budgets {
+        lassign $budget command delay clock side port
+        set key "$command $clock $port"
+        if {![dict exists $cleared $key]} {
+            dict set cleared $key 1
+            puts $channel "un$command -clock \[get_clocks {$clock}\] \[get_ports {$port}\]"
         }
     }
-    if {$reference eq ""} {
-        return [::sdc_$command {*}$args]
+    foreach budget $budgets {
+        lassign $budget command delay clock side port
+        lassign [scene_reference $scene $clock] early late
+        set sides [expr {$side eq "" ? {-max -min} : [list $side]}]
+        foreach side $sides {
+            set arrival [expr {$side eq "-max" ? $late : $early}]
+            set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+            puts $channel [format "%s %.6f -clock \[get_clocks {%s}\] %s -add_delay \[get_ports {%s}\]" \
+                $command $value $clock $side $port]
+        }
     }
-    if {[llength $values] != 2 || $clock eq ""} {
-        error "$command: cannot read the budget in: $args"
-    }
-    lassign $values delay objects
-    lassign [scene_reference [get_name [get_clocks $clock]]] early late
-    if {[llength $sides] == 0} {
-        set sides {-max -min}
-    }
-    foreach side $sides {
-        set arrival [expr {$side eq "-max" ? $late : $early}]
-        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
-        ::sdc_$command {*}$words $side $value $objects
-    }
+    close $channel
+    puts [format "Port delays      %-8s %d budgets with a reference pin, written to %s" $scene [llength $budgets] $target]
 }
 
 # Early and late arrival at the register whose mid arrival lies nearest the
-# mean of the clock's rising-edge registers at the scene being read. Macros
-# and clock gates are left out.
-proc scene_reference {clock} {
-    set scene $::reading_scene
+# mean of the clock's rising-edge registers in the scene. Macros and clock
+# gates are left out.
+proc scene_reference {scene clock} {
     if {[dict exists $::scene_references $scene $clock]} {
         return [dict get $::scene_references $scene $clock]
     }
@@ -363,10 +396,11 @@ proc report_scene_timing {stage} {
     set lines [list [format "%-10s %-6s %10s %12s %8s" Scene Check "WNS ps" "TNS ps" Failing]]
     foreach scene $::scenes {
         foreach {delay check} {max setup min hold} {
-            set worst 1e9
-            foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
-                set worst [expr {min($worst, [get_property $end slack])}]
+            set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1]
+            if {[llength $paths] == 0} {
+                error "$stage: no $check path is timed in scene $scene"
             }
+            set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
             set total 0.0
             set count 0
             foreach end [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
@@ -390,26 +424,29 @@ proc report_scene_timing {stage} {
 # or design repair takes one as a buffer. Every cell that it inserts is
 # marked in the database, so that the share of hold cells can be counted
 # by query. A clock uncertainty on a pin replaces the clock's own, so the
-# SRAM clock pins get the clock's hold uncertainty plus the SRAM margin
-# while hold repair runs.
+# clock pins of the SRAMs that need the SRAM margin get the clock's hold
+# uncertainty plus that margin while hold repair runs.
 proc repair_hold {margin} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
-    set clock_pins [sram_clock_pins]
-    foreach scene $::scenes {
-        set uncertainty [hold_uncertainty $scene]
-        set_mode $scene
-        set_clock_uncertainty -hold [expr {$uncertainty + $::sram_hold_margin}] $clock_pins
+    set clock_pins [sram_margin_pins [expr {$margin + $::sram_hold_margin}]]
+    if {[llength $clock_pins] > 0} {
+        foreach scene $::scenes {
+            set_mode $scene
+            set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $::sram_hold_margin}] $clock_pins
+        }
     }
     unset_dont_use $::hold_buffer_cells
     repair_timing -hold -hold_margin $margin -max_buffer_percent $::max_hold_percent
     set_dont_use $::hold_buffer_cells
-    foreach scene $::scenes {
-        set_mode $scene
-        unset_clock_uncertainty -hold $clock_pins
+    if {[llength $clock_pins] > 0} {
+        foreach scene $::scenes {
+            set_mode $scene
+            unset_clock_uncertainty -hold $clock_pins
+        }
     }
     set count 0
     foreach inst [$block getInsts] {
@@ -422,6 +459,31 @@ proc repair_hold {margin} {
     return $count
 }
 
+# Clock pins of the SRAMs whose inputs hold less than the aim at FF, in
+# either mode, before repair. The schedule gives the others enough.
+proc sram_margin_pins {aim} {
+    set pins {}
+    foreach clock_pin [sram_clock_pins] {
+        set cell [get_cells -of_objects $clock_pin]
+        set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+        set paths {}
+        foreach scene {func_ff shift_ff} {
+            lappend paths {*}[find_timing_paths -to $inputs -path_delay min -scenes $scene -group_path_count 1]
+        }
+        if {[llength $paths] == 0} {
+            error "no hold path to the inputs of [get_full_name $cell]"
+        }
+        set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+        set verdict [expr {$worst < $aim ? "margin added" : "no margin"}]
+        puts [format "SRAM hold        %-44s %6.1f ps at FF before repair, %s" [get_full_name $cell] $worst $verdict]
+        if {$worst < $aim} {
+            lappend pins $clock_pin
+        }
+    }
+    puts "SRAM hold        [llength $pins] of [llength [sram_clock_pins]] SRAMs get the SRAM margin of $::sram_hold_margin ps"
+    return $pins
+}
+
 proc sram_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -430,23 +492,6 @@ proc sram_clock_pins {} {
         }
     }
     return $pins
-}
-
-# Hold uncertainty of clk in a scene, as its SDC sets it, read from the
-# worst hold path to the SRAM inputs.
-proc hold_uncertainty {scene} {
-    set inputs {}
-    foreach pin [sram_clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        lappend inputs {*}[get_pins -of_objects $cell -filter "direction == input && name != clk"]
-    }
-    with_output_to_variable text {
-        report_checks -to $inputs -path_delay min -scenes $scene -format full -digits 3
-    }
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $text -> uncertainty]} {
-        error "no clock uncertainty on the SRAM inputs' hold path in $scene"
-    }
-    return $uncertainty
 }
 
 # Hold cells are the delay cells of either threshold and every cell that
@@ -563,7 +608,9 @@ proc save_stage {stage} {
 }
 
 # Late rising arrivals at SS and FF, by sink group: the flops of clk and the
-# SRAM clock pins, apart and together, and the flops of apb_clk.
+# SRAM clock pins, apart and together, and the flops of apb_clk. The skews
+# are kept in clock_skews by label, corner, clock and group.
+set clock_skews [dict create]
 proc clock_figures {label} {
     set lines {}
     foreach corner {ss ff} {
@@ -587,6 +634,7 @@ proc clock_figures {label} {
             set high [tcl::mathfunc::max {*}$arrivals]
             lappend lines [format "%-16s %-3s %-8s %-6s %6d  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
                 $label $corner {*}$key [llength $arrivals] $low $high [expr {$high - $low}]]
+            dict set ::clock_skews "$label $corner $key" [expr {$high - $low}]
         }
     }
     foreach line $lines {
@@ -662,29 +710,66 @@ proc report_port_slacks {stage} {
     write_report_lines ${stage}_ports $lines
 }
 
-# Lead of each SRAM's clock over its earliest port register, and the worst
-# hold at its inputs, at FF
+# Clock pins of the registers that launch into an SRAM's inputs
+proc sram_port_registers {clock_pin} {
+    set cell [get_cells -of_objects $clock_pin]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    set registers {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![get_property $start is_port]} {
+            lappend registers {*}[get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+        }
+    }
+    if {[llength $registers] == 0} {
+        error "no port registers found for [get_full_name $cell]"
+    }
+    return [lsort -unique $registers]
+}
+
+# Latest arrival at a flop of clk at SS
+proc latest_flop_arrival {} {
+    set latest 0.0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+
+# Lead of each SRAM's clock over its earliest and latest port registers at
+# SS and FF, how far it lies ahead of the latest flop at SS, and the worst
+# hold at its inputs at FF, against the window of the clock-tree stage
 proc report_sram_inputs {stage} {
-    set lines [list [format "%-44s %8s %10s %10s" SRAM "Lead ps" "Hold func" "Hold shift"]]
+    set latest [latest_flop_arrival]
+    set lines [list [format "%-38s %6s %6s %6s %6s %6s %7s %7s  %s" SRAM "SS e" "SS l" "FF e" "FF l" \
+        "Ahead" "Hold f" "Hold s" Window]]
+    set outside 0
     foreach clock_pin [sram_clock_pins] {
         set cell [get_cells -of_objects $clock_pin]
         set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
-        set earliest 1e9
-        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-            if {[get_property $start is_port]} {
-                continue
-            }
-            foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"] {
-                set earliest [expr {min($earliest, [late_arrival_of $pin clk ff])}]
-            }
+        set registers [sram_port_registers $clock_pin]
+        set leads {}
+        foreach corner {ss ff} {
+            set own [late_arrival_of $clock_pin clk $corner]
+            set arrivals [lmap pin $registers {late_arrival_of $pin clk $corner}]
+            lappend leads [expr {[tcl::mathfunc::min {*}$arrivals] - $own}] [expr {[tcl::mathfunc::max {*}$arrivals] - $own}]
         }
+        set ahead [expr {$latest - [late_arrival_of $clock_pin clk ss]}]
         set holds {}
         foreach scene {func_ff shift_ff} {
             lappend holds [worst_slack_text [find_timing_paths -to $inputs -path_delay min -scenes $scene \
                 -group_path_count 1]]
         }
-        lappend lines [format "%-44s %8.1f %10s %10s" [get_full_name $cell] \
-            [expr {$earliest - [late_arrival_of $clock_pin clk ff]}] {*}$holds]
+        set inside [expr {[lindex $leads 2] >= $::sram_lead_ff_min && $ahead <= $::sram_skew_ss_max}]
+        if {!$inside} {
+            incr outside
+        }
+        lappend lines [format "%-38s %6.1f %6.1f %6.1f %6.1f %6.1f %7s %7s  %s" \
+            [string map {u_plane_write.g_bank bank u_org_path.u_ram.u_ram {original RAM}} [get_full_name $cell]] \
+            {*}$leads $ahead {*}$holds [expr {$inside ? "in" : "OUTSIDE"}]]
     }
+    lappend lines [format "%d of %d SRAMs in the window: lead at least %.1f ps at FF over the earliest port register, at most %.1f ps ahead of the latest flop (%.1f ps) at SS" \
+        [expr {[llength [sram_clock_pins]] - $outside}] [llength [sram_clock_pins]] $::sram_lead_ff_min $::sram_skew_ss_max $latest]
     write_report_lines ${stage}_srams $lines
 }

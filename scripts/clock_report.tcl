@@ -91,7 +91,47 @@ proc sinks_label {clock group} {
     return $label
 }
 
-proc write_sheet {sheet files} {
+# Sign-off's clock check holds the clock pins of every register to a slew
+# limit of its own at TT, in the items slew/MODE/TT of its report.
+proc signoff_slews {run} {
+    package require json
+    set file [file join $run report.json]
+    if {![file exists $file]} {
+        error "clock report: sign-off report $file not found"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[catch {json::json2dict $text} report]} {
+        error "clock report: $file is not readable JSON: $report"
+    }
+    if {![dict exists $report checks clocks items]} {
+        error "clock report: $file has no items of the clock check"
+    }
+    set items [dict create]
+    foreach item [dict get $report checks clocks items] {
+        if {[dict exists $item name] && [dict exists $item status] && [dict exists $item text]} {
+            dict set items [dict get $item name] [list [dict get $item status] [dict get $item text]]
+        }
+    }
+    set slews [dict create]
+    foreach mode {func shift} {
+        set name slew/$mode/TT
+        if {![dict exists $items $name]} {
+            error "clock report: no item $name in $file"
+        }
+        lassign [dict get $items $name] status text
+        if {![regexp {^([0-9.eE+-]+) ps \(at most ([0-9.eE+-]+)\), (.+); ([0-9]+) of ([0-9]+) pins over$} \
+                $text -> worst limit pin - count]
+            || ![string is double -strict $worst] || ![string is double -strict $limit]} {
+            error "clock report: item $name of $file not understood: $text"
+        }
+        dict set slews $mode [list $status $worst $limit $pin $count]
+    }
+    return $slews
+}
+
+proc write_sheet {sheet files signoff_run signoff_slews} {
     set runs [dict create]
     set databases {}
     foreach file $files {
@@ -222,14 +262,15 @@ proc write_sheet {sheet files} {
 
     # SRAM clock lead
     lappend lines {*}[heading "2. SRAM clock lead" =]
-    lassign [lindex [figures_of $runs ss func schedule] 0] aim lead_low lead_high lead_ss_max
+    lassign [lindex [figures_of $runs ss func schedule] 0] lead_low ahead_max
     lappend lines {*}[paragraph "The port registers of an SRAM are the registers that launch\
         into its inputs. The lead of its clock pin is the insertion delay of a port register\
         less that of the pin, given below over the earliest and over the latest port register.\
-        The clock tree stage aims at [format %.0f $aim] ps at FF, within\
-        [format %.0f $lead_low] to [format %.0f $lead_high] ps, and allows at most\
-        [format %.0f $lead_ss_max] ps at SS. The leads in functional mode are listed in the\
-        following table. All are estimates."]
+        The window of the schedule asks a lead of at least [format %.0f $lead_low] ps at FF\
+        over the earliest port register, and at SS no pin more than [format %.0f $ahead_max] ps\
+        ahead of the latest flop, which the skew across flops and SRAM pins of section 1\
+        bounds. The leads in functional mode are listed in the following table. All are\
+        estimates."]
     set leads [dict create]
     foreach corner {ss ff} {
         foreach mode {func shift} {
@@ -269,9 +310,11 @@ proc write_sheet {sheet files} {
     } else {
         set shift_text "The leads in shift mode differ from these by at most [format %.1f $spread] ps."
     }
+    set short [llength [lmap row $rows {expr {[lindex $row 4] < $lead_low ? 1 : [continue]}}]]
     lappend lines {*}[paragraph "The least lead at FF is [lindex $least_ff 0] ps\
-        (``[lindex $least_ff 1]``). At SS the largest lead over the earliest port register is\
-        [lindex $most_ss 0] ps (``[lindex $most_ss 1]``). $shift_text"]
+        (``[lindex $least_ff 1]``), and $short of [llength $rows] SRAMs lead by less than\
+        [format %.0f $lead_low] ps there. At SS the largest lead over the earliest port\
+        register is [lindex $most_ss 0] ps (``[lindex $most_ss 1]``). $shift_text"]
 
     # Tree structure
     lappend lines {*}[heading "3. Tree structure" =]
@@ -338,10 +381,34 @@ proc write_sheet {sheet files} {
 
     # Clock slew
     lappend lines {*}[heading "4. Clock slew" =]
+    if {$signoff_run eq ""} {
+        set signoff_text "Sign-off's limit on slew at the registers' clock pins, which it\
+            applies at the typical corner, was not read, because no sign-off run was given\
+            (SIGNOFF_RUN)."
+    } else {
+        lassign [dict get $signoff_slews func] func_status - - - func_count
+        lassign [dict get $signoff_slews shift] shift_status - - - shift_count
+        if {$func_status eq $shift_status} {
+            set verdict "Sign-off's verdict on both items is $func_status."
+        } else {
+            set verdict "Sign-off's verdict is $func_status in func mode and $shift_status in shift mode."
+        }
+        set flops [expr {[dict get $counts clk flops] + [dict get $counts apb_clk flops]}]
+        if {$func_count == $flops && $shift_count == $flops} {
+            set count_text "The counts are the flops of both clocks, without the SRAM clock pins."
+        } else {
+            set count_text "The counts differ from the [grouped $flops] flops of both clocks above,\
+                which may mean that sign-off read another layout."
+        }
+        set signoff_text "Sign-off holds slew at the registers' clock pins to a limit of its\
+            own at the typical corner. The rows at TT give that limit and the worst slew and pin\
+            of each mode from its clock check, read from ``[file join $signoff_run report.json]`` (items\
+            ``slew/func/TT`` and ``slew/shift/TT``). $count_text $verdict"
+    }
     lappend lines {*}[paragraph "The worst slew at the clock pins of each tree, the inputs and\
         outputs of its cells and the clock pins of its sinks, is listed in the following table.\
         The limit is the default slew limit of the corner's Liberty views of the standard\
-        cells, and at SRAM clock pins that of the SRAM views."]
+        cells, and at SRAM clock pins that of the SRAM views. $signoff_text"]
     set rows {}
     foreach corner {ss ff} {
         foreach mode {func shift} {
@@ -352,6 +419,11 @@ proc write_sheet {sheet files} {
                     [format %.1f [expr {$limit - $worst}]] ``$pin``]
             }
         }
+    }
+    dict for {mode slew} $signoff_slews {
+        lassign $slew status worst limit pin count
+        lappend rows [list TT $mode both "register clock pins" $count [format %.1f $worst] $limit \
+            [format %.1f [expr {$limit - $worst}]] ``$pin``]
     }
     lappend lines {*}[rst_table {Corner Mode Clock Pins Count "Worst (ps)" "Limit (ps)" "Margin (ps)" "Worst pin"} $rows]
 
@@ -365,7 +437,13 @@ if {[info exists ::env(CLOCK_SHEET)]} {
     if {![info exists ::env(CLOCK_DATA)] || [llength $::env(CLOCK_DATA)] != 4} {
         error "clock report: CLOCK_DATA must name the figures of four runs"
     }
-    write_sheet $::env(CLOCK_SHEET) $::env(CLOCK_DATA)
+    set signoff_run ""
+    set signoff_slews {}
+    if {[info exists ::env(SIGNOFF_RUN)] && $::env(SIGNOFF_RUN) ne ""} {
+        set signoff_run $::env(SIGNOFF_RUN)
+        set signoff_slews [signoff_slews $signoff_run]
+    }
+    write_sheet $::env(CLOCK_SHEET) $::env(CLOCK_DATA) $signoff_run $signoff_slews
     puts "clock report: datasheet $::env(CLOCK_SHEET)"
     exit 0
 }
@@ -707,7 +785,7 @@ if {[info exists ::env(CLOCK_DATA)] && [llength $faults] == 0} {
     lappend figures [list database $database [lindex [exec sha256sum $database] 0]]
     lappend figures [list parasitics $parasitics]
     lappend figures [list limits $max_insertion $max_skew $block_skew]
-    lappend figures [list schedule $sram_clock_lead {*}$sram_lead_range $sram_lead_ss_max]
+    lappend figures [list schedule $sram_lead_ff_min $sram_skew_ss_max]
     foreach clock {clk apb_clk} {
         lappend figures [list clock $clock [get_property [get_clocks $clock] period]]
     }
