@@ -32,20 +32,87 @@ proc draw_pictures {} {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    foreach layer {M8 M9 V7 V8 Pad} {
-        gui::set_display_controls "Layers/$layer" visible false
-    }
+    gui::set_display_controls "Misc/Labels" visible true
+
+    # Cells and macros without wiring, power grid or fill
+    gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+
+    # Highlight group, name and colour of each unit. The colours are the
+    # viewer's own for highlight groups 0 to 7 and are repeated in the legend.
+    # Glue logic, repair buffers and the clock tree stay grey.
+    set units {
+        g_lane         {0  lanes          #00ff00}
+        u_read_xbar    {1  crossbar       #ffff00}
+        u_plane_write  {2  {plane write}  #00ffff}
+        u_scheduler    {3  scheduler      #ff00ff}
+        u_arbiter      {4  arbiter        #ff0000}
+        u_cand_ingest  {5  ingest         #008000}
+        u_rate         {6  rate           #800080}
+        u_org_path     {7  original       #0000ff}
+    }
+
+    # Units in colour, macros by name
+    set block  [ord::get_db_block]
+    set lane_x {}
+    set lane_y {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        set x    [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[[$inst getMaster] isBlock]} {
+            set text ORG
+            if {[regexp {g_bank\\?\[([0-9]+)} $name -> bank]} {
+                set text B$bank
+            }
+            gui::add_label $x $y $text center white 8 ""
+            continue
+        }
+        if {![regexp {^[^.\\]+} $name prefix] || ![dict exists $units $prefix]} {
+            continue
+        }
+        gui::highlight_inst $name [lindex [dict get $units $prefix] 0]
+        if {[regexp {^g_lane\\?\[([0-9]+)} $name -> lane]} {
+            dict lappend lane_x $lane $x
+            dict lappend lane_y $lane $y
+        }
+    }
+
+    # Lane numbers at their centres
+    dict for {lane xs} $lane_x {
+        set ys [dict get $lane_y $lane]
+        set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        gui::add_label $x $y L$lane center black 8 ""
+    }
+
+    # Legend under the die. Labels keep a fixed size in pixels, and the
+    # entries are spaced at about 6 pixels a character.
+    set die    [$block getDieArea]
+    set left   [expr {[ord::dbu_to_microns [$die xMin]] - 8}]
+    set bottom [expr {[ord::dbu_to_microns [$die yMin]] - 14}]
+    set right  [expr {[ord::dbu_to_microns [$die xMax]] + 8}]
+    set top    [expr {[ord::dbu_to_microns [$die yMax]] + 8}]
+    set char   [expr {6.0 * ($right - $left) / $width}]
+    set x      [expr {$left + 8}]
+    foreach {prefix unit} $units {
+        lassign $unit group text color
+        gui::add_label $x [expr {$bottom + 7}] $text "left center" $color 8 ""
+        set x [expr {$x + $char * ([string length $text] + 3)}]
+    }
+    gui::add_label $x [expr {$bottom + 7}] other "left center" #a0a0a4 8 ""
 
     # Layout
-    save_image -width $width $build_dir/$stage.png
+    save_image -area [list $left $bottom $right $top] -width $width $build_dir/$stage.png
+    gui::clear_highlights -1
+    gui::clear_labels
 
     # Placement density
-    gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     gui::set_heatmap Placement ShowLegend 1
     gui::set_heatmap Placement rebuild
