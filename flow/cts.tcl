@@ -435,17 +435,7 @@ foreach line $clock_lines {
 }
 close $channel
 
-foreach corner {ss ff} {
-    set key "after repair $corner clk all"
-    if {![dict exists $clock_skews $key]} {
-        error "no skew across flops and SRAM clock pins of clk at [string toupper $corner]"
-    }
-    set skew [dict get $clock_skews $key]
-    if {$skew > $clock_skew_limit} {
-        error [format "skew across flops and SRAM clock pins is %.1f ps at %s, over %.1f ps" \
-            $skew [string toupper $corner] $clock_skew_limit]
-    }
-}
+check_clock_skew "after repair"
 
 cell_shares
 report_design_area

@@ -643,6 +643,22 @@ proc clock_figures {label} {
     return $lines
 }
 
+# Stops when the skew of clk across flops and SRAM pins, as clock_figures
+# found it under the label, is over the limit or missing at either corner.
+proc check_clock_skew {label} {
+    foreach corner {ss ff} {
+        set key "$label $corner clk all"
+        if {![dict exists $::clock_skews $key]} {
+            error "no skew across flops and SRAM clock pins of clk $label at [string toupper $corner]"
+        }
+        set skew [dict get $::clock_skews $key]
+        if {$skew > $::clock_skew_limit} {
+            error [format "skew across flops and SRAM clock pins is %.1f ps at %s %s, over %.1f ps" \
+                $skew [string toupper $corner] $label $::clock_skew_limit]
+        }
+    }
+}
+
 proc late_arrival_of {pin clock corner} {
     with_output_to_variable text {
         report_arrival -scene func_$corner -digits 3 $pin
