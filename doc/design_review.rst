@@ -87,9 +87,13 @@ covers it.
      - A bank port register gives about 42 ps of the 63 ps of SRAM hold at
        FF.
      - medium
-     - SRAM clock pins get their own drivers, aimed 25 ps ahead of their
-       port registers at FF. Hold repair pads inputs where the lead is short.
-     - run r08 (1f81167), ``doc/clock_report.rst``
+     - SRAM clock pins get their own drivers, at least 21 ps ahead of
+       their port registers at FF and at most 70 ps ahead of the latest
+       flop at SS. Hold repair adds 10 ps of margin where an SRAM's inputs
+       still hold less than 15 ps, and a project check asks +10 ps of them
+       on sign-off's parasitics.
+     - run r11 (1d4063a, release 1.2), ``doc/clock_report.rst``,
+       ``make check-sram-hold``
    * - R11
      - Eight lanes fill the middle third of the first outline's channel to
        80%.
@@ -127,3 +131,22 @@ covers it.
      - medium
      - Budgets count from the mean clock arrival at the port registers.
      - run r08 (1f81167), port skew and hold
+
+In run r11 (commit 1d4063a, release 1.2) the SRAM clock pins lead their
+earliest port registers by 22.3 to 33.7 ps at FF, and every SRAM lies in
+the window of ``doc/plan.rst``, section 6, on the flow's final extraction.
+Every SRAM input holds at least +12.4 ps at FF on sign-off's parasitics,
+an estimate on the typical-only SRAM views. The least lead is given by the
+clock report of the final layout and the worst SRAM input hold by the SRAM
+input hold check::
+
+    The least lead at FF is 22.3 ps (``u_plane_write.g_bank[13].u_bank.u_ram``),
+    and 0 of 20 SRAMs lead by less than 21 ps there.
+
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
+
+In run r10 (release 1.1) four SRAMs led by less than 21 ps at FF (14.5 ps
+at least) and the worst SRAM input hold was +15.3 ps at FF. In run r08
+(release 1.0) it was +3.5 ps, with the same four short leads
+(``runs/r10_release.rst``, section 3, and ``runs/r11_release.rst``,
+section 2).

@@ -58,9 +58,9 @@ are listed in the following table. The clock report is
 ======================  ================================================================
 File                    Content
 ======================  ================================================================
-rdo_top.gds             final layout; the 20 SRAM macros are black boxes, empty cells
-                        placed as in the DEF, whose outline and pins are those of their
-                        LEF
+rdo_top.gds             final layout, with the 20 SRAM macros as black boxes (empty
+                        cells placed as in the DEF, with the outline and pins of their
+                        LEF)
 rdo_top.lef             abstract: outline, signal pins, M1 to M7 obstructions, VDD and
                         VSS pins on the M8 and M9 straps
 rdo_top.v               final netlist, without taps, fill and decaps
@@ -113,8 +113,8 @@ of the clock gates, and OpenSTA passes no clock edge through a gate whose
 ``SE`` is held at 1, which would leave every register behind a gate without
 a clock. ``scan_en`` stays an input on ``clk`` with the 4.0 ns shift budget
 and is timed to the clock gates (section 5). The shift-mode slacks with
-these constraints are given in the release 1.1 record,
-``runs/r10_release.rst``.
+these constraints are given in the release 1.2 record,
+``runs/r11_release.rst``.
 
 2.3 Timing models
 -----------------
@@ -137,26 +137,37 @@ View       Check
 =========  ====================================================================
 GDS        one top cell ``rdo_top``, die area as in the DEF, the instances of
            every master as in the DEF, a layout for every master but the SRAMs
-LEF        outline of the floorplan; a pin for each port of the netlist, with
-           ``s_*`` on the west edge, ``m_dec_*`` on the east edge and the APB,
-           scan, clock and reset ports on the north edge; west and east pins on
-           M4 or M6, north pins on M5 or M7, ``clk`` on M7; obstructions on M1
-           to M7 alone, clear of the pins; VDD and VSS straps on M8 and M9
+LEF        the outline of the floorplan
+LEF        a pin for each port of the netlist, with ``s_*`` on the west edge,
+           ``m_dec_*`` on the east edge and the APB, scan, clock and reset
+           ports on the north edge
+LEF        west and east pins on M4 or M6, north pins on M5 or M7, ``clk`` on
+           M7
+LEF        obstructions on M1 to M7 alone, clear of the pins
+LEF        VDD and VSS straps on M8 and M9
 netlist    the supply netlist holds the ports, instances and signal
            connections of the final netlist, besides only taps, fill and
            decaps, and ties every instance to VDD and VSS
-SPEF       design name and units; every driver with a load annotated
+SPEF       the design name and units, and every driver with a load annotated
 Liberty    each model in a wrapper against the flat netlist with the corner's
            parasitics, under the same clocks, drivers, loads and derates: the
            same ports timed, and the setup, hold and clock-to-output slack of
            each port within 5 ps
-SDC        the final netlist and the corner's parasitics, once with the
-           project's constraints and once with the hand-off file as
-           delivered: a clock at every register, and the worst setup and
-           hold slack, from the inputs and to the outputs, within 2 ps for
-           each mode and corner, and against the sign-off run's reported
-           slacks
+SDC        a clock at every register, with the hand-off file as delivered
+SDC        the worst setup and hold slack at the registers, from the inputs
+           and to the outputs, within 2 ps of the project's constraints in
+           each mode and corner
+SDC        the worst setup, hold, output setup and output hold slack within
+           1 ps of the sign-off run's report in shift mode, and within 2 ps in
+           functional mode
 =========  ====================================================================
+
+The SDC check reads the final netlist with each corner's parasitics, once
+with the project's constraints and once with the hand-off file. The
+functional file names one reference register for each clock, chosen for
+both corners, and in run r10 that choice left its output setup at SS
+0.99 ps off the slack of sign-off's own register, so the functional
+comparison with sign-off's report allows 2 ps.
 
 3. Clocks and resets
 ====================
@@ -230,30 +241,69 @@ MAX_MERGE of 0 or 7.
 5. Scan
 =======
 
-The block has full scan in nine chains, listed below. The chains are stitched
-in the layout, so their order is that of the final netlist.
+The block has full scan in nine chains, listed below with their lengths from
+the floorplan and scan check of the CI run on commit 1d4063a. The chains are
+stitched in the layout, so their order is that of the final netlist.
 
-=======  ===========  ====================  ===============================
-Chains   Clock        Flops a chain (est.)  Pins
-=======  ===========  ====================  ===============================
-0 to 7   ``clk``      about 1,100           ``scan_in[c]``, ``scan_out[c]``
-8        ``apb_clk``  about 200             ``scan_in[8]``, ``scan_out[8]``
-=======  ===========  ====================  ===============================
+=======  ===========  ==============  ===============================
+Chains   Clock        Flops a chain   Pins
+=======  ===========  ==============  ===============================
+0 to 7   ``clk``      2,087 or 2,088  ``scan_in[c]``, ``scan_out[c]``
+8        ``apb_clk``  154             ``scan_in[8]``, ``scan_out[8]``
+=======  ===========  ==============  ===============================
 
 With ``scan_en`` high every chain shifts on each rising edge of its clock, at
 up to 100 MHz. Clock gates are transparent while ``scan_en`` is high.
 ``scan_en`` must be low in functional operation. After a shift the functional
 behaviour is undefined until both resets have been applied.
 
-A change of ``scan_en`` reaches every scan flop and clock gate within one
-shift period. ``scan_en`` drives nothing but the ``SE`` pins of the scan
-flops and of the 44 clock gates (runs r08 and r10). In sign-off's shift mode the scan
-flops' ``SE`` pins are held at 1 (section 2.2), and the clock gates are all
-on ``clk``, so ``scan_en`` crosses to no ``apb_clk`` logic there. Sign-off
-times it to the clock gates as an input on ``clk`` with the 4.0 ns budget.
-The project's scan enable check (``make check-scan-enable``) times it on the
-final layout to the scan flops, with the same budget and with a bound of
-6.0 ns from the pin to the flops of chain 8 on ``apb_clk``.
+``scan_en`` drives nothing but the ``SE`` pins of the scan flops and of the
+44 clock gates (runs r08 and r10). In shift mode it is an input on ``clk``,
+with an input delay of 0 to 4.0 ns counted from the rising ``clk`` edge at
+the block's port registers (section 8). Sign-off holds the scan flops'
+``SE`` pins at 1 in shift mode (section 2.2) and times ``scan_en`` to the
+clock gates alone, which are all on ``clk``. The project's scan enable check
+(``make check-scan-enable``) lifts that constant and times ``scan_en`` on the
+final layout to every scan flop and clock gate. Its arrivals count from the
+rising ``clk`` edge at the clock pin and include the 4.0 ns input delay. It
+bounds the paths to the flops of chain 8 to 6.0 ns after that edge, setup
+included and the ``apb_clk`` tree left out.
+
+The SoC must meet the arrivals at the ``scan_en`` pin listed below, for
+every change of ``scan_en`` in shift mode.
+
+===========  ======================  ============================================
+Clock        Endpoints               Arrival at the ``scan_en`` pin
+===========  ======================  ============================================
+``clk``      chains 0 to 7, the 44   no earlier than a rising ``clk`` edge at the
+             clock gates             port registers, and at most 4.0 ns after it
+``apb_clk``  chain 8                 at least 1.7 ns before the rising
+                                     ``apb_clk`` edge that is to take the new
+                                     level, and at least 0.2 ns after the edge
+                                     before it
+===========  ======================  ============================================
+
+The ``clk`` arrivals are the budgets of the shift constraints. In run r11
+(commit 1d4063a) the check found the latest arrival at a scan flop
+5,257.5 ps after the ``clk`` edge at SS, a worst setup slack of +922.2 ps
+and a hold slack of +25.1 ps at FF. The 1.7 ns for ``apb_clk`` is what the
+check's 6.0 ns bound leaves after the 4.0 ns input delay and the clock
+arrival of about 0.3 ns at the register that the delay counts from (SS).
+No check times hold at chain 8, because the clocks are asynchronous. In run
+r10 the shortest path from the pin to chain 8 took 38.7 ps at SS, against
+an ``apb_clk`` arrival of up to 126.0 ps at its flops, so a change within
+about 0.1 ns of an ``apb_clk`` edge can reach chain 8 on that edge. That
+figure and the split of the check's paths by clock come from a timing
+session on run r10's final database with the check's constraints
+(``runs/r10_release.rst``, section 2), and were not repeated on run r11.
+
+Functional timing holds ``scan_en`` at 0 and checks nothing of its fall. The
+last fall before functional operation must therefore meet the same arrivals
+while both clocks still run at the shift rate, and the first ``clk`` edge at
+1.0 GHz must come no earlier than the shift edge 10 ns after the ``clk`` edge
+that the fall counts from. ``apb_clk`` keeps its 10 ns period, so the rule
+for chain 8 stays as it is. Both resets are then applied, as after every
+shift.
 
 6. Pins
 =======
@@ -304,7 +354,7 @@ The specification allows a static drop of 3% per rail. The drop in the SoC's
 supply up to the feed points adds to the drop inside the block, so the 3% is
 shared between the two levels. The block is designed for at most 2% from its
 feed points, and the SoC keeps its share within the other 1%. The closing
-sign-off run r10 gave 1.89% on VDD and 1.67% on VSS of the 0.7 V supply at
+sign-off run r11 gave 1.89% on VDD and 1.67% on VSS of the 0.7 V supply at
 TT, with 80.4 mW on the workload, of which the SRAMs take 60.0 mW
 (estimates, since the SRAM views are typical only).
 
@@ -338,20 +388,23 @@ A west input must therefore reach its pin no later than 450 ps after the clock
 edge reaches the block's port registers, and an east output is valid at its
 pin no later than 500 ps before the next such edge. The SoC balances its own
 tree to the block's insertion delay at the port registers, given in the
-following table from the closing sign-off run r10. The hand-off constraints write each
-budget as a number and give these arrivals in their comments.
+following table. The figures are the mean clock arrivals of sign-off's clock
+check in the closing run r11 (the port skew items of its sign-off report,
+``runs/r11_release.rst``). The
+hand-off constraints write each budget as a number and give these arrivals
+in their comments.
 
 ===========  =============  =============  =============
 Clock        SS             TT             FF
 ===========  =============  =============  =============
-``clk``      280.0 ps       207.0 ps       166.0 ps
-``apb_clk``  116.0 ps       84.7 ps        67.1 ps
+``clk``      281.9 ps       208.4 ps       167.2 ps
+``apb_clk``  115.6 ps       84.4 ps        67.0 ps
 ===========  =============  =============  =============
 
-The port registers lie within 9.8 ps of these means (run r10, limit
-50 ps). The worst hold slack inside the block at FF is +6.7 ps, at a scan
-input, and every SRAM input holds at least +15.3 ps at FF (run r10, an
-estimate). Flat timing of the SoC with the block's netlist
+The port registers lie within 10.4 ps of these means (run r11, limit
+50 ps). The worst hold slack inside the block at FF is +7.4 ps, at a scan
+input, and every SRAM input holds at least +12.4 ps at FF on sign-off's
+parasitics (run r11, an estimate, checked at +10 ps by the project). Flat timing of the SoC with the block's netlist
 can read inner hold paths a few ps worse than the block alone, so the SoC's
 flat timing must include them. Each input is timed with a BUFx4 driver and each output with a load
 of 5 fF.
@@ -374,11 +427,12 @@ cover only part of it.
   cells' pins, since the kit has no LVS deck and no device was extracted.
 * One set of RC rules serves the slow and the fast corner.
 * The check of the synthesized netlist against the RTL proves the next
-  state of 14,105 of the 16,856 registers. For the rest, 2,751 of its
+  state of 14,107 of the 16,856 registers. For the rest, 2,749 of its
   52,153 compare points rest on 20,000 random cycles, in which 64 random
   runs found no difference. The final netlist is proved equal to the
   synthesized one with ``scan_en`` at 0, so the gap lies in the step from
-  the RTL to the synthesized netlist alone (run r08, commit 1f81167).
+  the RTL to the synthesized netlist alone (run r11, commit 1d4063a).
 * Sign-off holds the scan flops' ``SE`` pins at 1 in shift mode, so the
   paths from ``scan_en`` to the scan flops are timed by the project's own
-  check alone (section 5).
+  check alone. Hold from ``scan_en`` to chain 8 is timed by no check
+  (section 5).

@@ -7,14 +7,15 @@ Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
 Sections 1 to 5 are copied from the closing whole sign-off run of ``rdo_top``
-(run r10), made by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 998909e that rebuilt every stage from synthesis to the
-GDS. The sign-off took 39 minutes with four jobs. Its verdict was::
+(run r11), made by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 1d4063a that rebuilt every stage from synthesis to the
+GDS. The stages took 19 minutes, the sign-off command 37 minutes with four
+jobs, and the whole target 68 minutes. Its verdict was::
 
     SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-The run is recorded in ``runs/r10_release.rst``.
+The run is recorded in ``runs/r11_release.rst``.
 
 1. Slack
 ========
@@ -25,32 +26,31 @@ extracted parasitics, 5% derates and the uncertainties of the limits.
 ======  ======  ========  ========  =============  ============
 Mode    Corner  Setup     Hold      Output setup   Output hold
 ======  ======  ========  ========  =============  ============
-func    SS      0.0329    0.0198    0.1596         0.1025
-func    TT      0.1854    0.0121    0.2481         0.0693
-func    FF      0.2647    0.0067    0.2983         0.0495
-shift   SS      0.7858    0.0198    5.4122         0.1025
-shift   TT      0.8517    0.0121    5.5796         0.0693
-shift   FF      0.8881    0.0067    5.6734         0.0495
+func    SS      0.0419    0.0229    0.1212         0.1039
+func    TT      0.1882    0.0137    0.2213         0.0711
+func    FF      0.2645    0.0074    0.2775         0.0509
+shift   SS      0.7879    0.0229    5.4062         0.1039
+shift   TT      0.8536    0.0137    5.5750         0.0711
+shift   FF      0.8898    0.0074    5.6700         0.0509
 ======  ======  ========  ========  =============  ============
 
 The worst setup path at SS in ``func`` is::
 
-    setup/func/SS pass 0.032931 ns (at least 0),
-      g_lane[3].u_lane.coef[9][14]$_DFF_P_/QN to
-      g_lane[3].u_lane.partial[2][14]$_DFF_P_/D
+    setup/func/SS pass 0.041892 ns (at least 0),
+      g_lane[4].u_lane.coef[3][14]$_DFF_P_/QN to
+      g_lane[4].u_lane.partial[0][15]$_DFF_P_/D
 
-and the worst hold path at FF, which runs between two arbiter flops and
-ends at a scan input, so it no longer rests on the SRAM view::
+and the worst hold path at FF, which ends at a scan input::
 
-    hold/func/FF pass 0.006724 ns (at least 0),
-      u_arbiter.cu_skips[1]$_DFF_P_/QN to
-      u_arbiter.cu_skips[2]$_DFF_P_/SI
+    hold/func/FF pass 0.007355 ns (at least 0),
+      g_lane[3].u_lane.strip_rows[10][0]$_DFF_P_/QN to
+      g_lane[3].u_lane.strip_rows[10][30]$_DFF_P_/SI
 
 The electrical items at SS were::
 
-    slew/func/SS pass 0 pins over; worst u_plane_write.g_bank[9].u_bank._142_/A
-      0.2213 ns (at most 0.32)
-    capacitance/func/SS pass 0 pins over; worst hold7128/Y 5.747 fF (at most 23.04)
+    slew/func/SS pass 0 pins over; worst u_plane_write.g_bank[7].u_bank._086_/Y
+      0.2141 ns (at most 0.32)
+    capacitance/func/SS pass 0 pins over; worst hold7184/Y 5.777 fF (at most 23.04)
 
 2. Clocks
 =========
@@ -58,13 +58,13 @@ The electrical items at SS were::
 The sign-off command judged the tree, clock slew and port skew::
 
     tree/func pass 16876 clock pins
-    slew/func/TT pass 28.979 ps (at most 60),
+    slew/func/TT pass 28.973 ps (at most 60),
       g_lane[6].u_lane.strip_rows[10][41]$_DFF_P_/CLK; 0 of 16856 pins over
-    port_skew/func/SS/clk pass 0.0098286 ns (at most 0.05),
-      u_plane_write.beat_count[3]$_SDFFE_PP0P_/CLK at 0.2702, mean 0.28;
+    port_skew/func/SS/clk pass 0.010381 ns (at most 0.05),
+      u_plane_write.g_bank[9].port_we$_SDFF_PP0_/CLK at 0.2923, mean 0.2819;
       0 of 950 port registers over
-    port_skew/func/FF/clk pass 0.0069615 ns (at most 0.05),
-      u_scheduler.batch_mask[5][6]$_SDFF_PP0_/CLK at 0.173, mean 0.166;
+    port_skew/func/FF/clk pass 0.0077792 ns (at most 0.05),
+      u_scheduler.best_index[13][2]$_DFFE_PP_/CLK at 0.175, mean 0.1672;
       0 of 950 port registers over
 
 The project's clock report on the same final database gives insertion delay
@@ -77,14 +77,14 @@ are estimates. The full datasheet of the same database is
 ======  ========  ======  =====  ========  ========  =====  ======
 Corner  Clock     Sinks   Count  Earliest  Latest    Skew   Result
 ======  ========  ======  =====  ========  ========  =====  ======
-SS      clk       flops   16702  284.4     313.3     28.9   PASS
-SS      clk       SRAMs   20     248.0     277.7     29.7   PASS
-SS      clk       all     16722  248.0     313.3     65.3   PASS
-SS      apb_clk   flops   154    120.5     126.0     5.5    PASS
-FF      clk       flops   16702  168.0     184.4     16.4   PASS
-FF      clk       SRAMs   20     143.6     158.5     14.9   PASS
-FF      clk       all     16722  143.6     184.4     40.8   PASS
-FF      apb_clk   flops   154    69.0      73.0      4.0    PASS
+SS      clk       flops   16702  288.3     317.4     29.0   PASS
+SS      clk       SRAMs   20     254.8     268.5     13.7   PASS
+SS      clk       all     16722  254.8     317.4     62.5   PASS
+SS      apb_clk   flops   154    120.3     125.5     5.3    PASS
+FF      clk       flops   16702  168.4     186.3     17.9   PASS
+FF      clk       SRAMs   20     147.5     155.5     7.9    PASS
+FF      clk       all     16722  147.5     186.3     38.8   PASS
+FF      apb_clk   flops   154    69.0      72.7      3.7    PASS
 ======  ========  ======  =====  ========  ========  =====  ======
 
 3. Layout and decks
@@ -94,16 +94,16 @@ The routing, DRC and LVS items and notes of the run were (the path of the
 DRC marker file is shortened)::
 
     routing  rules pass 0 violations
-    routing  opens pass 0 of 87715 signal nets open
+    routing  opens pass 0 of 87349 signal nets open
     routing  shorts pass 0 shorts
     drc      deck pass ran 258 rules; markers in .../drc/violations.txt
-    drc      note: 61197 markers lie in 11 rules that stock blocks break too,
+    drc      note: 61591 markers lie in 11 rules that stock blocks break too,
              and are not judged
     drc      note: the deck ran on 100 of the die's 496 windows; --seed draws
              others
     lvs      ports pass 0 of 901 ports lack their label on their pin
     lvs      shorts pass 0 shorts
-    lvs      opens pass 0 of 87717 nets open
+    lvs      opens pass 0 of 87351 nets open
 
 The SRAM macros have no layout in the kit and were taken as black boxes
 drawn by their LEF pins. The kit has no LVS deck, so the GDS's metal and
@@ -112,18 +112,17 @@ vias were traced to the cells' pins and no device was extracted.
 4. Power and IR drop
 ====================
 
-The workload run of the testbench (``test=workload``, 23.4 us) on the final
-netlist, at TT, with 3.0 mW per SRAM (estimates, from typical-only SRAM
-views)::
+The workload run of the testbench (``test=workload``) on the final netlist,
+at TT, with 3.0 mW per SRAM (estimates, from typical-only SRAM views)::
 
-    total pass 80.37 mW on the run test=workload, mode func, corner TT
-    drop/VDD pass 1.8936 % (at most 3), 13.3 mV at
+    total pass 80.42 mW on the run test=workload, mode func, corner TT
+    drop/VDD pass 1.894 % (at most 3), 13.3 mV at
              u_plane_write_g_bank_10__u_bank_u_ram_clock_driver (64.476, 0.27)
-    drop/VSS pass 1.6663 % (at most 3), 11.7 mV at
-             u_plane_write_g_bank_5__u_bank_u_ram_clock_driver (155.358, 151.74)
+    drop/VSS pass 1.6709 % (at most 3), 11.7 mV at
+             u_plane_write_g_bank_14__u_bank_u_ram_clock_driver (155.142, 0.54)
 
 The SRAMs account for 60.0 mW of the total (the report's figure
-``macro_power_mw``, 59.996 mW).
+``macro_power_mw``, 60.003 mW).
 
 The feed points are the SoC's VDD and VSS bump sites on a 40 um pitch, each
 feeding the two M9 straps of its net under its 16 um pad (28 feed points a
@@ -133,36 +132,38 @@ net), as ``doc/integration.rst`` section 7 requires of the SoC.
 =================
 
 The project's own checks ran on the final layout after the sign-off. The
-cell check, the scan shift and reset simulations and the scan enable check
-(setup at SS, hold at FF) gave::
+cell check, the scan shift and reset simulations, the scan enable check
+(setup at SS, hold at FF) and the SRAM input hold check gave::
 
-    PASS  hold         7552 cells, 512.2 of 12623.2 um2 of cells, 4.06%           under 10%
-    PASS  slvt         2979 of 79251 cells, 3.76% (2.39% of area)                 at most 35%
-    PASS  utilization  start 51.85%, placed 57.17%, die 303.48 x 151.74 um        start 51% to 53%, die 303.48 x 151.74 um
+    PASS  hold         7603 cells, 517.0 of 12606.6 um2 of cells, 4.10%           under 10%
+    PASS  slvt         3654 of 78885 cells, 4.63% (2.90% of area)                 at most 35%
+    PASS  utilization  start 51.85%, placed 57.13%, die 303.48 x 151.74 um        start 51% to 53%, die 303.48 x 151.74 um
     scan shift: PASS, 9 chains, 128 bits each after exactly the chain length
     reset X: PASS, 7 control outputs known from 50 ns to 2050 ns
-    ss setup  16900 endpoints  worst slack   1060.4 ps  latest arrival  5231.8 ps  failing 0
-    ff hold   16746 endpoints  worst slack     41.8 ps  latest arrival   601.7 ps  failing 0
+    ss setup  16900 endpoints  worst slack    922.2 ps  latest arrival  5257.5 ps  failing 0
+    ff hold   16746 endpoints  worst slack     25.1 ps  latest arrival   628.7 ps  failing 0
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
+    sram hold: PASS at ff
 
 6. Global route
 ===============
 
-The global route of run r10 that precedes detailed routing has no
+The global route of run r11 that precedes detailed routing has no
 overflow. Its use of each routing layer is::
 
     Layer    Capacity      Usage  Percent  Over gcells  Over tracks
-    M2        2092356    1501513    71.8%            0            0
-    M3        2242380    1358255    60.6%            0            0
-    M4        1681703    1035206    61.6%            0            0
-    M5        1681918     553668    32.9%            0            0
-    M6        1261372     635935    50.4%            0            0
-    M7        1261372     343894    27.3%            0            0
+    M2        2092356    1500846    71.7%            0            0
+    M3        2242380    1357872    60.6%            0            0
+    M4        1681703    1035804    61.6%            0            0
+    M5        1681918     553567    32.9%            0            0
+    M6        1261372     634175    50.3%            0            0
+    M7        1261372     343659    27.2%            0            0
 
 Across the bank rows the read words run on M6, where at least 512 tracks
 remain after straps and the router's reserve against at most 320 wires of
-the plan. Run r10 made no track count, so the cut shown (x = 119.66 um)
+the plan. Run r11 made no track count, so the cut shown (x = 119.66 um)
 comes from the global route of commit e1c9123, whose power grid later runs,
-r10 included, leave unchanged. Its usage is that of the earlier
+r11 included, leave unchanged. Its usage is that of the earlier
 placement::
 
     Band         Cut x Layer   Tracks    Free  Adjusted  Capacity   Usage  Spare

@@ -31,6 +31,8 @@ r08     1f81167  sign-off    +44.8         0      +3.5   0         0    12,539
 r09     1f81167  release     +44.8         0      +3.5   0         0    12,539
 r10     998909e  sign-off,   +32.9         0      +6.7   0         0    12,623
                  release
+r11     1d4063a  sign-off,   +41.9         0      +7.4   0         0    12,607
+                 release
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -62,7 +64,11 @@ not kept, the record's own table is the source.
 * r10: ``runs/signoff.csv`` as the run renewed it,
   ``setup_slack_ns,0.032931``, ``hold_slack_ns,0.006724`` and
   ``cell_area_um2,12623.2``, and ``"drc_violations": 0`` in its report.
-* Overflow of r04 and r06 to r10: since commit 8e60598 the route stage
+* r11: ``runs/signoff.csv`` as the run renewed it,
+  ``rdo_top,setup_slack_ns,0.041892``, ``rdo_top,hold_slack_ns,0.007355``
+  and ``rdo_top,cell_area_um2,12606.6``, and ``"drc_violations": 0`` in its
+  report.
+* Overflow of r04 and r06 to r11: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -99,3 +105,7 @@ The records are:
   ends with exit status 0 and the release run on its build, with the shift
   constraints, SRAM input hold and port budgets compared with run r08;
   ``signoff.csv`` holds its recorded figures.
+* ``r11_release.rst``: the release 1.2 runs, with the SRAM clock window
+  derived again, the schedule on global routes and its trim in the ECO
+  stage, the SRAM input hold check and the checks that can no longer pass
+  silently; ``signoff.csv`` holds its recorded figures.

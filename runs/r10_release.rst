@@ -100,6 +100,25 @@ read::
     PASS  sign-off output_setup  hand-off  5412.15 ps, sign-off  5412.20 ps, -0.05 ps
     PASS  sign-off output_hold   hand-off   102.37 ps, sign-off   102.54 ps, -0.17 ps
 
+The project's scan enable check found its worst setup slack of +1,060.4 ps
+at SS on a flop of chain 8, under its 6.0 ns bound from the ``clk`` edge.
+This was seen after the run, in a session of the router that read the
+check's constraints on the run's final database and parasitics and split the
+paths from ``scan_en`` by endpoint. Its lines at SS were::
+
+    ss clk_flops max: 16702 paths, worst slack   4950.5 (arrival   5231.1 required  10181.5 at g_lane[0].u_lane.coef[3][8]$_DFF_P_/SE), arrival   4464.9 to   5231.8
+    ss apb_flops max:   154 paths, worst slack   1060.4 (arrival   4896.4 required   5956.8 at u_apb_regs.u_cdc.counter_hold[14]$_DFFE_PP_/SE), arrival   4352.6 to   4896.4
+    ss gates     max:    44 paths, worst slack   5260.5 (arrival   4838.2 required  10098.7 at u_org_path.u_wd_gate.u_icg/SE), arrival   4475.5 to   4838.2
+
+The arrival at the ``scan_en`` pin was 4,318.6 ps at SS, of which 4,000 ps
+are the input delay and 308.1 ps the late clock arrival at the register
+that the delay counts from. Hold at chain 8 is not timed, because the
+clocks are asynchronous. In the same session the shortest path from the
+pin to chain 8 took 38.7 ps at SS and 22.6 ps at FF, against ``apb_clk``
+arrivals at its flops of 104.9 to 126.0 ps and 60.4 to 73.0 ps. The
+integration notes derive the SoC's arrivals at ``scan_en`` from these
+figures (``doc/integration.rst``, section 5).
+
 The check no longer redefines ``set_case_analysis``, and it fails when a
 register has no clock. Its new bad input,
 ``tests/cases/views_sdc_scan_faults.tcl``, holds ``scan_en`` on the port
@@ -298,8 +317,53 @@ The r08 flow port figures are those of the flow's timer with release 1.0's
 way of reading the constraints, with one corner loaded, on run r08's
 database and parasitics.
 
-9. Not checked
-==============
+9. Figures traced to the run's output
+=====================================
+
+The figures below are given in ``README.rst`` and the integration notes
+and were traced to the output of ``make signoff``.
+
+The RTL check of sign-off proves 14,106 of the 16,856 registers' next
+states and leaves 2,750 of 52,153 compare points to random simulation. The
+note is printed in the run's output, and the counts of registers and random
+runs stand in the check's items of ``build/signoff/rdo_top/report.json``::
+
+    PASS  rtl          7 of 7 items passed, 1210 s
+            note: not a full proof: 2750 of 52153 compare points rest on 20000 random cycles (g_lane[0].u_lane.coef[0][10], g_lane[0].u_lane.coef[0][11], g_lane[0].u_lane.coef[0][12] and 2747 more)
+
+    "text": "14106 of 16856 registers' next states proved equal to the RTL"
+    "text": "0 differences from the RTL in 64 random runs of 20000 cycles"
+
+``build/signoff/rdo_top/rtl/points.txt`` lists the same 2,750 points as
+``undecided registers``. The proof of the final netlist against the
+synthesized one is sign-off's equivalence check, whose output line, note and
+register item read::
+
+    PASS  equiv        6 of 6 items passed, 423 s
+            note: compared only with scan_en = 0
+
+    "text": "16856 of 16856 registers' next states proved equal to the synthesised netlist"
+
+The release run gave the same items and notes.
+
+The mean clock arrivals at the port registers at TT, 207.0 ps on ``clk`` and
+84.7 ps on ``apb_clk``, are the figures of sign-off's clock check in
+``report.json``::
+
+    "clock_arrival_clk_func_TT_ns": 0.20698403939647947,
+    "clock_arrival_apb_clk_func_TT_ns": 0.0846527012987013,
+
+Its port skew items at TT give the same means (``mean 0.207`` and ``mean
+0.08465``), and the shift mode figures are equal.
+
+The README gave 622 s for ``make ci`` on a clean checkout of commit
+d8e68d8. The local CI log of that checkout holds the line
+``run: make ci took 622 s``, but no record quoted it, so the figure was
+taken out of the README, which now gives the time of release 1.2's CI run
+from its record.
+
+10. Not checked
+===============
 
 * The flow's own extraction leaves its port setup at FF up to 3.8 ps under
   sign-off's (section 4).
