@@ -149,4 +149,4 @@ In run r10 (release 1.1) four SRAMs led by less than 21 ps at FF (14.5 ps
 at least) and the worst SRAM input hold was +15.3 ps at FF. In run r08
 (release 1.0) it was +3.5 ps, with the same four short leads
 (``runs/r10_release.rst``, section 3, and ``runs/r11_release.rst``,
-section 2).
+section 3).

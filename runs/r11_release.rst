@@ -50,7 +50,50 @@ synchronizer), and the port registers lie within 10.4 ps of their mean
 clock arrival at SS (limit 50 ps). No pin is over its slew or capacitance
 limit (worst slew 214 ps at SS against 320 ps).
 
-2. SRAM clock schedule
+2. SRAM input hold check
+========================
+
+``make check-sram-hold`` times the SRAM inputs on sign-off's netlist and
+FF parasitics in both modes and fails when any holds less than +10 ps. In
+this run it printed::
+
+    SRAM input hold of build/signoff/rdo_top/layout/final.v with build/signoff/rdo_top/parasitics/FF.spef at FF, limit 10.0 ps
+    SRAM                                     Master             Func ps  Shift ps  Worst pin
+    u_org_path.u_ram.u_ram                   fakeram7_128x64       23.6      23.6  wd_in[33]
+    u_plane_write.g_bank[0].u_bank.u_ram     fakeram_256x64        29.1      29.1  wd_in[41]
+    u_plane_write.g_bank[1].u_bank.u_ram     fakeram_256x64        34.4      34.4  wd_in[51]
+    u_plane_write.g_bank[2].u_bank.u_ram     fakeram_256x64        19.4      19.4  addr_in[3]
+    u_plane_write.g_bank[3].u_bank.u_ram     fakeram_256x64        31.7      31.7  wd_in[8]
+    u_plane_write.g_bank[4].u_bank.u_ram     fakeram_256x64        16.4      16.4  wd_in[45]
+    u_plane_write.g_bank[5].u_bank.u_ram     fakeram_256x64        22.2      22.2  addr_in[2]
+    u_plane_write.g_bank[6].u_bank.u_ram     fakeram_256x64        24.5      24.5  we_in
+    u_plane_write.g_bank[7].u_bank.u_ram     fakeram_256x64        30.3      30.3  wd_in[12]
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
+    u_plane_write.g_bank[9].u_bank.u_ram     fakeram_256x64        21.0      21.0  wd_in[63]
+    u_plane_write.g_bank[10].u_bank.u_ram    fakeram_256x64        18.7      18.7  wd_in[46]
+    u_plane_write.g_bank[11].u_bank.u_ram    fakeram_256x64        32.6      32.6  wd_in[63]
+    u_plane_write.g_bank[12].u_bank.u_ram    fakeram_256x64        31.9      31.9  wd_in[6]
+    u_plane_write.g_bank[13].u_bank.u_ram    fakeram_256x64        13.7      13.7  wd_in[58]
+    u_plane_write.g_bank[14].u_bank.u_ram    fakeram_256x64        14.3      14.3  wd_in[50]
+    u_plane_write.g_bank[15].u_bank.u_ram    fakeram_256x64        21.2      21.2  addr_in[7]
+    u_plane_write.g_bank[16].u_bank.u_ram    fakeram_256x64        18.2      18.2  addr_in[7]
+    u_plane_write.g_bank[17].u_bank.u_ram    fakeram_256x64        12.5      12.5  wd_in[23]
+    u_plane_write.g_bank[18].u_bank.u_ram    fakeram_256x64        23.7      23.7  wd_in[35]
+    sram hold: PASS at ff
+
+``make check-sram-hold-bad`` swaps the clock drivers of the original RAM
+and bank 14 for the delay cell HB4xp67 and must see exactly their four
+FAIL lines::
+
+    FAIL  u_org_path.u_ram.u_ram: hold -82.4 ps at .../wd_in[33] in func mode, limit 10.0 ps
+    FAIL  u_org_path.u_ram.u_ram: hold -82.4 ps at .../wd_in[33] in shift mode, limit 10.0 ps
+    FAIL  u_plane_write.g_bank[14].u_bank.u_ram: hold -94.8 ps at .../wd_in[50] in func mode, limit 10.0 ps
+    FAIL  u_plane_write.g_bank[14].u_bank.u_ram: hold -94.8 ps at .../wd_in[50] in shift mode, limit 10.0 ps
+
+On run r10's sign-off data the same check gave +15.9 ps at bank 14
+(``wd_in[49]``), where sign-off's own timing gave +15.3 ps.
+
+3. SRAM clock schedule
 ======================
 
 The clock-tree stage planned each SRAM clock pin 21 to 30 ps ahead of its
@@ -117,7 +160,7 @@ register at SS and FF, from the final stage's report
 (``reports/6_final_srams.txt``; for r10 the same procedure of commit
 1d4063a on run r10's final database and parasitics), and the worst hold at
 its inputs at FF, from the SRAM input hold check on sign-off's netlist and
-parasitics (section 3). Leads are in ps, earliest / latest.
+parasitics (section 2). Leads are in ps, earliest / latest.
 
 ============  ===========  ===========  =========  ===========  ===========  =========
 SRAM          SS, r10      FF, r10      Hold, r10  SS, r11      FF, r11      Hold, r11
@@ -194,49 +237,6 @@ The skew and insertion rows come from the project's clock report
 cell check, both on the final layout. Hold cells did not fall: the SRAM
 margin still applies at 15 SRAMs in the clock-tree stage, where it places
 most of them.
-
-3. SRAM input hold check
-========================
-
-``make check-sram-hold`` times the SRAM inputs on sign-off's netlist and
-FF parasitics in both modes and fails when any holds less than +10 ps. In
-this run it printed::
-
-    SRAM input hold of build/signoff/rdo_top/layout/final.v with build/signoff/rdo_top/parasitics/FF.spef at FF, limit 10.0 ps
-    SRAM                                     Master             Func ps  Shift ps  Worst pin
-    u_org_path.u_ram.u_ram                   fakeram7_128x64       23.6      23.6  wd_in[33]
-    u_plane_write.g_bank[0].u_bank.u_ram     fakeram_256x64        29.1      29.1  wd_in[41]
-    u_plane_write.g_bank[1].u_bank.u_ram     fakeram_256x64        34.4      34.4  wd_in[51]
-    u_plane_write.g_bank[2].u_bank.u_ram     fakeram_256x64        19.4      19.4  addr_in[3]
-    u_plane_write.g_bank[3].u_bank.u_ram     fakeram_256x64        31.7      31.7  wd_in[8]
-    u_plane_write.g_bank[4].u_bank.u_ram     fakeram_256x64        16.4      16.4  wd_in[45]
-    u_plane_write.g_bank[5].u_bank.u_ram     fakeram_256x64        22.2      22.2  addr_in[2]
-    u_plane_write.g_bank[6].u_bank.u_ram     fakeram_256x64        24.5      24.5  we_in
-    u_plane_write.g_bank[7].u_bank.u_ram     fakeram_256x64        30.3      30.3  wd_in[12]
-    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
-    u_plane_write.g_bank[9].u_bank.u_ram     fakeram_256x64        21.0      21.0  wd_in[63]
-    u_plane_write.g_bank[10].u_bank.u_ram    fakeram_256x64        18.7      18.7  wd_in[46]
-    u_plane_write.g_bank[11].u_bank.u_ram    fakeram_256x64        32.6      32.6  wd_in[63]
-    u_plane_write.g_bank[12].u_bank.u_ram    fakeram_256x64        31.9      31.9  wd_in[6]
-    u_plane_write.g_bank[13].u_bank.u_ram    fakeram_256x64        13.7      13.7  wd_in[58]
-    u_plane_write.g_bank[14].u_bank.u_ram    fakeram_256x64        14.3      14.3  wd_in[50]
-    u_plane_write.g_bank[15].u_bank.u_ram    fakeram_256x64        21.2      21.2  addr_in[7]
-    u_plane_write.g_bank[16].u_bank.u_ram    fakeram_256x64        18.2      18.2  addr_in[7]
-    u_plane_write.g_bank[17].u_bank.u_ram    fakeram_256x64        12.5      12.5  wd_in[23]
-    u_plane_write.g_bank[18].u_bank.u_ram    fakeram_256x64        23.7      23.7  wd_in[35]
-    sram hold: PASS at ff
-
-``make check-sram-hold-bad`` swaps the clock drivers of the original RAM
-and bank 14 for the delay cell HB4xp67 and must see exactly their four
-FAIL lines::
-
-    FAIL  u_org_path.u_ram.u_ram: hold -82.4 ps at .../wd_in[33] in func mode, limit 10.0 ps
-    FAIL  u_org_path.u_ram.u_ram: hold -82.4 ps at .../wd_in[33] in shift mode, limit 10.0 ps
-    FAIL  u_plane_write.g_bank[14].u_bank.u_ram: hold -94.8 ps at .../wd_in[50] in func mode, limit 10.0 ps
-    FAIL  u_plane_write.g_bank[14].u_bank.u_ram: hold -94.8 ps at .../wd_in[50] in shift mode, limit 10.0 ps
-
-On run r10's sign-off data the same check gave +15.9 ps at bank 14
-(``wd_in[49]``), where sign-off's own timing gave +15.3 ps.
 
 4. Checks that cannot pass silently
 ===================================
