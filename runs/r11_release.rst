@@ -90,8 +90,35 @@ FAIL lines::
     FAIL  u_plane_write.g_bank[14].u_bank.u_ram: hold -94.8 ps at .../wd_in[50] in func mode, limit 10.0 ps
     FAIL  u_plane_write.g_bank[14].u_bank.u_ram: hold -94.8 ps at .../wd_in[50] in shift mode, limit 10.0 ps
 
-On run r10's sign-off data the same check gave +15.9 ps at bank 14
-(``wd_in[49]``), where sign-off's own timing gave +15.3 ps.
+The same check, run after release 1.1 on run r10's sign-off netlist and FF
+parasitics (paths shortened), gave the figures of the table in section 3
+for r10::
+
+    SRAM input hold of .../layout/final.v with .../parasitics/FF.spef at FF, limit 10.0 ps
+    SRAM                                     Master             Func ps  Shift ps  Worst pin
+    u_org_path.u_ram.u_ram                   fakeram7_128x64       22.2      22.2  wd_in[20]
+    u_plane_write.g_bank[0].u_bank.u_ram     fakeram_256x64        23.3      23.3  wd_in[51]
+    u_plane_write.g_bank[1].u_bank.u_ram     fakeram_256x64        24.6      24.6  wd_in[53]
+    u_plane_write.g_bank[2].u_bank.u_ram     fakeram_256x64        24.1      24.1  addr_in[3]
+    u_plane_write.g_bank[3].u_bank.u_ram     fakeram_256x64        33.7      33.7  wd_in[34]
+    u_plane_write.g_bank[4].u_bank.u_ram     fakeram_256x64        18.8      18.8  addr_in[4]
+    u_plane_write.g_bank[5].u_bank.u_ram     fakeram_256x64        24.5      24.5  we_in
+    u_plane_write.g_bank[6].u_bank.u_ram     fakeram_256x64        30.1      30.1  wd_in[62]
+    u_plane_write.g_bank[7].u_bank.u_ram     fakeram_256x64        22.1      22.1  ce_in
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        20.5      20.5  wd_in[18]
+    u_plane_write.g_bank[9].u_bank.u_ram     fakeram_256x64        19.5      19.5  wd_in[63]
+    u_plane_write.g_bank[10].u_bank.u_ram    fakeram_256x64        18.6      18.6  wd_in[38]
+    u_plane_write.g_bank[11].u_bank.u_ram    fakeram_256x64        37.8      37.8  wd_in[32]
+    u_plane_write.g_bank[12].u_bank.u_ram    fakeram_256x64        23.6      23.6  wd_in[40]
+    u_plane_write.g_bank[13].u_bank.u_ram    fakeram_256x64        19.7      19.7  wd_in[51]
+    u_plane_write.g_bank[14].u_bank.u_ram    fakeram_256x64        15.9      15.9  wd_in[49]
+    u_plane_write.g_bank[15].u_bank.u_ram    fakeram_256x64        23.9      23.9  wd_in[1]
+    u_plane_write.g_bank[16].u_bank.u_ram    fakeram_256x64        18.5      18.5  wd_in[1]
+    u_plane_write.g_bank[17].u_bank.u_ram    fakeram_256x64        19.1      19.1  wd_in[36]
+    u_plane_write.g_bank[18].u_bank.u_ram    fakeram_256x64        19.9      19.9  wd_in[41]
+    sram hold: PASS at ff
+
+Sign-off's own timing of run r10 gave +15.3 ps at the same pin of bank 14.
 
 3. SRAM clock schedule
 ======================
