@@ -252,6 +252,15 @@ Chains   Clock        Flops a chain   Pins
 8        ``apb_clk``  154             ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ==============  ===============================
 
+The check printed the lengths in line 84 of the CI log::
+
+    PASS  chains       lengths 2087 2088 2088 2088 2087 2088 2088 2088 154, 16856 of 16856 flops
+
+The chain report of the final layout of run r11 (commit 1d4063a,
+``build/flow/reports/scan_chains.txt``) gives the same lengths, from
+``chain 0 clock clk length 2087`` in line 1 to
+``chain 8 clock apb_clk length 154`` in line 16711.
+
 With ``scan_en`` high every chain shifts on each rising edge of its clock, at
 up to 100 MHz. Clock gates are transparent while ``scan_en`` is high.
 ``scan_en`` must be low in functional operation. After a shift the functional
@@ -389,10 +398,9 @@ edge reaches the block's port registers, and an east output is valid at its
 pin no later than 500 ps before the next such edge. The SoC balances its own
 tree to the block's insertion delay at the port registers, given in the
 following table. The figures are the mean clock arrivals of sign-off's clock
-check in the closing run r11 (the port skew items of its sign-off report,
-``runs/r11_release.rst``). The
-hand-off constraints write each budget as a number and give these arrivals
-in their comments.
+check in the closing run r11 on commit 1d4063a (the port skew items of its
+sign-off report, ``runs/r11_release.rst``). The hand-off constraints write
+each budget as a number and give these arrivals in their comments.
 
 ===========  =============  =============  =============
 Clock        SS             TT             FF
@@ -400,6 +408,18 @@ Clock        SS             TT             FF
 ``clk``      281.9 ps       208.4 ps       167.2 ps
 ``apb_clk``  115.6 ps       84.4 ps        67.0 ps
 ===========  =============  =============  =============
+
+Each figure is the mean of one port skew item of the functional mode. The
+items, name and text, are in lines 1661 to 1693 of
+``build/signoff/rdo_top/report.json`` of run r11, and the release run's
+report holds the same lines::
+
+    port_skew/func/SS/clk      0.010381 ns (at most 0.05), u_plane_write.g_bank[9].port_we$_SDFF_PP0_/CLK at 0.2923, mean 0.2819; 0 of 950 port registers over
+    port_skew/func/SS/apb_clk  0.0033133 ns (at most 0.5), u_apb_regs.u_cdc.counter_hold[17]$_DFFE_PP_/CLK at 0.1123, mean 0.1156; 0 of 122 port registers over
+    port_skew/func/TT/clk      0.0074698 ns (at most 0.05), u_arbiter.ev_decision$_SDFF_PP0_/CLK at 0.2159, mean 0.2084; 0 of 950 port registers over
+    port_skew/func/TT/apb_clk  0.0026361 ns (at most 0.5), u_apb_regs.u_cdc.counter_hold[17]$_DFFE_PP_/CLK at 0.08174, mean 0.08438; 0 of 122 port registers over
+    port_skew/func/FF/clk      0.0077792 ns (at most 0.05), u_scheduler.best_index[13][2]$_DFFE_PP_/CLK at 0.175, mean 0.1672; 0 of 950 port registers over
+    port_skew/func/FF/apb_clk  0.0022706 ns (at most 0.5), u_apb_regs.u_cdc.counter_hold[17]$_DFFE_PP_/CLK at 0.06468, mean 0.06695; 0 of 122 port registers over
 
 The port registers lie within 10.4 ps of these means (run r11, limit
 50 ps). The worst hold slack inside the block at FF is +7.4 ps, at a scan

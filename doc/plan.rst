@@ -468,12 +468,17 @@ the words are carried once to the centre and selected there.
 The block has two clocks, listed below. Both run at 100 MHz in shift mode.
 
 ===========  ======  ===================================  ============
-Clock        Period  Sinks (est.)                         Entry
+Clock        Period  Sinks                                Entry
 ===========  ======  ===================================  ============
-``clk``      1.0 ns  about 8,800 flops, 20 SRAM clock     north centre
-                     pins, one gate per lane
-``apb_clk``  10 ns   about 200 flops                      north centre
+``clk``      1.0 ns  16,702 flops, 20 SRAM clock pins,    north centre
+                     one gate per lane (est.)
+``apb_clk``  10 ns   154 flops                            north centre
 ===========  ======  ===================================  ============
+
+The flop counts are those of the clock report of run r11 (commit 1d4063a),
+``ss     func   clk      flops   16702`` and
+``ss     func   apb_clk  flops     154`` (``build/checks/clock_report.txt``,
+lines 7 and 10).
 
 ``clk`` runs south from its pin over pair 2 to the middle of the channel and
 is balanced along the channel to the east and west. Branches run up and down
@@ -498,12 +503,15 @@ lead aimed at                                            28 ps
 =======================================================  ==========
 
 The first window, 21 to 30 ps at FF and at most 42 ps at SS, assumed that
-the lead would change little between the corners. It grows by 1.4 to 1.9
-from FF to SS instead, because the buffers of the tree slow down more than
-its wires, so only about 21 to 25 ps at FF met both bounds. That is less
-than the difference between the clock-tree stage's estimate and the routed
-layout (up to 10 ps in run r10). The window is therefore derived from what
-the lead protects, as listed below.
+the lead would change little between the corners. It grows by 1.29
+(bank 18) to 1.92 (bank 5) from FF to SS instead (lead over the earliest
+port register, final layout of run r11, ``reports/6_final_srams.txt``,
+lines 12 and 17), because the buffers of the tree slow down more than its
+wires. Where it grows by 1.7 or more, only 21 ps to about 25 ps at FF met
+both bounds, and at 1.92 only 21 to 22 ps. That range is narrower than the
+difference between the clock-tree stage's estimate and the routed layout
+(up to 10 ps in run r10). The window is therefore derived from what the
+lead protects, as listed below.
 
 ===============================  ==========================================
 Protected figure                 Bound on the SRAM clock
@@ -528,14 +536,17 @@ that is not listed in the settings lies outside the window. The ECO stage
 measures the window again on the routed layout and resizes the feeder and
 driver of any SRAM outside it. The SRAM input hold itself is checked at
 +10 ps at FF on the final layout with sign-off's parasitics. Hold repair
-gives an SRAM's inputs 10 ps of margin beyond that of the flops only where
-they hold less than 15 ps before repair. The port register's clock to
-output and wire came out between 21 and 76 ps (est., clock-tree stage of
-run r11), under the 42 ps of the table at half of the SRAMs, so at leads of
-17 to 31 ps, 15 of the 20 SRAMs held less than 15 ps before repair and
-took the margin. If the schedule cannot be held, the fallback is
-one delay cell per SRAM input. That is 19 x 74 + 73 = 1,479 cells of
-0.058 um2, about 86 um2 or 1.3% of the cell area.
+gives the inputs of an SRAM that holds less than 15 ps at FF before repair
+10 ps of margin beyond that of the flops. Those are exactly the SRAMs whose
+inputs repair pads anyway when the 10 ps are given to every SRAM, so the
+selection inserts the same cells (7,552 hold cells in run r10 and 7,603 in
+run r11). The port register's clock to output and wire came out between
+21 and 76 ps (est., clock-tree stage of run r11), under the 42 ps of the
+table at half of the SRAMs, so at leads of 17 to 31 ps, 15 of the 20 SRAMs
+held less than 15 ps before repair and took the margin. If the schedule
+cannot be held, the fallback is one delay cell per SRAM input. That is
+19 x 74 + 73 = 1,479 cells of 0.058 um2, about 86 um2 or 1.3% of the cell
+area.
 
 The insertion delay of the flops is expected at about 300 to 320 ps (est.)
 against the limit of 350 ps, and that of the SRAM pins about 40 ps less.

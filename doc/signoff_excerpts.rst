@@ -9,8 +9,19 @@ Mangaloretile-RDO sign-off report excerpts
 Sections 1 to 5 are copied from the closing whole sign-off run of ``rdo_top``
 (run r11), made by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout of commit 1d4063a that rebuilt every stage from synthesis to the
-GDS. The stages took 19 minutes, the sign-off command 37 minutes with four
-jobs, and the whole target 68 minutes. Its verdict was::
+GDS. The run's log gives the times below. It gives none for the stages from
+synthesis to the GDS, so their time was not measured.
+
+=====================================  =========  ====  ========================================================
+Item                                   Time       Line  Log line
+=====================================  =========  ====  ========================================================
+sign-off command, four jobs            \-         41    ``signoff run signoff/rdo_top.toml -j 4 --record``
+sign-off command, last timed check     2,211 s    98    ``PASS  mutants      2 of 2 items passed, 2211 s``
+whole target                           4,054 s    551   ``4054.05 s``
+=====================================  =========  ====  ========================================================
+
+The sign-off command thus ran about 37 minutes and the whole target about
+68 minutes. The sign-off verdict was::
 
     SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record

@@ -395,3 +395,83 @@ and build, with the ``runs/signoff.csv`` that the run had renewed, in
 * Hold from ``scan_en`` to chain 8 on ``apb_clk`` is timed by no check.
 * The SRAM figures rest on typical-only views, the kit has one RC corner,
   and its DRC deck ran on 100 of the die's 496 windows.
+
+10. Corrections
+===============
+
+The notes below correct this record after the release. The text of
+sections 1 to 9 is left as it was written.
+
+**2026-12-25, cause of the SRAM input hold (section 3).** Section 3 says
+that the worst SRAM input hold fell from +15.9 to +12.4 ps since the margin
+of hold repair now reaches fewer SRAMs. That cause is wrong. The two figures
+belong to different SRAMs (bank 14 in r10, bank 8 in r11). Bank 8 took no
+margin in this run, and under the code of release 1.1, which gave the margin
+to every SRAM, repair would have padded none of its inputs either. It held
+32.7 ps at FF before the clock-tree stage's hold repair and 17.1 ps before
+the routing stage's. With 10 ps added, 17.1 ps becomes 7.1 ps, which is
+still above the hold margin of 5 ps. The figure is bank 8's own hold on
+this layout, read on sign-off's extraction.
+It holds +16.3 ps on the flow's final extraction and +12.4 ps on sign-off's
+parasitics, 3.9 ps less. In run r10 the same SRAM held +23.5 ps in the flow,
+at a lead of 26.8 ps at FF against 22.4 ps in this run. The lines are (run
+r11 unless marked)::
+
+    cts.log, line 12184
+    SRAM hold        u_plane_write.g_bank[8].u_bank.u_ram           32.7 ps at FF before repair, no margin
+    route.log, line 211
+    SRAM hold        u_plane_write.g_bank[8].u_bank.u_ram           17.1 ps at FF before repair, no margin
+    reports/6_final_srams.txt, line 20
+    bank[8].u_bank.u_ram                     37.4   46.3   22.4   32.6   50.8    16.3    16.3  in
+    build/checks/sram_hold.log, line 83
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
+    reports/6_final_srams.txt of run r10, line 20
+    u_plane_write.g_bank[8].u_bank.u_ram             26.8       23.5       23.5
+
+**2026-12-25, SRAM margin of hold repair (sections 3 and 9).** Sections 3
+and 9 say that hold repair now gives the SRAM margin only to the SRAMs that
+need it. The selection changes nothing. ``repair_hold`` in
+``flow/settings.tcl`` picks, through ``sram_margin_pins``, the SRAMs whose
+inputs hold less than the hold margin plus the SRAM margin at FF (5 + 10 =
+15 ps at the clock-tree and routing stages, 10 ps in the ECO stage, which
+did not repair hold in this run), adds 10 ps to the hold uncertainty of
+their clock pins and runs ``repair_timing -hold`` with the hold margin. An
+SRAM that holds at least the hold margin plus 10 ps still meets the hold
+margin with the 10 ps added, so repair pads none of its paths whether its
+pin carries the uncertainty or not. The SRAMs picked are exactly those that
+repair pads anyway with the uncertainty on every SRAM, as in release 1.1,
+and the same cells are inserted. The hold cells did not fall
+(``final.log``, line 127 of each run)::
+
+    r10  Hold cells       7552, 512.2 um2, 4.06% of 12623.2 um2 of cells (limit 10%)
+    r11  Hold cells       7603, 517.0 um2, 4.10% of 12606.6 um2 of cells (limit 10%)
+
+The selection reads the FF scenes alone, while repair also works on SS. An
+SRAM input that held less than 15 ps at SS and more at FF would be padded at
+SS under release 1.1 and not now. No log of this run gives the SRAM input
+hold at SS before repair, so that case was not checked.
+
+**2026-12-25, growth of the lead (section 3).** Section 3 says that the
+lead grows by 1.4 to 1.9 from FF to SS. Over the earliest port register it
+grows by 1.27 (bank 18) to 1.81 (bank 4) on run r10's final layout and by
+1.29 (bank 18) to 1.92 (bank 5) on this run's, the extremes of the table in
+section 3. A lead of 21 ps at FF was therefore 27 to 38 ps at SS in run r10,
+not 30 to 40 ps. The lines of the clock report data
+(``build/checks/clock_report_ss_func.data`` and
+``clock_report_ff_func.data``, leads at SS and FF, earliest and latest)
+are::
+
+    r10, SS, line 24   lead {u_plane_write.g_bank[18].u_bank.u_ram} 74 39.6 50.3
+    r10, FF, line 24   lead {u_plane_write.g_bank[18].u_bank.u_ram} 74 31.2 36.2
+    r10, SS, line 28   lead {u_plane_write.g_bank[4].u_bank.u_ram} 74 30.2 40.0
+    r10, FF, line 28   lead {u_plane_write.g_bank[4].u_bank.u_ram} 74 16.7 24.6
+    r11, SS, line 24   lead {u_plane_write.g_bank[18].u_bank.u_ram} 74 30.5 38.7
+    r11, FF, line 24   lead {u_plane_write.g_bank[18].u_bank.u_ram} 74 23.7 26.9
+    r11, SS, line 29   lead {u_plane_write.g_bank[5].u_bank.u_ram} 74 48.7 57.2
+    r11, FF, line 29   lead {u_plane_write.g_bank[5].u_bank.u_ram} 74 25.3 35.0
+
+**2026-12-25, run times.** The 68 minutes of the introduction and the
+37 minutes of section 8 are the last lines of the two runs' logs,
+``4054.05 s`` (``make signoff``, line 551) and ``2201.66 s`` (release run,
+line 69). The ``make signoff`` log shows the sign-off command run with
+``-j 4`` (line 41). The release run's log does not show its number of jobs.
