@@ -71,6 +71,55 @@ foreach {delay check} {max setup min hold} {
         $corner $check $count [expr {$count ? $worst : 0.0}] $latest $failing]
 }
 
+# -----------------------------------------------------------------------------
+# Hold of the chain on apb_clk
+# -----------------------------------------------------------------------------
+
+# The SoC changes scan_en at least 200 ps after the apb_clk edge before the
+# one that is to take the new level. That is timed as hold at the SE pins
+# of the scan flops on apb_clk, with an input delay counted from the edge
+# at the apb_clk port and the tree's arrival at the flops. It is added
+# last, so that the clk paths above keep their endpoint counts.
+set apb_change_delay 200.0   ;# ps after the apb_clk edge
+set apb_chain [lsearch -exact $scan_chain_clocks apb_clk]
+set chain_label "chain $apb_chain"
+
+set chain_pins {}
+foreach cell [all_registers -clock apb_clk] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+        lappend chain_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    }
+}
+if {[llength $chain_pins] == 0} {
+    lappend faults "$chain_label hold: no scan flop on apb_clk"
+} else {
+    set_input_delay -clock apb_clk -min $apb_change_delay -add_delay [get_ports scan_en]
+    set paths [find_timing_paths -from [get_ports scan_en] -to $chain_pins -path_delay min \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    set worst 1e9
+    set earliest 1e9
+    set failing 0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set earliest [expr {min($earliest, [get_property $path arrival])}]
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    set count [llength $paths]
+    if {$count != [llength $chain_pins]} {
+        lappend faults "$chain_label hold: scan_en reaches $count of [llength $chain_pins] SE pins on apb_clk"
+    }
+    if {$count > 0 && $failing > 0} {
+        lappend faults [format "%s hold: %d endpoints fail, worst %.1f ps, with scan_en %.0f ps after the apb_clk edge" \
+            $chain_label $failing $worst $apb_change_delay]
+    }
+    lappend lines [format "%-2s hold  %6d endpoints  worst slack %8.1f ps  earliest arrival %6.1f ps  failing %d  (%s on apb_clk, %.0f ps after its edge)" \
+        $corner $count [expr {$count ? $worst : 0.0}] [expr {$count ? $earliest : 0.0}] $failing \
+        $chain_label $apb_change_delay]
+}
+
 # Slew on the scan enable tree, now that it switches. The report's lines
 # must agree with the timer's count, so that a report in another form
 # cannot pass as free of violations.

@@ -56,7 +56,84 @@ foreach mode $modes {
     read_sdc -mode $mode [dict get $sdc_files $mode]
     define_scene ${mode}_ff -mode $mode -liberty $fast_libs
 }
-read_spef $spef
+with_output_to_variable spef_messages {
+    read_spef $spef
+}
+puts -nonewline $spef_messages
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# The timer reads parasitics of another layout with warnings only, and times
+# the nets that they miss without wire. Every net with two or more pins must
+# therefore be annotated in full, and the file must name no net or pin that
+# the netlist lacks.
+set spef_warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $spef_messages]
+if {[llength $spef_warnings] > 0} {
+    lappend faults "annotation: [llength $spef_warnings] warnings while reading $spef, first: [lindex $spef_warnings 0]"
+}
+
+set connected [dict create]
+foreach net [get_nets -hierarchical *] {
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] >= 2} {
+        dict set connected [get_full_name $net] 1
+    }
+}
+
+# Drivers of nets with a single pin, such as unused SRAM outputs and ports,
+# are listed too and pass.
+with_output_to_variable annotation_text {
+    report_parasitic_annotation -report_unannotated
+}
+set section  ""
+set counted  [dict create]
+set listed   [dict create unannotated 0 partial 0]
+set bare     {}
+set unloaded 0
+foreach line [split $annotation_text \n] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $name -> count kind]} {
+        set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+        dict set counted $section $count
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
+    if {$section eq "" || [llength $driver] != 1} {
+        lappend faults "annotation: line not understood: $line"
+        continue
+    }
+    dict incr listed $section
+    set net [get_nets -quiet -of_objects $driver]
+    if {$section eq "partial" || ($net ne "" && [dict exists $connected [get_full_name $net]])} {
+        lappend bare [get_full_name $driver]
+    } else {
+        incr unloaded
+    }
+}
+foreach section {unannotated partial} {
+    if {![dict exists $counted $section]} {
+        lappend faults "annotation: the report gives no count of $section drivers"
+    } elseif {[dict get $counted $section] != [dict get $listed $section]} {
+        lappend faults "annotation: the report counts [dict get $counted $section] $section drivers and lists [dict get $listed $section]"
+    }
+}
+set annotated [expr {[dict size $connected] - [llength $bare]}]
+if {[dict size $connected] == 0} {
+    lappend faults "annotation: no net with two or more pins in $netlist"
+}
+if {[llength $bare] > 0} {
+    lappend faults "annotation: [llength $bare] of [dict size $connected] nets with two or more pins lack parasitics,\
+        first [join [lrange $bare 0 4] {, }]"
+}
+set annotation_line [format "Annotation: %d of %d nets with two or more pins annotated, %d drivers without a load left out" \
+    $annotated [dict size $connected] $unloaded]
 
 # The constraints again, now with the clocks propagated, so that the port
 # budgets count from the arrivals of this netlist.
@@ -119,6 +196,7 @@ foreach entry $srams {
 }
 
 puts "SRAM input hold of $netlist with $spef at FF, limit $hold_limit ps"
+puts $annotation_line
 foreach line $lines {
     puts $line
 }

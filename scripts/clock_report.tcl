@@ -92,7 +92,8 @@ proc sinks_label {clock group} {
 }
 
 # Sign-off's clock check holds the clock pins of every register to a slew
-# limit of its own at TT, in the items slew/MODE/TT of its report.
+# limit of its own at TT, in the items slew/MODE/TT of its report, and
+# counts the clock pins of the flops and SRAMs in the items tree/MODE.
 proc signoff_slews {run} {
     package require json
     set file [file join $run report.json]
@@ -126,9 +127,45 @@ proc signoff_slews {run} {
             || ![string is double -strict $worst] || ![string is double -strict $limit]} {
             error "clock report: item $name of $file not understood: $text"
         }
-        dict set slews $mode [list $status $worst $limit $pin $count]
+        set name tree/$mode
+        if {![dict exists $items $name]} {
+            error "clock report: no item $name in $file"
+        }
+        set text [lindex [dict get $items $name] 1]
+        if {![regexp {^([0-9]+) clock pins$} $text -> clock_pins]} {
+            error "clock report: item $name of $file not understood: $text"
+        }
+        dict set slews $mode [list $status $worst $limit $pin $count $clock_pins]
     }
     return $slews
+}
+
+# Sinks of the layout against those of sign-off's clock check. The slew
+# items count the flops of both clocks and the tree items the SRAM clock
+# pins as well. A difference means that sign-off read another layout, and
+# no count may be zero.
+proc count_faults {counts signoff_run signoff_slews} {
+    set flops [expr {[dict get $counts clk flops] + [dict get $counts apb_clk flops]}]
+    set srams [dict get $counts clk srams]
+    set faults {}
+    foreach {clock group} {clk flops clk srams apb_clk flops} {
+        if {[dict get $counts $clock $group] == 0} {
+            lappend faults "counts: $clock has no $group"
+        }
+    }
+    puts "Counts: $flops flops of clk and apb_clk and $srams SRAM clock pins in the layout"
+    if {$signoff_run eq ""} {
+        return $faults
+    }
+    foreach mode {func shift} {
+        lassign [dict get $signoff_slews $mode] - - - - flop_pins clock_pins
+        puts "Counts: $flop_pins flop clock pins and $clock_pins clock pins in all in sign-off's clock check, $mode mode"
+        if {$flop_pins != $flops || $clock_pins != $flops + $srams} {
+            lappend faults "counts: sign-off's clock check in $mode mode has $flop_pins flop clock pins\
+                and $clock_pins clock pins in all, the layout $flops and [expr {$flops + $srams}]"
+        }
+    }
+    return $faults
 }
 
 proc write_sheet {sheet files signoff_run signoff_slews} {
@@ -176,6 +213,15 @@ proc write_sheet {sheet files signoff_run signoff_slews} {
     foreach entry [figures_of $runs ss func group] {
         lassign $entry clock group count
         dict set counts $clock $group $count
+    }
+    foreach {clock group} {clk flops clk srams apb_clk flops} {
+        if {![dict exists $counts $clock $group]} {
+            error "clock report: no count of the $group of $clock among $files"
+        }
+    }
+    set faults [count_faults $counts $signoff_run $signoff_slews]
+    if {[llength $faults] > 0} {
+        return $faults
     }
     set stage_names {
         6_final "the final layout"
@@ -386,20 +432,14 @@ proc write_sheet {sheet files signoff_run signoff_slews} {
             applies at the typical corner, was not read, because no sign-off run was given\
             (SIGNOFF_RUN)."
     } else {
-        lassign [dict get $signoff_slews func] func_status - - - func_count
-        lassign [dict get $signoff_slews shift] shift_status - - - shift_count
+        lassign [dict get $signoff_slews func] func_status
+        lassign [dict get $signoff_slews shift] shift_status
         if {$func_status eq $shift_status} {
             set verdict "Sign-off's verdict on both items is $func_status."
         } else {
             set verdict "Sign-off's verdict is $func_status in func mode and $shift_status in shift mode."
         }
-        set flops [expr {[dict get $counts clk flops] + [dict get $counts apb_clk flops]}]
-        if {$func_count == $flops && $shift_count == $flops} {
-            set count_text "The counts are the flops of both clocks, without the SRAM clock pins."
-        } else {
-            set count_text "The counts differ from the [grouped $flops] flops of both clocks above,\
-                which may mean that sign-off read another layout."
-        }
+        set count_text "The counts are the flops of both clocks, without the SRAM clock pins."
         set signoff_text "Sign-off holds slew at the registers' clock pins to a limit of its\
             own at the typical corner. The rows at TT give that limit and the worst slew and pin\
             of each mode from its clock check, read from ``[file join $signoff_run report.json]`` (items\
@@ -431,6 +471,7 @@ proc write_sheet {sheet files signoff_run signoff_slews} {
     puts -nonewline $channel [join [lrange $lines 0 end-1] \n]
     puts $channel ""
     close $channel
+    return {}
 }
 
 if {[info exists ::env(CLOCK_SHEET)]} {
@@ -443,7 +484,14 @@ if {[info exists ::env(CLOCK_SHEET)]} {
         set signoff_run $::env(SIGNOFF_RUN)
         set signoff_slews [signoff_slews $signoff_run]
     }
-    write_sheet $::env(CLOCK_SHEET) $::env(CLOCK_DATA) $signoff_run $signoff_slews
+    set faults [write_sheet $::env(CLOCK_SHEET) $::env(CLOCK_DATA) $signoff_run $signoff_slews]
+    foreach fault $faults {
+        puts "FAIL  $fault"
+    }
+    if {[llength $faults] > 0} {
+        puts "clock report: FAIL, no datasheet written"
+        exit 1
+    }
     puts "clock report: datasheet $::env(CLOCK_SHEET)"
     exit 0
 }

@@ -1,0 +1,672 @@
+# ============================================================================
+# measure_release.tcl    Hold cells and SRAM timing of a final layout
+# ============================================================================
+
+# The layout tool runs this once at SS and then once at FF, each with one
+# corner loaded, because the timer mixes the delays of corners that share a
+# session. The SS run leaves its figures in MEASURE_FIGURES, and the FF run
+# reads them and writes the whole report to MEASURE_REPORT.
+
+source flow/settings.tcl
+set_thread_count 4
+
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set sram_count   20
+set hold_aim     10.0    ;# ps at FF, the limit of the SRAM hold check
+
+proc fail {message} {
+    puts "measure: FAIL, $message"
+    if {[info exists ::report] && $::report ne ""} {
+        puts $::report "measure: FAIL, $message"
+        close $::report
+    }
+    exit 1
+}
+
+proc input_file {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+    if {![file isfile $::env($name)]} {
+        fail "$name: $::env($name) not found"
+    }
+    return $::env($name)
+}
+
+proc digest {file} {
+    return [string range [lindex [exec sha256sum $file] 0] 0 11]
+}
+
+proc short_name {name} {
+    return [string map {u_plane_write.g_bank bank .u_bank.u_ram {} u_org_path.u_ram.u_ram {original RAM}} $name]
+}
+
+proc emit {{line ""}} {
+    set line [string trimright $line]
+    puts $line
+    if {$::report ne ""} {
+        puts $::report $line
+        flush $::report
+    }
+}
+
+proc section {title} {
+    emit
+    emit $title
+    emit [string repeat - [string length $title]]
+}
+
+# Early rising arrival of clk, as a hold path launches
+proc early_arrival_of {pin corner} {
+    with_output_to_variable text {
+        report_arrival -scene func_$corner -digits 3 $pin
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):[-0-9.]+} $text -> early]} {
+        fail "no rising clk arrival at [get_full_name $pin] in $corner"
+    }
+    return $early
+}
+
+# Drivers without parasitics, as {all partial}. A driver whose net has no
+# load (an unused SRAM output, a spare port) has none in the SPEF and is
+# let pass; any other fails the run.
+proc annotation_of {spef} {
+    with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        fail "report_parasitic_annotation not understood"
+    }
+    set block [ord::get_db_block]
+    set loaded {}
+    foreach line [lrange [split $text \n] 1 end] {
+        set name [string map {\\ {}} [string trim $line]]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        if {[regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+            set inst [$block findInst $inst_name]
+            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+        } else {
+            set term [$block findBTerm $name]
+        }
+        if {$term eq "NULL"} {
+            fail "unannotated driver $name not found in the netlist"
+        }
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            lappend loaded $name
+        }
+    }
+    if {$partial > 0 || [llength $loaded] > 0} {
+        fail "$spef leaves [llength $loaded] loaded drivers unannotated and $partial in part\
+            ([lrange $loaded 0 2])"
+    }
+    return [list $count $partial]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {ss ff}} {
+    puts "measure: FAIL, CORNER must be ss or ff"
+    exit 1
+}
+set corner  $::env(CORNER)
+set report  ""
+set netlist [input_file MEASURE_NETLIST]
+set spef    [input_file MEASURE_SPEF]
+if {![info exists ::env(MEASURE_FIGURES)] || $::env(MEASURE_FIGURES) eq ""} {
+    fail "MEASURE_FIGURES is not set"
+}
+set figures_file $::env(MEASURE_FIGURES)
+
+if {$corner eq "ff"} {
+    set database [input_file MEASURE_DB]
+    input_file MEASURE_FIGURES
+    if {![info exists ::env(MEASURE_REPORT)] || $::env(MEASURE_REPORT) eq ""} {
+        fail "MEASURE_REPORT is not set"
+    }
+    file mkdir [file dirname $::env(MEASURE_REPORT)]
+    set report [open $::env(MEASURE_REPORT) w]
+}
+
+# ----------------------------------------------------------------------------
+# Hold cells of the database
+# ----------------------------------------------------------------------------
+
+# The netlist carries no property, so the hold cells are taken from the
+# database by the rule of the cell check and found again by name.
+if {$corner eq "ff"} {
+    read_db $database
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set marked_cells [dict create]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_physical $master]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[is_hold_cell $inst]} {
+            dict set marked_cells [$inst getName] [$master getName]
+        }
+    }
+    if {[dict size $marked_cells] == 0} {
+        fail "$database holds no hold cells"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off's netlist and parasitics, one corner
+# ----------------------------------------------------------------------------
+
+if {$corner eq "ss"} {
+    load_lefs
+    set libs $slow_libs
+    set modes {func}
+} else {
+    set libs $fast_libs
+    set modes {func shift}
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $netlist
+link_design $design_top
+
+# A scene defined after read_spef is timed without the parasitics.
+set sdc_files [dict create func $sdc_func shift $sdc_shift]
+foreach mode $modes {
+    read_sdc -mode $mode [dict get $sdc_files $mode]
+    define_scene ${mode}_$corner -mode $mode -liberty $libs
+}
+read_spef $spef
+
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode [dict get $sdc_files $mode]
+}
+set annotation [annotation_of $spef]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set srams {}
+foreach master $sram_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+        lappend srams [list [get_full_name $cell] $cell]
+    }
+}
+set srams [lsort -dictionary -index 0 $srams]
+if {[llength $srams] != $sram_count} {
+    fail "[llength $srams] instances of $sram_masters in $netlist, expected $sram_count"
+}
+
+# ----------------------------------------------------------------------------
+# SS: clock pins, setup of the SRAM paths
+# ----------------------------------------------------------------------------
+
+if {$corner eq "ss"} {
+    set channel [open $figures_file w]
+    puts $channel [list run ss $netlist [digest $netlist] $spef [digest $spef] $libs $annotation]
+    set latest [latest_flop_arrival]
+    if {$latest <= 0.0} {
+        fail "no clk arrival at the flops at SS"
+    }
+    puts $channel [list latest $latest]
+    foreach entry $srams {
+        lassign $entry name cell
+        set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+        set own [late_arrival_of $clock_pin clk ss]
+        set arrivals [lmap pin [sram_port_registers $clock_pin] {late_arrival_of $pin clk ss}]
+        set early_lead [expr {[tcl::mathfunc::min {*}$arrivals] - $own}]
+        set late_lead  [expr {[tcl::mathfunc::max {*}$arrivals] - $own}]
+        puts $channel [list sram $name $own $early_lead $late_lead [expr {$latest - $own}] [llength $arrivals]]
+
+        # Write and address paths end at the inputs, read paths pass the outputs.
+        set inputs  [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach {kind side pins} [list write -to $inputs read -through $outputs] {
+            set paths [find_timing_paths $side $pins -path_delay max -scenes func_ss -group_path_count 1]
+            if {[llength $paths] == 0} {
+                fail "no $kind path of $name is timed at SS"
+            }
+            set path [lindex $paths 0]
+            puts $channel [list $kind $name [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    puts $channel end
+    close $channel
+
+    set channel [open $figures_file]
+    puts "Figures at SS of $netlist with $spef"
+    puts [read $channel]
+    close $channel
+    puts "measure: SS figures written to $figures_file"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# FF: figures of the SS run
+# ----------------------------------------------------------------------------
+
+set channel [open $figures_file]
+set ss_lines [split [string trim [read $channel]] \n]
+close $channel
+set ss_run  {}
+set ss_srams [dict create]
+set ss_paths [dict create]
+foreach line $ss_lines {
+    switch -- [lindex $line 0] {
+        run    { set ss_run [lrange $line 1 end] }
+        latest { set ss_latest [lindex $line 1] }
+        sram   { dict set ss_srams [lindex $line 1] [lrange $line 2 end] }
+        write - read { dict set ss_paths [lindex $line 1] [lindex $line 0] [lrange $line 2 end] }
+        end    { set ss_complete 1 }
+        default { fail "line of $figures_file not understood: $line" }
+    }
+}
+if {![info exists ss_complete] || [llength $ss_run] != 7 || ![info exists ss_latest]} {
+    fail "$figures_file is not the whole output of an SS run"
+}
+lassign $ss_run - ss_netlist ss_netlist_digest ss_spef ss_spef_digest ss_libs ss_annotation
+if {$ss_netlist_digest ne [digest $netlist]} {
+    fail "the SS run read $ss_netlist, which differs from $netlist"
+}
+foreach entry $srams {
+    set name [lindex $entry 0]
+    if {![dict exists $ss_srams $name] || ![dict exists $ss_paths $name write] || ![dict exists $ss_paths $name read]} {
+        fail "$figures_file has no figures of $name"
+    }
+}
+
+emit "Release measurements of $design_top"
+emit
+emit "Files read"
+emit [format "  %-22s %s (sha256 %s)" "netlist" $netlist [digest $netlist]]
+emit [format "  %-22s %s (sha256 %s)" "parasitics, SS run" $ss_spef $ss_spef_digest]
+emit [format "  %-22s %s (sha256 %s)" "parasitics, FF run" $spef [digest $spef]]
+emit [format "  %-22s %s (sha256 %s)" "hold cell marks" $database [digest $database]]
+emit [format "  %-22s %s and %s" "constraints" $sdc_func $sdc_shift]
+emit [format "  %-22s %s" "cell and macro views" "LEF files of the settings in the SS run, $database in the FF run"]
+emit [format "  %-22s %s" "Liberty, SS run" [file dirname [lindex $ss_libs 0]]]
+foreach lib $ss_libs {
+    emit [format "  %-22s   %s" "" [file tail $lib]]
+}
+emit [format "  %-22s %s" "Liberty, FF run" [file dirname [lindex $libs 0]]]
+foreach lib $libs {
+    emit [format "  %-22s   %s" "" [file tail $lib]]
+}
+emit
+emit "One corner was loaded in each run. The SS run timed func mode, the FF run"
+emit "func and shift mode. The parasitics annotate every driver that has a load."
+emit [format "Drivers without a load, and so without parasitics: %d in the SS run, %d in the FF run." \
+    [lindex $ss_annotation 0] [lindex $annotation 0]]
+
+# ----------------------------------------------------------------------------
+# 1. Hold cells by the endpoints they protect
+# ----------------------------------------------------------------------------
+
+# Endpoints that a net reaches through combinational cells, as a dict of
+# kinds: sram NAME, scan, data, enable, flop, gate, port
+proc net_endpoints {net} {
+    set key [$net getName]
+    if {[info exists ::reach($key)]} {
+        return $::reach($key)
+    }
+    set ::reach($key) {}
+    set found [dict create]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            dict set found port 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            dict set found "sram [$inst getName]" 1
+        } elseif {[string match SDF* [$master getName]]} {
+            set kinds {SI scan D data SE enable}
+            dict set found [expr {[dict exists $kinds $pin] ? [dict get $kinds $pin] : "flop"}] 1
+        } elseif {[string match ICG* [$master getName]]} {
+            dict set found gate 1
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [dict merge $found [net_endpoints [$output getNet]]]
+                }
+            }
+        }
+    }
+    set ::reach($key) $found
+    return $found
+}
+
+proc endpoint_class {kind} {
+    if {[string match "sram *" $kind]} {
+        return "SRAM input"
+    }
+    return [dict get {scan "scan input" data "functional D" port "output port"
+                      enable other flop other gate other} $kind]
+}
+
+section "1. Hold cells by the endpoints they protect"
+set classes {"SRAM input" "scan input" "functional D" "output port" "other" "mixed"}
+set class_cells [dict create]
+set class_area  [dict create]
+foreach class $classes {
+    dict set class_cells $class 0
+    dict set class_area  $class 0.0
+}
+set mixes     [dict create]
+set others    [dict create]
+set sram_hold [dict create]
+set hold_area 0.0
+set hold_count 0
+dict for {name master_name} $marked_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "hold cell $name of $database is not in $netlist"
+    }
+    set master [$inst getMaster]
+    if {[$master getName] ne $master_name} {
+        fail "hold cell $name is $master_name in $database and [$master getName] in $netlist"
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+
+    set kinds {}
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend kinds {*}[dict keys [net_endpoints [$output getNet]]]
+        }
+    }
+    set kinds [lsort -unique $kinds]
+    if {[llength $kinds] == 0} {
+        set kinds unreached
+        set found {other}
+    } else {
+        set found [lsort -unique [lmap kind $kinds {endpoint_class $kind}]]
+    }
+    set class [expr {[llength $found] == 1 ? [lindex $found 0] : "mixed"}]
+    if {$class eq "mixed"} {
+        dict incr mixes [join $found " + "]
+    }
+    if {$class eq "other"} {
+        dict incr others [join $kinds ", "]
+    }
+    foreach kind $kinds {
+        if {[string match "sram *" $kind]} {
+            dict lappend sram_hold [lindex $kind 1] $name
+        }
+    }
+    dict incr class_cells $class
+    dict set class_area $class [expr {[dict get $class_area $class] + $area}]
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+}
+if {$hold_count != [dict size $marked_cells]} {
+    fail "$hold_count hold cells attributed of [dict size $marked_cells]"
+}
+
+emit "A hold cell is counted once, by the endpoints that its output reaches through"
+emit "combinational cells up to the next flop, SRAM or output port. A cell whose"
+emit "endpoints are all of one class goes to that class, a cell that reaches"
+emit "several classes to mixed. Hold cells are the HB delay cells and every cell"
+emit "that hold repair marked, as the cell check counts them."
+emit
+emit [format "%-14s %7s %10s %9s" Class Cells "Area um2" "Share"]
+foreach class $classes {
+    emit [format "%-14s %7d %10.1f %8.1f%%" $class [dict get $class_cells $class] [dict get $class_area $class] \
+        [expr {100.0 * [dict get $class_area $class] / $hold_area}]]
+}
+emit [format "%-14s %7d %10.1f %8.1f%%" total $hold_count $hold_area 100.0]
+emit
+dict for {mix count} $mixes {
+    emit [format "  mixed  %-44s %6d cells" $mix $count]
+}
+dict for {kinds count} $others {
+    set label [string map {gate "clock gate enable" enable "scan enable (SE)" flop "other flop pin" \
+        unreached "no endpoint"} $kinds]
+    emit [format "  other  %-44s %6d cells" $label $count]
+}
+emit
+emit [format "Hold cells: %d, %.1f of %.1f um2 of cells, %.2f%% (cell rule on %s)" \
+    $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] [file tail $database]]
+
+# ----------------------------------------------------------------------------
+# 2. SRAM port paths, lead and hold at FF
+# ----------------------------------------------------------------------------
+
+# Every path to an SRAM input, rise and fall, with the delay from the launch
+# register's clock pin, the arrival, the slack and the delay of the hold
+# cells on it. The wires around a hold cell stay in the path without it.
+set measures [dict create]
+foreach entry $srams {
+    lassign $entry name cell
+    set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+    set inputs    [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    set own       [late_arrival_of $clock_pin clk ff]
+    set arrivals  [lmap pin [sram_port_registers $clock_pin] {late_arrival_of $pin clk ff}]
+    set first     [tcl::mathfunc::min {*}$arrivals]
+
+    set paths [find_timing_paths -to $inputs -path_delay min -scenes func_ff -group_path_count 100000 \
+        -endpoint_path_count 2]
+    if {[llength $paths] == 0} {
+        fail "no hold path to the inputs of $name at FF"
+    }
+    set ends {}
+    set rows {}
+    foreach path $paths {
+        set end   [get_full_name [get_property $path endpoint]]
+        set start [get_property $path startpoint]
+        set launch_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+        set launch_key [get_full_name $launch_pin]
+        if {![info exists launch($launch_key)]} {
+            set launch($launch_key) [early_arrival_of $launch_pin ff]
+        }
+        set arrival [get_property $path arrival]
+        set slack   [get_property $path slack]
+        set cells_delay 0.0
+        set cells_count 0
+        set previous {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && $previous ne ""
+                    && [dict exists $marked_cells [get_full_name [get_cells -of_objects $pin]]]} {
+                set cells_delay [expr {$cells_delay + [get_property $point arrival] - $previous}]
+                incr cells_count
+            }
+            set previous [get_property $point arrival]
+        }
+        dict set ends $end 1
+        lappend rows [list $end [get_full_name [get_cells -of_objects $start]] \
+            [expr {$arrival - $launch($launch_key)}] $arrival $slack $cells_delay $cells_count]
+    }
+
+    set shortest  [lindex [lsort -real -index 2 $rows] 0]
+    set earliest  [lindex [lsort -real -index 3 $rows] 0]
+    set worst     [lindex [lsort -real -index 4 $rows] 0]
+    set bare      [lindex [lsort -real -index 0 [lmap row $rows {list [expr {[lindex $row 4] - [lindex $row 5]}] {*}$row}]] 0]
+    set bare_path    [tcl::mathfunc::min {*}[lmap row $rows {expr {[lindex $row 2] - [lindex $row 5]}}]]
+    set bare_arrival [tcl::mathfunc::min {*}[lmap row $rows {expr {[lindex $row 3] - [lindex $row 5]}}]]
+    set shift_paths [find_timing_paths -to $inputs -path_delay min -scenes shift_ff -group_path_count 1]
+    if {[llength $shift_paths] == 0} {
+        fail "no hold path to the inputs of $name in shift mode at FF"
+    }
+    dict set measures $name [dict create own $own first $first last [tcl::mathfunc::max {*}$arrivals] \
+        registers [llength $arrivals] inputs [llength $inputs] timed [dict size $ends] \
+        shortest $shortest earliest $earliest worst $worst bare $bare bare_path $bare_path bare_arrival $bare_arrival \
+        shift [get_property [lindex $shift_paths 0] slack]]
+}
+
+section "2. SRAM port paths at FF"
+emit "Path is the delay from the port register's clock pin to the SRAM input"
+emit "(clock to output, cells and wire), least over the inputs. Arrival is the"
+emit "least data arrival at the inputs less the late clock arrival at the"
+emit "earliest port register, the figure that the 21 ps bound of the window"
+emit "takes as 42 ps. Cells counts the hold cells on the shortest path, and the"
+emit "figures without hold cells drop the delay of the hold cells on each path."
+emit "Hold cells counts the cells whose outputs reach the SRAM's inputs"
+emit "(section 1). Times in ps."
+emit
+emit [format "%-13s %4s %6s %-11s %5s %8s  %7s %8s  %5s" "" "" "" "" "" "" "Without" "hold cells" ""]
+emit [format "%-13s %4s %6s %-11s %5s %8s  %7s %8s  %5s" SRAM Regs Path "at pin" Cells Arrival Path Arrival "Hold cells"]
+set path_range {}
+set arrival_range {}
+foreach entry $srams {
+    set name [lindex $entry 0]
+    set figures [dict get $measures $name]
+    lassign [dict get $figures shortest] end - delay - - - count
+    set arrival [expr {[lindex [dict get $figures earliest] 3] - [dict get $figures first]}]
+    set bare_arrival [expr {[dict get $figures bare_arrival] - [dict get $figures first]}]
+    set covered [expr {[dict exists $sram_hold $name] ? [llength [dict get $sram_hold $name]] : 0}]
+    lappend path_range $delay
+    lappend arrival_range $arrival
+    emit [format "%-13s %4d %6.1f %-11s %5d %8.1f  %7.1f %8.1f  %5d" [short_name $name] [dict get $figures registers] \
+        $delay [lindex [split $end /] end] $count $arrival [dict get $figures bare_path] $bare_arrival $covered]
+}
+emit
+emit [format "Path %.1f to %.1f ps, arrival %.1f to %.1f ps over the %d SRAMs" \
+    [tcl::mathfunc::min {*}$path_range] [tcl::mathfunc::max {*}$path_range] \
+    [tcl::mathfunc::min {*}$arrival_range] [tcl::mathfunc::max {*}$arrival_range] [llength $srams]]
+
+section "3. SRAM clock lead and input hold at FF"
+emit "Lead is the late clock arrival at the earliest and the latest port register"
+emit "less that at the SRAM clock pin, as the flow's window takes it. Hold is the"
+emit "worst input hold slack in each mode. Need is the required time of the worst"
+emit "input less the SRAM clock arrival: hold time, uncertainty and pessimism"
+emit "credit. Ahead is the SRAM pin ahead of the latest flop at SS (section 4)."
+emit "Window is the window of the settings, lead at least $sram_lead_ff_min ps at FF and at"
+emit "most $sram_skew_ss_max ps ahead at SS, on these parasitics. Times in ps."
+emit
+emit [format "%-13s %6s %6s %6s %6s %6s  %-11s %5s %6s  %s" SRAM Clock "Lead e" "Lead l" Func Shift \
+    "Worst pin" Need Ahead Window]
+set inside 0
+foreach entry $srams {
+    set name [lindex $entry 0]
+    set figures [dict get $measures $name]
+    lassign [dict get $figures worst] end - - arrival slack
+    set need  [expr {$arrival - $slack - [dict get $figures own]}]
+    set lead  [expr {[dict get $figures first] - [dict get $figures own]}]
+    set ahead [lindex [dict get $ss_srams $name] 3]
+    set verdict [expr {$lead >= $sram_lead_ff_min && $ahead <= $sram_skew_ss_max ? "in" : "OUTSIDE"}]
+    if {$verdict eq "in"} {
+        incr inside
+    }
+    emit [format "%-13s %6.1f %6.1f %6.1f %6.1f %6.1f  %-11s %5.1f %6.1f  %s" [short_name $name] [dict get $figures own] \
+        $lead [expr {[dict get $figures last] - [dict get $figures own]}] $slack [dict get $figures shift] \
+        [lindex [split $end /] end] $need $ahead $verdict]
+    if {[dict get $figures timed] != [dict get $figures inputs]} {
+        emit [format "  %d of %d inputs of %s have a hold path" [dict get $figures timed] [dict get $figures inputs] $name]
+    }
+}
+emit
+emit [format "%d of %d SRAMs in the window, worst input hold %.1f ps at FF" $inside [llength $srams] \
+    [tcl::mathfunc::min {*}[lmap entry $srams {lindex [dict get $measures [lindex $entry 0] worst] 4}]]]
+
+# ----------------------------------------------------------------------------
+# 4. Window for +10 ps by the clock schedule alone
+# ----------------------------------------------------------------------------
+
+# Hold slack at every input moves one for one with the SRAM clock pin,
+# since the pessimism credit stays with the shared tree. The lead over the
+# earliest port register that gives the aim without hold cells is the lead
+# now plus the aim less the least slack without them. A change of the
+# SRAM's own clock delay is taken to scale from FF to SS as the pin's
+# insertion delay does.
+section "4. SRAM clock window for +$hold_aim ps of input hold without hold cells"
+emit "Bare is the least input hold slack at FF with the hold cells' delay taken"
+emit "out. Lead +10 is the lead at FF that gives +$hold_aim ps with bare paths. Ahead is"
+emit "the SRAM pin ahead of the latest flop ([format %.1f $ss_latest] ps) at SS, and Ratio its"
+emit "insertion delay at SS over FF. Lead max is the lead at FF at which the pin"
+emit "would lie $sram_skew_ss_max ps ahead at SS. The window of the settings takes a lead of at"
+emit "least $sram_lead_ff_min ps at FF. Times in ps."
+emit
+emit [format "%-13s %7s %7s %8s %7s %6s %8s  %-16s %6s" SRAM "Lead e" "Bare" "Lead +10" "Ahead" "Ratio" \
+    "Lead max" "Window for +10" "Hold cells"]
+set closed {}
+foreach entry $srams {
+    set name [lindex $entry 0]
+    set figures [dict get $measures $name]
+    lassign [dict get $ss_srams $name] ss_own - - ahead
+    set lead  [expr {[dict get $figures first] - [dict get $figures own]}]
+    set bare  [lindex [dict get $figures bare] 0]
+    set aimed [expr {$lead + $hold_aim - $bare}]
+    set ratio [expr {$ss_own / [dict get $figures own]}]
+    set most  [expr {$lead + ($sram_skew_ss_max - $ahead) / $ratio}]
+    set least [expr {max($sram_lead_ff_min, $aimed)}]
+    set covered [expr {[dict exists $sram_hold $name] ? [dict get $sram_hold $name] : {}}]
+    if {$least <= $most} {
+        set window [format "%.1f to %.1f" $least $most]
+    } else {
+        set window empty
+        lappend closed $name
+    }
+    emit [format "%-13s %7.1f %7.1f %8.1f %7.1f %6.2f %8.1f  %-16s %6d" [short_name $name] $lead $bare $aimed \
+        $ahead $ratio $most $window [llength $covered]]
+}
+set closed_cells {}
+foreach name $closed {
+    if {[dict exists $sram_hold $name]} {
+        lappend closed_cells {*}[dict get $sram_hold $name]
+    }
+}
+set closed_cells [lsort -unique $closed_cells]
+set closed_area 0.0
+foreach name $closed_cells {
+    set master [[$block findInst $name] getMaster]
+    set closed_area [expr {$closed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+emit
+emit [format "%d of %d SRAMs have no lead in the window for +%.0f ps without hold cells; %d hold cells (%.1f um2) reach their inputs" \
+    [llength $closed] [llength $srams] $hold_aim [llength $closed_cells] $closed_area]
+
+# ----------------------------------------------------------------------------
+# 5. Setup of the SRAM paths at SS
+# ----------------------------------------------------------------------------
+
+section "5. SRAM write and read path setup at SS, func mode"
+emit "Write is the worst setup slack of the paths that end at the SRAM's inputs"
+emit "(data, address, enables), read that of the paths through its outputs."
+emit "Slacks in ps, from the SS run."
+emit
+emit [format "%-13s %7s %-14s %7s  %s" SRAM Write "at pin" Read "read endpoint"]
+set write_slacks {}
+set read_slacks {}
+foreach entry $srams {
+    set name [lindex $entry 0]
+    lassign [dict get $ss_paths $name write] write_slack write_end
+    lassign [dict get $ss_paths $name read] read_slack read_end read_start
+    lappend write_slacks $write_slack
+    lappend read_slacks $read_slack
+    emit [format "%-13s %7.1f %-14s %7.1f  %s" [short_name $name] $write_slack [lindex [split $write_end /] end] \
+        $read_slack $read_end]
+}
+emit
+emit [format "Write %.1f to %.1f ps, read %.1f to %.1f ps over the %d SRAMs" \
+    [tcl::mathfunc::min {*}$write_slacks] [tcl::mathfunc::max {*}$write_slacks] \
+    [tcl::mathfunc::min {*}$read_slacks] [tcl::mathfunc::max {*}$read_slacks] [llength $srams]]
+
+emit
+emit "measure: done"
+close $report
+puts "measure: report written to $::env(MEASURE_REPORT)"
