@@ -111,8 +111,11 @@ covers it.
      - A coarse AMVP candidate with zero MVD can win but cannot be coded.
      - high
      - Above quarter precision a predictor with zero difference is unusable,
-       and a candidate without a usable predictor is skipped.
-     - ``+test=data_cases``
+       and a candidate without a usable predictor is never chosen. Up to
+       release 1.2 it was skipped; from release 1.3 on it is excluded, and
+       no longer sets ``skipped`` or counts in ``SKIP_COUNT`` (interface
+       datasheet, section 3.2).
+     - ``+test=data_cases``; release 1.3: its skip_rule group
    * - S2
      - A CU can be evaluated after a core reset before its configuration is
        reloaded.

@@ -194,16 +194,24 @@ candidate at a mixed phase such as (2,1) approximates its prediction.
 -----------------------------------
 
 A candidate is excluded, and has no effect on the decision or the status, when
-its kind is disabled (``MERGE_EN`` for merge, the precision's ``AMVR_*_EN`` for
-AMVP) or when it is a merge candidate whose index is at least ``MAX_MERGE``.
 
-Of the remaining candidates, one is skipped, sets the decision's ``skipped``
-bit and counts in ``SKIP_COUNT``, when
-
-* ox or oy lies outside 0 to 16, or
+* its kind is disabled (``MERGE_EN`` for merge, the precision's ``AMVR_*_EN``
+  for AMVP),
+* it is a merge candidate whose index is at least ``MAX_MERGE``, or
 * it is an AMVP candidate that cannot be coded (section 3.3).
 
+Of the remaining candidates, one is skipped, sets the decision's ``skipped``
+bit and counts in ``SKIP_COUNT``, when ox or oy lies outside 0 to 16. The bit
+and the count tell mode decision that the plane window missed a candidate,
+so that it can fetch a wider one.
+
 A skipped candidate is never chosen. Every other candidate is evaluated.
+
+Release 1.2 and earlier skipped an uncodable AMVP candidate instead of
+excluding it: it set ``skipped`` and counted in ``SKIP_COUNT``, although no
+window would help it. From release 1.3 on it does neither; the choice among
+the other candidates, every cost and every other status field are as
+before.
 
 3.3 Rate
 --------
@@ -224,7 +232,8 @@ with ``b(0) = 1``, ``b(d) = 3 + 2 floor(log2 |d|)`` for d != 0, and the AMVR
 bins ``a(0) = 1`` (0 when dx = dy = 0), ``a(1) = 2``, ``a(2) = 3`` and
 ``a(3) = 3``. The two fixed bins are the merge flag and the predictor flag. The
 candidate takes the usable predictor with fewer bins, predictor 0 on a tie. An
-AMVP candidate with no usable predictor cannot be coded and is skipped.
+AMVP candidate with no usable predictor cannot be coded and is excluded
+(section 3.2).
 
 The largest bin count is 70 (half precision, MV (32767, 32767), both predictors
 at (-32768, -32768)). It fits the 7-bit field.
@@ -357,7 +366,10 @@ Offset   Name             Type  Reset       Fields
 0x004    LAMBDA           RW    0x00000100  15:0 lambda, unsigned Q8.8
 0x008    INFO             RO    N_LANES     7:0 number of lanes
 0x010    CU_COUNT         RO    0           15:0 decisions sent
-0x014    SKIP_COUNT       RO    0           15:0 candidates skipped
+0x014    SKIP_COUNT       RO    0           15:0 candidates skipped, outside
+                                            the window (section 3.2; up
+                                            to release 1.2 also uncodable
+                                            ones)
 0x018    CONFLICT_COUNT   RO    0           15:0 CUs with an extra batch
 0x01C    FRAME_ERR_COUNT  RO    0           15:0 CUs with a framing error
 =======  ===============  ====  ==========  ===============================================
