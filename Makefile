@@ -30,7 +30,9 @@ all: groute
 # Sources from design.json
 # ----------------------------------------------------------------------------
 
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# DESIGN_JSON names the patched copy of the ECO (below).
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 
 RTL_FILES   := $(call design_field,d["files"])
 BENCH_FILES := $(call design_field,d["bench"]["files"])
@@ -84,6 +86,9 @@ $(1): $(FLOW_DIR)/$(2).odb
 .PHONY: $(1)
 endef
 
+# ECO_LAYOUT=1 is the call that checks the ECO layout (below), whose final
+# files the main call has built: no stage may run again in its folder.
+ifndef ECO_LAYOUT
 $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/pdn.tcl flow/pins.tcl))
 $(eval $(call layout_stage,place,3_place,$(FLOW_DIR)/2_floorplan.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,groute,4_groute,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC)))
@@ -91,6 +96,10 @@ $(eval $(call layout_stage,cts,4_cts,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC) $(SDC_S
 $(eval $(call layout_stage,route,5_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,eco,5_eco,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,final,6_final,$(FLOW_DIR)/5_eco.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+else
+$(addprefix $(FLOW_DIR)/6_final.,odb def):
+	@test -f $@ || { echo "$@ is missing: the ECO layout is built by make eco"; exit 1; }
+endif
 
 # The placement stage also writes the netlist of the stitched design, and
 # the final stage the routed netlist and its parasitics.
@@ -125,9 +134,9 @@ sim:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci-bench ci-equiv ci-early ci-floorplan ci-floorplan-bad
+.PHONY: ci-bench ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-eco
 
-ci: tools-present ci-bench check-lane-clock-bad place ci-equiv ci-early ci-floorplan ci-floorplan-bad
+ci: tools-present ci-bench check-lane-clock-bad place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-eco eco-mutants
 	@echo "ci: all checks passed"
 
 ci-bench:
@@ -135,6 +144,11 @@ ci-bench:
 
 ci-equiv: $(FLOW_DIR)/3_place.v $(NETLIST)
 	$(call equiv_recipe,$(FLOW_DIR)/3_place.v)
+
+# Release 1.3: the patched sources and bench against the lock, on the RTL.
+ci-eco:
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench --out $(CI_DIR)/signoff_eco_bench
 
 ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(CONFIG) -j 4 --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/signoff_early
@@ -168,10 +182,18 @@ SIGNOFF_OUT  := build/signoff/$(notdir $(basename $(CONFIG)))
 FINAL_INPUTS  = CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
                 SCAN_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_RUN=$(SIGNOFF_OUT)
 
-signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
+# Release 1.3 is an ECO on the release 1.2 layout. make signoff signs off
+# the base first, which must still pass, and its SRAM clock window, then
+# the ECO layout, which the project checks, the hand-off views and the bad
+# inputs judge, since it is what the release hands over.
+signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources eco
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-sram-hold views check-views check-bad views-bad $(FINAL_INPUTS) || status=1; \
+	$(MAKE) check-sram-window || status=1; \
+	$(ECO_MAKE) power-sources || status=1; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_MAKE) -k checks check-sram-hold views check-views check-bad views-bad \
+	    $(ECO_FINAL_INPUTS) || status=1; \
 	exit $$status
 
 # The IR feed points are generated from the final DEF. Sign-off reads the
@@ -402,10 +424,11 @@ RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 
 .PHONY: checks check-clock check-cells check-scan check-reset-x
 .PHONY: check-lane-clock check-lane-clock-bad check-scan-enable check-scan-enable-bad
-.PHONY: check-sram-hold check-sram-hold-bad
-.PHONY: check-bad check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad
+.PHONY: check-sram-hold check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad
+.PHONY: check-sram-window check-sram-window-bad
+.PHONY: check-bad check-clock-bad check-clock-counts-bad check-cells-bad check-scan-bad check-reset-x-bad
 
-checks: check-clock check-cells check-scan check-reset-x check-scan-enable
+checks: check-clock check-cells check-scan check-reset-x check-scan-enable check-sram-window
 	@echo "checks: all project checks passed"
 
 check-clock: export SIGNOFF_RUN := $(SIGNOFF_RUN)
@@ -442,11 +465,13 @@ check-reset-x: $(RTL_FILES) $(RESET_SOURCES)
 
 # Sign-off holds the scan flops' enables in shift mode and times scan_en to
 # the clock gates alone. The tree to the scan flops is timed here, at both
-# corners, against the shift period.
+# corners, against the shift period, and hold at the chain on apb_clk with
+# scan_en changing 200 ps after the apb_clk edge.
 SCAN_EN_DB   ?= $(CELL_DB)
 SCAN_EN_SPEF ?= $(basename $(SCAN_EN_DB)).spef
 
 check-scan-enable: $(SCAN_EN_DB) $(SCAN_EN_SPEF) scripts/check_scan_enable.tcl $(SDC_SHIFT)
+	mkdir -p $(CHECK_DIR)
 	for corner in ss ff; do \
 	    CORNER=$$corner SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) $(PNR_COMMAND) \
 	        scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable_$$corner.log 2>&1; status=$$?; \
@@ -471,6 +496,45 @@ check-sram-hold: scripts/check_sram_hold.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	grep -q '^sram hold: PASS at ff' $(CHECK_DIR)/sram_hold.log && [ $$status -eq 0 ] \
 	    || { echo "sram hold: FAIL, see $(CHECK_DIR)/sram_hold.log"; exit 1; }
 
+# Every SRAM clock pin must lie in the window of the clock schedule on the
+# final layout with the flow's own extraction: a lead of at least
+# sram_lead_ff_min at FF over its earliest port register, and at SS at most
+# sram_skew_ss_max ahead of the latest flop of clk. SRAM_WINDOW_DB and
+# SRAM_WINDOW_SPEF name another final layout.
+SRAM_WINDOW_DB   ?= $(FLOW_DIR)/6_final.odb
+SRAM_WINDOW_SPEF ?= $(basename $(SRAM_WINDOW_DB)).spef
+SRAM_WINDOW_ENV   = SRAM_WINDOW_DB=$(SRAM_WINDOW_DB) SRAM_WINDOW_SPEF=$(SRAM_WINDOW_SPEF)
+
+check-sram-window: $(SRAM_WINDOW_DB) $(SRAM_WINDOW_SPEF) scripts/check_sram_window.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	mkdir -p $(CHECK_DIR)
+	$(SRAM_WINDOW_ENV) $(PNR_COMMAND) scripts/check_sram_window.tcl > $(CHECK_DIR)/sram_window.log 2>&1; status=$$?; \
+	sed -n '/^SRAM clock window/,$$p' $(CHECK_DIR)/sram_window.log; \
+	grep -q '^SRAM clock window' $(CHECK_DIR)/sram_window.log || tail -n 20 $(CHECK_DIR)/sram_window.log; \
+	grep -q '^sram window: PASS' $(CHECK_DIR)/sram_window.log && [ $$status -eq 0 ] \
+	    || { echo "sram window: FAIL, see $(CHECK_DIR)/sram_window.log"; exit 1; }
+
+# Hold cells by the endpoints they protect, and the SRAM port paths, clock
+# leads, hold window and setup, on sign-off's netlist and parasitics. The
+# timer mixes the delays of corners loaded in one session, so the script
+# runs at SS first and then at FF, which reads the SS figures and writes
+# the report. The hold cells are found in MEASURE_DB by the rule of the
+# cell check. SIGNOFF_RUN=DIR names the sign-off run, as for
+# check-sram-hold. Nothing in the layout is changed.
+MEASURE_DIR      = $(CHECK_DIR)/measure
+MEASURE_DB      ?= $(FLOW_DIR)/6_final.odb
+MEASURE_NETLIST ?= $(SIGNOFF_RUN)/layout/final.v
+MEASURE_ENV      = MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_DB=$(MEASURE_DB) \
+                   MEASURE_FIGURES=$(MEASURE_DIR)/ss_figures.txt MEASURE_REPORT=$(MEASURE_DIR)/measure_release.txt
+
+measure: scripts/measure_release.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@test -n "$(SIGNOFF_RUN)" || { echo "measure: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	rm -f $(MEASURE_DIR)/ss_figures.txt $(MEASURE_DIR)/measure_release.txt
+	$(call pnr_recipe,scripts/measure_release.tcl,$(MEASURE_DIR)/measure_ss.log,$(MEASURE_ENV) CORNER=ss MEASURE_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef)
+	$(call pnr_recipe,scripts/measure_release.tcl,$(MEASURE_DIR)/measure_ff.log,$(MEASURE_ENV) CORNER=ff MEASURE_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef)
+	cat $(MEASURE_DIR)/measure_release.txt
+	grep -q '^measure: done' $(MEASURE_DIR)/measure_release.txt
+.PHONY: measure
+
 # The lane clock check of the bench looks inside the design, which the
 # sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
 LANE_DIR  = $(CHECK_DIR)/lane_clock
@@ -494,8 +558,8 @@ check-lane-clock: $(SIM_FILES)
 # Each check must pass on the design and fail on its bad input from
 # tests/cases/, for the reason that the input was spoiled for.
 
-check-bad: check-clock-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad check-scan-enable-bad \
-        check-sram-hold-bad
+check-bad: check-clock-bad check-clock-counts-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad \
+        check-scan-enable-bad check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad check-sram-window-bad
 	@echo "check-bad: every check failed on its bad input, as it must"
 
 check-clock-bad: check-clock tests/cases/clock_faults.tcl
@@ -509,6 +573,26 @@ check-clock-bad: check-clock tests/cases/clock_faults.tcl
 	grep -E '^ss +func +clk +all .*FAIL  insertion, skew$$' $(CHECK_DIR)/clock_bad.txt
 	grep -E '^ss +func +apb_clk +flops .*FAIL  insertion$$' $(CHECK_DIR)/clock_bad.txt
 	@echo "check-clock-bad: the report failed on the spoiled trees, as it must"
+
+# Sign-off's report with four flop clock pins more in its clock check, as of
+# another layout: the datasheet step must fail on the counts of both modes
+# and write no datasheet.
+CLOCK_BAD_RUN = $(CHECK_DIR)/clock_counts_bad
+
+check-clock-counts-bad: check-clock tests/cases/clock_faults_signoff.tcl
+	@test -n "$(SIGNOFF_RUN)" || { echo "check-clock-counts-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	rm -rf $(CLOCK_BAD_RUN)
+	tclsh tests/cases/clock_faults_signoff.tcl $(SIGNOFF_RUN)/report.json $(CLOCK_BAD_RUN)/report.json
+	if CLOCK_SHEET=$(CLOCK_BAD_RUN)/clock_report.rst SIGNOFF_RUN=$(CLOCK_BAD_RUN) \
+	    CLOCK_DATA="$(foreach run,ss_func ss_shift ff_func ff_shift,$(CHECK_DIR)/clock_report_$(run).data)" \
+	    tclsh scripts/clock_report.tcl > $(CHECK_DIR)/clock_counts_bad.log 2>&1; then \
+	    echo "check-clock-counts-bad: the report passed a sign-off run of another layout"; exit 1; fi
+	grep -E "^FAIL  counts: sign-off's clock check in func mode has [0-9]+ flop clock pins and [0-9]+ clock pins in all, the layout [0-9]+ and [0-9]+$$" $(CHECK_DIR)/clock_counts_bad.log
+	grep -E "^FAIL  counts: sign-off's clock check in shift mode has [0-9]+ flop clock pins and [0-9]+ clock pins in all, the layout [0-9]+ and [0-9]+$$" $(CHECK_DIR)/clock_counts_bad.log
+	[ $$(grep -c '^FAIL' $(CHECK_DIR)/clock_counts_bad.log) -eq 2 ] \
+	    || { echo "check-clock-counts-bad: the report failed for another reason too"; exit 1; }
+	test ! -e $(CLOCK_BAD_RUN)/clock_report.rst || { echo "check-clock-counts-bad: a datasheet was written"; exit 1; }
+	@echo "check-clock-counts-bad: the report failed on the counts of another layout, as it must"
 
 check-cells-bad: check-cells tests/cases/cell_faults.tcl
 	if CELL_DB=$(CELL_DB) FAULTS=tests/cases/cell_faults.tcl $(PNR_COMMAND) \
@@ -556,13 +640,21 @@ check-lane-clock-bad: check-lane-clock tests/cases/lane_clock_always_on.patch te
 	done
 	@echo "check-lane-clock-bad: the bench failed on both lane clock faults, as it must"
 
-check-scan-enable-bad: check-scan-enable tests/cases/scan_enable_faults.tcl
+# A late and cut scan enable, then a delay cell at the apb_clk root, which
+# must fail the hold of the chain on apb_clk alone.
+check-scan-enable-bad: check-scan-enable tests/cases/scan_enable_faults.tcl tests/cases/scan_enable_faults_apb.tcl
 	if CORNER=ss FAULTS=tests/cases/scan_enable_faults.tcl SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) \
 	    $(PNR_COMMAND) scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable_bad.log 2>&1; then \
 	    echo "check-scan-enable-bad: the check passed a late and cut scan enable"; exit 1; fi
 	grep '^FAIL  setup: [0-9]* endpoints fail' $(CHECK_DIR)/scan_enable_bad.log
 	grep '^FAIL  setup: scan_en reaches' $(CHECK_DIR)/scan_enable_bad.log
-	@echo "check-scan-enable-bad: the check failed on the late and cut scan enable, as it must"
+	if CORNER=ss FAULTS=tests/cases/scan_enable_faults_apb.tcl SCAN_EN_DB=$(SCAN_EN_DB) SCAN_EN_SPEF=$(SCAN_EN_SPEF) \
+	    $(PNR_COMMAND) scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable_apb_bad.log 2>&1; then \
+	    echo "check-scan-enable-bad: the check passed a late apb_clk"; exit 1; fi
+	grep -E '^FAIL  chain 8 hold: [0-9]+ endpoints fail, worst -[0-9.]+ ps' $(CHECK_DIR)/scan_enable_apb_bad.log
+	[ $$(grep -c '^FAIL' $(CHECK_DIR)/scan_enable_apb_bad.log) -eq 1 ] \
+	    || { echo "check-scan-enable-bad: the late apb_clk fails other checks too"; exit 1; }
+	@echo "check-scan-enable-bad: the check failed on the late and cut scan enable and on the late apb_clk, as it must"
 
 # The clock drivers of two SRAMs swapped for delay cells: each must fail
 # in both modes, and no other SRAM may.
@@ -577,3 +669,210 @@ check-sram-hold-bad: check-sram-hold tests/cases/sram_hold_faults.tcl
 	[ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_hold_bad.log) -eq 4 ] \
 	    || { echo "check-sram-hold-bad: other SRAMs fail too"; exit 1; }
 	@echo "check-sram-hold-bad: the check failed on the two SRAMs clocked late, as it must"
+
+# The clock driver of bank 8 sized down, so that its inputs hold by 0 to
+# 10 ps at FF: it must fail in both modes, and no other SRAM may.
+check-sram-hold-near-bad: check-sram-hold tests/cases/sram_hold_faults_near.tcl
+	if FAULTS=tests/cases/sram_hold_faults_near.tcl $(SRAM_HOLD_ENV) $(PNR_COMMAND) scripts/check_sram_hold.tcl \
+	    > $(CHECK_DIR)/sram_hold_near_bad.log 2>&1; then \
+	    echo "check-sram-hold-near-bad: the check passed an SRAM that holds by less than 10 ps"; exit 1; fi
+	grep -E '^FAIL  u_plane_write\.g_bank\[8\]\.u_bank\.u_ram: hold [0-9]\.[0-9] ps .* in func mode' $(CHECK_DIR)/sram_hold_near_bad.log
+	grep -E '^FAIL  u_plane_write\.g_bank\[8\]\.u_bank\.u_ram: hold [0-9]\.[0-9] ps .* in shift mode' $(CHECK_DIR)/sram_hold_near_bad.log
+	[ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_hold_near_bad.log) -eq 2 ] \
+	    || { echo "check-sram-hold-near-bad: other SRAMs fail too"; exit 1; }
+	@echo "check-sram-hold-near-bad: the check failed on the SRAM that holds by less than 10 ps, as it must"
+
+# Sign-off's parasitics without every 100th net: the check must fail on the
+# annotation. The copy is removed once read.
+check-sram-hold-spef-bad: check-sram-hold tests/cases/sram_hold_faults_spef.tcl
+	tclsh tests/cases/sram_hold_faults_spef.tcl $(SRAM_HOLD_SPEF) $(CHECK_DIR)/sram_hold_spef_bad.spef
+	if SRAM_HOLD_NETLIST=$(SRAM_HOLD_NETLIST) SRAM_HOLD_SPEF=$(CHECK_DIR)/sram_hold_spef_bad.spef $(PNR_COMMAND) \
+	    scripts/check_sram_hold.tcl > $(CHECK_DIR)/sram_hold_spef_bad.log 2>&1; then \
+	    echo "check-sram-hold-spef-bad: the check passed parasitics without some nets"; exit 1; fi
+	rm -f $(CHECK_DIR)/sram_hold_spef_bad.spef
+	grep -E '^FAIL  annotation: [0-9]+ of [0-9]+ nets with two or more pins lack parasitics' $(CHECK_DIR)/sram_hold_spef_bad.log
+	@echo "check-sram-hold-spef-bad: the check failed on the parasitics without some nets, as it must"
+
+# The clock driver of bank 5 swapped for a delay cell: its lead at FF must
+# fail, and no other SRAM may.
+check-sram-window-bad: check-sram-window tests/cases/sram_window_faults.tcl
+	if FAULTS=tests/cases/sram_window_faults.tcl $(SRAM_WINDOW_ENV) $(PNR_COMMAND) scripts/check_sram_window.tcl \
+	    > $(CHECK_DIR)/sram_window_bad.log 2>&1; then \
+	    echo "check-sram-window-bad: the check passed an SRAM clocked late"; exit 1; fi
+	grep -E '^FAIL  u_plane_write\.g_bank\[5\]\.u_bank\.u_ram: lead -?[0-9.]+ ps at FF over the earliest port register, at least [0-9.]+ ps$$' \
+	    $(CHECK_DIR)/sram_window_bad.log
+	[ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_window_bad.log) -eq 1 ] \
+	    || { echo "check-sram-window-bad: other SRAMs fail too"; exit 1; }
+	@echo "check-sram-window-bad: the check failed on the SRAM clocked late, as it must"
+
+# ============================================================================
+# Release 1.3: functional ECO on the release 1.2 layout
+# ============================================================================
+
+# The change to RTL, model, bench and directed cases stands in one patch,
+# applied to a copy of the release 1.2 sources. The patched RTL is
+# synthesized alone; scripts/eco_patch.py finds the registers whose next
+# state changes and the gates that carry the change into the routed
+# netlist, and flow/eco_function.tcl makes that edit on the final database
+# of the base. The final stage then writes the ECO layout's views.
+
+ECO_PATCH     := eco/release_1_3.patch
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_DESIGN    := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+ECO_CONFIG    := signoff/rdo_top_eco.toml
+ECO_SOURCES   := $(wildcard rtl/*.sv model/*.sv tb/*.* tests/cases/*.*) design.json
+ECO_LIBERTY   := $(foreach vt,LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+                 INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+                 SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 DESIGN_JSON=$(ECO_DESIGN) FLOW_DIR=$(ECO_FLOW_DIR) \
+           SYNTH_DIR=$(ECO_SYNTH_DIR) CHECK_DIR=$(ECO_DIR)/checks CI_DIR=$(ECO_DIR)/ci CONFIG=$(ECO_CONFIG)
+ECO_FINAL_INPUTS = CLOCK_DB=$(ECO_FLOW_DIR)/6_final.odb CELL_DB=$(ECO_FLOW_DIR)/6_final.odb \
+                   SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v SIGNOFF_RUN=build/signoff/$(notdir $(basename $(ECO_CONFIG)))
+ECO_PNR  = BUILD_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/rdo_top.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+           $(PNR) -exit -no_init -threads 4
+ECO_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}$$/\1/p' flow/settings.tcl)
+
+.PHONY: eco eco-src eco-synth eco-cases eco-mutants
+
+ifndef ECO_LAYOUT
+
+eco: $(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.gds
+
+# Patched sources, with paths from the project's root in design.json. The
+# directed cases are written again from the patched generator and must
+# equal the patched file.
+$(ECO_SRC)/src.sha256: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,true)
+
+$(ECO_DESIGN): $(ECO_SRC)/src.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_DESIGN)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -s -d $(ECO_SRC) -p1 < $(ECO_PATCH)
+	cp $(ECO_SRC)/tests/cases/rdo_cases.sv $(ECO_SRC)/rdo_cases.patched.sv
+	tclsh $(ECO_SRC)/tests/cases/gen_cases.tcl
+	cmp $(ECO_SRC)/tests/cases/rdo_cases.sv $(ECO_SRC)/rdo_cases.patched.sv \
+	    || { echo "eco: the patched cases differ from those that the patched generator writes"; exit 1; }
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
+
+eco-src: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, by the same recipe in its own folder.
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) synth
+
+$(ECO_DIR)/patch.sha256: eco-synth $(FLOW_DIR)/6_final.v $(NETLIST) scripts/eco_patch.py flow/settings.tcl FORCE
+	$(call stamp,$(ECO_SYNTH_DIR)/rdo_top.v $(FLOW_DIR)/6_final.v $(NETLIST) scripts/eco_patch.py,$(ECO_DONT_USE),true)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha256
+	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --dont-use $(ECO_DONT_USE) \
+	    --routed $(FLOW_DIR)/6_final.v --base $(NETLIST) --synth $(ECO_SYNTH_DIR)/rdo_top.v \
+	    --out $@.new --report $(ECO_DIR)/patch.txt > $(ECO_DIR)/patch.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
+	mv $@.new $@
+	cat $(ECO_DIR)/patch.txt
+
+# The edit on the routed base, in two steps (see the script), then the
+# final stage's views of the ECO layout.
+$(ECO_FLOW_DIR)/eco_function.sha256: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+        flow/eco_function.tcl flow/settings.tcl constraints/scan_chains.tcl constraints/clock_margins.tcl \
+        tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(PNR_VERSION))
+
+$(ECO_FLOW_DIR)/5_eco.odb: $(ECO_FLOW_DIR)/eco_function.sha256
+	rm -f $(ECO_FLOW_DIR)/5_eco*.* $(ECO_FLOW_DIR)/6_final.*
+	for step in route repair; do \
+	    ECO_STEP=$$step ECO_BASE_DB=$(FLOW_DIR)/6_final.odb ECO_BASE_SPEF=$(FLOW_DIR)/6_final.spef \
+	    ECO_PATCH=$(ECO_DIR)/patch.tcl $(ECO_PNR) flow/eco_function.tcl > $(ECO_FLOW_DIR)/eco_$$step.log 2>&1 \
+	    || { tail -n 40 $(ECO_FLOW_DIR)/eco_$$step.log; exit 1; }; \
+	done
+	grep -h '^ECO\|^Changed path\|^Routing' $(ECO_FLOW_DIR)/eco_route.log $(ECO_FLOW_DIR)/eco_repair.log
+
+$(ECO_FLOW_DIR)/final.sha256: $(ECO_FLOW_DIR)/5_eco.odb flow/final.tcl flow/settings.tcl constraints/scan_chains.tcl \
+        constraints/clock_margins.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
+	$(call stamp,$(filter-out FORCE,$^),,$(PNR_VERSION))
+
+$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/final.sha256
+	rm -f $(ECO_FLOW_DIR)/6_final.*
+	$(ECO_PNR) flow/final.tcl > $(ECO_FLOW_DIR)/final.log 2>&1 || { tail -n 40 $(ECO_FLOW_DIR)/final.log; exit 1; }
+
+$(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.spef: $(ECO_FLOW_DIR)/6_final.odb
+
+$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.def flow/merge_gds.py
+	rm -f $@
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(ASAP7)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+	    --cells $(GDS_CELLS) --abstract fakeram_256x64 fakeram7_128x64 > $(ECO_FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
+# ----------------------------------------------------------------------------
+# Directed cases and mutants of the change
+# ----------------------------------------------------------------------------
+
+# Each directed case of the change (group skip_rule) alone, on the patched
+# bench: it must fail on the release 1.2 RTL and final netlist and pass on
+# the patched RTL and the ECO netlist. Netlists run with the kit's cell
+# models, without timing.
+ECO_CASE_DIR    = $(ECO_DIR)/cases
+ECO_CASE_NAMES  = $(shell awk '/c.name/ {n = $$3} /c.group *= "skip_rule"/ {gsub(/[";]/, "", n); print n}' \
+                  $(ECO_SRC)/tests/cases/rdo_cases.sv)
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+eco_case_run    = $(SIM_CHECK) $(if $(filter net%,$(1)),-nospecify $(CELL_MODELS)) $(wildcard sim/*.v) \
+                  $(if $(filter rtl12,$(1)),$(RTL_FILES),$(if $(filter rtl13,$(1)),$(ECO_RTL_FILES), \
+                  $(if $(filter net12,$(1)),$(FLOW_DIR)/6_final.v,$(ECO_FLOW_DIR)/6_final.v))) \
+                  $(ECO_BENCH_FILES) --top $(BENCH_TOP) +test=skip_rule
+
+eco-cases: eco $(CELL_MODELS)
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)
+	@cases="$(ECO_CASE_NAMES)"; count=$$(echo $$cases | wc -w); \
+	[ $$count -ge 10 ] || { echo "eco cases: FAIL, $$count cases of group skip_rule found"; exit 1; }; \
+	status=0; \
+	printf '%-26s %-12s %-12s %-12s %-12s\n' Case "1.2 RTL" "1.2 netlist" "1.3 RTL" "ECO netlist"; \
+	for name in $$cases; do \
+	    line=$$(printf '%-26s' $$name); \
+	    for design in rtl12 net12 rtl13 net13; do \
+	        log=$(ECO_CASE_DIR)/$${design}_$$name.log; \
+	        case $$design in \
+	        rtl12) $(call eco_case_run,rtl12) +case=$$name > $$log 2>&1;; \
+	        net12) $(call eco_case_run,net12) +case=$$name > $$log 2>&1;; \
+	        rtl13) $(call eco_case_run,rtl13) +case=$$name > $$log 2>&1;; \
+	        net13) $(call eco_case_run,net13) +case=$$name > $$log 2>&1;; \
+	        esac; rc=$$?; \
+	        if [ $$rc -ne 0 ] && grep -q '^BENCH MISMATCH' $$log; then verdict=FAIL; \
+	        elif [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log; then verdict=PASS; \
+	        else verdict=ERROR; fi; \
+	        case $$design$$verdict in rtl12FAIL|net12FAIL|rtl13PASS|net13PASS) ;; *) status=1;; esac; \
+	        line="$$line $$(printf '%-12s' $$verdict)"; \
+	    done; \
+	    echo "$$line"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco cases: FAIL, a case did not fail on release 1.2 or pass on release 1.3"; exit 1; fi; \
+	echo "eco cases: PASS, $$count cases fail on release 1.2 and pass on release 1.3"
+
+# Mutants of the changed lines, each patched into a copy of the patched
+# RTL: the directed cases of the change must fail on every one.
+ECO_MUTANT_DIR = $(ECO_DIR)/mutants
+
+eco-mutants: $(ECO_DESIGN) $(wildcard tests/cases/eco_mutants/*.patch)
+	rm -rf $(ECO_MUTANT_DIR)
+	mkdir -p $(ECO_MUTANT_DIR)
+	@count=0; for patch in tests/cases/eco_mutants/*.patch; do \
+	    name=$$(basename $$patch .patch); dir=$(ECO_MUTANT_DIR)/$$name; \
+	    mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	    patch -s -d $$dir -p1 < $$patch || { echo "eco mutants: FAIL, $$patch does not apply"; exit 1; }; \
+	    if $(SIM_CHECK) $(wildcard sim/*.v) $(subst $(ECO_SRC)/,$$dir/,$(ECO_RTL_FILES)) $(ECO_BENCH_FILES) \
+	        --top $(BENCH_TOP) +test=skip_rule > $$dir/sim.log 2>&1; then \
+	        echo "eco mutants: FAIL, mutant $$name survives"; exit 1; fi; \
+	    grep -q '^BENCH MISMATCH' $$dir/sim.log || { echo "eco mutants: FAIL, mutant $$name ended without a mismatch"; exit 1; }; \
+	    echo "mutant $$name: killed, $$(grep -c '^BENCH MISMATCH' $$dir/sim.log) mismatches"; count=$$((count + 1)); \
+	done; \
+	[ $$count -gt 0 ] || { echo "eco mutants: FAIL, no mutant found"; exit 1; }; \
+	echo "eco mutants: PASS, $$count of $$count killed"
+endif
