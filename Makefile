@@ -35,6 +35,7 @@ DESIGN_JSON ?= design.json
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 
 RTL_FILES   := $(call design_field,d["files"])
+RTL_DIR     := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 BENCH_FILES := $(call design_field,d["bench"]["files"])
 BENCH_TOP   := $(call design_field,[d["bench"]["top"]])
 SIM_FILES    = $(RTL_FILES) $(wildcard sim/*.v) $(BENCH_FILES)
@@ -616,9 +617,9 @@ check-scan-bad: check-scan $(SCAN_DB) tests/cases/scan_faults.tcl
 check-reset-x-bad: check-reset-x tests/cases/reset_x_unreset_valid.patch
 	rm -rf $(RESET_BAD_DIR)
 	mkdir -p $(RESET_BAD_DIR)
-	cp -r rtl $(RESET_BAD_DIR)/
+	cp -r $(RTL_DIR) $(RESET_BAD_DIR)/rtl
 	patch -s -d $(RESET_BAD_DIR) -p1 < tests/cases/reset_x_unreset_valid.patch
-	if $(call sim_command,reset_x_tb,$(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES)) $(RESET_SOURCES)) \
+	if $(call sim_command,reset_x_tb,$(addprefix $(RESET_BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) $(RESET_SOURCES)) \
 	    > $(CHECK_DIR)/reset_x_bad.log 2>&1; then \
 	    echo "check-reset-x-bad: the simulation passed a valid register without reset"; exit 1; fi
 	grep 'reset X: m_dec_tvalid unknown' $(CHECK_DIR)/reset_x_bad.log
@@ -631,9 +632,9 @@ check-lane-clock-bad: check-lane-clock tests/cases/lane_clock_always_on.patch te
 	for fault in always_on:'clock edge at' one_late:'allow'; do \
 	    name=$${fault%%:*}; says=$${fault#*:}; \
 	    rm -rf $(LANE_BAD_DIR)/$$name; mkdir -p $(LANE_BAD_DIR)/$$name; \
-	    cp -r rtl $(LANE_BAD_DIR)/$$name/; \
+	    cp -r $(RTL_DIR) $(LANE_BAD_DIR)/$$name/rtl; \
 	    patch -s -d $(LANE_BAD_DIR)/$$name -p1 < tests/cases/lane_clock_$$name.patch; \
-	    if $(call sim_command,$(BENCH_TOP),$(addprefix $(LANE_BAD_DIR)/$$name/,$(RTL_FILES)) $(wildcard sim/*.v) $(BENCH_FILES),LANE_WATCH) \
+	    if $(call sim_command,$(BENCH_TOP),$(addprefix $(LANE_BAD_DIR)/$$name/rtl/,$(notdir $(RTL_FILES))) $(wildcard sim/*.v) $(BENCH_FILES),LANE_WATCH) \
 	        +test=workload > $(LANE_BAD_DIR)/$$name.log 2>&1; then \
 	        echo "check-lane-clock-bad: the bench passed the lane clock fault $$name"; exit 1; fi; \
 	    grep -m 1 "$$says" $(LANE_BAD_DIR)/$$name.log || { echo "check-lane-clock-bad: $$name failed for another reason"; exit 1; }; \
@@ -729,7 +730,8 @@ ECO_LIBERTY   := $(foreach vt,LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)
                  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 DESIGN_JSON=$(ECO_DESIGN) FLOW_DIR=$(ECO_FLOW_DIR) \
-           SYNTH_DIR=$(ECO_SYNTH_DIR) CHECK_DIR=$(ECO_DIR)/checks CI_DIR=$(ECO_DIR)/ci CONFIG=$(ECO_CONFIG)
+           SYNTH_DIR=$(ECO_SYNTH_DIR) CHECK_DIR=$(ECO_DIR)/checks CI_DIR=$(ECO_DIR)/ci CONFIG=$(ECO_CONFIG) \
+           SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt
 ECO_FINAL_INPUTS = CLOCK_DB=$(ECO_FLOW_DIR)/6_final.odb CELL_DB=$(ECO_FLOW_DIR)/6_final.odb \
                    SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v SIGNOFF_RUN=build/signoff/$(notdir $(basename $(ECO_CONFIG)))
 ECO_PNR  = BUILD_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/rdo_top.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
