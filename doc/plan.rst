@@ -488,19 +488,35 @@ own at the north centre, where the APB registers and the APB side of the
 handshake are placed.
 
 The SRAM clock pins are sinks of the tree with their own leaf drivers. Each is
-scheduled ahead of its own port registers. The lead needed at FF is derived
-from the SRAM's hold check in the following table.
+scheduled ahead of its own port registers. An SRAM input holds at FF by the
+arrival of its data after the late clock of the earliest port register, with
+the hold cells as placed, plus the lead of that register over the SRAM clock
+pin, less what the check needs. The estimates of the plan are listed below
+beside the figures of the release 1.2 layout (run r11, commit 1d4063a), timed
+on sign-off's netlist and FF parasitics.
 
-=======================================================  ==========
-Item                                                     At FF
-=======================================================  ==========
-SRAM input hold, typical view                            50 ps
-with the 10% derate of a typical-only view               55 ps
-plus hold uncertainty                                    63 ps
-port register clock to output and wire (est.)            about 42 ps
-lead needed                                              21 ps
-lead aimed at                                            28 ps
-=======================================================  ==========
+==========================================================  ===========  ===============
+Item at FF                                                  Plan (est.)  Run r11
+==========================================================  ===========  ===============
+SRAM input hold, typical view                               50 ps        50 ps
+with the 10% derate of a typical-only view                  55 ps        55 ps
+plus hold uncertainty                                       63 ps        63 ps
+less the pessimism credit of the shared clock path          none         50.3 to 58.9 ps
+data arrival after the earliest port register's clock       about 42 ps  47.2 to 67.0 ps
+the same without the delay of the hold cells                about 42 ps  12.0 to 57.9 ps
+lead needed for 0 ps                                        21 ps        \-
+lead needed for +10 ps without hold cells                   31 ps        11.0 to 56.9 ps
+==========================================================  ===========  ===============
+
+The credit is 4.1 ps at 17 of the 20 SRAMs, which leaves 58.9 ps to be met.
+The data path from the port register's own clock pin takes 64.6 to 89.3 ps
+with the hold cells and 34.6 to 70.5 ps without them. Some 13 to 24 ps of
+it is lost against the lead, because the data leave on the early clock of
+their own port register while the lead counts the late clock of the earliest
+one (at bank 8, 158.1 ps at the register of ``wd_in[19]`` against 173.7 ps).
+Without hold cells the arrival reached the 42 ps of the plan at 3 of the 20
+SRAMs only (banks 8, 9 and 17), and that of the original RAM came out at
+12.0 ps.
 
 The first window, 21 to 30 ps at FF and at most 42 ps at SS, assumed that
 the lead would change little between the corners. It grows by 1.29
@@ -520,13 +536,26 @@ SRAM input hold at FF            lead over the earliest port register at
                                  least 21 ps
 skew across flops and SRAM       SRAM pin at most 70 ps ahead of the latest
 pins at SS                       flop of ``clk``
-read path and write path         none, with slacks of about 390 and 810 ps
-                                 (section 9.1)
+read path and write path         none, with worst slacks at SS of 431.9
+                                 and 571.6 ps in run r11 (390 and 810 ps
+                                 est., section 9.1)
 ===============================  ==========================================
 
 The skew bound is the limit of 80 ps less 10 ps kept for routing and
 extraction. It binds an SRAM whose port registers are clocked early in the
 tree, and it leaves no separate bound on the lead at FF.
+
+The lower bound does not give the SRAM inputs their +10 ps by itself. A hold
+slack moves one for one with the SRAM clock, and a change of the SRAM's own
+clock delay is taken to grow from FF to SS as its insertion delay does, by
+1.69 to 1.77 in run r11. With the hold cells taken out, 14 of the 20 SRAMs of
+run r11 would need a lead at FF at which their pin lies more than 70 ps ahead
+of the latest flop at SS. No schedule inside the window gives them +10 ps, so
+their inputs keep the 919 hold cells (70.5 um2) that reach them. The other
+six (banks 4, 6, 8, 9, 17 and 18) have a lead for +10 ps inside the window,
+from 0.5 ps wide at bank 4 to 11.7 ps at bank 8. Hold repair therefore
+remains the means of the SRAM input hold. In run r11 the hold cells that
+protect SRAM inputs, 1,033 cells of 77.1 um2, take 0.61% of the cell area.
 
 The clock-tree stage times every tap on global routes, whose leads came
 within 6 ps of the routed layout's at FF and within 8 ps at SS on the layout
@@ -534,19 +563,20 @@ of run r10, against up to 10 ps for placement estimates. It aims each SRAM
 at 28 ps at FF, and at least 4 ps inside both bounds, and stops when an SRAM
 that is not listed in the settings lies outside the window. The ECO stage
 measures the window again on the routed layout and resizes the feeder and
-driver of any SRAM outside it. The SRAM input hold itself is checked at
+driver of any SRAM outside it. The window is judged on the flow's own
+extraction, which in run r11 put the SRAM clock pins 1.8 to 4.9 ps earlier at
+FF than sign-off's parasitics do. The SRAM input hold itself is checked at
 +10 ps at FF on the final layout with sign-off's parasitics. Hold repair
 gives the inputs of an SRAM that holds less than 15 ps at FF before repair
 10 ps of margin beyond that of the flops. Those are exactly the SRAMs whose
 inputs repair pads anyway when the 10 ps are given to every SRAM, so the
 selection inserts the same cells (7,552 hold cells in run r10 and 7,603 in
-run r11). The port register's clock to output and wire came out between
-21 and 76 ps (est., clock-tree stage of run r11), under the 42 ps of the
-table at half of the SRAMs, so at leads of 17 to 31 ps, 15 of the 20 SRAMs
-held less than 15 ps before repair and took the margin. If the schedule
-cannot be held, the fallback is one delay cell per SRAM input. That is
-19 x 74 + 73 = 1,479 cells of 0.058 um2, about 86 um2 or 1.3% of the cell
-area.
+run r11). Before repair at the clock-tree stage of run r11, the arrival came
+out between 21 and 76 ps (est.), under the 42 ps of the plan at half of the
+SRAMs, so at leads of 17 to 31 ps, 15 of the 20 SRAMs held less than 15 ps
+and took the margin. If the schedule cannot be held, the
+fallback is one delay cell per SRAM input. That is 19 x 74 + 73 = 1,479
+cells of 0.058 um2, or 0.7% of the cell area (86 um2 of 12,607 um2, run r11).
 
 The insertion delay of the flops is expected at about 300 to 320 ps (est.)
 against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
@@ -795,3 +825,91 @@ Each path between the clocks and from each reset port is bounded by
 receiving clock after its qualifier changes, so a bound of 1.0 ns keeps every
 bit settled before it is used. Inside each clock there is no false or
 multicycle path.
+
+11. Functional ECO of release 1.3
+=================================
+
+Release 1.3 excludes an uncodable AMVP candidate instead of skipping it
+(interface datasheet, section 3.2). It reaches the release 1.2 layout as an
+ECO on its final database; the RTL, model, bench and directed cases change
+only in ``eco/release_1_3.patch``. This section is the plan of that ECO. Its
+figures come from a trial of the two scripts below on the final database of
+run r11 (commit 1d4063a), before the first ECO run of a build.
+
+11.1 Logic
+----------
+
+In ``rdo_cand_ingest`` the candidate's exclusion takes in ``uncodable``, and
+``skipped`` keeps only the window test. ``rec_eval`` is unchanged in
+function, because an uncodable candidate was never evaluated; only the next
+state of ``rec_skip`` changes:
+
+=================  ================================================  ===============================================
+Register           Release 1.2                                       Release 1.3
+=================  ================================================  ===============================================
+``rec_skip``       take and not excluded and (outside or uncodable)  take and not excluded and not uncodable and
+                                                                     outside
+``rec_eval``       take and not excluded and inside and not          the same
+                   uncodable
+=================  ================================================  ===============================================
+
+The reference is the patched RTL synthesized alone by the same script
+(``build/eco/synth``), not a new layout. ``scripts/eco_patch.py`` finds the
+changed registers and the nets of the routed netlist by query, not by name:
+
+* Endpoints whose cone the new synthesis builds otherwise than the base
+  synthesis (5,147 of 18,474 in the trial) are compared with the routed
+  netlist by a SAT solver, cut at registers, macros and ports. One differs:
+  ``u_cand_ingest.rec_skip$_SDFF_PP0_/D``.
+* From that D pin back through any buffers to the gate of the old next
+  state: in the trial ``u_cand_ingest._2935_`` (AOI21) on net
+  ``u_cand_ingest._1639_``.
+* The new next state is sought, in this order, as a net of the layout, as
+  one gate in place of that gate over its inputs and one more net, as one
+  two-input gate over the old next state and one net of the module (1,823
+  nets), or as a copy of the new cone. Every candidate is proved by the
+  solver before it is taken. In the trial the third form holds: the old
+  next state AND ``u_cand_ingest._1293_``, the OR5 output that is low
+  exactly when the candidate's rounded vector equals both rounded
+  predictors at a coarse precision.
+
+The ECO stage, ``flow/eco_function.tcl``, reads these names from the
+generated patch and stops if a net or pin of the patch is not in the
+database or not connected as the patch says.
+
+11.2 Cells, placement and routing
+---------------------------------
+
+============================  =====================================================  ==========
+Item                          Plan                                                   Count
+============================  =====================================================  ==========
+cells added                   one AND2x2 (LVT) after the old next-state gate         1
+cells removed                 none; the old gate feeds the new one                   0
+cells resized                 threshold swaps on the path into ``rec_skip`` (below)  about 16
+cells moved                   none                                                   0
+nets routed again             the new net and the two nets whose pins change         3
+fill cells                    those under the new gate go, fill of the same          1 or 2
+                              threshold takes up the rest of the run
+============================  =====================================================  ==========
+
+The gate stands on the run of LVT fill nearest the mean of its pins, in the
+trial 0.2 um from it, next to the ``rec_skip`` flop; no other cell moves.
+The wires of the three nets are destroyed and the router routes them in an
+incremental global and detailed route. The sign-off configuration of the
+ECO, ``signoff/rdo_top_eco.toml``, bounds cells moved at 0 and cells added,
+removed and nets routed again at twice the counts above. Its frozen check
+does not count fill cells.
+
+11.3 Timing
+-----------
+
+The path into ``rec_skip`` is the block's deepest in ``rdo_cand_ingest``:
++72.6 ps at SS on the flow's extraction before the change. In the trial
+its arrival at D rose from 1,161.9 to 1,265.4 ps at SS once routed, 41.1 ps
+of it in the new gate, and setup missed by 35.7 ps. The stage repairs only this: it swaps the LVT
+cell of the largest stage delay on the endpoint's worst path for its SLVT
+twin, one at a time, until the endpoint holds +15 ps at SS. The twins share
+footprint and pins, so no cell moves and no wire changes. The trial took
+16 swaps for +15.6 ps. Hold at the endpoint rises with the extra gate
+(+99.3 to +154.5 ps at SS). The stage then requires every scene to meet
+setup and hold and no slew, capacitance or fanout violation.

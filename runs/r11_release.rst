@@ -475,3 +475,190 @@ are::
 ``4054.05 s`` (``make signoff``, line 551) and ``2201.66 s`` (release run,
 line 69). The ``make signoff`` log shows the sign-off command run with
 ``-j 4`` (line 41). The release run's log does not show its number of jobs.
+
+11. Measurements of the release layout
+======================================
+
+``scripts/measure_release.tcl`` measured the release 1.2 layout of this run
+(commit 1d4063a) without changing it. The command was::
+
+    make measure FLOW_DIR=/var/cache/so11_build/flow SIGNOFF_RUN=/var/cache/so11_build/signoff_release
+
+``make measure`` runs the script once at SS and once at FF with one corner
+loaded in each session, and the FF run reads the SS figures and writes the
+report. It timed sign-off's netlist ``layout/final.v`` with
+``parasitics/SS.spef`` and ``parasitics/FF.spef`` of the sign-off release
+run, the project's Liberty files of each corner and ``constraints/func.sdc``
+(both corners) and ``constraints/shift.sdc`` (FF).
+The hold cells were taken from the flow's final database (``6_final.odb``)
+by the cell check's rule and found in the netlist by name and master. The
+report opens with the files read::
+
+    Files read
+      netlist                /var/cache/so11_build/signoff_release/layout/final.v (sha256 aa244524aca0)
+      parasitics, SS run     /var/cache/so11_build/signoff_release/parasitics/SS.spef (sha256 e18446e9fd52)
+      parasitics, FF run     /var/cache/so11_build/signoff_release/parasitics/FF.spef (sha256 e18446e9fd52)
+      hold cell marks        /var/cache/so11_build/flow/6_final.odb (sha256 41f01b4dac20)
+
+After the constraints and the Liberty files it counts the drivers that the
+parasitics leave out::
+
+    Drivers without a load, and so without parasitics: 291 in the SS run, 291 in the FF run.
+
+Both runs took 12 s together. The SS and FF parasitics are the same file,
+because the kit has one RC corner, so the corners differ in their Liberty
+files alone.
+
+11.1 Hold cells
+---------------
+
+Each hold cell is counted once, by the endpoints that its output reaches
+through combinational cells up to the next flop, SRAM or output port, and a
+cell that reaches several classes is counted as mixed. The classes are listed
+below, as the report gives them::
+
+    Class            Cells   Area um2     Share
+    SRAM input        1033       77.1     14.9%
+    scan input        3749      235.4     45.5%
+    functional D      2696      196.8     38.1%
+    output port          0        0.0      0.0%
+    other                0        0.0      0.0%
+    mixed              125        7.6      1.5%
+    total             7603      517.0    100.0%
+
+      mixed  functional D + scan input                       125 cells
+
+    Hold cells: 7603, 517.0 of 12606.6 um2 of cells, 4.10% (cell rule on 6_final.odb)
+
+The total equals the cell check of this run (7,603 cells, 4.10%). No hold
+cell protects an output port or a clock gate enable. The scan inputs take
+the largest share, 45.5% of the hold area, and the SRAM inputs 14.9%. The
+classes were also found with the timer's fan-out search, by hand in a
+separate session, and came out the same for every one of the 7,603 cells.
+
+11.2 SRAM port paths, leads and hold at FF
+------------------------------------------
+
+Every SRAM input is driven by exactly one port register (1,479 inputs, each
+with one start point). The report's summary lines were::
+
+    Path 64.6 to 89.3 ps, arrival 47.2 to 67.0 ps over the 20 SRAMs
+    17 of 20 SRAMs in the window, worst input hold 12.4 ps at FF
+
+The path is timed from the port register's clock pin, and the arrival from
+the late clock of the earliest port register, as the window counts the lead.
+Without the delay of the hold cells on them, the paths take 34.6 to 70.5 ps
+and the arrivals 12.0 to 57.9 ps, against the plan's 42 ps. The worst input
+hold per SRAM equals that of the SRAM hold check (section 2) at every SRAM,
+and lies within 0.7 ps of sign-off's own timing (``timing/func/FF/sta.tsv``),
+whose worst SRAM input holds 11.9 ps (bank 17, ``wd_in[23]``).
+
+On sign-off's parasitics three SRAMs lie under the window's 21 ps at FF,
+which the final stage's report placed inside it on the flow's extraction, as
+listed below. Their inputs still hold more than +10 ps.
+
+========  ==================  =====================  =================
+SRAM      Lead, flow's (ps)   Lead, sign-off's (ps)  Input hold (ps)
+========  ==================  =====================  =================
+bank 8    22.4                18.6                   +12.4
+bank 13   22.3                20.9                   +13.7
+bank 18   23.7                20.1                   +23.7
+========  ==================  =====================  =================
+
+A session by hand on the flow's final database and its own parasitics, with
+the FF corner alone, gave 22.4, 22.3 and 23.7 ps as well, so the difference
+lies in the extraction. Sign-off's parasitics put every SRAM clock pin 1.8
+to 4.9 ps later at FF (bank 8 at 155.1 ps against 150.4 ps), and the leads
+change by 3.8 ps less to 1.0 ps more.
+
+11.3 +10 ps by the clock schedule alone
+---------------------------------------
+
+Each SRAM's lead for +10 ps without hold cells is its present lead plus
+10 ps less the least input hold slack with the hold cells' delay taken out.
+The window allows it where it lies between 21 ps and the lead at which the
+pin would sit 70 ps ahead of the latest flop at SS, with the change of the
+SRAM's clock delay scaled from FF to SS by its insertion delay. The report
+gave::
+
+    SRAM           Lead e    Bare Lead +10   Ahead  Ratio Lead max  Window for +10   Hold cells
+    original RAM     23.9   -22.9     56.9    57.3   1.72     31.3  empty                99
+    bank[0]          24.6   -12.4     47.0    56.9   1.71     32.3  empty                74
+    bank[1]          24.3    -4.5     38.8    52.9   1.71     34.3  empty                99
+    bank[2]          28.1    -8.2     46.3    53.4   1.73     37.7  empty                74
+    bank[3]          32.4    -3.3     45.7    56.2   1.74     40.4  empty                73
+    bank[4]          21.5    -1.4     32.8    49.1   1.77     33.3  32.8 to 33.3         27
+    bank[5]          24.2    -4.3     38.5    60.8   1.72     29.5  empty                41
+    bank[6]          23.6     2.7     30.9    54.9   1.73     32.4  30.9 to 32.4         54
+    bank[7]          23.8   -10.8     44.6    59.0   1.73     30.2  empty                20
+    bank[8]          18.6    12.4     16.3    45.3   1.76     32.7  21.0 to 32.7          0
+    bank[9]          22.0    21.0     11.0    54.0   1.74     31.2  21.0 to 31.2          0
+    bank[10]         24.5   -15.7     50.2    57.7   1.73     31.6  empty                25
+    bank[11]         25.7   -18.1     53.8    57.0   1.71     33.3  empty               119
+    bank[12]         23.8   -21.6     55.4    52.3   1.71     34.1  empty                85
+    bank[13]         20.9   -15.3     46.2    51.7   1.69     31.8  empty                68
+    bank[14]         23.0    -2.0     35.0    54.9   1.69     31.9  empty                48
+    bank[15]         21.8    -1.2     33.0    50.8   1.73     32.8  empty                42
+    bank[16]         23.6    -4.3     37.9    52.2   1.72     34.0  empty                52
+    bank[17]         24.2    12.5     21.7    55.8   1.69     32.6  21.7 to 32.6          1
+    bank[18]         20.1     2.5     27.6    43.7   1.73     35.3  27.6 to 35.3         32
+
+    14 of 20 SRAMs have no lead in the window for +10 ps without hold cells; 919 hold cells (70.5 um2) reach their inputs
+
+The original RAM shows the cause. Its worst input without hold cells,
+``wd_in[11]``, is driven through one inverter after the port register
+(``u_org_path.u_ram._112_``) and took two delay cells, HB4xp67 and HB1xp67,
+of 55.6 ps together. Without them it would need a lead of 56.9 ps, where the
+skew bound allows 31.3 ps.
+
+11.4 Setup of the SRAM paths at SS
+----------------------------------
+
+The worst setup slack into each SRAM's inputs and through its outputs was
+timed at SS in func mode. The report's summary line was::
+
+    Write 571.6 to 642.2 ps, read 431.9 to 708.5 ps over the 20 SRAMs
+
+The measured slacks are compared with the plan's estimates (``doc/plan.rst``,
+section 9.1)
+below.
+
+==========================  ============  ==========================================
+Path                        Plan (est.)   Run r11
+==========================  ============  ==========================================
+read, bank to lane          about 390 ps  431.9 ps (bank 10, ``rd_out[44]`` to
+                                          ``g_lane[6].u_lane.plane_hold[35]``)
+read, original RAM          \-            708.5 ps
+write, port register to     about 810 ps  571.6 ps (bank 17, ``addr_in[6]``)
+SRAM
+==========================  ============  ==========================================
+
+The write path falls 240 ps short of its estimate. A report of bank 17's
+path, by hand in the same setup, shows the port register's output running
+210 ps through three inverters (two of them repeaters inserted at
+placement) where
+the plan had 15 ps of wire. The SRAM clock arrives at 229.0 ps against the
+port register's 304.4 ps, so the path loses 75 ps of lead where the plan
+took 40 ps::
+
+    304.36 ^ u_plane_write.g_bank[17].port_addr[6]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    580.28 ^ u_plane_write.g_bank[17].u_bank.u_ram/addr_in[6] (fakeram_256x64)
+   1229.00 ^ u_plane_write.g_bank[17].u_bank.u_ram/clk (fakeram_256x64)
+    571.63   slack (MET)
+
+Both paths keep over 430 ps, so neither bounds the SRAM clock.
+
+11.5 Not checked
+----------------
+
+* The paths without hold cells leave out the cells' own delay and keep
+  their wires. The change in the register's load and in the route without
+  them is not timed.
+* The scaling of an SRAM clock change from FF to SS rests on the pin's
+  insertion delay. The narrowest windows for +10 ps would close at a ratio
+  of 1.85 instead of 1.77 (bank 4) and 2.07 instead of 1.73 (bank 6).
+* Setup was timed in func mode only, and hold at FF in func and shift mode,
+  which gave the same figures.
+* The figures come from the project's timer and Liberty files, not from
+  sign-off's. The worst SRAM input hold of each SRAM differs from sign-off's
+  by up to 0.7 ps, and the worst write slack by up to 0.9 ps.
