@@ -33,6 +33,9 @@ r10     998909e  sign-off,   +32.9         0      +6.7   0         0    12,623
                  release
 r11     1d4063a  sign-off,   +41.9         0      +7.4   0         0    12,607
                  release
+r12     1443282  ECO,        +24.0         0      +7.4   0         0    12,607
+                 sign-off,
+                 release
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -68,6 +71,13 @@ not kept, the record's own table is the source.
   ``rdo_top,setup_slack_ns,0.041892``, ``rdo_top,hold_slack_ns,0.007355``
   and ``rdo_top,cell_area_um2,12606.6``, and ``"drc_violations": 0`` in its
   report.
+* r12: ``runs/signoff.csv`` as the run renewed it, the ECO layout's rows
+  ``rdo_top_eco,setup_slack_ns,0.023977``,
+  ``rdo_top_eco,hold_slack_ns,0.007355`` and
+  ``rdo_top_eco,cell_area_um2,12606.7``, and ``"drc_violations": 0`` in its
+  report; the base's rows kept r11's values. The ECO stage routed three
+  nets on the routed base (``Routing 0 violations``); it runs no global
+  route from scratch, so the overflow column repeats the base's.
 * Overflow of r04 and r06 to r11: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
