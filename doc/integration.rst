@@ -18,6 +18,14 @@ The behaviour at the ports is defined in the interface datasheet, and the
 implementation in the implementation datasheet. These notes give what the SoC
 must provide and what it can rely on.
 
+Release 1.3 hands over the views of the ECO layout (``build/eco/flow/views``
+from ``make signoff``). Its ports, pins, outline, clock tree and placement
+equal release 1.2's, as the frozen check of its sign-off confirms; only
+``skipped`` and ``SKIP_COUNT`` behave otherwise (interface datasheet,
+section 3.2), and the worst internal setup at SS fell from +41.9 to
++24.0 ps. The port timing of the views is unchanged. Figures below that
+name run r11 hold for release 1.3 unless stated.
+
 1. Instances
 ============
 
@@ -298,13 +306,15 @@ The ``clk`` arrivals are the budgets of the shift constraints. In run r11
 and a hold slack of +25.1 ps at FF. The 1.7 ns for ``apb_clk`` is what the
 check's 6.0 ns bound leaves after the 4.0 ns input delay and the clock
 arrival of about 0.3 ns at the register that the delay counts from (SS).
-No check times hold at chain 8, because the clocks are asynchronous. In run
-r10 the shortest path from the pin to chain 8 took 38.7 ps at SS, against
-an ``apb_clk`` arrival of up to 126.0 ps at its flops, so a change within
-about 0.1 ns of an ``apb_clk`` edge can reach chain 8 on that edge. That
-figure and the split of the check's paths by clock come from a timing
-session on run r10's final database with the check's constraints
-(``runs/r10_release.rst``, section 2), and were not repeated on run r11.
+The same check times hold into the 154 flops of chain 8 against the rule
+of the table, with ``scan_en`` changing 200 ps after the ``apb_clk`` edge
+before: +97.5 ps at SS and +138.6 ps at FF, no endpoint failing (earliest
+arrival 238.0 and 221.9 ps), on the release 1.2 layout of run r11 and on
+the release 1.3 layout of run r12 alike. In run r10 the shortest path from
+the pin to chain 8 took 38.7 ps at SS, against an ``apb_clk`` arrival of up
+to 126.0 ps at its flops, so a change within about 0.1 ns of an
+``apb_clk`` edge can reach chain 8 on that edge (``runs/r10_release.rst``,
+section 2); the 0.2 ns of the rule covers it.
 
 Functional timing holds ``scan_en`` at 0 and checks nothing of its fall. The
 last fall before functional operation must therefore meet the same arrivals
@@ -453,6 +463,6 @@ cover only part of it.
   synthesized one with ``scan_en`` at 0, so the gap lies in the step from
   the RTL to the synthesized netlist alone (run r11, commit 1d4063a).
 * Sign-off holds the scan flops' ``SE`` pins at 1 in shift mode, so the
-  paths from ``scan_en`` to the scan flops are timed by the project's own
-  check alone. Hold from ``scan_en`` to chain 8 is timed by no check
+  paths from ``scan_en`` to the scan flops, hold to chain 8 on
+  ``apb_clk`` among them, are timed by the project's own check alone
   (section 5).

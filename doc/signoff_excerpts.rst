@@ -185,3 +185,37 @@ placement::
 The placement picture and density map of commit e1c9123 are
 ``doc/images/rdo_top_placed.png`` and ``doc/images/rdo_top_density.png``,
 drawn by ``make picture PICTURE_STAGE=3_place PICTURE_WIDTH=600``.
+
+6. Release 1.3 ECO
+==================
+
+Copied from run r12, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 1443282, which signed off the release 1.2 base and then
+the ECO layout (``signoff/rdo_top_eco.toml``,
+``build/signoff/rdo_top_eco/report.json``). The verdicts::
+
+    SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rdo_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen check against the release 1.2 final DEF, and the ECO's goals::
+
+    frozen | ports 0 changes | pins 0 changes | pin_order 0 changes | outline 0 changes
+    frozen | clock_tree 0 changes | placement 0 changes
+    goals | cells_moved | 0 (at most 0)
+    goals | cells_added | 1 (at most 2)
+    goals | cells_removed | 0 (at most 0)
+    goals | nets_rerouted | 4 (at most 6)
+
+Equivalence with the synthesized patched RTL, and the RTL check::
+
+    equiv | registers | 16856 of 16856 registers' next states proved equal to the synthesised netlist
+    equiv | macros | 1499 of 1499 macro inputs proved equal to the synthesised netlist
+    rtl | registers | 14100 of 16856 registers' next states proved equal to the RTL
+    rtl | random | 0 differences from the RTL in 64 random runs of 20000 cycles
+
+The only slack that the ECO moved, and the path that now sets it::
+
+    setup/func/SS | 0.023977 ns (at least 0), u_cand_ingest.port_data[33]$_DFFE_PP_/QN to u_cand_ingest.rec_skip$_SDFF_PP0_/D
+
+The other slacks, the clock figures, IR drop and power equal those of
+sections 1 to 4; the run is recorded in ``runs/r12_release.rst``.
