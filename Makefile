@@ -30,8 +30,7 @@ all: groute
 # Sources from design.json
 # ----------------------------------------------------------------------------
 
-# DESIGN_JSON names the patched copy of the ECO (below).
-DESIGN_JSON ?= design.json
+DESIGN_JSON := design.json
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 
 RTL_FILES   := $(call design_field,d["files"])
@@ -87,9 +86,6 @@ $(1): $(FLOW_DIR)/$(2).odb
 .PHONY: $(1)
 endef
 
-# ECO_LAYOUT=1 is the call that checks the ECO layout (below), whose final
-# files the main call has built: no stage may run again in its folder.
-ifndef ECO_LAYOUT
 $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/pdn.tcl flow/pins.tcl))
 $(eval $(call layout_stage,place,3_place,$(FLOW_DIR)/2_floorplan.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,groute,4_groute,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC)))
@@ -97,10 +93,6 @@ $(eval $(call layout_stage,cts,4_cts,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC) $(SDC_S
 $(eval $(call layout_stage,route,5_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,eco,5_eco,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,final,6_final,$(FLOW_DIR)/5_eco.odb,$(SDC_FUNC) $(SDC_SHIFT)))
-else
-$(addprefix $(FLOW_DIR)/6_final.,odb def):
-	@test -f $@ || { echo "$@ is missing: the ECO layout is built by make eco"; exit 1; }
-endif
 
 # The placement stage also writes the netlist of the stitched design, and
 # the final stage the routed netlist and its parasitics.
@@ -135,9 +127,9 @@ sim:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci-bench ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-eco
+.PHONY: ci-bench ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
-ci: tools-present ci-bench check-lane-clock-bad place ci-equiv ci-early ci-floorplan ci-floorplan-bad ci-eco eco-mutants
+ci: tools-present ci-bench check-lane-clock-bad skip-rule-mutants place ci-equiv ci-early ci-floorplan ci-floorplan-bad
 	@echo "ci: all checks passed"
 
 ci-bench:
@@ -145,11 +137,6 @@ ci-bench:
 
 ci-equiv: $(FLOW_DIR)/3_place.v $(NETLIST)
 	$(call equiv_recipe,$(FLOW_DIR)/3_place.v)
-
-# Release 1.3: the patched sources and bench against the lock, on the RTL.
-ci-eco:
-	$(MAKE) --no-print-directory eco-src
-	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench --out $(CI_DIR)/signoff_eco_bench
 
 ci-early: $(FLOW_DIR)/3_place.def
 	signoff run $(CONFIG) -j 4 --early $(FLOW_DIR)/3_place.def --out $(CI_DIR)/signoff_early
@@ -183,18 +170,11 @@ SIGNOFF_OUT  := build/signoff/$(notdir $(basename $(CONFIG)))
 FINAL_INPUTS  = CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
                 SCAN_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_RUN=$(SIGNOFF_OUT)
 
-# Release 1.3 is an ECO on the release 1.2 layout. make signoff signs off
-# the base first, which must still pass, and its SRAM clock window, then
-# the ECO layout, which the project checks, the hand-off views and the bad
-# inputs judge, since it is what the release hands over.
-signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources eco
+signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-sram-window || status=1; \
-	$(ECO_MAKE) power-sources || status=1; \
-	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO_MAKE) -k checks check-sram-hold views check-views check-bad views-bad \
-	    $(ECO_FINAL_INPUTS) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-sram-hold views check-views check-bad views-bad \
+	    $(FINAL_INPUTS) || status=1; \
 	exit $$status
 
 # The IR feed points are generated from the final DEF. Sign-off reads the
@@ -706,175 +686,24 @@ check-sram-window-bad: check-sram-window tests/cases/sram_window_faults.tcl
 	    || { echo "check-sram-window-bad: other SRAMs fail too"; exit 1; }
 	@echo "check-sram-window-bad: the check failed on the SRAM clocked late, as it must"
 
-# ============================================================================
-# Release 1.3: functional ECO on the release 1.2 layout
-# ============================================================================
+# Mutants of the lines that release 1.3 changed (the uncodable AMVP
+# candidate is excluded, not skipped), each patched into a copy of the RTL:
+# the directed cases of group skip_rule must fail on every one.
+SKIP_MUTANT_DIR = $(CHECK_DIR)/skip_rule_mutants
 
-# The change to RTL, model, bench and directed cases stands in one patch,
-# applied to a copy of the release 1.2 sources. The patched RTL is
-# synthesized alone; scripts/eco_patch.py finds the registers whose next
-# state changes and the gates that carry the change into the routed
-# netlist, and flow/eco_function.tcl makes that edit on the final database
-# of the base. The final stage then writes the ECO layout's views.
-
-ECO_PATCH     := eco/release_1_3.patch
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_DESIGN    := $(ECO_SRC)/design.json
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_FLOW_DIR  := $(ECO_DIR)/flow
-ECO_CONFIG    := signoff/rdo_top_eco.toml
-ECO_SOURCES   := $(wildcard rtl/*.sv model/*.sv tb/*.* tests/cases/*.*) design.json
-ECO_LIBERTY   := $(foreach vt,LVT SLVT,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
-                 INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
-                 SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
-
-ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 DESIGN_JSON=$(ECO_DESIGN) FLOW_DIR=$(ECO_FLOW_DIR) \
-           SYNTH_DIR=$(ECO_SYNTH_DIR) CHECK_DIR=$(ECO_DIR)/checks CI_DIR=$(ECO_DIR)/ci CONFIG=$(ECO_CONFIG) \
-           SCAN_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt
-ECO_FINAL_INPUTS = CLOCK_DB=$(ECO_FLOW_DIR)/6_final.odb CELL_DB=$(ECO_FLOW_DIR)/6_final.odb \
-                   SCAN_NETLIST=$(ECO_FLOW_DIR)/6_final.v SIGNOFF_RUN=build/signoff/$(notdir $(basename $(ECO_CONFIG)))
-ECO_PNR  = BUILD_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/rdo_top.v SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
-           $(PNR) -exit -no_init -threads 4
-ECO_DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}$$/\1/p' flow/settings.tcl)
-
-.PHONY: eco eco-src eco-synth eco-cases eco-mutants
-
-ifndef ECO_LAYOUT
-
-eco: $(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.gds
-
-# Patched sources, with paths from the project's root in design.json. The
-# directed cases are written again from the patched generator and must
-# equal the patched file.
-$(ECO_SRC)/src.sha256: $(ECO_PATCH) $(ECO_SOURCES) FORCE
-	$(call stamp,$(filter-out FORCE,$^),,true)
-
-$(ECO_DESIGN): $(ECO_SRC)/src.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_DESIGN)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -s -d $(ECO_SRC) -p1 < $(ECO_PATCH)
-	cp $(ECO_SRC)/tests/cases/rdo_cases.sv $(ECO_SRC)/rdo_cases.patched.sv
-	tclsh $(ECO_SRC)/tests/cases/gen_cases.tcl
-	cmp $(ECO_SRC)/tests/cases/rdo_cases.sv $(ECO_SRC)/rdo_cases.patched.sv \
-	    || { echo "eco: the patched cases differ from those that the patched generator writes"; exit 1; }
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_DESIGN) $(ECO_SRC)
-
-eco-src: $(ECO_DESIGN)
-
-# Synthesis of the patched RTL, by the same recipe in its own folder.
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) synth
-
-$(ECO_DIR)/patch.sha256: eco-synth $(FLOW_DIR)/6_final.v $(NETLIST) scripts/eco_patch.py flow/settings.tcl FORCE
-	$(call stamp,$(ECO_SYNTH_DIR)/rdo_top.v $(FLOW_DIR)/6_final.v $(NETLIST) scripts/eco_patch.py,$(ECO_DONT_USE),true)
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.sha256
-	python3 scripts/eco_patch.py --liberty $(ECO_LIBERTY) --dont-use $(ECO_DONT_USE) \
-	    --routed $(FLOW_DIR)/6_final.v --base $(NETLIST) --synth $(ECO_SYNTH_DIR)/rdo_top.v \
-	    --out $@.new --report $(ECO_DIR)/patch.txt > $(ECO_DIR)/patch.log 2>&1 \
-	    || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
-	mv $@.new $@
-	cat $(ECO_DIR)/patch.txt
-
-# The edit on the routed base, in two steps (see the script), then the
-# final stage's views of the ECO layout.
-$(ECO_FLOW_DIR)/eco_function.sha256: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
-        flow/eco_function.tcl flow/settings.tcl constraints/scan_chains.tcl constraints/clock_margins.tcl \
-        tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	$(call stamp,$(filter-out FORCE,$^),,$(PNR_VERSION))
-
-$(ECO_FLOW_DIR)/5_eco.odb: $(ECO_FLOW_DIR)/eco_function.sha256
-	rm -f $(ECO_FLOW_DIR)/5_eco*.* $(ECO_FLOW_DIR)/6_final.*
-	for step in route repair; do \
-	    ECO_STEP=$$step ECO_BASE_DB=$(FLOW_DIR)/6_final.odb ECO_BASE_SPEF=$(FLOW_DIR)/6_final.spef \
-	    ECO_PATCH=$(ECO_DIR)/patch.tcl $(ECO_PNR) flow/eco_function.tcl > $(ECO_FLOW_DIR)/eco_$$step.log 2>&1 \
-	    || { tail -n 40 $(ECO_FLOW_DIR)/eco_$$step.log; exit 1; }; \
-	done
-	grep -h '^ECO\|^Changed path\|^Routing' $(ECO_FLOW_DIR)/eco_route.log $(ECO_FLOW_DIR)/eco_repair.log
-
-$(ECO_FLOW_DIR)/final.sha256: $(ECO_FLOW_DIR)/5_eco.odb flow/final.tcl flow/settings.tcl constraints/scan_chains.tcl \
-        constraints/clock_margins.tcl tools/layout_hooks.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
-	$(call stamp,$(filter-out FORCE,$^),,$(PNR_VERSION))
-
-$(ECO_FLOW_DIR)/6_final.odb: $(ECO_FLOW_DIR)/final.sha256
-	rm -f $(ECO_FLOW_DIR)/6_final.*
-	$(ECO_PNR) flow/final.tcl > $(ECO_FLOW_DIR)/final.log 2>&1 || { tail -n 40 $(ECO_FLOW_DIR)/final.log; exit 1; }
-
-$(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.spef: $(ECO_FLOW_DIR)/6_final.odb
-
-$(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.def flow/merge_gds.py
-	rm -f $@
-	$(PYTHON_EXE) flow/merge_gds.py $< $@ $(ASAP7)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
-	    --cells $(GDS_CELLS) --abstract fakeram_256x64 fakeram7_128x64 > $(ECO_FLOW_DIR)/gds.log 2>&1 \
-	    || { tail -n 20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
-# ----------------------------------------------------------------------------
-# Directed cases and mutants of the change
-# ----------------------------------------------------------------------------
-
-# Each directed case of the change (group skip_rule) alone, on the patched
-# bench: it must fail on the release 1.2 RTL and final netlist and pass on
-# the patched RTL and the ECO netlist. Netlists run with the kit's cell
-# models, without timing.
-ECO_CASE_DIR    = $(ECO_DIR)/cases
-ECO_CASE_NAMES  = $(shell awk '/c.name/ {n = $$3} /c.group *= "skip_rule"/ {gsub(/[";]/, "", n); print n}' \
-                  $(ECO_SRC)/tests/cases/rdo_cases.sv)
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
-ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-eco_case_run    = $(SIM_CHECK) $(if $(filter net%,$(1)),-nospecify $(CELL_MODELS)) $(wildcard sim/*.v) \
-                  $(if $(filter rtl12,$(1)),$(RTL_FILES),$(if $(filter rtl13,$(1)),$(ECO_RTL_FILES), \
-                  $(if $(filter net12,$(1)),$(FLOW_DIR)/6_final.v,$(ECO_FLOW_DIR)/6_final.v))) \
-                  $(ECO_BENCH_FILES) --top $(BENCH_TOP) +test=skip_rule
-
-eco-cases: eco $(CELL_MODELS)
-	rm -rf $(ECO_CASE_DIR)
-	mkdir -p $(ECO_CASE_DIR)
-	@cases="$(ECO_CASE_NAMES)"; count=$$(echo $$cases | wc -w); \
-	[ $$count -ge 10 ] || { echo "eco cases: FAIL, $$count cases of group skip_rule found"; exit 1; }; \
-	status=0; \
-	printf '%-26s %-12s %-12s %-12s %-12s\n' Case "1.2 RTL" "1.2 netlist" "1.3 RTL" "ECO netlist"; \
-	for name in $$cases; do \
-	    line=$$(printf '%-26s' $$name); \
-	    for design in rtl12 net12 rtl13 net13; do \
-	        log=$(ECO_CASE_DIR)/$${design}_$$name.log; \
-	        case $$design in \
-	        rtl12) $(call eco_case_run,rtl12) +case=$$name > $$log 2>&1;; \
-	        net12) $(call eco_case_run,net12) +case=$$name > $$log 2>&1;; \
-	        rtl13) $(call eco_case_run,rtl13) +case=$$name > $$log 2>&1;; \
-	        net13) $(call eco_case_run,net13) +case=$$name > $$log 2>&1;; \
-	        esac; rc=$$?; \
-	        if [ $$rc -ne 0 ] && grep -q '^BENCH MISMATCH' $$log; then verdict=FAIL; \
-	        elif [ $$rc -eq 0 ] && grep -q '^BENCH PASS' $$log; then verdict=PASS; \
-	        else verdict=ERROR; fi; \
-	        case $$design$$verdict in rtl12FAIL|net12FAIL|rtl13PASS|net13PASS) ;; *) status=1;; esac; \
-	        line="$$line $$(printf '%-12s' $$verdict)"; \
-	    done; \
-	    echo "$$line"; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "eco cases: FAIL, a case did not fail on release 1.2 or pass on release 1.3"; exit 1; fi; \
-	echo "eco cases: PASS, $$count cases fail on release 1.2 and pass on release 1.3"
-
-# Mutants of the changed lines, each patched into a copy of the patched
-# RTL: the directed cases of the change must fail on every one.
-ECO_MUTANT_DIR = $(ECO_DIR)/mutants
-
-eco-mutants: $(ECO_DESIGN) $(wildcard tests/cases/eco_mutants/*.patch)
-	rm -rf $(ECO_MUTANT_DIR)
-	mkdir -p $(ECO_MUTANT_DIR)
-	@count=0; for patch in tests/cases/eco_mutants/*.patch; do \
-	    name=$$(basename $$patch .patch); dir=$(ECO_MUTANT_DIR)/$$name; \
-	    mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
-	    patch -s -d $$dir -p1 < $$patch || { echo "eco mutants: FAIL, $$patch does not apply"; exit 1; }; \
-	    if $(SIM_CHECK) $(wildcard sim/*.v) $(subst $(ECO_SRC)/,$$dir/,$(ECO_RTL_FILES)) $(ECO_BENCH_FILES) \
-	        --top $(BENCH_TOP) +test=skip_rule > $$dir/sim.log 2>&1; then \
-	        echo "eco mutants: FAIL, mutant $$name survives"; exit 1; fi; \
-	    grep -q '^BENCH MISMATCH' $$dir/sim.log || { echo "eco mutants: FAIL, mutant $$name ended without a mismatch"; exit 1; }; \
+skip-rule-mutants: $(SIM_FILES) $(wildcard tests/cases/skip_rule_mutants/*.patch)
+	rm -rf $(SKIP_MUTANT_DIR)
+	mkdir -p $(SKIP_MUTANT_DIR)
+	@count=0; for patch in tests/cases/skip_rule_mutants/*.patch; do \
+	    name=$$(basename $$patch .patch); dir=$(SKIP_MUTANT_DIR)/$$name; \
+	    mkdir -p $$dir; cp -r $(RTL_DIR) $$dir/rtl; \
+	    patch -s -d $$dir -p1 < $$patch || { echo "skip rule mutants: FAIL, $$patch does not apply"; exit 1; }; \
+	    if $(call sim_command,$(BENCH_TOP),$(wildcard sim/*.v) $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES)) \
+	        +test=skip_rule > $$dir/sim.log 2>&1; then \
+	        echo "skip rule mutants: FAIL, mutant $$name survives"; exit 1; fi; \
+	    grep -q '^BENCH MISMATCH' $$dir/sim.log || { echo "skip rule mutants: FAIL, mutant $$name ended without a mismatch"; exit 1; }; \
 	    echo "mutant $$name: killed, $$(grep -c '^BENCH MISMATCH' $$dir/sim.log) mismatches"; count=$$((count + 1)); \
 	done; \
-	[ $$count -gt 0 ] || { echo "eco mutants: FAIL, no mutant found"; exit 1; }; \
-	echo "eco mutants: PASS, $$count of $$count killed"
-endif
+	[ $$count -gt 0 ] || { echo "skip rule mutants: FAIL, no mutant found"; exit 1; }; \
+	echo "skip rule mutants: PASS, $$count of $$count killed"
+.PHONY: skip-rule-mutants

@@ -355,14 +355,16 @@ module rdo_cand_ingest (
   // ==========================================================================
 
   // A coarse AMVP candidate is uncodable when both rounded predictors equal
-  // its rounded vector, since no AMVR flag could be sent.
+  // its rounded vector, since no AMVR flag could be sent. No wider window
+  // would help it, so it is excluded like a disabled one and only a
+  // candidate outside the window is skipped.
   logic excluded;
   logic uncodable;
   logic skipped;
 
-  assign excluded  = cand_kind ? !cu_amvr_en[precision] : (!cu_merge_en || cand_sel >= cu_max_merge);
   assign uncodable = cand_kind && precision != 2'd0 && mvx == p0x && mvy == p0y && mvx == p1x && mvy == p1y;
-  assign skipped   = !excluded && (!inside_x || !inside_y || uncodable);
+  assign excluded  = cand_kind ? (!cu_amvr_en[precision] || uncodable) : (!cu_merge_en || cand_sel >= cu_max_merge);
+  assign skipped   = !excluded && (!inside_x || !inside_y);
 
   // ==========================================================================
   // Record register

@@ -169,8 +169,8 @@ module rdo_rate (
   // ==========================================================================
 
   // The AMVR flag is not sent for a zero difference, so at a coarse
-  // precision that predictor is unusable. The ingest has already skipped a
-  // candidate with no usable predictor.
+  // precision that predictor is unusable. The ingest has already excluded
+  // a candidate with no usable predictor.
   logic [1:0] s2_precision;
   logic [6:0] amvr_flag_bins0;
   logic [6:0] amvr_flag_bins1;

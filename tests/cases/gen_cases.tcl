@@ -304,8 +304,12 @@ proc expected {case lanes} {
             set usable [expr {$bins >= 0}]
         }
 
-        # skip or evaluate
-        if {$ox < 0 || $ox > 16 || $oy < 0 || $oy > 16 || !$usable} {
+        # an uncodable AMVP candidate is excluded, one outside the window skipped
+        if {!$usable} {
+            incr index
+            continue
+        }
+        if {$ox < 0 || $ox > 16 || $oy < 0 || $oy > 16} {
             incr skipped
             incr index
             continue
@@ -740,6 +744,43 @@ add_case framing plane_single plane_beats 1 cands $normal
 add_case framing all_three org_beats 3 plane_beats 700 cand_beats 2 cands $normal
 add_case framing after_errors cands $normal
 
+# ----------------------------------------------------------------------------
+# Uncodable AMVP candidates
+# ----------------------------------------------------------------------------
+
+# Both predictors at the origin. At precision 1, 2 and 3 the vectors (0, 0),
+# (1, -1) and (-7, 6) round to the origin, so each is uncodable there, and
+# lies at offset (8, 8) in the default window. Such a candidate is excluded
+# and neither sets skipped nor counts; a candidate outside the window still
+# does. Each case runs alone with the counters read after it.
+set origin {0 0 0 0}
+set u1 {a 1 0 0}
+set u2 {a 2 1 -1}
+set u3 {a 3 -7 6}
+set merge_in [list m 0 [mv -8 3 1] [mv -8 5 2]]
+set quarter_in [list a 0 [mv -8 6 1] [mv -8 4 0]]
+
+add_case skip_rule uncodable_among_codable pred $origin cands [list $merge_in $u2 $quarter_in]
+add_case skip_rule uncodable_only pred $origin cands [list $u1 $u2 $u3]
+add_case skip_rule uncodable_beside_range pred $origin cands [list \
+    $merge_in $u1 [list m 1 [mv -8 17 0] [mv -8 5 0]] $quarter_in]
+add_case skip_rule uncodable_outside pred $origin wx 2 wy 2 cands [list \
+    [list m 0 [mv 2 3 1] [mv 2 5 2]] $u2 [list a 0 [mv 2 6 1] [mv 2 4 0]]]
+add_case skip_rule uncodable_p1_on pred $origin cands [list $u1 $merge_in [list a 3 [mv -8 4 0] [mv -8 12 0]]]
+add_case skip_rule uncodable_p2_on pred $origin cands [list $u2 $merge_in [list a 1 [mv -8 4 2] [mv -8 4 0]]]
+add_case skip_rule uncodable_p3_on pred $origin cands [list $u3 $merge_in $quarter_in]
+add_case skip_rule uncodable_p1_off pred $origin ctrl 0x61B cands [list \
+    $u1 [list a 1 [mv -8 4 2] [mv -8 4 0]] $u2 $merge_in]
+add_case skip_rule uncodable_p2_off pred $origin ctrl 0x617 cands [list \
+    $u2 [list a 2 [mv -8 9 0] [mv -8 3 0]] $u3 $merge_in]
+add_case skip_rule uncodable_p3_off pred $origin ctrl 0x60F cands [list \
+    $u3 [list a 3 [mv -8 4 0] [mv -8 12 0]] $u1 $merge_in]
+
+# Predictor 1 at (5, 5) rounds to (4, 4) at precision 2 and to the origin at
+# precision 3: (1, -1) stays codable at precision 2 through it, (-7, 6) at
+# precision 3 is not.
+add_case skip_rule uncodable_coarse_only pred {0 0 5 5} cands [list $u2 $u3]
+
 # ============================================================================
 # Hand-worked figures that the computation must reproduce
 # ============================================================================
@@ -786,6 +827,23 @@ check "sixteen batches"    [dict get [expected [case_named sixteen] 8] batches] 
 check "duplicates evaluations" [dict get [expected [case_named duplicates] 8] evaluations] 3
 check "tie winner"         [expr {([dict get [expected [case_named tie_amvp_first] 8] decision] >> 36) & 15}] 0
 check "probe SATD"         [satd 6 [probe_seed 7 18 16 0] 18 16 0] 0
+
+# Uncodable candidates are excluded: no skip but the one outside the window.
+check "round(1, 2)"  [amvr_round 1 2]  0
+check "round(-1, 2)" [amvr_round -1 2] 0
+check "round(-7, 4)" [amvr_round -7 4] 0
+check "round(6, 4)"  [amvr_round 6 4]  0
+foreach c $cases {
+    if {[dict get $c group] ne "skip_rule"} {
+        continue
+    }
+    set name [dict get $c name]
+    set r [expected $c 8]
+    set want [expr {$name eq "uncodable_beside_range"}]
+    check "$name skipped" [dict get $r skipped] $want
+    check "$name skipped bit" [expr {([dict get $r decision] >> 45) & 1}] $want
+    check "$name none" [expr {([dict get $r decision] >> 44) & 1}] [expr {$name eq "uncodable_only"}]
+}
 
 # Each probe and each late duplicate must win with cost 2.
 foreach c $cases {
