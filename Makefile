@@ -579,7 +579,8 @@ check-cells-bad: check-cells tests/cases/cell_faults.tcl
 	if CELL_DB=$(CELL_DB) FAULTS=tests/cases/cell_faults.tcl $(PNR_COMMAND) \
 	    scripts/check_cells.tcl > $(CHECK_DIR)/check_cells_bad.log 2>&1; then \
 	    echo "check-cells-bad: the check passed a spoiled cell mix"; exit 1; fi
-	grep '^FAIL  hold' $(CHECK_DIR)/check_cells_bad.log
+	grep '^FAIL  hold ' $(CHECK_DIR)/check_cells_bad.log
+	grep '^FAIL  hold_area ' $(CHECK_DIR)/check_cells_bad.log
 	grep -E '^Hold cells by master: .*HB4xp67_ASAP7_75t_L [1-9]' $(CHECK_DIR)/check_cells_bad.log
 	grep -E '^Hold cells by master: .*BUFx2_ASAP7_75t_L 200( |$$)' $(CHECK_DIR)/check_cells_bad.log
 	grep '^FAIL  slvt' $(CHECK_DIR)/check_cells_bad.log

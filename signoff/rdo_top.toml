@@ -11,6 +11,20 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Release 1.4 goals
+# -----------------------------------------------------------------------------
+
+# Held from release 1.3 (run r12): workload power no higher, and the setup
+# slack of the functional mode at SS that release 1.2 had before the ECO.
+[[goal]]
+figure = "power_mw"
+max    = 80.42
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.030
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
