@@ -18,13 +18,20 @@ The behaviour at the ports is defined in the interface datasheet, and the
 implementation in the implementation datasheet. These notes give what the SoC
 must provide and what it can rely on.
 
-Release 1.3 hands over the views of the ECO layout (``build/eco/flow/views``
-from ``make signoff``). Its ports, pins, outline, clock tree and placement
-equal release 1.2's, as the frozen check of its sign-off confirms; only
-``skipped`` and ``SKIP_COUNT`` behave otherwise (interface datasheet,
-section 3.2), and the worst internal setup at SS fell from +41.9 to
-+24.0 ps. The port timing of the views is unchanged. Figures below that
-name run r11 hold for release 1.3 unless stated.
+The block is built as one layout, and ``make views`` writes the hand-off
+views from its final database (section 2). Release 1.3 (commit 1443282, run
+r12) was a functional ECO on the release 1.2 layout, and its views were
+written from the ECO layout. Its ports, pins, outline and clock tree equal
+release 1.2's, and no cell of release 1.2 moved, as the frozen check of its
+sign-off confirms. The ECO added one gate (``eco_1``, an SLVT AND2) with two
+fill cells beside it, removed one fill cell, changed 15 cells from LVT to
+SLVT in place, routed three nets again and moved the wires of a fourth
+(``runs/r12_release.rst``, sections 2 and 9). Only ``skipped`` and
+``SKIP_COUNT`` behave otherwise (interface datasheet, section 3.2). The
+worst internal setup at SS fell from +41.9 to +24.0 ps, and the port timing
+of the views is unchanged. Figures below that name run r11 hold for release
+1.3 unless stated. The change is now in the RTL, and the figures of the next
+layout will replace them.
 
 1. Instances
 ============
@@ -375,7 +382,11 @@ shared between the two levels. The block is designed for at most 2% from its
 feed points, and the SoC keeps its share within the other 1%. The closing
 sign-off run r11 gave 1.89% on VDD and 1.67% on VSS of the 0.7 V supply at
 TT, with 80.4 mW on the workload, of which the SRAMs take 60.0 mW
-(estimates, since the SRAM views are typical only).
+(estimates, since the SRAM views are typical only). Sign-off judges the
+drop at TT, the corner of its power check, and the block's 2% share
+(14 mV) is judged the same way. The VDD drop of 13.3 mV lies 0.7 mV inside
+it. The same 13.3 mV would be 2.1% of the 0.63 V supply at SS, but no drop
+was computed at SS.
 
 The figure depends on the feed. With every other column of sites left out
 (``make ir-coarse-feed``, 16 feed points a net), run r07 read 3.23% on VDD
@@ -433,11 +444,13 @@ report holds the same lines::
 
 The port registers lie within 10.4 ps of these means (run r11, limit
 50 ps). The worst hold slack inside the block at FF is +7.4 ps, at a scan
-input, and every SRAM input holds at least +12.4 ps at FF on sign-off's
-parasitics (run r11, an estimate, checked at +10 ps by the project). Flat timing of the SoC with the block's netlist
-can read inner hold paths a few ps worse than the block alone, so the SoC's
-flat timing must include them. Each input is timed with a BUFx4 driver and each output with a load
-of 5 fF.
+input. The worst SRAM input hold at FF is +11.9 ps in sign-off's own timing
+(bank 17, ``wd_in[23]``) and +12.4 ps in the project's check on sign-off's
+netlist and parasitics (bank 8, ``wd_in[19]``), in runs r11 and r12 alike.
+Both are estimates, and the project's check requires +10 ps. Flat timing of
+the SoC with the block's netlist can read inner hold paths a few ps worse
+than the block alone, so the SoC's flat timing must include them. Each input
+is timed with a BUFx4 driver and each output with a load of 5 fF.
 
 Hold at the west inputs and the spread of the port registers' clock arrivals
 around their mean are checked on the block after its clock tree, in the
@@ -461,7 +474,9 @@ cover only part of it.
   52,153 compare points rest on 20,000 random cycles, in which 64 random
   runs found no difference. The final netlist is proved equal to the
   synthesized one with ``scan_en`` at 0, so the gap lies in the step from
-  the RTL to the synthesized netlist alone (run r11, commit 1d4063a).
+  the RTL to the synthesized netlist alone (run r11, commit 1d4063a). On
+  the ECO layout of run r12 the same check proved 14,100 registers against
+  the changed RTL, with 2,756 compare points on random cycles.
 * Sign-off holds the scan flops' ``SE`` pins at 1 in shift mode, so the
   paths from ``scan_en`` to the scan flops, hold to chain 8 on
   ``apb_clk`` among them, are timed by the project's own check alone

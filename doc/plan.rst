@@ -836,6 +836,14 @@ only in ``eco/release_1_3.patch``. This section is the plan of that ECO. Its
 figures come from a trial of the two scripts below on the final database of
 run r11 (commit 1d4063a), before the first ECO run of a build.
 
+After release 1.3 the change was folded into the RTL, model, testbench and
+directed cases, and the patch, scripts and sign-off configuration of the
+ECO (``eco/release_1_3.patch``, ``scripts/eco_patch.py``,
+``flow/eco_function.tcl`` and ``signoff/rdo_top_eco.toml``) were removed.
+They remain at commit 1443282, from which release 1.3 is rebuilt. The
+section is kept as the plan of release 1.3. The figures of its run, with a
+note on the hold figure of section 11.3, are in ``runs/r12_release.rst``.
+
 11.1 Logic
 ----------
 

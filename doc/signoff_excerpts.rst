@@ -186,13 +186,16 @@ The placement picture and density map of commit e1c9123 are
 ``doc/images/rdo_top_placed.png`` and ``doc/images/rdo_top_density.png``,
 drawn by ``make picture PICTURE_STAGE=3_place PICTURE_WIDTH=600``.
 
-6. Release 1.3 ECO
+7. Release 1.3 ECO
 ==================
 
-Copied from run r12, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 1443282, which signed off the release 1.2 base and then
-the ECO layout (``signoff/rdo_top_eco.toml``,
-``build/signoff/rdo_top_eco/report.json``). The verdicts::
+This section is kept as the record of release 1.3. It is copied from run
+r12, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+1443282, which signed off the release 1.2 base and then the ECO layout
+(``signoff/rdo_top_eco.toml``, ``build/signoff/rdo_top_eco/report.json``).
+That configuration and the ECO targets of the Makefile exist only at
+commit 1443282 and were removed once the change was folded into the RTL.
+The verdicts::
 
     SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rdo_top_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -218,4 +221,4 @@ The only slack that the ECO moved, and the path that now sets it::
     setup/func/SS | 0.023977 ns (at least 0), u_cand_ingest.port_data[33]$_DFFE_PP_/QN to u_cand_ingest.rec_skip$_SDFF_PP0_/D
 
 The other slacks, the clock figures, IR drop and power equal those of
-sections 1 to 4; the run is recorded in ``runs/r12_release.rst``.
+sections 1 to 4. The run is recorded in ``runs/r12_release.rst``.

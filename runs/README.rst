@@ -75,12 +75,36 @@ not kept, the record's own table is the source.
   ``rdo_top_eco,setup_slack_ns,0.023977``,
   ``rdo_top_eco,hold_slack_ns,0.007355`` and
   ``rdo_top_eco,cell_area_um2,12606.7``, and ``"drc_violations": 0`` in its
-  report; the base's rows kept r11's values. The ECO stage routed three
-  nets on the routed base (``Routing 0 violations``); it runs no global
-  route from scratch, so the overflow column repeats the base's.
+  report. The base's rows kept r11's values. The ECO stage routed three
+  nets on the routed base (``Routing 0 violations``) and ran no global
+  route from scratch, so the overflow column repeats the base's. The ECO
+  configuration ``signoff/rdo_top_eco.toml`` was removed after release 1.3,
+  and its rows stay in ``runs/signoff.csv`` as run r12 wrote them, read by
+  no configuration of later commits.
 * Overflow of r04 and r06 to r11: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
+
+The releases, their commits and the runs that signed them off are listed
+below.
+
+=======  =======  ===========  =================================================
+Release  Commit   Runs         Note
+=======  =======  ===========  =================================================
+1.0      1f81167  r08, r09     Run r08's ``make signoff`` ended with exit
+                               status 2 in the check of the stand-alone shift
+                               constraints, mended afterwards in commit
+                               462d34e.
+1.1      998909e  r10          ``make signoff`` with exit status 0 and its
+                               release run.
+1.2      1d4063a  r11          ``make signoff`` with exit status 0, the bad
+                               inputs included, and its release run.
+1.3      1443282  r12          Functional ECO on the release 1.2 layout, with
+                               the sign-off of base and ECO and the release
+                               runs of both. The change was folded into the
+                               RTL afterwards, and release 1.3 is rebuilt from
+                               its own commit.
+=======  =======  ===========  =================================================
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
 time, run r02 placed that netlist. Run r03 used the scripts of commit
@@ -119,3 +143,6 @@ The records are:
   derived again, the schedule on global routes and its trim in the ECO
   stage, the SRAM input hold check and the checks that can no longer pass
   silently; ``signoff.csv`` holds its recorded figures.
+* ``r12_release.rst``: the release 1.3 runs, the base rebuilt exactly and
+  the functional ECO on it with its sign-off, directed cases and mutants,
+  the open findings of the flow, and corrections.

@@ -204,85 +204,15 @@ Sign-off's own mutants of the ECO configuration: 27 of 30 caught (90%) and
 netlist and parasitics of ``build/signoff/rdo_top``. Its report equals that
 of run r11 line for line, apart from the path of the database, so the
 figures of ``runs/r11_release.rst``, section 11, and ``doc/plan.rst``,
-section 6, stand for this run too. The report's summary lines::
+section 6, stand for this run too. The hold cell classes, the window for
++10 ps and the summary lines are quoted there and not repeated here. The
+window line (``17 of 20 SRAMs in the window``) is on sign-off's parasitics,
+where banks 8, 13 and 18 lie under the 21 ps lead. The flow's final
+extraction, which the window check of the stages and ``make
+check-sram-window`` judge, puts all 20 inside.
 
-    Class            Cells   Area um2     Share
-    SRAM input        1033       77.1     14.9%
-    scan input        3749      235.4     45.5%
-    functional D      2696      196.8     38.1%
-    output port          0        0.0      0.0%
-    other                0        0.0      0.0%
-    mixed              125        7.6      1.5%
-    total             7603      517.0    100.0%
-    
-      mixed  functional D + scan input                       125 cells
-    
-    Hold cells: 7603, 517.0 of 12606.6 um2 of cells, 4.10% (cell rule on 6_final.odb)
-    17 of 20 SRAMs in the window, worst input hold 12.4 ps at FF
-    14 of 20 SRAMs have no lead in the window for +10 ps without hold cells; 919 hold cells (70.5 um2) reach their inputs
-    Write 571.6 to 642.2 ps, read 431.9 to 708.5 ps over the 20 SRAMs
-
-The window line is on sign-off's parasitics, where banks 8, 13 and 18 lie
-under the 21 ps lead; the flow's final extraction, which the window check
-of the stages and ``make check-sram-window`` judge, puts all 20 inside.
-The whole report from the per-SRAM tables on is quoted in section 8.
-
-7. Project checks, views and release runs
-=========================================
-
-On the ECO layout, with the ECO's sign-off run as ``SIGNOFF_RUN``, every
-project check passed (``checks: all project checks passed``). Their main
-lines::
-
-    Annotation: 87059 of 87059 nets with two or more pins annotated, 291 drivers without a load left out
-    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
-    sram hold: PASS at ff
-    20 of 20 SRAMs in the window: lead at least 21.0 ps at FF over the earliest port register, at most 70.0 ps ahead of the latest flop at SS
-    sram window: PASS
-    ss hold     154 endpoints  worst slack     97.5 ps  earliest arrival  238.0 ps  failing 0  (chain 8 on apb_clk, 200 ps after its edge)
-    ff hold     154 endpoints  worst slack    138.6 ps  earliest arrival  221.9 ps  failing 0  (chain 8 on apb_clk, 200 ps after its edge)
-    Counts: 16856 flop clock pins and 16876 clock pins in all in sign-off's clock check, func mode
-    ss     func   clk      all     16722    254.8    317.4    62.5  PASS
-    PASS  hold         7603 cells, 517.0 of 12606.7 um2 of cells, 4.10%           under 10%
-    PASS  slvt         3670 of 78886 cells, 4.65% (2.91% of area)                 at most 35%
-    scan shift: PASS, 9 chains, 128 bits each after exactly the chain length
-    reset X: PASS, 7 control outputs known from 50 ns to 2050 ns
-    lane clock: PASS, 12 runs with the lane clock check
-
-The six hand-off views of the ECO layout passed their checks
-(``check-views: every view passed its check``), and every bad input failed
-as it must (``check-bad: every check failed on its bad input, as it must``,
-``views-bad: every view check failed on its bad input, as it must``),
-among them the four new ones of this release: an SRAM input at +5.9 ps,
-parasitics without every 100th net, a sign-off report with four more flop
-clock pins, and a late ``apb_clk`` root for the chain 8 hold.
-
-The release runs followed on the same checkout and build, with the renewed
-``runs/signoff.csv``::
-
-    signoff run signoff/rdo_top_eco.toml -j 4 --release --out build/signoff_release_eco
-    SIGNOFF PASS rdo_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    real    36m24.731s
-
-and then the base::
-
-    signoff run signoff/rdo_top.toml -j 4 --release --out build/signoff_release
-    SIGNOFF PASS rdo_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    real    38m3.281s
-
-CI (``.ci/run`` on a clean clone of commit db7d18a, whose code is that of
-commit 1443282, with an empty home folder) passed; the last lines of its
-log were::
-
-    eco mutants: PASS, 6 of 6 killed
-    ci: all checks passed
-    run: make ci took 639 s
-
-8. Measurement report
-=====================
-
-The report of ``scripts/measure_release.tcl`` on this run's base, from its
-SRAM sections to its last line::
+The per-SRAM tables of the report's sections 2, 3 and 5, which r11's record
+does not quote, were::
 
     Path is the delay from the port register's clock pin to the SRAM input
     (clock to output, cells and wire), least over the inputs. Arrival is the
@@ -352,38 +282,7 @@ SRAM sections to its last line::
 
     17 of 20 SRAMs in the window, worst input hold 12.4 ps at FF
 
-    4. SRAM clock window for +10.0 ps of input hold without hold cells
-    ------------------------------------------------------------------
-    Bare is the least input hold slack at FF with the hold cells' delay taken
-    out. Lead +10 is the lead at FF that gives +10.0 ps with bare paths. Ahead is
-    the SRAM pin ahead of the latest flop (318.0 ps) at SS, and Ratio its
-    insertion delay at SS over FF. Lead max is the lead at FF at which the pin
-    would lie 70.0 ps ahead at SS. The window of the settings takes a lead of at
-    least 21.0 ps at FF. Times in ps.
-
-    SRAM           Lead e    Bare Lead +10   Ahead  Ratio Lead max  Window for +10   Hold cells
-    original RAM     23.9   -22.9     56.9    57.3   1.72     31.3  empty                99
-    bank[0]          24.6   -12.4     47.0    56.9   1.71     32.3  empty                74
-    bank[1]          24.3    -4.5     38.8    52.9   1.71     34.3  empty                99
-    bank[2]          28.1    -8.2     46.3    53.4   1.73     37.7  empty                74
-    bank[3]          32.4    -3.3     45.7    56.2   1.74     40.4  empty                73
-    bank[4]          21.5    -1.4     32.8    49.1   1.77     33.3  32.8 to 33.3         27
-    bank[5]          24.2    -4.3     38.5    60.8   1.72     29.5  empty                41
-    bank[6]          23.6     2.7     30.9    54.9   1.73     32.4  30.9 to 32.4         54
-    bank[7]          23.8   -10.8     44.6    59.0   1.73     30.2  empty                20
-    bank[8]          18.6    12.4     16.3    45.3   1.76     32.7  21.0 to 32.7          0
-    bank[9]          22.0    21.0     11.0    54.0   1.74     31.2  21.0 to 31.2          0
-    bank[10]         24.5   -15.7     50.2    57.7   1.73     31.6  empty                25
-    bank[11]         25.7   -18.1     53.8    57.0   1.71     33.3  empty               119
-    bank[12]         23.8   -21.6     55.4    52.3   1.71     34.1  empty                85
-    bank[13]         20.9   -15.3     46.2    51.7   1.69     31.8  empty                68
-    bank[14]         23.0    -2.0     35.0    54.9   1.69     31.9  empty                48
-    bank[15]         21.8    -1.2     33.0    50.8   1.73     32.8  empty                42
-    bank[16]         23.6    -4.3     37.9    52.2   1.72     34.0  empty                52
-    bank[17]         24.2    12.5     21.7    55.8   1.69     32.6  21.7 to 32.6          1
-    bank[18]         20.1     2.5     27.6    43.7   1.73     35.3  27.6 to 35.3         32
-
-    14 of 20 SRAMs have no lead in the window for +10 ps without hold cells; 919 hold cells (70.5 um2) reach their inputs
+    ...
 
     5. SRAM write and read path setup at SS, func mode
     --------------------------------------------------
@@ -415,4 +314,230 @@ SRAM sections to its last line::
 
     Write 571.6 to 642.2 ps, read 431.9 to 708.5 ps over the 20 SRAMs
 
-    measure: done
+7. Project checks, views and release runs
+=========================================
+
+On the ECO layout, with the ECO's sign-off run as ``SIGNOFF_RUN``, every
+project check passed (``checks: all project checks passed``). Their main
+lines::
+
+    Annotation: 87059 of 87059 nets with two or more pins annotated, 291 drivers without a load left out
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
+    sram hold: PASS at ff
+    20 of 20 SRAMs in the window: lead at least 21.0 ps at FF over the earliest port register, at most 70.0 ps ahead of the latest flop at SS
+    sram window: PASS
+    ss hold     154 endpoints  worst slack     97.5 ps  earliest arrival  238.0 ps  failing 0  (chain 8 on apb_clk, 200 ps after its edge)
+    ff hold     154 endpoints  worst slack    138.6 ps  earliest arrival  221.9 ps  failing 0  (chain 8 on apb_clk, 200 ps after its edge)
+    Counts: 16856 flop clock pins and 16876 clock pins in all in sign-off's clock check, func mode
+    ss     func   clk      all     16722    254.8    317.4    62.5  PASS
+    PASS  hold         7603 cells, 517.0 of 12606.7 um2 of cells, 4.10%           under 10%
+    PASS  slvt         3670 of 78886 cells, 4.65% (2.91% of area)                 at most 35%
+    scan shift: PASS, 9 chains, 128 bits each after exactly the chain length
+    reset X: PASS, 7 control outputs known from 50 ns to 2050 ns
+    lane clock: PASS, 12 runs with the lane clock check
+
+The six hand-off views of the ECO layout passed their checks
+(``check-views: every view passed its check``), and every bad input failed
+as it must (``check-bad: every check failed on its bad input, as it must``,
+``views-bad: every view check failed on its bad input, as it must``),
+among them the four new ones of this release: an SRAM input at +5.9 ps,
+parasitics without every 100th net, a sign-off report with four more flop
+clock pins, and a late ``apb_clk`` root for the chain 8 hold.
+
+The release runs followed on the same checkout and build, with the renewed
+``runs/signoff.csv``::
+
+    signoff run signoff/rdo_top_eco.toml -j 4 --release --out build/signoff_release_eco
+    SIGNOFF PASS rdo_top_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    real    36m24.731s
+
+and then the base::
+
+    signoff run signoff/rdo_top.toml -j 4 --release --out build/signoff_release
+    SIGNOFF PASS rdo_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    real    38m3.281s
+
+CI (``.ci/run`` on a clean clone of commit db7d18a, whose code is that of
+commit 1443282, with an empty home folder) passed; the last lines of its
+log were::
+
+    eco mutants: PASS, 6 of 6 killed
+    ci: all checks passed
+    run: make ci took 639 s
+
+8. Findings left open
+=====================
+
+Two limits of the ECO itself end with the ECO build. The patch search
+matched nets by random simulation and took a match only when the SAT solver
+proved it. Of the 18,474 endpoints it proved only the 5,147 that the new
+synthesis built otherwise than the base synthesis, and took the rest as
+unchanged because their cones were built alike. Sign-off's equivalence check
+proved the whole ECO netlist against the new synthesis (section 2). The
+setup margin lost at ``rec_skip`` (section 3) returns only with a layout
+synthesized from the changed RTL.
+
+The findings below lie in the flow, which this run rebuilt unchanged from
+release 1.2, and the line numbers are those of run r11's logs. Each changes
+the layout when mended, so they wait for a release that rebuilds the base.
+
+* The flow tells the SRAMs from the flops by the timer's ``is_macro``,
+  which is false for the two SRAM views. ``latest_flop_arrival`` in the
+  settings and ``latest_flop_ss`` in the clock-tree stage, and through them
+  ``report_sram_inputs`` and the ECO stage's SRAM trim, therefore count the
+  SRAM clock pins as flops, and ``scene_reference`` and the hand-off
+  constraints may take an SRAM as a port reference register. While every
+  SRAM is clocked ahead of the flops this changes no figure. An SRAM
+  clocked late would make every other SRAM look ahead.
+  ``scripts/check_sram_window.tcl`` tells them apart from the database
+  instead.
+* The ECO stage's SRAM clock trim times each pair of buffer sizes on the
+  routed layout's extraction, before the buffers are legalized and their
+  nets routed again, so the leads that it prints are predictions. In run
+  r11 the final leads at FF of the eight trimmed SRAMs came out between
+  2.7 ps under and 0.7 ps over them, and 2.0 to 2.7 ps under at banks 7, 13
+  and 15, which end 1.9, 1.3 and 1.7 ps inside the 21 ps bound (bank 13,
+  ``lead  20.2 ps at FF ... give  25.0 and  58.4 ps`` in ``eco.log`` line
+  151, against 22.3 ps in ``reports/6_final_srams.txt`` line 7).
+* The trim also hides the clock-tree stage's own misses. That stage left
+  six SRAMs of the routed layout outside the window (``eco.log`` line 150).
+  Five of them lay inside on its global routes, with leads at FF up to
+  9.7 ps higher there (bank 7), and the final report shows 20 of 20 inside.
+* ``sram_window_misses`` in the settings lets the clock-tree stage pass
+  banks 1 and 11 outside the window with no bound on how far outside. The
+  stage marks them ``outside, listed`` and goes on at any lead. In run r11
+  bank 1 lay 4.1 ps under the FF bound (16.9 ps) and bank 11 1.1 ps over
+  the SS bound (71.1 ps ahead), ``cts.log`` lines 12099 and 12091.
+* The clock-tree stage chooses the taps on global routes, but then returns
+  to placement estimates for its clock figures, the skew check, hold repair
+  and the choice of SRAMs that get the SRAM margin. Its own comment puts
+  those estimates up to 10 ps off the routed layout. In run r11 bank 8 held
+  32.7 ps at FF before repair there and 17.1 ps at the routing stage
+  (``cts.log`` line 12184, ``route.log`` line 211).
+* ``latest_flop_arrival`` and ``latest_flop_ss`` start from 0.0 ps and do
+  not stop on an empty register list. With no flop of ``clk`` found, every
+  SRAM pin arrives after that 0.0 ps, none counts as ahead, and the bound
+  of 70 ps ahead at SS passes.
+
+Two project checks are weaker than their targets suggest.
+
+* ``check-sram-hold-near-bad`` sizes bank 8's clock driver down from
+  BUFx6f to BUFx5 to put one SRAM input between 0 and +10 ps. On another
+  layout its figure may fall outside that range, and the target's line
+  pattern then fails it.
+* The count check of the clock report catches only a sign-off report of a
+  layout with another number of sinks. Run r10's report has the same
+  counts as r11's.
+
+9. Corrections
+==============
+
+The notes below correct this record after the release. Section 6 now
+points to run r11's record for the parts of the measurement report that
+r11 quotes, and keeps the per-SRAM tables that a former section 8 quoted
+with the rest. Section 8 holds the open findings that the README of release
+1.3 listed. The rest of sections 1 to 7 is left as it was written.
+
+**2026-12-26, cells resized (section 2).** The table of section 2 gives 15
+resized cells for the frozen check but quotes no line. The figure is
+sign-off's ``cells_resized``, which the frozen check records and no goal
+bounds. ``build/signoff/rdo_top_eco/report.json`` gives it in line 29, and
+the release run's report in the same line::
+
+    "cells_resized": 15,
+
+The ECO stage's 16 swaps include the new gate, which the frozen check
+counts as added and not as resized (``build/eco/flow/eco_route.log``,
+line 279)::
+
+    ECO swap         eco_1 AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL, stage 41.1 ps, slack was -1.9 ps
+
+**2026-12-26, the fourth rerouted net (section 2).** No report line or log
+of the run names ``net4514``. The run gives the count alone, as the figure
+``nets_rerouted`` and the goal item ``4 (at most 6)``, and the comparison of
+the NETS sections that section 2 describes left no output. The comparison
+was made again for this correction, entry by entry by name, on the NETS and
+COMPONENTS sections of the base's final DEF (``build/flow/6_final.def``,
+sha256 75d08e5b1d0e, the start DEF of the frozen check) and the ECO's
+(``build/eco/flow/6_final.def``, sha256 17bf6da7f07a, which sign-off read).
+Besides the new net ``eco_net1``, the entries of ``net4514``,
+``u_cand_ingest._1293_`` and ``u_cand_ingest._1639_`` differ and no others.
+The components differ in three added cells (``eco_1``, ``eco_1_fill_0`` and
+``eco_1_fill_1``), one removed fill cell (``FILLER_166_112``, a DECAPx10)
+and 15 cells whose master changed from LVT to SLVT, and no cell moved. The
+statement of section 2 holds, but it rests on this later comparison and not
+on the run.
+
+**2026-12-26, work without a record (section 1).** Section 1 says that a
+clean ``make signoff`` of commit cea6456 had given the same final DEF
+earlier in the session. No record of that run gives its commit or the
+sha256 of its DEF. A log of a whole ``make signoff`` in another checkout,
+``/var/cache/so12_run.log``, ends with ``SIGNOFF PASS rdo_top: 28 passed``
+(line 111) after ``real 68m37.479s`` (line 552), but it names neither. The
+same holds for the fan-out search made ``by hand in a separate session``
+in ``runs/r11_release.rst``, section 11.1. No log, script or output of it
+was kept, so its agreement with the report's classes of all 7,603 hold
+cells rests on that sentence alone.
+
+**2026-12-26, layout of the measurements (section 6).** The README of
+release 1.3 said that every figure of its targets table came from the ECO
+configuration. ``make measure`` ran on the release 1.2 base of this run, not
+on the ECO layout. Its report
+(``/var/cache/so13_measure/measure_release.txt``, lines 4 to 7) opens with::
+
+    netlist                build/signoff/rdo_top/layout/final.v (sha256 aa244524aca0)
+    parasitics, SS run     build/signoff/rdo_top/parasitics/SS.spef (sha256 fde0bd3f12b5)
+    parasitics, FF run     build/signoff/rdo_top/parasitics/FF.spef (sha256 fde0bd3f12b5)
+    hold cell marks        build/flow/6_final.odb (sha256 41f01b4dac20)
+
+The hold cell classes, the SRAM port paths, leads and input hold per SRAM,
+the window for +10 ps and the SRAM write and read setup of section 6 are
+therefore figures of the release 1.2 layout. The ECO layout was not
+measured. The netlist and hold cell marks carry the sums of run r11's
+report, and the parasitics another sum than r11's (their header holds the
+time of extraction). The report therefore differs from r11's in these
+paths and in that sum, not in the path of the database alone. The tables
+that r11's record quotes in sections 11.1 and 11.3 match this report line
+for line.
+
+The README's targets table took no figure from this report. Its hold cell
+and SLVT shares, clock figures, SRAM input hold and the scan and reset
+simulations came from the project checks on the ECO layout (section 7),
+and the rest from sign-off of the ECO layout. The cell check of the ECO
+layout counts the same 7,603 hold cells as the report
+(``build/eco/checks/check_cells.log``, line 7)::
+
+    PASS  hold         7603 cells, 517.0 of 12606.7 um2 of cells, 4.10%           under 10%
+
+**2026-12-26, hold at rec_skip (section 3).** ``doc/plan.rst``, section
+11.3, gives the hold at ``rec_skip`` as +99.3 to +154.5 ps at SS, and
+section 3 of this record gives 148.3 ps after the change. The ECO stage
+prints the endpoint twice, before the change (``eco_route.log``, line 148)
+and after the swaps (``eco_repair.log``, line 165), shortened::
+
+    Changed path     before  u_cand_ingest.rec_skip$_SDFF_PP0_/D  func_ss  setup  72.6 ps (arrival 1161.9, ...)  hold  99.3 ps (arrival 375.0, ...)
+    Changed path     after   u_cand_ingest.rec_skip$_SDFF_PP0_/D  func_ss  setup  15.6 ps (arrival 1215.4, ...)  hold 148.3 ps (arrival 422.7, ...)
+
+No kept log gives 154.5 ps, and the plan's trial on run r11's database left
+none. The swaps make the path faster and would lower its hold, so 154.5 ps
+may be the hold of the routed gate before the swaps, but that is not
+settled. The figure of the final ECO database is 148.3 ps.
+
+**2026-12-26, worst SRAM input hold (section 7).** The README of release 1.3
+gave only the project check's +12.4 ps at bank 8. Sign-off's own timing of
+the ECO layout puts the worst SRAM input hold at FF 0.5 ps lower, at bank
+17, in both modes (``build/signoff/rdo_top_eco/timing/func/FF/sta.tsv``,
+line 41137, tabs shown as spaces)::
+
+    slack  min  hold  0  0.011857  u_plane_write.g_bank[17].u_bank.u_ram/wd_in[23]  u_plane_write.g_bank[17].port_wd[23]$_DFF_P_/QN
+
+The project's check on sign-off's netlist and FF parasitics gives that
+input +12.5 ps and bank 8 +12.4 ps (``build/eco/checks/sram_hold.log``,
+lines 84 and 93)::
+
+    u_plane_write.g_bank[8].u_bank.u_ram     fakeram_256x64        12.4      12.4  wd_in[19]
+    u_plane_write.g_bank[17].u_bank.u_ram    fakeram_256x64        12.5      12.5  wd_in[23]
+
+Both lie above the project's +10 ps, and both rest on the typical-only SRAM
+view. Sign-off's timing of this run's base gives the same line, and run r11
+gave the same two figures (``runs/r11_release.rst``, section 11.2).
