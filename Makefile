@@ -173,7 +173,7 @@ FINAL_INPUTS  = CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb
 signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks check-sram-hold views check-views check-bad views-bad \
+	$(MAKE) --no-print-directory -k checks check-sram-hold measure views check-views check-bad views-bad \
 	    $(FINAL_INPUTS) || status=1; \
 	exit $$status
 
@@ -406,7 +406,8 @@ RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 .PHONY: checks check-clock check-cells check-scan check-reset-x
 .PHONY: check-lane-clock check-lane-clock-bad check-scan-enable check-scan-enable-bad
 .PHONY: check-sram-hold check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad
-.PHONY: check-sram-window check-sram-window-bad
+.PHONY: check-sram-window check-sram-window-bad check-sram-window-ahead-bad check-sram-window-no-flop-bad
+.PHONY: check-sram-window-spef-bad
 .PHONY: check-bad check-clock-bad check-clock-counts-bad check-cells-bad check-scan-bad check-reset-x-bad
 
 checks: check-clock check-cells check-scan check-reset-x check-scan-enable check-sram-window
@@ -477,44 +478,87 @@ check-sram-hold: scripts/check_sram_hold.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	grep -q '^sram hold: PASS at ff' $(CHECK_DIR)/sram_hold.log && [ $$status -eq 0 ] \
 	    || { echo "sram hold: FAIL, see $(CHECK_DIR)/sram_hold.log"; exit 1; }
 
-# Every SRAM clock pin must lie in the window of the clock schedule on the
-# final layout with the flow's own extraction: a lead of at least
-# sram_lead_ff_min at FF over its earliest port register, and at SS at most
-# sram_skew_ss_max ahead of the latest flop of clk. SRAM_WINDOW_DB and
-# SRAM_WINDOW_SPEF name another final layout.
-SRAM_WINDOW_DB   ?= $(FLOW_DIR)/6_final.odb
-SRAM_WINDOW_SPEF ?= $(basename $(SRAM_WINDOW_DB)).spef
-SRAM_WINDOW_ENV   = SRAM_WINDOW_DB=$(SRAM_WINDOW_DB) SRAM_WINDOW_SPEF=$(SRAM_WINDOW_SPEF)
+# Every SRAM clock pin must lie in the window of the clock schedule, on
+# sign-off's netlist and parasitics: a lead of at least sram_lead_ff_min at
+# FF over its earliest port register, and at SS at most sram_skew_ss_max
+# ahead of the latest flop of clk. Both corners are timed in one run.
+SRAM_WINDOW_NETLIST ?= $(SIGNOFF_RUN)/layout/final.v
+SRAM_WINDOW_SPEF_SS ?= $(SIGNOFF_RUN)/parasitics/SS.spef
+SRAM_WINDOW_SPEF_FF ?= $(SIGNOFF_RUN)/parasitics/FF.spef
+SRAM_WINDOW_ENV      = SRAM_WINDOW_NETLIST=$(SRAM_WINDOW_NETLIST) SRAM_WINDOW_SPEF_SS=$(SRAM_WINDOW_SPEF_SS) \
+                       SRAM_WINDOW_SPEF_FF=$(SRAM_WINDOW_SPEF_FF)
 
-check-sram-window: $(SRAM_WINDOW_DB) $(SRAM_WINDOW_SPEF) scripts/check_sram_window.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+# $(1) faults script or nothing, $(2) log
+sram_window_command = $(SRAM_WINDOW_ENV) $(if $(1),FAULTS=$(1)) $(PNR_COMMAND) scripts/check_sram_window.tcl > $(2) 2>&1
+
+check-sram-window: scripts/check_sram_window.tcl flow/settings.tcl $(SDC_FUNC)
+	@test -n "$(SIGNOFF_RUN)" || { echo "sram window: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
 	mkdir -p $(CHECK_DIR)
-	$(SRAM_WINDOW_ENV) $(PNR_COMMAND) scripts/check_sram_window.tcl > $(CHECK_DIR)/sram_window.log 2>&1; status=$$?; \
+	$(call sram_window_command,,$(CHECK_DIR)/sram_window.log); status=$$?; \
 	sed -n '/^SRAM clock window/,$$p' $(CHECK_DIR)/sram_window.log; \
 	grep -q '^SRAM clock window' $(CHECK_DIR)/sram_window.log || tail -n 20 $(CHECK_DIR)/sram_window.log; \
 	grep -q '^sram window: PASS' $(CHECK_DIR)/sram_window.log && [ $$status -eq 0 ] \
 	    || { echo "sram window: FAIL, see $(CHECK_DIR)/sram_window.log"; exit 1; }
 
-# Hold cells by the endpoints they protect, and the SRAM port paths, clock
-# leads, hold window and setup, on sign-off's netlist and parasitics. The
-# timer mixes the delays of corners loaded in one session, so the script
-# runs at SS first and then at FF, which reads the SS figures and writes
-# the report. The hold cells are found in MEASURE_DB by the rule of the
-# cell check. SIGNOFF_RUN=DIR names the sign-off run, as for
-# check-sram-hold. Nothing in the layout is changed.
+# Hold cells by the endpoints they protect, the SRAM port paths, clock
+# leads, hold window and setup, the functional D hold cells by unit and
+# cause, and the hold cell goals of the release, on sign-off's netlist and
+# parasitics with both corners in one run. The hold cells are found in
+# MEASURE_DB by the rule of the cell check. SIGNOFF_RUN=DIR names the
+# sign-off run, as for check-sram-hold. Nothing in the layout is changed.
 MEASURE_DIR      = $(CHECK_DIR)/measure
 MEASURE_DB      ?= $(FLOW_DIR)/6_final.odb
 MEASURE_NETLIST ?= $(SIGNOFF_RUN)/layout/final.v
 MEASURE_ENV      = MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_DB=$(MEASURE_DB) \
-                   MEASURE_FIGURES=$(MEASURE_DIR)/ss_figures.txt MEASURE_REPORT=$(MEASURE_DIR)/measure_release.txt
+                   MEASURE_SPEF_SS=$(SIGNOFF_RUN)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_RUN)/parasitics/FF.spef
+
+# $(1) faults script or nothing, $(2) report
+measure_command = $(MEASURE_ENV) MEASURE_REPORT=$(2) $(if $(1),FAULTS=$(1)) $(PNR_COMMAND) scripts/measure_release.tcl \
+                  > $(basename $(2)).log 2>&1
 
 measure: scripts/measure_release.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@test -n "$(SIGNOFF_RUN)" || { echo "measure: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
-	rm -f $(MEASURE_DIR)/ss_figures.txt $(MEASURE_DIR)/measure_release.txt
-	$(call pnr_recipe,scripts/measure_release.tcl,$(MEASURE_DIR)/measure_ss.log,$(MEASURE_ENV) CORNER=ss MEASURE_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef)
-	$(call pnr_recipe,scripts/measure_release.tcl,$(MEASURE_DIR)/measure_ff.log,$(MEASURE_ENV) CORNER=ff MEASURE_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef)
-	cat $(MEASURE_DIR)/measure_release.txt
-	grep -q '^measure: done' $(MEASURE_DIR)/measure_release.txt
+	mkdir -p $(MEASURE_DIR)
+	rm -f $(MEASURE_DIR)/measure_release.txt
+	$(call measure_command,,$(MEASURE_DIR)/measure_release.txt); status=$$?; \
+	if [ -s $(MEASURE_DIR)/measure_release.txt ]; then cat $(MEASURE_DIR)/measure_release.txt; \
+	else tail -n 40 $(MEASURE_DIR)/measure_release.log; fi; \
+	grep -q '^measure: PASS' $(MEASURE_DIR)/measure_release.txt && [ $$status -eq 0 ]
 .PHONY: measure
+
+# Drivers of SRAM inputs marked as hold cells: the SRAM input class must
+# miss its goal, and no goal that the layout met before may fail besides.
+check-measure-bad: scripts/measure_release.tcl tests/cases/measure_faults.tcl
+	@test -n "$(SIGNOFF_RUN)" || { echo "check-measure-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	mkdir -p $(MEASURE_DIR)
+	$(call measure_command,,$(MEASURE_DIR)/measure_base.txt) || true
+	grep -q '^measure: \(PASS\|FAIL\)' $(MEASURE_DIR)/measure_base.txt || { echo "check-measure-bad: no verdict without a fault"; exit 1; }
+	if $(call measure_command,tests/cases/measure_faults.tcl,$(MEASURE_DIR)/measure_bad.txt); then \
+	    echo "check-measure-bad: the measurement passed extra hold cells on the SRAM inputs"; exit 1; fi
+	grep '^FAIL  goal' $(MEASURE_DIR)/measure_bad.txt
+	added=$$(comm -13 <(grep '^FAIL  goal' $(MEASURE_DIR)/measure_base.txt | sed -E 's/ [0-9.]+ (hold cells|um2),/ N \1,/' | sort) \
+	                  <(grep '^FAIL  goal' $(MEASURE_DIR)/measure_bad.txt | sed -E 's/ [0-9.]+ (hold cells|um2),/ N \1,/' | sort)); \
+	[ "$$added" = "FAIL  goal: SRAM input class N hold cells, at most 1033" ] \
+	    || { echo "check-measure-bad: expected the SRAM input class alone to newly fail"; exit 1; }
+	@echo "check-measure-bad: the measurement failed on the SRAM input class, as it must"
+.PHONY: check-measure-bad
+
+# Hold slack of the flow's own timing of the final layout against sign-off's
+# at FF, by endpoint class, from which the hold margin of the settings is
+# derived. SIGNOFF_RUN=DIR names the sign-off run. The layout is read as it
+# stands and never rebuilt here.
+HOLD_CORRELATION_DIR   = $(CHECK_DIR)/hold_correlation
+HOLD_CORRELATION_DB   ?= $(FLOW_DIR)/6_final.odb
+HOLD_CORRELATION_SPEF ?= $(basename $(HOLD_CORRELATION_DB)).spef
+
+hold-correlation: scripts/hold_correlation.tcl flow/settings.tcl
+	@test -n "$(SIGNOFF_RUN)" || { echo "hold correlation: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	rm -f $(HOLD_CORRELATION_DIR)/hold_correlation.txt
+	$(call pnr_recipe,scripts/hold_correlation.tcl,$(HOLD_CORRELATION_DIR)/hold_correlation.log,CORRELATION_DB=$(HOLD_CORRELATION_DB) \
+	    CORRELATION_SPEF=$(HOLD_CORRELATION_SPEF) SIGNOFF_RUN=$(SIGNOFF_RUN) CORRELATION_REPORT=$(HOLD_CORRELATION_DIR)/hold_correlation.txt)
+	cat $(HOLD_CORRELATION_DIR)/hold_correlation.txt
+	grep -q '^hold correlation: done' $(HOLD_CORRELATION_DIR)/hold_correlation.txt
+.PHONY: hold-correlation
 
 # The lane clock check of the bench looks inside the design, which the
 # sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
@@ -540,7 +584,8 @@ check-lane-clock: $(SIM_FILES)
 # tests/cases/, for the reason that the input was spoiled for.
 
 check-bad: check-clock-bad check-clock-counts-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad \
-        check-scan-enable-bad check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad check-sram-window-bad
+        check-scan-enable-bad check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad check-sram-window-bad \
+        check-sram-window-ahead-bad check-sram-window-no-flop-bad check-sram-window-spef-bad check-measure-bad
 	@echo "check-bad: every check failed on its bad input, as it must"
 
 check-clock-bad: check-clock tests/cases/clock_faults.tcl
@@ -652,14 +697,20 @@ check-sram-hold-bad: check-sram-hold tests/cases/sram_hold_faults.tcl
 	    || { echo "check-sram-hold-bad: other SRAMs fail too"; exit 1; }
 	@echo "check-sram-hold-bad: the check failed on the two SRAMs clocked late, as it must"
 
-# The clock driver of bank 8 sized down, so that its inputs hold by 0 to
-# 10 ps at FF: it must fail in both modes, and no other SRAM may.
+# The clock driver of the SRAM with the least input hold slowed, so that
+# its inputs hold by 0 to 10 ps at FF: it must fail in both modes, and no
+# other SRAM may. The fault script names the SRAM that it chose.
 check-sram-hold-near-bad: check-sram-hold tests/cases/sram_hold_faults_near.tcl
 	if FAULTS=tests/cases/sram_hold_faults_near.tcl $(SRAM_HOLD_ENV) $(PNR_COMMAND) scripts/check_sram_hold.tcl \
 	    > $(CHECK_DIR)/sram_hold_near_bad.log 2>&1; then \
 	    echo "check-sram-hold-near-bad: the check passed an SRAM that holds by less than 10 ps"; exit 1; fi
-	grep -E '^FAIL  u_plane_write\.g_bank\[8\]\.u_bank\.u_ram: hold [0-9]\.[0-9] ps .* in func mode' $(CHECK_DIR)/sram_hold_near_bad.log
-	grep -E '^FAIL  u_plane_write\.g_bank\[8\]\.u_bank\.u_ram: hold [0-9]\.[0-9] ps .* in shift mode' $(CHECK_DIR)/sram_hold_near_bad.log
+	grep '^sram hold fault: .* -> ' $(CHECK_DIR)/sram_hold_near_bad.log
+	sram=$$(sed -n 's/^sram hold fault: .* -> .*, clock of \(.*\), hold .*/\1/p' $(CHECK_DIR)/sram_hold_near_bad.log); \
+	test -n "$$sram" || { echo "check-sram-hold-near-bad: the fault named no SRAM"; exit 1; }; \
+	for mode in func shift; do \
+	    grep -F "FAIL  $$sram: hold " $(CHECK_DIR)/sram_hold_near_bad.log | grep -E "^FAIL  .*: hold [0-9]\.[0-9] ps .* in $$mode mode" \
+	        || { echo "check-sram-hold-near-bad: $$sram does not fail by 0 to 10 ps in $$mode mode"; exit 1; }; \
+	done
 	[ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_hold_near_bad.log) -eq 2 ] \
 	    || { echo "check-sram-hold-near-bad: other SRAMs fail too"; exit 1; }
 	@echo "check-sram-hold-near-bad: the check failed on the SRAM that holds by less than 10 ps, as it must"
@@ -675,17 +726,72 @@ check-sram-hold-spef-bad: check-sram-hold tests/cases/sram_hold_faults_spef.tcl
 	grep -E '^FAIL  annotation: [0-9]+ of [0-9]+ nets with two or more pins lack parasitics' $(CHECK_DIR)/sram_hold_spef_bad.log
 	@echo "check-sram-hold-spef-bad: the check failed on the parasitics without some nets, as it must"
 
-# The clock driver of bank 5 swapped for a delay cell: its lead at FF must
-# fail, and no other SRAM may.
-check-sram-window-bad: check-sram-window tests/cases/sram_window_faults.tcl
-	if FAULTS=tests/cases/sram_window_faults.tcl $(SRAM_WINDOW_ENV) $(PNR_COMMAND) scripts/check_sram_window.tcl \
-	    > $(CHECK_DIR)/sram_window_bad.log 2>&1; then \
+# The bad inputs of the window check are judged against a run without a
+# fault: each must add exactly its own FAIL lines, with the figures left
+# out of the comparison.
+SRAM_WINDOW_BASE = $(CHECK_DIR)/sram_window_base.log
+sram_window_added = comm -13 <(grep '^FAIL' $(SRAM_WINDOW_BASE) | sed -E 's/-?[0-9]+\.[0-9]+/N/g' | sort) \
+                             <(grep '^FAIL' $(1) | sed -E 's/-?[0-9]+\.[0-9]+/N/g' | sort)
+
+$(SRAM_WINDOW_BASE): scripts/check_sram_window.tcl FORCE
+	@test -n "$(SIGNOFF_RUN)" || { echo "sram window: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	$(call sram_window_command,,$@.new) || true
+	grep -q '^sram window: \(PASS\|FAIL\)$$' $@.new || { tail -n 20 $@.new; echo "sram window: no verdict without a fault"; exit 1; }
+	mv $@.new $@
+
+# The SRAM with the least lead inside the window, clocked through a delay
+# cell: its lead at FF must fail.
+check-sram-window-bad: $(SRAM_WINDOW_BASE) tests/cases/sram_window_faults.tcl
+	if $(call sram_window_command,tests/cases/sram_window_faults.tcl,$(CHECK_DIR)/sram_window_bad.log); then \
 	    echo "check-sram-window-bad: the check passed an SRAM clocked late"; exit 1; fi
-	grep -E '^FAIL  u_plane_write\.g_bank\[5\]\.u_bank\.u_ram: lead -?[0-9.]+ ps at FF over the earliest port register, at least [0-9.]+ ps$$' \
-	    $(CHECK_DIR)/sram_window_bad.log
-	[ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_window_bad.log) -eq 1 ] \
-	    || { echo "check-sram-window-bad: other SRAMs fail too"; exit 1; }
+	sram=$$(sed -n 's/^sram window fault: .*, clock of \(.*\), lead .*/\1/p' $(CHECK_DIR)/sram_window_bad.log); \
+	test -n "$$sram" || { echo "check-sram-window-bad: the fault named no SRAM"; exit 1; }; \
+	added=$$($(call sram_window_added,$(CHECK_DIR)/sram_window_bad.log)); echo "$$added"; \
+	[ "$$added" = "FAIL  $$sram: lead N ps at FF over the earliest port register, at least N ps" ] \
+	    || { echo "check-sram-window-bad: expected the lead of $$sram alone to fail"; exit 1; }
 	@echo "check-sram-window-bad: the check failed on the SRAM clocked late, as it must"
+
+# The latest flop clocked through a delay cell: every SRAM must lie too far
+# ahead at SS.
+check-sram-window-ahead-bad: $(SRAM_WINDOW_BASE) tests/cases/sram_window_ahead.tcl
+	if $(call sram_window_command,tests/cases/sram_window_ahead.tcl,$(CHECK_DIR)/sram_window_ahead_bad.log); then \
+	    echo "check-sram-window-ahead-bad: the check passed a late flop"; exit 1; fi
+	added=$$($(call sram_window_added,$(CHECK_DIR)/sram_window_ahead_bad.log)); echo "$$added"; \
+	count=$$(grep -c '^u_.*  \(in\|OUTSIDE\)$$' $(CHECK_DIR)/sram_window_ahead_bad.log); \
+	[ $$count -gt 0 ] && [ $$(echo "$$added" | grep -c 'ps ahead of the latest flop at SS, at most N ps$$') -eq $$count ] \
+	    && [ $$(echo "$$added" | wc -l) -eq $$count ] \
+	    || { echo "check-sram-window-ahead-bad: expected every SRAM, $$count, to fail on its place at SS alone"; exit 1; }
+	@echo "check-sram-window-ahead-bad: the check failed on every SRAM ahead of the late flop, as it must"
+
+# The clock port held at 0: the search for the latest flop must fail, and
+# nothing else be judged.
+check-sram-window-no-flop-bad: scripts/check_sram_window.tcl tests/cases/sram_window_no_flop.tcl
+	@test -n "$(SIGNOFF_RUN)" || { echo "check-sram-window-no-flop-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	if $(call sram_window_command,tests/cases/sram_window_no_flop.tcl,$(CHECK_DIR)/sram_window_no_flop_bad.log); then \
+	    echo "check-sram-window-no-flop-bad: the check passed without flops"; exit 1; fi
+	grep '^FAIL' $(CHECK_DIR)/sram_window_no_flop_bad.log
+	[ "$$(grep '^FAIL' $(CHECK_DIR)/sram_window_no_flop_bad.log)" = "FAIL  registers: no flop of clk found at SS" ] \
+	    || { echo "check-sram-window-no-flop-bad: expected the flop search alone to fail"; exit 1; }
+	@echo "check-sram-window-no-flop-bad: the check failed on the missing flops, as it must"
+
+# Sign-off's FF parasitics without every 100th net: the check must fail on
+# the annotation at FF. The copy is removed once read.
+check-sram-window-spef-bad: scripts/check_sram_window.tcl tests/cases/sram_hold_faults_spef.tcl
+	@test -n "$(SIGNOFF_RUN)" || { echo "check-sram-window-spef-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	tclsh tests/cases/sram_hold_faults_spef.tcl $(SRAM_WINDOW_SPEF_FF) $(CHECK_DIR)/sram_window_spef_bad.spef
+	if SRAM_WINDOW_NETLIST=$(SRAM_WINDOW_NETLIST) SRAM_WINDOW_SPEF_SS=$(SRAM_WINDOW_SPEF_SS) \
+	    SRAM_WINDOW_SPEF_FF=$(CHECK_DIR)/sram_window_spef_bad.spef $(PNR_COMMAND) scripts/check_sram_window.tcl \
+	    > $(CHECK_DIR)/sram_window_spef_bad.log 2>&1; then \
+	    echo "check-sram-window-spef-bad: the check passed parasitics without some nets"; exit 1; fi
+	rm -f $(CHECK_DIR)/sram_window_spef_bad.spef
+	grep '^FAIL' $(CHECK_DIR)/sram_window_spef_bad.log
+	grep -qE '^FAIL  annotation: [0-9]+ nets of .* lack parasitics in $(CHECK_DIR)/sram_window_spef_bad.spef,' $(CHECK_DIR)/sram_window_spef_bad.log \
+	    && [ $$(grep -c '^FAIL' $(CHECK_DIR)/sram_window_spef_bad.log) -eq 1 ] \
+	    || { echo "check-sram-window-spef-bad: expected the FF annotation alone to fail"; exit 1; }
+	@echo "check-sram-window-spef-bad: the check failed on the parasitics without some nets, as it must"
 
 # Mutants of the lines that release 1.3 changed (the uncodable AMVP
 # candidate is excluded, not skipped), each patched into a copy of the RTL:

@@ -1,11 +1,12 @@
 # ============================================================================
-# check_sram_window.tcl    SRAM clock window on the final extraction
+# check_sram_window.tcl    SRAM clock window on sign-off's parasitics
 # ============================================================================
 
 source flow/settings.tcl
 set_thread_count 4
 
-set sram_count 20
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+set sram_count   20
 
 set faults {}
 proc verdict_exit {} {
@@ -21,10 +22,10 @@ proc verdict_exit {} {
 }
 
 # ----------------------------------------------------------------------------
-# Database and parasitics
+# Sign-off's netlist and parasitics
 # ----------------------------------------------------------------------------
 
-foreach name {SRAM_WINDOW_DB SRAM_WINDOW_SPEF} {
+foreach name {SRAM_WINDOW_NETLIST SRAM_WINDOW_SPEF_SS SRAM_WINDOW_SPEF_FF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         lappend faults "files: $name is not set"
     } elseif {![file exists $::env($name)]} {
@@ -35,43 +36,55 @@ if {[llength $faults] > 0} {
     puts "SRAM clock window not timed"
     verdict_exit
 }
-set database $::env(SRAM_WINDOW_DB)
-set spef     $::env(SRAM_WINDOW_SPEF)
+set netlist $::env(SRAM_WINDOW_NETLIST)
+set corner_spefs [dict create ss $::env(SRAM_WINDOW_SPEF_SS) ff $::env(SRAM_WINDOW_SPEF_FF)]
 
+load_lefs
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $database
+read_verilog $netlist
+link_design $design_top
 
-# The scenes of the flow, defined before the parasitics are read, and their
-# constraints read again once they are, with the clocks propagated.
-foreach scene $scenes {
-    read_sdc -mode $scene [scene_sdc $scene]
-    define_scene $scene -mode $scene -liberty [scene_libs $scene]
+# Both corners share the session, each scene with its own parasitics. The
+# scenes are defined before the parasitics are read, because a scene
+# defined after read_spef is timed without them.
+foreach corner {ss ff} {
+    read_sdc -mode func_$corner $sdc_func
+    define_scene func_$corner -mode func_$corner -liberty [scene_libs func_$corner]
 }
-with_output_to_variable spef_messages {
-    read_spef $spef
-}
-puts -nonewline $spef_messages
-set ::clock_tree_built 1
-foreach scene $scenes {
-    read_sdc -mode $scene [scene_sdc $scene]
-}
-
-if {[info exists ::env(FAULTS)]} {
-    source $::env(FAULTS)
+set spef_messages ""
+dict for {corner spef} $corner_spefs {
+    with_output_to_variable messages {
+        read_spef -corner func_$corner $spef
+    }
+    puts -nonewline $messages
+    append spef_messages $messages
 }
 
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
 
-# Parasitics of another layout are read with warnings only, and leave
-# drivers with loads unannotated.
+# The timer reads parasitics of another layout with warnings only, and times
+# the nets that they miss without wire.
 set spef_warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $spef_messages]
 if {[llength $spef_warnings] > 0} {
-    lappend faults "annotation: [llength $spef_warnings] warnings while reading $spef, first: [lindex $spef_warnings 0]"
+    lappend faults "annotation: [llength $spef_warnings] warnings while reading the parasitics, first: [lindex $spef_warnings 0]"
 }
+
+set connected [dict create]
+foreach net [get_nets -hierarchical *] {
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] >= 2} {
+        dict set connected [get_full_name $net] 1
+    }
+}
+if {[dict size $connected] == 0} {
+    lappend faults "annotation: no net with two or more pins in $netlist"
+}
+
+# The timer's report covers the parasitics read first, those of SS. The FF
+# file must hold parasitics of the same nets, unless it is the same file.
 with_output_to_variable annotation_text {
     report_parasitic_annotation -report_unannotated
 }
@@ -94,50 +107,100 @@ foreach line [split $annotation_text \n] {
         continue
     }
     set net [get_nets -quiet -of_objects $driver]
-    if {$section ne "unannotated"
-            || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] >= 2)} {
+    if {$section ne "unannotated" || ($net ne "" && [dict exists $connected [get_full_name $net]])} {
         lappend bare [get_full_name $driver]
     }
 }
 if {$section eq ""} {
     lappend faults "annotation: the timer's report gives no count of unannotated drivers"
 }
+
+proc spef_nets {file} {
+    set names [dict create]
+    set nets  [dict create]
+    foreach line [split [exec grep -E {^\*(D_NET |[0-9]+ )} $file] \n] {
+        if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+            dict set nets [expr {[dict exists $names $key] ? [dict get $names $key] : $key}] 1
+        } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+            dict set names $key $name
+        }
+    }
+    return $nets
+}
+lassign [dict values $corner_spefs] ss_spef ff_spef
+if {[lindex [exec sha256sum $ss_spef] 0] ne [lindex [exec sha256sum $ff_spef] 0]} {
+    set ff_nets [spef_nets $ff_spef]
+    set missing [lmap net [dict keys [spef_nets $ss_spef]] {expr {[dict exists $ff_nets $net] ? [continue] : $net}}]
+    if {[llength $missing] > 0} {
+        lappend faults "annotation: [llength $missing] nets of $ss_spef lack parasitics in $ff_spef,\
+            first [join [lrange $missing 0 4] {, }]"
+    }
+}
 if {[llength $bare] > 0} {
-    lappend faults "annotation: [llength $bare] drivers with loads lack parasitics, first [join [lrange $bare 0 4] {, }]"
+    lappend faults "annotation: [llength $bare] drivers with loads lack parasitics at SS, first [join [lrange $bare 0 4] {, }]"
+}
+
+set ::clock_tree_built 1
+foreach corner {ss ff} {
+    read_sdc -mode func_$corner $sdc_func
+}
+
+set srams {}
+foreach master $sram_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+        lappend srams [list [get_full_name $cell] [get_pins -of_objects $cell -filter "name == clk"]]
+    }
+}
+set srams [lsort -dictionary -index 0 $srams]
+if {[llength $srams] != $sram_count} {
+    lappend faults "srams: [llength $srams] instances of $sram_masters, expected $sram_count"
+}
+if {[llength $srams] == 0} {
+    puts "SRAM clock window not timed"
+    verdict_exit
+}
+
+if {[llength $faults] > 0} {
+    puts "SRAM clock window not timed"
+    verdict_exit
+}
+
+if {[info exists ::env(FAULTS)]} {
+    source $::env(FAULTS)
 }
 
 # ----------------------------------------------------------------------------
 # Latest flop of clk at SS
 # ----------------------------------------------------------------------------
 
-# Taken as latest_flop_arrival does, but the SRAMs are told apart in the
-# database: their views do not mark them as macros, so that proc counts a
-# late SRAM clock pin as the latest flop, and it gives zero without flops.
-set block [ord::get_db_block]
+# The SRAMs are told from the flops by their masters, because their views
+# do not mark them as macros.
+puts "SRAM clock window of $netlist with [dict get $corner_spefs ss] at SS and [dict get $corner_spefs ff] at FF"
 set flop_arrivals {}
+set unclocked 0
 foreach pin [all_registers -clock clk -clock_pins] {
-    if {![[$block findInst [get_full_name [get_cells -of_objects $pin]]] isBlock]} {
-        lappend flop_arrivals [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+        continue
+    }
+    if {[catch {late_arrival_of $pin clk ss} arrival]} {
+        incr unclocked
+    } else {
+        lappend flop_arrivals $arrival
     }
 }
 set flop_count [llength $flop_arrivals]
-set latest [expr {$flop_count ? [tcl::mathfunc::max {*}$flop_arrivals] : 0.0}]
-if {$flop_count == 0 || $latest <= 0.0} {
-    lappend faults "registers: $flop_count flops of clk, latest arrival $latest ps at SS"
+if {$flop_count == 0} {
+    lappend faults "registers: no flop of clk found at SS"
+    verdict_exit
 }
+if {$unclocked > 0} {
+    lappend faults "registers: $unclocked flops of clk have no clock arrival at SS"
+}
+set latest [tcl::mathfunc::max {*}$flop_arrivals]
 
 # ----------------------------------------------------------------------------
 # Window of each SRAM
 # ----------------------------------------------------------------------------
-
-set srams {}
-foreach clock_pin [sram_clock_pins] {
-    lappend srams [list [get_full_name [get_cells -of_objects $clock_pin]] $clock_pin]
-}
-set srams [lsort -dictionary -index 0 $srams]
-if {[llength $srams] != $sram_count} {
-    lappend faults "srams: [llength $srams] SRAM clock pins, expected $sram_count"
-}
 
 set lines [list [format "%-40s %9s %6s %6s %6s %6s %6s  %s" SRAM Registers "SS e" "SS l" "FF e" "FF l" Ahead Window]]
 set inside 0
@@ -176,7 +239,6 @@ foreach entry $srams {
         [expr {[llength $outside] ? "OUTSIDE" : "in"}]]
 }
 
-puts "SRAM clock window of $database with $spef"
 puts [format "Latest flop of clk at SS: %.1f ps over %d flops" $latest $flop_count]
 foreach line $lines {
     puts $line

@@ -2,11 +2,6 @@
 # measure_release.tcl    Hold cells and SRAM timing of a final layout
 # ============================================================================
 
-# The layout tool runs this once at SS and then once at FF, each with one
-# corner loaded, because the timer mixes the delays of corners that share a
-# session. The SS run leaves its figures in MEASURE_FIGURES, and the FF run
-# reads them and writes the whole report to MEASURE_REPORT.
-
 source flow/settings.tcl
 set_thread_count 4
 
@@ -14,9 +9,14 @@ set sram_masters {fakeram_256x64 fakeram7_128x64}
 set sram_count   20
 set hold_aim     10.0    ;# ps at FF, the limit of the SRAM hold check
 
+# Goals of the release for the hold cells
+set scan_hold_cells_max  1500
+set sram_hold_cells_max  1033
+set hold_area_max        400.0   ;# um2
+
 proc fail {message} {
     puts "measure: FAIL, $message"
-    if {[info exists ::report] && $::report ne ""} {
+    if {[info exists ::report] && $::report ne "" && $::report in [chan names]} {
         puts $::report "measure: FAIL, $message"
         close $::report
     }
@@ -65,6 +65,16 @@ proc early_arrival_of {pin corner} {
         fail "no rising clk arrival at [get_full_name $pin] in $corner"
     }
     return $early
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {$count == 0} {
+        return 0.0
+    }
+    return [expr {($count % 2) ? [lindex $sorted [expr {$count / 2}]]
+                  : ([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
 
 # Drivers without parasitics, as {all partial}. A driver whose net has no
@@ -119,28 +129,16 @@ proc annotation_of {spef} {
 # Inputs
 # ----------------------------------------------------------------------------
 
-if {![info exists ::env(CORNER)] || $::env(CORNER) ni {ss ff}} {
-    puts "measure: FAIL, CORNER must be ss or ff"
-    exit 1
+set report   ""
+set netlist  [input_file MEASURE_NETLIST]
+set ss_spef  [input_file MEASURE_SPEF_SS]
+set spef     [input_file MEASURE_SPEF_FF]
+set database [input_file MEASURE_DB]
+if {![info exists ::env(MEASURE_REPORT)] || $::env(MEASURE_REPORT) eq ""} {
+    fail "MEASURE_REPORT is not set"
 }
-set corner  $::env(CORNER)
-set report  ""
-set netlist [input_file MEASURE_NETLIST]
-set spef    [input_file MEASURE_SPEF]
-if {![info exists ::env(MEASURE_FIGURES)] || $::env(MEASURE_FIGURES) eq ""} {
-    fail "MEASURE_FIGURES is not set"
-}
-set figures_file $::env(MEASURE_FIGURES)
-
-if {$corner eq "ff"} {
-    set database [input_file MEASURE_DB]
-    input_file MEASURE_FIGURES
-    if {![info exists ::env(MEASURE_REPORT)] || $::env(MEASURE_REPORT) eq ""} {
-        fail "MEASURE_REPORT is not set"
-    }
-    file mkdir [file dirname $::env(MEASURE_REPORT)]
-    set report [open $::env(MEASURE_REPORT) w]
-}
+file mkdir [file dirname $::env(MEASURE_REPORT)]
+set report [open $::env(MEASURE_REPORT) w]
 
 # ----------------------------------------------------------------------------
 # Hold cells of the database
@@ -148,58 +146,61 @@ if {$corner eq "ff"} {
 
 # The netlist carries no property, so the hold cells are taken from the
 # database by the rule of the cell check and found again by name.
-if {$corner eq "ff"} {
-    read_db $database
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set marked_cells [dict create]
-    set cell_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [is_physical $master]} {
-            continue
-        }
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        if {[is_hold_cell $inst]} {
-            dict set marked_cells [$inst getName] [$master getName]
-        }
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(FAULTS)]} {
+    source $::env(FAULTS)
+}
+set marked_cells [dict create]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical $master]} {
+        continue
     }
-    if {[dict size $marked_cells] == 0} {
-        fail "$database holds no hold cells"
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[is_hold_cell $inst]} {
+        dict set marked_cells [$inst getName] [$master getName]
     }
+}
+if {[dict size $marked_cells] == 0} {
+    fail "$database holds no hold cells"
 }
 
 # ----------------------------------------------------------------------------
-# Sign-off's netlist and parasitics, one corner
+# Sign-off's netlist and parasitics, both corners
 # ----------------------------------------------------------------------------
 
-if {$corner eq "ss"} {
-    load_lefs
-    set libs $slow_libs
-    set modes {func}
-} else {
-    set libs $fast_libs
-    set modes {func shift}
-}
+set libs [concat $slow_libs $fast_libs]
 foreach lib $libs {
     read_liberty $lib
 }
 read_verilog $netlist
 link_design $design_top
 
-# A scene defined after read_spef is timed without the parasitics.
-set sdc_files [dict create func $sdc_func shift $sdc_shift]
-foreach mode $modes {
-    read_sdc -mode $mode [dict get $sdc_files $mode]
-    define_scene ${mode}_$corner -mode $mode -liberty $libs
+# Scenes are defined before the parasitics are read, because a scene
+# defined after read_spef is timed without them.
+set scene_files [dict create func_ss [list $sdc_func $ss_spef] func_ff [list $sdc_func $spef] shift_ff [list $sdc_shift $spef]]
+dict for {scene files} $scene_files {
+    read_sdc -mode $scene [lindex $files 0]
+    define_scene $scene -mode $scene -liberty [scene_libs $scene]
 }
-read_spef $spef
+dict for {scene files} $scene_files {
+    read_spef -corner $scene [lindex $files 1]
+}
 
 set ::clock_tree_built 1
-foreach mode $modes {
-    read_sdc -mode $mode [dict get $sdc_files $mode]
+dict for {scene files} $scene_files {
+    read_sdc -mode $scene [lindex $files 0]
 }
-set annotation [annotation_of $spef]
+
+# The timer's annotation report covers the parasitics read first, those of
+# SS, so the FF file must be the same file.
+set annotation [annotation_of $ss_spef]
+if {[digest $spef] ne [digest $ss_spef]} {
+    fail "$spef differs from $ss_spef, and only the first can be checked for annotation"
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -219,78 +220,40 @@ if {[llength $srams] != $sram_count} {
 # SS: clock pins, setup of the SRAM paths
 # ----------------------------------------------------------------------------
 
-if {$corner eq "ss"} {
-    set channel [open $figures_file w]
-    puts $channel [list run ss $netlist [digest $netlist] $spef [digest $spef] $libs $annotation]
-    set latest [latest_flop_arrival]
-    if {$latest <= 0.0} {
-        fail "no clk arrival at the flops at SS"
+# The SRAM views do not mark them as macros, so the flops are told from them
+# by master.
+set flop_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
+        lappend flop_arrivals [late_arrival_of $pin clk ss]
     }
-    puts $channel [list latest $latest]
-    foreach entry $srams {
-        lassign $entry name cell
-        set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
-        set own [late_arrival_of $clock_pin clk ss]
-        set arrivals [lmap pin [sram_port_registers $clock_pin] {late_arrival_of $pin clk ss}]
-        set early_lead [expr {[tcl::mathfunc::min {*}$arrivals] - $own}]
-        set late_lead  [expr {[tcl::mathfunc::max {*}$arrivals] - $own}]
-        puts $channel [list sram $name $own $early_lead $late_lead [expr {$latest - $own}] [llength $arrivals]]
-
-        # Write and address paths end at the inputs, read paths pass the outputs.
-        set inputs  [get_pins -of_objects $cell -filter "direction == input && name != clk"]
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        foreach {kind side pins} [list write -to $inputs read -through $outputs] {
-            set paths [find_timing_paths $side $pins -path_delay max -scenes func_ss -group_path_count 1]
-            if {[llength $paths] == 0} {
-                fail "no $kind path of $name is timed at SS"
-            }
-            set path [lindex $paths 0]
-            puts $channel [list $kind $name [get_property $path slack] [get_full_name [get_property $path endpoint]] \
-                [get_full_name [get_property $path startpoint]]]
-        }
-    }
-    puts $channel end
-    close $channel
-
-    set channel [open $figures_file]
-    puts "Figures at SS of $netlist with $spef"
-    puts [read $channel]
-    close $channel
-    puts "measure: SS figures written to $figures_file"
-    exit 0
 }
+if {[llength $flop_arrivals] == 0} {
+    fail "no flop of clk found at SS"
+}
+set ss_latest [tcl::mathfunc::max {*}$flop_arrivals]
 
-# ----------------------------------------------------------------------------
-# FF: figures of the SS run
-# ----------------------------------------------------------------------------
-
-set channel [open $figures_file]
-set ss_lines [split [string trim [read $channel]] \n]
-close $channel
-set ss_run  {}
 set ss_srams [dict create]
 set ss_paths [dict create]
-foreach line $ss_lines {
-    switch -- [lindex $line 0] {
-        run    { set ss_run [lrange $line 1 end] }
-        latest { set ss_latest [lindex $line 1] }
-        sram   { dict set ss_srams [lindex $line 1] [lrange $line 2 end] }
-        write - read { dict set ss_paths [lindex $line 1] [lindex $line 0] [lrange $line 2 end] }
-        end    { set ss_complete 1 }
-        default { fail "line of $figures_file not understood: $line" }
-    }
-}
-if {![info exists ss_complete] || [llength $ss_run] != 7 || ![info exists ss_latest]} {
-    fail "$figures_file is not the whole output of an SS run"
-}
-lassign $ss_run - ss_netlist ss_netlist_digest ss_spef ss_spef_digest ss_libs ss_annotation
-if {$ss_netlist_digest ne [digest $netlist]} {
-    fail "the SS run read $ss_netlist, which differs from $netlist"
-}
 foreach entry $srams {
-    set name [lindex $entry 0]
-    if {![dict exists $ss_srams $name] || ![dict exists $ss_paths $name write] || ![dict exists $ss_paths $name read]} {
-        fail "$figures_file has no figures of $name"
+    lassign $entry name cell
+    set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+    set own [late_arrival_of $clock_pin clk ss]
+    set arrivals [lmap pin [sram_port_registers $clock_pin] {late_arrival_of $pin clk ss}]
+    dict set ss_srams $name [list $own [expr {[tcl::mathfunc::min {*}$arrivals] - $own}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - $own}] [expr {$ss_latest - $own}] [llength $arrivals]]
+
+    # Write and address paths end at the inputs, read paths pass the outputs.
+    set inputs  [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    foreach {kind side pins} [list write -to $inputs read -through $outputs] {
+        set paths [find_timing_paths $side $pins -path_delay max -scenes func_ss -group_path_count 1]
+        if {[llength $paths] == 0} {
+            fail "no $kind path of $name is timed at SS"
+        }
+        set path [lindex $paths 0]
+        dict set ss_paths $name $kind [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]]]
     }
 }
 
@@ -298,24 +261,20 @@ emit "Release measurements of $design_top"
 emit
 emit "Files read"
 emit [format "  %-22s %s (sha256 %s)" "netlist" $netlist [digest $netlist]]
-emit [format "  %-22s %s (sha256 %s)" "parasitics, SS run" $ss_spef $ss_spef_digest]
-emit [format "  %-22s %s (sha256 %s)" "parasitics, FF run" $spef [digest $spef]]
+emit [format "  %-22s %s (sha256 %s)" "parasitics, SS" $ss_spef [digest $ss_spef]]
+emit [format "  %-22s %s (sha256 %s)" "parasitics, FF" $spef [digest $spef]]
 emit [format "  %-22s %s (sha256 %s)" "hold cell marks" $database [digest $database]]
 emit [format "  %-22s %s and %s" "constraints" $sdc_func $sdc_shift]
-emit [format "  %-22s %s" "cell and macro views" "LEF files of the settings in the SS run, $database in the FF run"]
-emit [format "  %-22s %s" "Liberty, SS run" [file dirname [lindex $ss_libs 0]]]
-foreach lib $ss_libs {
-    emit [format "  %-22s   %s" "" [file tail $lib]]
-}
-emit [format "  %-22s %s" "Liberty, FF run" [file dirname [lindex $libs 0]]]
+emit [format "  %-22s %s" "cell and macro views" $database]
+emit [format "  %-22s %s" "Liberty" [file dirname [lindex $libs 0]]]
 foreach lib $libs {
     emit [format "  %-22s   %s" "" [file tail $lib]]
 }
 emit
-emit "One corner was loaded in each run. The SS run timed func mode, the FF run"
-emit "func and shift mode. The parasitics annotate every driver that has a load."
-emit [format "Drivers without a load, and so without parasitics: %d in the SS run, %d in the FF run." \
-    [lindex $ss_annotation 0] [lindex $annotation 0]]
+emit "Both corners were timed in one session, func mode at SS and both modes at"
+emit "FF, each scene with its own corner's Liberty files and parasitics. The"
+emit "parasitics annotate every driver that has a load."
+emit [format "Drivers without a load, and so without parasitics: %d." [lindex $annotation 0]]
 
 # ----------------------------------------------------------------------------
 # 1. Hold cells by the endpoints they protect
@@ -377,6 +336,7 @@ foreach class $classes {
     dict set class_cells $class 0
     dict set class_area  $class 0.0
 }
+set cell_class [dict create]
 set mixes     [dict create]
 set others    [dict create]
 set sram_hold [dict create]
@@ -418,6 +378,7 @@ dict for {name master_name} $marked_cells {
             dict lappend sram_hold [lindex $kind 1] $name
         }
     }
+    dict set cell_class $name $class
     dict incr class_cells $class
     dict set class_area $class [expr {[dict get $class_area $class] + $area}]
     set hold_area [expr {$hold_area + $area}]
@@ -478,6 +439,9 @@ foreach entry $srams {
     foreach path $paths {
         set end   [get_full_name [get_property $path endpoint]]
         set start [get_property $path startpoint]
+        if {[get_property $start is_port]} {
+            continue
+        }
         set launch_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
         set launch_key [get_full_name $launch_pin]
         if {![info exists launch($launch_key)]} {
@@ -647,7 +611,7 @@ emit [format "%d of %d SRAMs have no lead in the window for +%.0f ps without hol
 section "5. SRAM write and read path setup at SS, func mode"
 emit "Write is the worst setup slack of the paths that end at the SRAM's inputs"
 emit "(data, address, enables), read that of the paths through its outputs."
-emit "Slacks in ps, from the SS run."
+emit "Slacks in ps."
 emit
 emit [format "%-13s %7s %-14s %7s  %s" SRAM Write "at pin" Read "read endpoint"]
 set write_slacks {}
@@ -666,7 +630,259 @@ emit [format "Write %.1f to %.1f ps, read %.1f to %.1f ps over the %d SRAMs" \
     [tcl::mathfunc::min {*}$write_slacks] [tcl::mathfunc::max {*}$write_slacks] \
     [tcl::mathfunc::min {*}$read_slacks] [tcl::mathfunc::max {*}$read_slacks] [llength $srams]]
 
+
+# ----------------------------------------------------------------------------
+# 6. Functional D hold cells by unit and cause
+# ----------------------------------------------------------------------------
+
+# Flop D pins that a net reaches through combinational cells
+proc net_data_pins {net} {
+    set key [$net getName]
+    if {[info exists ::data_reach($key)]} {
+        return $::data_reach($key)
+    }
+    set ::data_reach($key) {}
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[string match SDF* [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found "[string map {\\ {}} [$inst getName]]/D"
+            }
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[net_data_pins [$output getNet]]
+            }
+        }
+    }
+    set ::data_reach($key) [lsort -unique $found]
+    return $::data_reach($key)
+}
+
+proc clock_net_of {cell} {
+    return [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+}
+
+# A clock net is gated when a clock gate drives it or a net above it,
+# through buffers and inverters.
+proc gated_net {net} {
+    set key [$net getName]
+    if {[info exists ::gated_nets($key)]} {
+        return $::gated_nets($key)
+    }
+    set ::gated_nets($key) 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name]} {
+            set ::gated_nets($key) 1
+        } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set ::gated_nets($key) [gated_net [$input getNet]]
+                }
+            }
+        }
+    }
+    return $::gated_nets($key)
+}
+
+# The unit is the first module instance on the path of the capture flop.
+proc unit_of {inst_name} {
+    set parts {}
+    foreach part [split $inst_name .] {
+        lappend parts $part
+        if {[string match u_* $part]} {
+            return [join $parts .]
+        }
+    }
+    return top
+}
+
+# Least slack over the paths to each endpoint with the delay of the hold
+# cells taken out, in func mode at FF, with the launch and capture clock
+# arrivals of that path: dict end -> {bare_slack bare_path launch capture}
+proc bare_slacks {pins} {
+    set result [dict create]
+    foreach path [find_timing_paths -to $pins -path_delay min -scenes func_ff -group_path_count 10000000 \
+            -endpoint_path_count 4] {
+        set end   [get_full_name [get_property $path endpoint]]
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set launch_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+        set cells_delay 0.0
+        set previous {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && $previous ne ""
+                    && [dict exists $::marked_cells [get_full_name [get_cells -of_objects $pin]]]} {
+                set cells_delay [expr {$cells_delay + [get_property $point arrival] - $previous}]
+            }
+            set previous [get_property $point arrival]
+        }
+        set launch  [early_arrival_of $launch_pin ff]
+        set capture [late_arrival_of [get_pins [file dirname $end]/CLK] clk ff]
+        set bare [expr {[get_property $path slack] - $cells_delay}]
+        if {![dict exists $result $end] || $bare < [lindex [dict get $result $end] 0]} {
+            dict set result $end [list $bare [expr {[get_property $path arrival] - $launch - $cells_delay}] \
+                $launch $capture [get_cells -of_objects $launch_pin]]
+        }
+    }
+    return $result
+}
+
+set data_ends [dict create]
+dict for {name class} $cell_class {
+    if {$class ne "functional D"} {
+        continue
+    }
+    foreach output [[$block findInst $name] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach end [net_data_pins [$output getNet]] {
+                dict lappend data_ends $end $name
+            }
+        }
+    }
+}
+set end_pins {}
+foreach end [dict keys $data_ends] {
+    set pin [get_pins -quiet $end]
+    if {[llength $pin] != 1} {
+        fail "D input $end of a hold cell's endpoint not found in $netlist"
+    }
+    lappend end_pins $pin
+}
+if {[catch {bare_slacks $end_pins} derated]} {
+    fail "functional D endpoints not timed: $derated ([lindex [split $::errorInfo \n] end])"
+}
+
+# The same without the derates of the constraints, which scale every cell
+# and wire delay by 0.95 early and 1.05 late.
+set_mode func_ff
+foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+}
+if {[catch {bare_slacks $end_pins} plain]} {
+    fail "functional D endpoints not timed without derates: $plain"
+}
+
+set causes {"fails without any margin" "tipped by derate" "tipped by uncertainty" "tipped by the flow margin" "not needed"}
+set units [dict create]
+set rows {}
+set from_ports {}
+dict for {end cells} $data_ends {
+    if {![dict exists $derated $end] || ![dict exists $plain $end]} {
+        lappend from_ports $end
+        continue
+    }
+    lassign [dict get $plain $end] plain_bare data_delay launch_time capture_time launch_cell
+    set with_derate [expr {[lindex [dict get $derated $end] 0] + $clock_hold_uncertainty}]
+    set without     [expr {$plain_bare + $clock_hold_uncertainty}]
+    if {$without < 0.0} {
+        set cause [lindex $causes 0]
+    } elseif {$with_derate < 0.0} {
+        set cause [lindex $causes 1]
+    } elseif {$with_derate < $clock_hold_uncertainty} {
+        set cause [lindex $causes 2]
+    } elseif {$with_derate < $clock_hold_uncertainty + $hold_margin} {
+        set cause [lindex $causes 3]
+    } else {
+        set cause [lindex $causes 4]
+    }
+    set capture_inst [file dirname $end]
+    set launch_net  [clock_net_of $launch_cell]
+    set capture_net [clock_net_of [get_cells -of_objects [get_pins $end]]]
+    set apart [expr {$launch_net ne $capture_net}]
+    set gated [gated_net $capture_net]
+    set skew  [expr {$capture_time - $launch_time}]
+    set unit  [unit_of $capture_inst]
+    lappend rows [list $unit $end [llength $cells] $skew $data_delay $without $with_derate $cause $apart $gated]
+    dict lappend units $unit [list $cells $skew $cause $apart $gated]
+}
+
+section "6. Functional D hold cells by unit and cause"
+emit "Every flop D input that a hold cell of class functional D reaches, in func"
+emit "mode at FF. Skew is the capture clock arrival less the launch clock arrival"
+emit "and Path the data path delay from the launch clock pin without the hold"
+emit "cells, both without derate. Bare is the hold slack without the hold cells,"
+emit "the $clock_hold_uncertainty ps hold uncertainty and the derates. Derated adds the derates of the"
+emit "constraints (0.95 early, 1.05 late on cells and wires). The cause is the"
+emit "first of derate, uncertainty ($clock_hold_uncertainty ps) and the flow's hold margin ($hold_margin ps) that"
+emit "takes the slack under zero. Leaves tells whether launch and capture clock"
+emit "pins hang on different clock nets, Gated whether a clock gate lies above the"
+emit "capture flop. The worst of up to four paths to each endpoint is taken. Times"
+emit "in ps."
 emit
-emit "measure: done"
+emit [format "%-18s %-56s %5s %6s %6s %6s %7s  %-26s %-6s %s" Unit Endpoint Cells Skew Path Bare Derated Cause Leaves Gated]
+foreach row [lsort -index 1 [lsort -index 0 $rows]] {
+    lassign $row unit end count skew data_delay without with_derate cause apart gated
+    emit [format "%-18s %-56s %5d %6.1f %6.1f %6.1f %7.1f  %-26s %-6s %s" $unit $end $count $skew $data_delay \
+        $without $with_derate $cause [expr {$apart ? "apart" : "same"}] [expr {$gated ? "yes" : "no"}]]
+}
+emit
+emit "By unit: endpoints, the hold cells that reach them and their area, the"
+emit "median skew, the endpoints by cause, and those with launch and capture on"
+emit "different leaves or a gated capture clock."
+emit
+emit [format "%-18s %6s %6s %8s %7s %6s %6s %6s %6s %6s %6s %6s" Unit Ends Cells "Area um2" "Skew" \
+    Fails Derate Uncert Margin Needs0 Apart Gated]
+dict for {unit entries} $units {
+    set unit_cells [lsort -unique [concat {*}[lmap entry $entries {lindex $entry 0}]]]
+    set area 0.0
+    foreach name $unit_cells {
+        set master [[$block findInst $name] getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set counts [lmap cause $causes {llength [lsearch -all -exact -index 2 $entries $cause]}]
+    emit [format "%-18s %6d %6d %8.1f %7.1f %6d %6d %6d %6d %6d %6d %6d" $unit [llength $entries] [llength $unit_cells] $area \
+        [median [lmap entry $entries {lindex $entry 1}]] {*}$counts \
+        [llength [lsearch -all -exact -index 3 $entries 1]] [llength [lsearch -all -exact -index 4 $entries 1]]]
+}
+set all_counts [lmap cause $causes {llength [lsearch -all -exact -index 7 $rows $cause]}]
+emit
+emit [format "%d endpoints: %s" [llength $rows] [join [lmap cause $causes count $all_counts {format "%d %s" $count $cause}] ", "]]
+if {[llength $from_ports] > 0} {
+    emit [format "%d more endpoints are reached from input ports alone and left out, first %s" \
+        [llength $from_ports] [lindex $from_ports 0]]
+}
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+section "7. Goals of the release"
+set misses {}
+foreach {label value limit unit} [list \
+        "scan input class" [dict get $class_cells "scan input"] $scan_hold_cells_max "hold cells" \
+        "SRAM input class" [dict get $class_cells "SRAM input"] $sram_hold_cells_max "hold cells" \
+        "hold cell area" [format %.1f $hold_area] $hold_area_max um2] {
+    if {$value > $limit} {
+        lappend misses "$label $value $unit, at most $limit"
+        emit "FAIL  goal: $label $value $unit, at most $limit"
+    } else {
+        emit "PASS  goal: $label $value $unit, at most $limit"
+    }
+}
+emit
+if {[llength $misses] > 0} {
+    emit "measure: FAIL, [join $misses {; }]"
+    close $report
+    exit 1
+}
+emit "measure: PASS"
 close $report
-puts "measure: report written to $::env(MEASURE_REPORT)"
