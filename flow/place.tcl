@@ -358,6 +358,38 @@ if {[regexp -nocase {warning|error} $setup_messages]} {
 # -----------------------------------------------------------------------------
 
 buffer_ports -buffer_cell $port_buffer_cell
+
+# buffer_ports leaves out inputs under case analysis, such as scan_en, and
+# design repair then split that port's loads over a new buffer and two
+# flops. Each such port gets its buffer here, beside its pin.
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+            || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0
+            || ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+        continue
+    }
+    set name   [$bterm getName]
+    set buffer [odb::dbInst_create $block $port_buffer_master input_${name}_buffer]
+    set output [odb::dbNet_create $block input_${name}_buffered]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Port buffer      $name buffered here, [llength $loads] loads"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
