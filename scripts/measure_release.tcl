@@ -56,13 +56,13 @@ proc section {title} {
     emit [string repeat - [string length $title]]
 }
 
-# Early rising arrival of clk, as a hold path launches
-proc early_arrival_of {pin corner} {
+# Early rising arrival of a clock, as a hold path launches
+proc early_arrival_of {pin corner {clock clk}} {
     with_output_to_variable text {
         report_arrival -scene func_$corner -digits 3 $pin
     }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):[-0-9.]+} $text -> early]} {
-        fail "no rising clk arrival at [get_full_name $pin] in $corner"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):\[-0-9.\]+" $text -> early]} {
+        fail "no rising $clock arrival at [get_full_name $pin] in $corner"
     }
     return $early
 }
@@ -711,38 +711,39 @@ proc unit_of {inst_name} {
     return top
 }
 
-# Least slack over the paths to each endpoint with the delay of the hold
-# cells taken out, in func mode at FF, with the launch and capture clock
-# arrivals of that path: dict end -> {bare_slack bare_path launch capture}
-proc bare_slacks {pins} {
-    set result [dict create]
-    foreach path [find_timing_paths -to $pins -path_delay min -scenes func_ff -group_path_count 10000000 \
-            -endpoint_path_count 4] {
-        set end   [get_full_name [get_property $path endpoint]]
-        set start [get_property $path startpoint]
-        if {[get_property $start is_port]} {
-            continue
+# Hold slack of a path with the delay of every hold cell on it taken out,
+# with the path's own figures: {bare_slack bare_path launch capture
+# launch_cell port start cell_pins}. A path from an input port launches at
+# the port's own arrival.
+proc bare_figures {path} {
+    set cells_delay 0.0
+    set cell_pins {}
+    set previous {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$previous eq ""} {
+            set first [get_property $point arrival]
+        } elseif {[get_property $pin direction] eq "output"
+                && [dict exists $::marked_cells [get_full_name [get_cells -of_objects $pin]]]} {
+            set cells_delay [expr {$cells_delay + [get_property $point arrival] - $previous}]
+            lappend cell_pins $pin
         }
-        set launch_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
-        set cells_delay 0.0
-        set previous {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] eq "output" && $previous ne ""
-                    && [dict exists $::marked_cells [get_full_name [get_cells -of_objects $pin]]]} {
-                set cells_delay [expr {$cells_delay + [get_property $point arrival] - $previous}]
-            }
-            set previous [get_property $point arrival]
-        }
-        set launch  [early_arrival_of $launch_pin ff]
-        set capture [late_arrival_of [get_pins [file dirname $end]/CLK] clk ff]
-        set bare [expr {[get_property $path slack] - $cells_delay}]
-        if {![dict exists $result $end] || $bare < [lindex [dict get $result $end] 0]} {
-            dict set result $end [list $bare [expr {[get_property $path arrival] - $launch - $cells_delay}] \
-                $launch $capture [get_cells -of_objects $launch_pin]]
-        }
+        set previous [get_property $point arrival]
     }
-    return $result
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+        set port        [get_full_name $start]
+        set launch_cell {}
+        set launch      $first
+    } else {
+        set port        {}
+        set launch_pin  [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+        set launch_cell [get_cells -of_objects $launch_pin]
+        set launch      [early_arrival_of $launch_pin ff [get_name [get_property $path startpoint_clock]]]
+    }
+    set capture [late_arrival_of [get_property $path endpoint_clock_pin] [get_name [get_property $path endpoint_clock]] ff]
+    return [list [expr {[get_property $path slack] - $cells_delay}] \
+        [expr {[get_property $path arrival] - $launch - $cells_delay}] $launch $capture $launch_cell $port $start $cell_pins]
 }
 
 set data_ends [dict create]
@@ -758,39 +759,67 @@ dict for {name class} $cell_class {
         }
     }
 }
-set end_pins {}
 foreach end [dict keys $data_ends] {
-    set pin [get_pins -quiet $end]
-    if {[llength $pin] != 1} {
+    if {[llength [get_pins -quiet $end]] != 1} {
         fail "D input $end of a hold cell's endpoint not found in $netlist"
     }
-    lappend end_pins $pin
-}
-if {[catch {bare_slacks $end_pins} derated]} {
-    fail "functional D endpoints not timed: $derated ([lindex [split $::errorInfo \n] end])"
 }
 
-# The same without the derates of the constraints, which scale every cell
-# and wire delay by 0.95 early and 1.05 late.
+# The shortest path through each hold cell to each endpoint that it
+# reaches, in func mode at FF. The least bare slack over the cells is kept.
+# A hold cell lengthens its own path, so the shortest paths to the endpoint
+# can bypass it and are not timed here.
+set derated [dict create]
+dict for {end cells} $data_ends {
+    foreach name $cells {
+        set through [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set path [lindex [find_timing_paths -through $through -to [get_pins $end] -path_delay min -scenes func_ff] 0]
+        if {$path eq ""} {
+            continue
+        }
+        if {[catch {bare_figures $path} figures]} {
+            fail "hold path to $end through $name not measured: $figures"
+        }
+        if {![dict exists $derated $end] || [lindex $figures 0] < [lindex [dict get $derated $end] 0]} {
+            dict set derated $end $figures
+        }
+    }
+}
+
+# The same paths without the derates of the constraints, which scale every
+# cell and wire delay by 0.95 early and 1.05 late, and the SRAM arcs by 0.90
+# and 1.10. Each is found again by its start and hold cells, because without
+# the derates another path through the cell can be the shortest.
 set_mode func_ff
+set sram_lib_cells [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
 foreach side {-early -late} {
     set_timing_derate $side 1.0 -cell_delay
     set_timing_derate $side 1.0 -net_delay
+    set_timing_derate $side 1.0 -cell_delay $sram_lib_cells
 }
-if {[catch {bare_slacks $end_pins} plain]} {
-    fail "functional D endpoints not timed without derates: $plain"
+set plain [dict create]
+dict for {end figures} $derated {
+    set through [concat {*}[lmap pin [lindex $figures 7] {list -through $pin}]]
+    set path [lindex [find_timing_paths -from [lindex $figures 6] {*}$through -to [get_pins $end] -path_delay min \
+        -scenes func_ff] 0]
+    if {$path eq "" || [catch {bare_figures $path} figures]} {
+        fail "hold path to $end not timed again without derates"
+    }
+    dict set plain $end $figures
 }
 
 set causes {"fails without any margin" "tipped by derate" "tipped by uncertainty" "tipped by the flow margin" "not needed"}
 set units [dict create]
-set rows {}
-set from_ports {}
+set flop_rows {}
+set port_rows {}
+set untimed {}
+set also_flops 0
 dict for {end cells} $data_ends {
     if {![dict exists $derated $end] || ![dict exists $plain $end]} {
-        lappend from_ports $end
+        lappend untimed $end
         continue
     }
-    lassign [dict get $plain $end] plain_bare data_delay launch_time capture_time launch_cell
+    lassign [dict get $plain $end] plain_bare data_delay launch_time capture_time launch_cell port
     set with_derate [expr {[lindex [dict get $derated $end] 0] + $clock_hold_uncertainty}]
     set without     [expr {$plain_bare + $clock_hold_uncertainty}]
     if {$without < 0.0} {
@@ -805,43 +834,72 @@ dict for {end cells} $data_ends {
         set cause [lindex $causes 4]
     }
     set capture_inst [file dirname $end]
-    set launch_net  [clock_net_of $launch_cell]
     set capture_net [clock_net_of [get_cells -of_objects [get_pins $end]]]
-    set apart [expr {$launch_net ne $capture_net}]
     set gated [gated_net $capture_net]
     set skew  [expr {$capture_time - $launch_time}]
     set unit  [unit_of $capture_inst]
-    lappend rows [list $unit $end [llength $cells] $skew $data_delay $without $with_derate $cause $apart $gated]
-    dict lappend units $unit [list $cells $skew $cause $apart $gated]
+    if {$port eq ""} {
+        set apart [expr {[clock_net_of $launch_cell] ne $capture_net}]
+        lappend flop_rows [list $unit $end [llength $cells] $skew $data_delay $without $with_derate $cause $apart $gated]
+        dict lappend units [list $unit flop] [list $cells $skew $cause $apart $gated]
+    } else {
+        lappend port_rows [list $unit $end $port [llength $cells] $launch_time $skew $data_delay $without $with_derate \
+            $cause $gated]
+        set starts [get_fanin -to [get_pins -of_objects [get_cells $cells] -filter "direction == output"] \
+            -startpoints_only -flat]
+        if {0 in [lmap start $starts {get_property $start is_port}]} {
+            incr also_flops
+        }
+        dict lappend units [list $unit port] [list $cells $skew $cause - $gated]
+    }
 }
 
 section "6. Functional D hold cells by unit and cause"
 emit "Every flop D input that a hold cell of class functional D reaches, in func"
-emit "mode at FF. Skew is the capture clock arrival less the launch clock arrival"
+emit "mode at FF. The shortest path through each hold cell that reaches the"
+emit "endpoint is timed, the worst of them is kept, and every figure is taken on"
+emit "that path. Skew is the capture clock arrival less the launch clock arrival"
 emit "and Path the data path delay from the launch clock pin without the hold"
 emit "cells, both without derate. Bare is the hold slack without the hold cells,"
 emit "the $clock_hold_uncertainty ps hold uncertainty and the derates. Derated adds the derates of the"
-emit "constraints (0.95 early, 1.05 late on cells and wires). The cause is the"
-emit "first of derate, uncertainty ($clock_hold_uncertainty ps) and the flow's hold margin ($hold_margin ps) that"
-emit "takes the slack under zero. Leaves tells whether launch and capture clock"
-emit "pins hang on different clock nets, Gated whether a clock gate lies above the"
-emit "capture flop. The worst of up to four paths to each endpoint is taken. Times"
-emit "in ps."
+emit "constraints (0.95 early, 1.05 late on cells and wires, 0.90 and 1.10 on the"
+emit "SRAM arcs). The cause is the first of derate, uncertainty ($clock_hold_uncertainty ps) and the"
+emit "flow's hold margin ($hold_margin ps) that takes the slack under zero. Leaves tells"
+emit "whether launch and capture clock pins hang on different clock nets, Gated"
+emit "whether a clock gate lies above the capture flop. Times in ps."
 emit
 emit [format "%-18s %-56s %5s %6s %6s %6s %7s  %-26s %-6s %s" Unit Endpoint Cells Skew Path Bare Derated Cause Leaves Gated]
-foreach row [lsort -index 1 [lsort -index 0 $rows]] {
+foreach row [lsort -index 1 [lsort -index 0 $flop_rows]] {
     lassign $row unit end count skew data_delay without with_derate cause apart gated
     emit [format "%-18s %-56s %5d %6.1f %6.1f %6.1f %7.1f  %-26s %-6s %s" $unit $end $count $skew $data_delay \
         $without $with_derate $cause [expr {$apart ? "apart" : "same"}] [expr {$gated ? "yes" : "no"}]]
 }
 emit
-emit "By unit: endpoints, the hold cells that reach them and their area, the"
-emit "median skew, the endpoints by cause, and those with launch and capture on"
-emit "different leaves or a gated capture clock."
+emit "For the endpoints below, the worst path through the hold cells starts at an"
+emit "input port and has no launch clock. The path is timed in the same way from"
+emit "the port and launches at the port's arrival as timed, which is the min input"
+emit "delay of the constraints after the clock arrival at its reference pin plus"
+emit "the delay of the driving cell. Skew is the capture clock arrival less that"
+emit "launch, and Path the data path delay from the port without the hold cells."
+emit "Input buffers that hold repair marked count as hold cells, so their delay is"
+emit "left out of Path as well."
 emit
-emit [format "%-18s %6s %6s %8s %7s %6s %6s %6s %6s %6s %6s %6s" Unit Ends Cells "Area um2" "Skew" \
+emit [format "%-18s %-56s %-20s %5s %6s %6s %6s %6s %7s  %-26s %s" Unit Endpoint Port Cells Launch Skew Path Bare \
+    Derated Cause Gated]
+foreach row [lsort -index 1 [lsort -index 0 $port_rows]] {
+    lassign $row unit end port count launch_time skew data_delay without with_derate cause gated
+    emit [format "%-18s %-56s %-20s %5d %6.1f %6.1f %6.1f %6.1f %7.1f  %-26s %s" $unit $end $port $count $launch_time \
+        $skew $data_delay $without $with_derate $cause [expr {$gated ? "yes" : "no"}]]
+}
+emit
+emit "By unit and launch (flop or input port): endpoints, the hold cells that"
+emit "reach them and their area, the median skew, the endpoints by cause, and"
+emit "those with launch and capture on different leaves or a gated capture clock."
+emit
+emit [format "%-18s %-6s %6s %6s %8s %7s %6s %6s %6s %6s %6s %6s %6s" Unit From Ends Cells "Area um2" "Skew" \
     Fails Derate Uncert Margin Needs0 Apart Gated]
-dict for {unit entries} $units {
+foreach key [lsort -index 0 [lsort -index 1 [dict keys $units]]] {
+    set entries [dict get $units $key]
     set unit_cells [lsort -unique [concat {*}[lmap entry $entries {lindex $entry 0}]]]
     set area 0.0
     foreach name $unit_cells {
@@ -849,16 +907,24 @@ dict for {unit entries} $units {
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
     set counts [lmap cause $causes {llength [lsearch -all -exact -index 2 $entries $cause]}]
-    emit [format "%-18s %6d %6d %8.1f %7.1f %6d %6d %6d %6d %6d %6d %6d" $unit [llength $entries] [llength $unit_cells] $area \
-        [median [lmap entry $entries {lindex $entry 1}]] {*}$counts \
-        [llength [lsearch -all -exact -index 3 $entries 1]] [llength [lsearch -all -exact -index 4 $entries 1]]]
+    set apart [expr {[lindex $key 1] eq "port" ? "-" : [llength [lsearch -all -exact -index 3 $entries 1]]}]
+    emit [format "%-18s %-6s %6d %6d %8.1f %7.1f %6d %6d %6d %6d %6d %6s %6d" {*}$key [llength $entries] \
+        [llength $unit_cells] $area [median [lmap entry $entries {lindex $entry 1}]] {*}$counts $apart \
+        [llength [lsearch -all -exact -index 4 $entries 1]]]
 }
-set all_counts [lmap cause $causes {llength [lsearch -all -exact -index 7 $rows $cause]}]
 emit
-emit [format "%d endpoints: %s" [llength $rows] [join [lmap cause $causes count $all_counts {format "%d %s" $count $cause}] ", "]]
-if {[llength $from_ports] > 0} {
-    emit [format "%d more endpoints are reached from input ports alone and left out, first %s" \
-        [llength $from_ports] [lindex $from_ports 0]]
+set flop_counts [lmap cause $causes {llength [lsearch -all -exact -index 7 $flop_rows $cause]}]
+set port_counts [lmap cause $causes {llength [lsearch -all -exact -index 9 $port_rows $cause]}]
+foreach {label count counts} [list "launched by flops" [llength $flop_rows] $flop_counts \
+        "from input ports" [llength $port_rows] $port_counts \
+        "in all" [expr {[llength $flop_rows] + [llength $port_rows]}] [lmap flop $flop_counts port $port_counts {expr {$flop + $port}}]] {
+    emit [format "%d endpoints %s: %s" $count $label [join [lmap cause $causes number $counts {format "%d %s" $number $cause}] ", "]]
+}
+emit [format "%d of the endpoints from input ports are also reached from flops through their hold cells" \
+    $also_flops]
+if {[llength $untimed] > 0} {
+    emit [format "%d more endpoints have no hold path through their hold cells, first %s" \
+        [llength $untimed] [lindex $untimed 0]]
 }
 
 # ----------------------------------------------------------------------------
