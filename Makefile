@@ -89,14 +89,17 @@ endef
 $(eval $(call layout_stage,floorplan,2_floorplan,$(NETLIST),flow/pdn.tcl flow/pins.tcl))
 $(eval $(call layout_stage,place,3_place,$(FLOW_DIR)/2_floorplan.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,groute,4_groute,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC)))
-$(eval $(call layout_stage,cts,4_cts,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call layout_stage,cts,4_cts,$(FLOW_DIR)/3_place.odb,$(SDC_FUNC) $(SDC_SHIFT) flow/scan_order.tcl))
 $(eval $(call layout_stage,route,5_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,eco,5_eco,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call layout_stage,final,6_final,$(FLOW_DIR)/5_eco.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 
-# The placement stage also writes the netlist of the stitched design, and
-# the final stage the routed netlist and its parasitics.
+# The placement stage also writes the netlist of the stitched design and
+# its chains, the clock-tree stage the chains in their new order, and the
+# final stage the routed netlist and its parasitics.
 $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/reports/4_cts_scan_chains.txt: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
 
 # The final layout: the DEF with the kit's cell layouts. The SRAM macros
@@ -168,7 +171,8 @@ ci-floorplan-bad: $(FLOW_DIR)/3_place.odb scripts/check_floorplan.tcl tests/case
 # no check runs twice.
 SIGNOFF_OUT  := build/signoff/$(notdir $(basename $(CONFIG)))
 FINAL_INPUTS  = CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb \
-                SCAN_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_RUN=$(SIGNOFF_OUT)
+                SCAN_NETLIST=$(FLOW_DIR)/6_final.v SCAN_CHAINS=$(FLOW_DIR)/reports/4_cts_scan_chains.txt \
+                SIGNOFF_RUN=$(SIGNOFF_OUT)
 
 signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \

@@ -88,46 +88,39 @@ proc sta_pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Clock pins of the registers that launch into an SRAM's inputs.
-proc port_clock_pins {sram} {
-    set cell   [get_cells [$sram getName]]
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    set pins {}
-    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-        if {[get_property $start is_port]} {
-            continue
-        }
-        set register [get_cells -of_objects $start]
-        if {[get_full_name $register] ne [get_full_name $cell]} {
-            lappend pins {*}[get_pins -of_objects $register -filter "is_clock"]
-        }
-    }
-    return $pins
+proc sram_pin {sram} {
+    return [get_pins [$sram getName]/clk]
 }
 
-# The few port registers clocked first in either corner stand for all.
-proc first_port_pins {sram} {
-    set pins [port_clock_pins $sram]
-    if {[llength $pins] == 0} {
-        error "no port registers found for [$sram getName]"
+# Lead at SS and FF over the earliest port register, and how far the pin
+# lies ahead of the latest flop at SS, counted as the final report counts
+# them.
+proc sram_leads {sram} {
+    set own_ss [pin_arrival [sram_pin $sram]]
+    set own_ff [late_arrival_of [sram_pin $sram] clk ff]
+    set earliest_ss 1e9
+    set earliest_ff 1e9
+    foreach pin $::port_pins($sram) {
+        set earliest_ss [expr {min($earliest_ss, [pin_arrival $pin])}]
+        set earliest_ff [expr {min($earliest_ff, [late_arrival_of $pin clk ff])}]
     }
-    set first {}
-    foreach corner {ss ff} {
-        set timed [lmap pin $pins {list [late_arrival_of $pin clk $corner] $pin}]
-        foreach entry [lrange [lsort -real -index 0 $timed] 0 2] {
-            lappend first [lindex $entry 1]
-        }
-    }
-    return [lsort -unique $first]
+    return [list [expr {$earliest_ss - $own_ss}] [expr {$earliest_ff - $own_ff}] [expr {$::latest_flop - $own_ss}]]
 }
 
-# Lead of the SRAM clock pin over its earliest port register, in one corner.
-proc sram_lead {sram corner} {
-    set earliest 1e9
-    foreach pin $::first_pins($sram) {
-        set earliest [expr {min($earliest, [late_arrival_of $pin clk $corner])}]
+# Distance under the aim at SS, the skew bound less its guard. Outside the
+# guarded window the miss is 100 ps plus the larger shortfall against
+# either guard, so that an SRAM whose guarded window is empty is kept in
+# the middle of its window.
+proc lead_miss {leads} {
+    global sram_lead_ff_min sram_skew_ss_max sram_lead_guard
+    lassign $leads lead_ss lead_ff ahead
+    lassign $sram_lead_guard guard_ff guard_ss
+    set short [expr {$sram_lead_ff_min + $guard_ff - $lead_ff}]
+    set over  [expr {$ahead - ($sram_skew_ss_max - $guard_ss)}]
+    if {$short > 0 || $over > 0} {
+        return [expr {100.0 + max($short, $over)}]
     }
-    return [expr {$earliest - [late_arrival_of [get_pins [$sram getName]/clk] clk $corner]}]
+    return [expr {-$over}]
 }
 
 # Nets of the ungated clk tree, found from the port through buffers alone.
@@ -157,47 +150,10 @@ puts "Clock tree       [llength $tree_nets] nets in the ungated clk tree"
 # SS. With one buffer at the pin, the ways loaded the tree and spread the
 # flops by 40 ps. Taps are ranked by the arrival at SS that they promise,
 # from the arrival at that pin and the way on, and the first few are timed
-# in place at both corners. The tap whose lead at FF comes nearest the aim,
-# within the window, stays.
+# in place at both corners. The tap that comes nearest the aim stays.
 set buffer_master [$db findMaster $sram_clock_buffer]
 set feeder_master [$db findMaster $sram_feed_buffer]
 set wire_delay    0.3           ;# ps per um of way from the tap, at SS
-
-# Latest flop of clk at SS, from which the skew across flops and SRAM pins
-# is counted.
-proc latest_flop_ss {} {
-    set latest 0.0
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_macro]} {
-            set latest [expr {max($latest, [pin_arrival $pin])}]
-        }
-    }
-    return $latest
-}
-
-# Lead at SS and FF, and how far the pin lies ahead of the latest flop at SS
-proc sram_leads {sram} {
-    set ahead [expr {$::latest_flop - [late_arrival_of [get_pins [$sram getName]/clk] clk ss]}]
-    return [list [sram_lead $sram ss] [sram_lead $sram ff] $ahead]
-}
-
-# Distance from the aim at FF, with a penalty beyond either edge of the
-# window that the stage holds.
-proc lead_miss {leads} {
-    global sram_clock_lead sram_lead_ff_min sram_skew_ss_max sram_lead_guard
-    lassign $leads lead_ss lead_ff ahead
-    lassign $sram_lead_guard guard_ff guard_ss
-    set miss [expr {abs($lead_ff - $sram_clock_lead)}]
-    set short [expr {$sram_lead_ff_min + $guard_ff - $lead_ff}]
-    set over  [expr {$ahead - ($sram_skew_ss_max - $guard_ss)}]
-    if {$short > 0} {
-        set miss [expr {$miss + 100.0 + $short}]
-    }
-    if {$over > 0} {
-        set miss [expr {$miss + 100.0 + $over}]
-    }
-    return $miss
-}
 
 # Taps within reach, as {miss tap distance x y promise}, best first.
 proc rank_taps {sram target} {
@@ -256,22 +212,22 @@ proc try_tap {sram candidate} {
 }
 
 # The guess for the buffer's delay is set from a first tap, timed in place.
+# An SRAM chosen again keeps its tap unless another comes nearer the aim.
 proc choose_tap {sram} {
-    global sram_ss_aim sram_tap_radius sram_tap_reach sram_tap_tries
-    set earliest 1e9
-    foreach pin $::first_pins($sram) {
-        set earliest [expr {min($earliest, [pin_arrival $pin])}]
+    global sram_skew_ss_max sram_lead_guard sram_tap_radius sram_tap_reach sram_tap_tries
+    set best {}
+    if {[info exists ::candidate_of($sram)]} {
+        set best [list [sram_leads $sram] $::candidate_of($sram)]
     }
-    set target [expr {$earliest - $sram_ss_aim}]
+    set target [expr {$::latest_flop - ($sram_skew_ss_max - [lindex $sram_lead_guard 1])}]
     set ::buffer_delay 45.0
     set sram_tap_radius [lindex $sram_tap_reach 0]
     set first [lindex [rank_taps $sram $target] 0]
-    lassign [try_tap $sram $first] lead_ss
-    set error [expr {$earliest - $lead_ss - [lindex $first 5]}]
+    try_tap $sram $first
+    set error [expr {[pin_arrival [sram_pin $sram]] - [lindex $first 5]}]
     set ::buffer_delay [expr {min(80.0, max(10.0, $::buffer_delay + $error))}]
 
-    # Where no tap within reach gives the window, the reach grows once.
-    set best {}
+    # Where no tap within reach gives the window, the reach grows by steps.
     foreach sram_tap_radius $sram_tap_reach {
         foreach candidate [lrange [rank_taps $sram $target] 0 [expr {$sram_tap_tries - 1}]] {
             set leads [try_tap $sram $candidate]
@@ -291,8 +247,40 @@ proc choose_tap {sram} {
         [$sram getName] $lead_ss $lead_ff $ahead]
 }
 
+# Sizes the feeder, then the driver, of an SRAM that no tap brought within
+# the tolerance of its aim. Each size is legalized and timed on global
+# routes, and the best size of each buffer is kept.
+proc trim_sizes {sram} {
+    set best [lead_miss [sram_leads $sram]]
+    foreach buffer [list $::feeder_of($sram) $::driver_of($sram)] {
+        set cell [get_cells [$buffer getName]]
+        set kept [[$buffer getMaster] getName]
+        foreach master $::sram_trim_buffers {
+            global_route -start_incremental
+            replace_cell $cell $master
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+            set miss [lead_miss [sram_leads $sram]]
+            if {$miss < $best} {
+                set best $miss
+                set kept $master
+            }
+        }
+        global_route -start_incremental
+        replace_cell $cell $kept
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    lassign [sram_leads $sram] lead_ss lead_ff ahead
+    puts [format "SRAM trim        %-44s %s and %s, lead %5.1f ps SS, %5.1f ps FF, %5.1f ps ahead at SS" \
+        [$sram getName] [[$::feeder_of($sram) getMaster] getName] [[$::driver_of($sram) getMaster] getName] \
+        $lead_ss $lead_ff $ahead]
+}
+
 foreach sram $srams {
-    set first_pins($sram) [first_port_pins $sram]
+    set port_pins($sram) [sram_port_registers [sram_pin $sram]]
     set name   "[string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock"
     set feeder [odb::dbInst_create $block $feeder_master ${name}_feeder]
     set driver [odb::dbInst_create $block $buffer_master ${name}_driver]
@@ -314,45 +302,55 @@ foreach sram $srams {
 }
 
 # Placement estimates put the SRAM leads up to 10 ps off those of the routed
-# layout, mostly on the long ways and the double-spaced trunk. Leads on
-# global routes came within 4 ps at FF and 8 ps at SS (run r10), so every
-# tap is timed there. A second round takes up the SRAMs that later taps,
-# loading the tree, moved out of the window.
+# layout, mostly on the long ways and the double-spaced trunk, so every tap
+# is timed on global routes, and the design stays globally routed from here
+# on. A second round takes up the SRAMs that later taps, loading the tree,
+# moved off their aim, and the buffers are sized where no tap came within
+# the tolerance, and sized again where later sizes moved an SRAM out of its
+# guarded window.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set latest_flop [latest_flop_ss]
+set latest_flop [latest_flop_arrival]
 puts [format "SRAM clock       latest flop %.1f ps at SS on global routes" $latest_flop]
 foreach sram $srams {
     choose_tap $sram
 }
-set latest_flop [latest_flop_ss]
+set latest_flop [latest_flop_arrival]
 foreach sram $srams {
     if {[lead_miss [sram_leads $sram]] >= 100.0} {
         choose_tap $sram
     }
 }
+set latest_flop [latest_flop_arrival]
+foreach sram $srams {
+    if {[lead_miss [sram_leads $sram]] >= $sram_aim_tolerance} {
+        trim_sizes $sram
+    }
+}
+set latest_flop [latest_flop_arrival]
+foreach sram $srams {
+    if {[lead_miss [sram_leads $sram]] >= 100.0} {
+        trim_sizes $sram
+    }
+}
+set latest_flop [latest_flop_arrival]
 
-set latest_flop [latest_flop_ss]
-
-# The stage holds the window itself here. The taps were aimed inside it by
-# the guards.
+# The buffers are held where they were timed: later legalization would
+# otherwise move them among the cells that repair inserts.
 set outside {}
 foreach sram $srams {
     foreach buffer [list $feeder_of($sram) $driver_of($sram)] {
         set_dont_touch [list [$buffer getName] [[[$buffer findITerm Y] getNet] getName]]
+        $buffer setPlacementStatus FIRM
     }
     lassign $tap_of($sram) tap distance
     lassign [sram_leads $sram] lead_ss lead_ff ahead
     set name [string map {\\ {}} [$sram getName]]
-    if {$lead_ff >= $sram_lead_ff_min && $ahead <= $sram_skew_ss_max} {
-        set verdict "in window"
-    } elseif {$name in $sram_window_misses} {
-        set verdict "outside, listed"
-    } else {
-        set verdict "OUTSIDE"
+    set verdict [expr {$lead_ff >= $sram_lead_ff_min && $ahead <= $sram_skew_ss_max ? "in window" : "OUTSIDE"}]
+    if {$verdict eq "OUTSIDE"} {
         lappend outside [format "%s (lead %.1f ps at SS and %.1f ps at FF, %.1f ps ahead of the latest flop at SS)" \
             $name $lead_ss $lead_ff $ahead]
     }
@@ -363,7 +361,6 @@ if {[llength $outside] > 0} {
     error [format "%d SRAMs outside the window on global routes (lead at least %.1f ps at FF, at most %.1f ps ahead of the latest flop at SS): %s" \
         [llength $outside] $sram_lead_ff_min $sram_skew_ss_max [join $outside {, }]]
 }
-estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Clock figures
@@ -400,27 +397,48 @@ while {[llength $pending] > 0} {
 puts [format "Scan enable      %d nets in %d levels, largest fanout %d" \
     [llength $fanouts] $levels [tcl::mathfunc::max {*}$fanouts]]
 
+# Nets changed from here on are routed again before timing repair, so that
+# repair starts from global routes of the netlist as it then stands.
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Scan chain order
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # The port budgets count from the tree as it now stands.
 read_modes
 report_scene_timing 4_cts_tree
 
-# Setup repair takes out no buffer, because it took out the buffer of the
-# rst_n port, which sign-off wants on every port that switches.
+# Repair works on global routes, and the nets that it changes are routed
+# again when the incremental route closes. Setup repair takes out no
+# buffer, because it took out the buffer of the rst_n port, which sign-off
+# wants on every port that switches.
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-
 repair_hold $hold_margin
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # Slew, capacitance and fanout after the last timing repair
 repair_design
-
 detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/4_cts_congestion.rpt
 check_placement -verbose
-estimate_parasitics -placement
+
+set overflow [routing_overflow $report_dir/4_cts_overflow.txt]
+puts "Overflow         $overflow tracks over capacity after repair"
+if {$overflow > 0} {
+    error "global route overflows by $overflow tracks, see $report_dir/4_cts_congestion.rpt"
+}
+estimate_parasitics -global_routing
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -436,6 +454,10 @@ foreach line $clock_lines {
 close $channel
 
 check_clock_skew "after repair"
+set outside [report_sram_inputs 4_cts]
+if {$outside > 0} {
+    error "$outside SRAMs outside the window after repair, see $report_dir/4_cts_srams.txt"
+}
 
 cell_shares
 report_design_area

@@ -110,99 +110,6 @@ proc larger_cell {cell} {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clock trim
-# -----------------------------------------------------------------------------
-
-# The clock-tree stage chose the taps on global routes, whose leads came
-# within about 5 ps of the routed layout's. Where the routed layout puts an
-# SRAM outside the window, every pair of buffer sizes for its feeder and
-# driver is timed on the extracted parasitics. The pair kept gives a lead
-# nearest 4 ps over the least at FF, at least 1 ps inside the window at FF
-# and 4 ps at SS, so that the skew across flops and SRAM pins stays clear
-# of its 70 ps. The sizes are put in place with the repairs below.
-set trim_buffers [lmap cell [get_lib_cells BUF*_ASAP7_75t_L] {
-    expr {[barred [get_name $cell]] || [get_name $cell] eq $clock_root_buffer ? [continue] : [get_name $cell]}
-}]
-set trim_guard {1.0 4.0}   ;# ps at FF and SS
-set trim_aim   [expr {$sram_lead_ff_min + 4.0}]   ;# ps at FF
-
-proc trim_miss {lead_ff ahead} {
-    lassign $::trim_guard guard_ff guard_ss
-    set short [expr {$::sram_lead_ff_min + $guard_ff - $lead_ff}]
-    set over  [expr {$ahead - ($::sram_skew_ss_max - $guard_ss)}]
-    set miss  [expr {abs($lead_ff - $::trim_aim)}]
-    if {$short > 0 || $over > 0} {
-        set miss [expr {100.0 + max($short, 0.0) + max($over, 0.0)}]
-    }
-    return $miss
-}
-
-# SRAMs outside the window, as {clock pin, earliest port register at FF}
-proc srams_outside {latest} {
-    set outside {}
-    foreach clock_pin [sram_clock_pins] {
-        set earliest_ff [tcl::mathfunc::min {*}[lmap pin [sram_port_registers $clock_pin] {late_arrival_of $pin clk ff}]]
-        set lead_ff [expr {$earliest_ff - [late_arrival_of $clock_pin clk ff]}]
-        set ahead   [expr {$latest - [late_arrival_of $clock_pin clk ss]}]
-        if {$lead_ff < $::sram_lead_ff_min || $ahead > $::sram_skew_ss_max} {
-            lappend outside [list $clock_pin $earliest_ff $lead_ff $ahead]
-        }
-    }
-    return $outside
-}
-
-# A new size on one SRAM's buffers can move another SRAM on the same tap,
-# so the trim is repeated until every SRAM lies inside, for up to three
-# rounds. Returns the buffers whose size changed.
-proc sram_trims {} {
-    set trimmed [dict create]
-    set latest [latest_flop_arrival]
-    for {set round 1} {$round <= 3} {incr round} {
-        set outside [srams_outside $latest]
-        puts "SRAM trim        round $round: [llength $outside] SRAMs outside the window"
-        if {[llength $outside] == 0} {
-            break
-        }
-        foreach entry $outside {
-            lassign $entry clock_pin earliest_ff lead_ff ahead
-            set sram    [get_full_name [get_cells -of_objects $clock_pin]]
-            set prefix  "[string map {. _ [ _ ] _} $sram]_clock"
-            set feeder  [get_cells ${prefix}_feeder]
-            set driver  [get_cells ${prefix}_driver]
-            set masters [list [get_name [get_lib_cells -of_objects $feeder]] [get_name [get_lib_cells -of_objects $driver]]]
-            unset_dont_touch [list $feeder $driver]
-            set best [list [trim_miss $lead_ff $ahead] {*}$masters $lead_ff $ahead]
-            foreach feeder_master $::trim_buffers {
-                replace_cell $feeder $feeder_master
-                foreach driver_master $::trim_buffers {
-                    replace_cell $driver $driver_master
-                    set trial_ff [expr {$earliest_ff - [late_arrival_of $clock_pin clk ff]}]
-                    set trial_ahead [expr {$latest - [late_arrival_of $clock_pin clk ss]}]
-                    set miss [trim_miss $trial_ff $trial_ahead]
-                    if {$miss < [lindex $best 0]} {
-                        set best [list $miss $feeder_master $driver_master $trial_ff $trial_ahead]
-                    }
-                }
-            }
-            lassign $best miss feeder_master driver_master trial_ff trial_ahead
-            replace_cell $feeder $feeder_master
-            replace_cell $driver $driver_master
-            set_dont_touch [list $feeder $driver]
-            puts [format "SRAM trim        %-38s lead %5.1f ps at FF, %5.1f ps ahead at SS; %s and %s give %5.1f and %5.1f ps" \
-                $sram $lead_ff $ahead $feeder_master $driver_master $trial_ff $trial_ahead]
-            if {$feeder_master ne [lindex $masters 0]} {
-                dict set trimmed [get_full_name $feeder] 1
-            }
-            if {$driver_master ne [lindex $masters 1]} {
-                dict set trimmed [get_full_name $driver] 1
-            }
-        }
-    }
-    puts "SRAM trim        [dict size $trimmed] clock buffers of the SRAMs resized"
-    return [dict keys $trimmed]
-}
-
-# -----------------------------------------------------------------------------
 # Repair and incremental routing
 # -----------------------------------------------------------------------------
 
@@ -216,20 +123,11 @@ proc placements {} {
     return $places
 }
 
-set before  [placements]
-set outside [llength [srams_outside [latest_flop_arrival]]]
-set repair  [expr {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0 || $outside > 0}]
+set before [placements]
+set repair [expr {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0}]
 if {$repair} {
     remove_fillers
     global_route -start_incremental
-
-    if {$outside > 0} {
-        sram_trims
-        set setup_failing [failing_endpoints max]
-        set hold_failing  [failing_endpoints min]
-        set drivers [electrical_drivers]
-        puts "ECO              after the trim: $setup_failing failing setup and $hold_failing failing hold endpoints, [llength $drivers] drivers over a limit"
-    }
 
     # Resize first: each driver of a violating net one size up, for up to
     # three rounds, then buffers where resizing did not serve. Cells kept

@@ -111,3 +111,4 @@ foreach line [clock_figures "after routing"] {
     puts $channel $line
 }
 close $channel
+report_sram_inputs 5_route

@@ -84,6 +84,7 @@ set row_height         0.270
 
 set bank_master        fakeram_256x64
 set org_master         fakeram7_128x64
+set sram_masters       [list $bank_master $org_master]
 set bank_count         19
 set pair_channel       10.0     ;# between the pin edges of a mirrored pair
 set macro_halo         1.0      ;# row keep-out around every macro
@@ -164,44 +165,44 @@ set clock_skew_limit   70.0     ;# ps, at SS and FF
 # the plan: at FF the lead over the earliest port register is at least
 # 21 ps, for the SRAM's input hold, and at SS the pin lies at most 70 ps
 # ahead of the latest flop, the skew kept across flops and SRAM pins. The
-# lead grows by about 1.7 from FF to SS, so no upper bound at FF is set
-# apart from that. The clock-tree stage aims the taps inside the window by
-# guards for the difference between global routes and the routed layout,
-# and stops when an SRAM that is not listed below lies outside it. The SS
-# aim only ranks the taps.
+# clock-tree stage aims each SRAM at the top of the window, as far ahead
+# as the skew bound less the guard allows, since every picosecond of lead
+# is input hold, and keeps the lead at least the guard over 21 ps. It stops
+# when any SRAM lies outside the window.
 set sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set sram_feed_buffer   BUFx4_ASAP7_75t_L
+set sram_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_lead_ff_min   21.0     ;# ps at FF
 set sram_skew_ss_max   70.0     ;# ps at SS, ahead of the latest flop
-set sram_lead_guard    {4.0 8.0}   ;# ps at FF and SS
-set sram_clock_lead    28.0     ;# ps at FF, aim
-set sram_ss_aim        46.0     ;# ps
-set sram_tap_reach     {90.0 140.0}   ;# um along x and y, first and widened
-set sram_aim_tolerance 3.0     ;# ps at FF, from the aim within the window
+set sram_tap_reach     {90.0}   ;# um along x and y, in steps
+set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
-# SRAMs that the schedule leaves outside the window on global routes after
-# three attempts (runs/r11_release.rst, section 3). The ECO stage takes
-# them up on the routed layout.
-set sram_window_misses {
-    u_plane_write.g_bank[1].u_bank.u_ram
-    u_plane_write.g_bank[11].u_bank.u_ram
-}
+# Guard for the change between the taps on global routes and the final
+# layout's extraction. Over six runs with ways of up to 90 um the lead at FF
+# fell by up to 6.0 ps and the distance ahead at SS rose by up to 2.0 ps, so
+# 8 ps is kept at FF and 3 ps at SS. Ways of 120 and 140 um lost up to
+# 12.2 ps of lead, so the reach is not widened.
+set sram_lead_guard    {8.0 3.0}   ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
+# The flow's timing of the release 1.3 layout read hold at flops up to
+# 3.8 ps above sign-off's at FF (99.9th percentile, make hold-correlation),
+# so hold is repaired to 4 ps.
 set setup_margin       5.0      ;# ps
-set hold_margin        5.0      ;# ps
+set hold_margin        4.0      ;# ps
 
 source [file join [file dirname [info script]] .. constraints clock_margins.tcl]
 
-# An SRAM whose inputs hold less than hold_margin plus 10 ps at FF before
-# hold repair gets the 10 ps as well. Their hold rests on a typical view
-# alone, and the project's check asks +10 ps of them on the final layout
-# with sign-off's parasitics.
-set sram_hold_margin   10.0     ;# ps, beyond hold_margin
+# The project's check asks +10 ps at the SRAM inputs on sign-off's
+# parasitics, where the flow read up to 7.8 ps more on the same layout. An
+# SRAM whose inputs hold less than 18 ps at FF before hold repair is
+# therefore repaired to 18 ps, 14 ps beyond hold_margin.
+set sram_hold_margin   14.0     ;# ps, beyond hold_margin
 set hold_buffer_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_hold_percent   10.0     ;# of standard cell area
 set max_slvt_percent   35.0     ;# of cells
@@ -351,7 +352,7 @@ proc write_port_delays {scene written target} {
 }
 
 # Early and late arrival at the register whose mid arrival lies nearest the
-# mean of the clock's rising-edge registers in the scene. Macros and clock
+# mean of the clock's rising-edge registers in the scene. SRAMs and clock
 # gates are left out.
 proc scene_reference {scene clock} {
     if {[dict exists $::scene_references $scene $clock]} {
@@ -360,7 +361,7 @@ proc scene_reference {scene clock} {
     set times {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro]} {
+        if {[is_sram $cell]} {
             continue
         }
         if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] > 0} {
@@ -482,6 +483,12 @@ proc sram_margin_pins {aim} {
     }
     puts "SRAM hold        [llength $pins] of [llength [sram_clock_pins]] SRAMs get the SRAM margin of $::sram_hold_margin ps"
     return $pins
+}
+
+# The SRAM views do not mark their cells as macros, so the timer's SRAM
+# cells are told by their masters.
+proc is_sram {cell} {
+    return [expr {[get_property $cell ref_name] in $::sram_masters}]
 }
 
 proc sram_clock_pins {} {
@@ -744,18 +751,22 @@ proc sram_port_registers {clock_pin} {
 
 # Latest arrival at a flop of clk at SS
 proc latest_flop_arrival {} {
-    set latest 0.0
+    set arrivals {}
     foreach pin [all_registers -clock clk -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_macro]} {
-            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        if {![is_sram [get_cells -of_objects $pin]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
         }
     }
-    return $latest
+    if {[llength $arrivals] == 0} {
+        error "no flop of clk to take the latest clock arrival from"
+    }
+    return [tcl::mathfunc::max {*}$arrivals]
 }
 
 # Lead of each SRAM's clock over its earliest and latest port registers at
 # SS and FF, how far it lies ahead of the latest flop at SS, and the worst
-# hold at its inputs at FF, against the window of the clock-tree stage
+# hold at its inputs at FF, against the window of the clock-tree stage.
+# Returns the number of SRAMs outside.
 proc report_sram_inputs {stage} {
     set latest [latest_flop_arrival]
     set lines [list [format "%-38s %6s %6s %6s %6s %6s %7s %7s  %s" SRAM "SS e" "SS l" "FF e" "FF l" \
@@ -788,4 +799,5 @@ proc report_sram_inputs {stage} {
     lappend lines [format "%d of %d SRAMs in the window: lead at least %.1f ps at FF over the earliest port register, at most %.1f ps ahead of the latest flop (%.1f ps) at SS" \
         [expr {[llength [sram_clock_pins]] - $outside}] [llength [sram_clock_pins]] $::sram_lead_ff_min $::sram_skew_ss_max $latest]
     write_report_lines ${stage}_srams $lines
+    return $outside
 }

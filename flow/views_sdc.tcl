@@ -51,7 +51,7 @@ if {$::env(STEP) eq "arrivals"} {
         set count 0
         foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            if {[is_sram $cell] || [string match ICG* [get_property $cell ref_name]]} {
                 continue
             }
             puts $channel [list arrival $name [get_full_name $pin] {*}[pin_arrival $pin $name]]

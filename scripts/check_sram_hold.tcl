@@ -7,7 +7,6 @@ set_thread_count 4
 
 # The SRAM views are typical only, so their inputs must hold by a margin.
 set hold_limit    10.0   ;# ps at FF
-set sram_masters  {fakeram_256x64 fakeram7_128x64}
 set sram_count    20
 set modes         {func shift}
 

@@ -5,7 +5,6 @@
 source flow/settings.tcl
 set_thread_count 4
 
-set sram_masters {fakeram_256x64 fakeram7_128x64}
 set sram_count   20
 
 set faults {}

@@ -6,7 +6,6 @@ source flow/settings.tcl
 set_thread_count 4
 
 set slack_limit  30.0                  ;# ps, sign-off's slack of the endpoints compared
-set sram_masters {fakeram_256x64 fakeram7_128x64}
 set percentiles  {1 5 50 95 99 99.9}
 set modes        {func shift}
 
