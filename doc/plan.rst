@@ -584,6 +584,89 @@ against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
 The clock report of the project gives insertion delay and skew for the flops
 and for the SRAM pins, separately and together, at SS and FF.
 
+Hold buffering is planned from the release 1.3 layout (run r12, the base
+layout of commit 1443282), measured on sign-off's netlist and parasitics by
+``make measure``. Its 7,603 hold cells (517.0 um2) fall into the classes
+below, by the endpoints that each cell reaches.
+
+=================  =====  ========  ==========================================
+Class              Cells  Area um2  Cause
+=================  =====  ========  ==========================================
+scan input         3,749  235.4     chains stitched by location before the
+                                    tree, so hops run from earlier to later
+                                    leaves
+functional D       2,696  196.8     input budgets and gated capture flops,
+                                    see below
+SRAM input         1,033  77.1      leads under the +10 ps of the check
+mixed D and scan   125    7.6       both of the above
+=================  =====  ========  ==========================================
+
+The functional D endpoints were timed through their own hold cells at FF
+in func mode, without the cells' delay. The cause of each is the first of
+the derates, the 8 ps hold uncertainty and the flow's hold margin that takes
+its slack under zero. The table gives the units with more than 50 cells.
+
+=================  =========  =========  =====  ===========  ======  ===========  ======  ==========
+Unit               Launch     Endpoints  Cells  Area um2     Bare    Derate       Margin  Not needed
+                                                             fails   or unc.
+=================  =========  =========  =====  ===========  ======  ===========  ======  ==========
+``u_plane_write``  input      529        1,158  93.7         320     192          1       16
+``u_arbiter``      flop       473        744    43.7         0       1            108     364
+``u_org_path``     input      162        324    26.0         143     17           1       1
+``u_cand_ingest``  input      180        295    22.8         1       96           14      69
+``u_apb_regs``     input      29         86     5.4          23      6            0       0
+=================  =========  =========  =====  ===========  ======  ===========  ======  ==========
+
+Of the 1,444 endpoints, 900 are reached from input ports. Their minimum
+input delay is 0 from the clock at a register near the mean arrival, and
+512 of the 529 in ``u_plane_write`` and 161 of the 162 in ``u_org_path``
+capture behind a clock gate, which clocks them later than that mean. Those
+cells are owed to the budget and the gate, and no tap order removes them.
+Of the 544 endpoints launched by flops, every one lies on another branch
+than its launch flop, 466 of the 473 in ``u_arbiter`` behind a gate, but
+none fails without margins, 120 fail only by the flow's 5 ps margin, and
+422 hold on the final layout without their cells. The stage that inserted
+them was not traced. The clock-tree stage repaired hold on placement
+estimates, which release 1.4 replaces by global routes.
+
+The flow's own timing of the final layout was compared with sign-off's at
+FF, for every hold endpoint under 30 ps in sign-off's timing (``make
+hold-correlation``). The table gives the flow's slack less sign-off's.
+
+===============  ======  ======  =====  ======  ======  ======
+Endpoints        Count   Median  95%    99%     99.9%   Worst
+===============  ======  ======  =====  ======  ======  ======
+functional D     11,926  0.3     1.3    2.6     3.8     4.4
+scan input       31,156  0.3     1.5    3.0     3.8     4.3
+SRAM input       618     3.1     5.5    6.4     7.8     7.8
+===============  ======  ======  =====  ======  ======  ======
+
+The hold margin of repair at flops is the 99.9th percentile at flops, 3.8
+ps, rounded up to 4 ps. At SRAM inputs the check asks +10 ps on sign-off's
+parasitics, where the flow reads up to 7.8 ps more, so the SRAMs that need
+it are repaired to 18 ps, 14 ps beyond the margin of the flops.
+
+Release 1.4 takes these steps, each judged at the clock-tree stage by the
+hold cells that it places:
+
+* The chains are ordered again once the tree stands, along the tree:
+  sibling leaves form a group, walked nearest flop first, and the next
+  branch is the nearest whose arrival lies within 2 ps of the latest one
+  left. Each chain keeps its flops, its ports and its last flop. On the
+  clock-tree database of the folded RTL this took the hold cells on scan
+  inputs from 2,014 to 23, for 7.3 mm more scan wire (24.2 to 31.5 mm).
+* Hold repair, the SRAM margin and the skew check of the clock-tree stage
+  run on global routes.
+* Each SRAM is aimed at the top of its window, where its lead and so its
+  input hold are largest, less a guard for the change of lead between the
+  clock-tree stage and the final layout.
+* The hold margins above replace the round 5 ps and 10 ps.
+
+A second lever for the SRAM inputs, clocking an SRAM's 74 port registers
+later toward the latest flop, would lengthen the lead without moving the
+SRAM, but the paths into those registers would lose the same hold, and it
+was not tried.
+
 7. Scan
 =======
 

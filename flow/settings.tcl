@@ -190,11 +190,18 @@ set sram_lead_guard    {8.0 3.0}   ;# ps at FF and SS
 # Timing repair
 # -----------------------------------------------------------------------------
 
+# Repaired to 5 ps, the folded RTL's layout met setup at SS in func mode by
+# 26.1 ps at sign-off, under the 30 ps that the release holds; repaired to
+# 30 ps it met it by 51.2 ps.
+set setup_margin       30.0     ;# ps
+
 # The flow's timing of the release 1.3 layout read hold at flops up to
 # 3.8 ps above sign-off's at FF (99.9th percentile, make hold-correlation),
-# so hold is repaired to 4 ps.
-set setup_margin       5.0      ;# ps
+# so hold is repaired to 4 ps. On the global routes of the clock-tree
+# stage the flops' skew reads 5 ps over the routed layout's at FF, so that
+# stage repairs to 0 and the routing stage to hold_margin.
 set hold_margin        4.0      ;# ps
+set cts_hold_margin    0.0      ;# ps
 
 source [file join [file dirname [info script]] .. constraints clock_margins.tcl]
 
