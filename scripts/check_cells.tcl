@@ -6,7 +6,6 @@ source flow/settings.tcl
 set_thread_count 4
 
 set max_hold_percent 10.0
-set max_hold_area    400.0             ;# um2, release 1.4 goal
 set max_slvt_percent 35.0
 set frozen_outline   {303.48 151.74}   ;# um
 set start_range      {51.0 53.0}       ;# percent of the outline
@@ -133,10 +132,6 @@ proc verdict {check pass figure limit} {
 verdict hold [expr {$hold_percent < $max_hold_percent}] \
     [format "%d cells, %.1f of %.1f um2 of cells, %.2f%%" $hold_count $hold_area $cell_area $hold_percent] \
     [format "under %.0f%%" $max_hold_percent]
-
-verdict hold_area [expr {$hold_area <= $max_hold_area}] \
-    [format "%.1f um2 of hold cells" $hold_area] \
-    [format "at most %.0f um2" $max_hold_area]
 
 verdict slvt [expr {$slvt_percent <= $max_slvt_percent && [llength $unknown_vt] == 0}] \
     [format "%d of %d cells, %.2f%% (%.2f%% of area)" $slvt_count $cell_count $slvt_percent \

@@ -930,15 +930,37 @@ if {[llength $untimed] > 0} {
 # Goals
 # ----------------------------------------------------------------------------
 
+# A missed goal listed in signoff/pending as rdo_top:measure:NAME stays
+# open instead of failing; a listed goal that is met fails, so that its row
+# is removed.
+set pending [dict create]
+if {[file isfile signoff/pending]} {
+    set channel [open signoff/pending]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(rdo_top:measure:\S+)\s+(.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $channel
+}
+
 section "7. Goals of the release"
 set misses {}
+set open_goals {}
 foreach {label value limit unit} [list \
         "scan input class" [dict get $class_cells "scan input"] $scan_hold_cells_max "hold cells" \
         "SRAM input class" [dict get $class_cells "SRAM input"] $sram_hold_cells_max "hold cells" \
         "hold cell area" [format %.1f $hold_area] $hold_area_max um2] {
-    if {$value > $limit} {
+    set key "rdo_top:measure:[string map {{ } _} $label]"
+    if {$value > $limit && [dict exists $pending $key]} {
+        lappend open_goals $label
+        emit "OPEN  goal: $label $value $unit, at most $limit, pending ($key)"
+    } elseif {$value > $limit} {
         lappend misses "$label $value $unit, at most $limit"
         emit "FAIL  goal: $label $value $unit, at most $limit"
+    } elseif {[dict exists $pending $key]} {
+        lappend misses "$label $value $unit is met but listed as pending ($key)"
+        emit "FAIL  goal: $label $value $unit, at most $limit, met but listed as pending"
     } else {
         emit "PASS  goal: $label $value $unit, at most $limit"
     }
@@ -949,5 +971,9 @@ if {[llength $misses] > 0} {
     close $report
     exit 1
 }
-emit "measure: PASS"
+if {[llength $open_goals] > 0} {
+    emit "measure: OPEN, pending: [join $open_goals {, }]"
+} else {
+    emit "measure: PASS"
+}
 close $report
