@@ -564,6 +564,14 @@ hold-correlation: scripts/hold_correlation.tcl flow/settings.tcl
 	grep -q '^hold correlation: done' $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 .PHONY: hold-correlation
 
+# Routed length of the nets that reach scan inputs, on a final layout
+WIRELENGTH_DB ?= $(FLOW_DIR)/6_final.odb
+
+scan-wirelength: scripts/scan_wirelength.tcl
+	$(call pnr_recipe,scripts/scan_wirelength.tcl,$(CHECK_DIR)/scan_wirelength.log,WIRELENGTH_DB=$(WIRELENGTH_DB))
+	grep '^Scan inputs\|^Routed length' $(CHECK_DIR)/scan_wirelength.log
+.PHONY: scan-wirelength
+
 # The lane clock check of the bench looks inside the design, which the
 # sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
 LANE_DIR  = $(CHECK_DIR)/lane_clock
