@@ -424,7 +424,7 @@ report_scene_timing 4_cts_tree
 # wants on every port that switches.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_hold $cts_hold_margin
+repair_hold $global_route_hold_margin
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # Slew, capacitance and fanout after the last timing repair

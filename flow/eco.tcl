@@ -23,11 +23,11 @@ report_scene_timing 5_eco_before
 
 # Failing setup and hold endpoints, and the drivers of nets over the slew,
 # capacitance or fanout limit, all read from the extracted timing.
-proc failing_endpoints {{delays {max min}}} {
+proc failing_endpoints {{delays {max min}} {slack 0}} {
     set count 0
     foreach scene $::scenes {
         foreach delay $delays {
-            incr count [llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+            incr count [llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max $slack \
                 -group_path_count 1000000 -endpoint_path_count 1]]
         }
     }
@@ -67,8 +67,9 @@ proc electrical_drivers {} {
     return [dict keys $drivers]
 }
 
+# Hold counts as failing under the margin here, on extracted parasitics.
 set setup_failing [failing_endpoints max]
-set hold_failing  [failing_endpoints min]
+set hold_failing  [failing_endpoints min $hold_margin]
 set drivers [electrical_drivers]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "ECO              $setup_failing failing setup and $hold_failing failing hold endpoints over all scenes, [llength $drivers] drivers of nets over the slew, capacitance or fanout limit"
@@ -161,7 +162,7 @@ if {$repair} {
         repair_timing -setup -setup_margin 0 -skip_buffer_removal
     }
     if {$hold_failing > 0} {
-        repair_hold 0
+        repair_hold $hold_margin
     }
 
     # Slew, capacitance and fanout after the last timing repair

@@ -38,7 +38,7 @@ report_scene_timing 5_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_hold $hold_margin
+repair_hold $global_route_hold_margin
 
 # Slew, capacitance and fanout after the last timing repair
 repair_design

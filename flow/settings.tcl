@@ -195,13 +195,15 @@ set sram_lead_guard    {8.0 3.0}   ;# ps at FF and SS
 # 30 ps it met it by 51.2 ps.
 set setup_margin       30.0     ;# ps
 
-# The flow's timing of the release 1.3 layout read hold at flops up to
+# The flow's extraction of the release 1.3 layout read hold at flops up to
 # 3.8 ps above sign-off's at FF (99.9th percentile, make hold-correlation),
-# so hold is repaired to 4 ps. On the global routes of the clock-tree
-# stage the flops' skew reads 5 ps over the routed layout's at FF, so that
-# stage repairs to 0 and the routing stage to hold_margin.
-set hold_margin        4.0      ;# ps
-set cts_hold_margin    0.0      ;# ps
+# so the ECO stage repairs every endpoint under 4 ps on the extracted
+# layout. Global routes read the flops' skew 5 ps over the routed layout's
+# at FF, so the clock-tree and routing stages, which time global routes,
+# repair to 4 - 5 = -1 ps. Repaired to 4 ps and 0 ps there, the layout
+# kept 415.5 um2 of hold cells; repaired to -1 ps, 347.3 um2.
+set hold_margin               4.0    ;# ps, on extracted parasitics
+set global_route_hold_margin  -1.0   ;# ps
 
 source [file join [file dirname [info script]] .. constraints clock_margins.tcl]
 
