@@ -930,14 +930,14 @@ if {[llength $untimed] > 0} {
 # Goals
 # ----------------------------------------------------------------------------
 
-# A missed goal listed in signoff/pending as rdo_top:measure:NAME stays
+# A missed goal listed in signoff/pending as measure:NAME stays
 # open instead of failing; a listed goal that is met fails, so that its row
 # is removed.
 set pending [dict create]
 if {[file isfile signoff/pending]} {
     set channel [open signoff/pending]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^(rdo_top:measure:\S+)\s+(.*)$} $line -> key reason]} {
+        if {[regexp {^(measure:\S+)\s+(.*)$} $line -> key reason]} {
             dict set pending $key $reason
         }
     }
@@ -951,7 +951,7 @@ foreach {label value limit unit} [list \
         "scan input class" [dict get $class_cells "scan input"] $scan_hold_cells_max "hold cells" \
         "SRAM input class" [dict get $class_cells "SRAM input"] $sram_hold_cells_max "hold cells" \
         "hold cell area" [format %.1f $hold_area] $hold_area_max um2] {
-    set key "rdo_top:measure:[string map {{ } _} $label]"
+    set key "measure:[string map {{ } _} $label]"
     if {$value > $limit && [dict exists $pending $key]} {
         lappend open_goals $label
         emit "OPEN  goal: $label $value $unit, at most $limit, pending ($key)"
