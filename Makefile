@@ -262,7 +262,9 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rdo_top_$(corner).spef): $(VIEWS_D
 
 $(VIEW_WORK_DIR)/arrivals_%.txt: $(VIEWS_DIR)/rdo_top.lef flow/views_sdc.tcl $(SDC_FUNC)
 	mkdir -p $(VIEW_WORK_DIR)
-	STEP=arrivals CORNER=$* $(OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK_DIR)/arrivals_$*.log 2>&1 \
+	STEP=arrivals CORNER=$* $(if $(SIGNOFF_RUN),ARRIVAL_NETLIST=$(SIGNOFF_RUN)/layout/final.v \
+	    ARRIVAL_SPEF=$(SIGNOFF_RUN)/parasitics/$(shell echo $* | tr a-z A-Z).spef) \
+	    $(OPENROAD) flow/views_sdc.tcl > $(VIEW_WORK_DIR)/arrivals_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEW_WORK_DIR)/arrivals_$*.log; exit 1; }
 
 # The model constraints are written last.

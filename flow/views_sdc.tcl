@@ -37,9 +37,19 @@ if {$::env(STEP) eq "arrivals"} {
     foreach lib [dict get [dict create ss $slow_libs ff $fast_libs] $corner] {
         read_liberty $lib
     }
-    read_verilog $views_dir/rdo_top.v
-    link_design $design_top
-    read_spef $views_dir/rdo_top_$corner.spef
+    # With a sign-off run at hand, the reference is chosen on its netlist
+    # and parasitics. On the flow's own, the register chosen for release
+    # 1.4 came within 1.07 ps of sign-off's references and 4.39 ps off them
+    # on sign-off's parasitics at SS.
+    if {[info exists ::env(ARRIVAL_NETLIST)] && $::env(ARRIVAL_NETLIST) ne ""} {
+        read_verilog $::env(ARRIVAL_NETLIST)
+        link_design $design_top
+        read_spef $::env(ARRIVAL_SPEF)
+    } else {
+        read_verilog $views_dir/rdo_top.v
+        link_design $design_top
+        read_spef $views_dir/rdo_top_$corner.spef
+    }
     set ::clock_tree_built 1
     read_sdc $sdc_func
 
@@ -51,7 +61,7 @@ if {$::env(STEP) eq "arrivals"} {
         set count 0
         foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[is_sram $cell] || [string match ICG* [get_property $cell ref_name]]} {
+            if {[string match ICG* [get_property $cell ref_name]]} {
                 continue
             }
             puts $channel [list arrival $name [get_full_name $pin] {*}[pin_arrival $pin $name]]
