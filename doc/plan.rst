@@ -557,24 +557,19 @@ from 0.5 ps wide at bank 4 to 11.7 ps at bank 8. Hold repair therefore
 remains the means of the SRAM input hold. In run r11 the hold cells that
 protect SRAM inputs, 1,033 cells of 77.1 um2, take 0.61% of the cell area.
 
-The clock-tree stage times every tap on global routes, whose leads came
-within 6 ps of the routed layout's at FF and within 8 ps at SS on the layout
-of run r10, against up to 10 ps for placement estimates. It aims each SRAM
-at 28 ps at FF, and at least 4 ps inside both bounds, and stops when an SRAM
-that is not listed in the settings lies outside the window. The ECO stage
-measures the window again on the routed layout and resizes the feeder and
-driver of any SRAM outside it. The window is judged on the flow's own
-extraction, which in run r11 put the SRAM clock pins 1.8 to 4.9 ps earlier at
-FF than sign-off's parasitics do. The SRAM input hold itself is checked at
-+10 ps at FF on the final layout with sign-off's parasitics. Hold repair
-gives the inputs of an SRAM that holds less than 15 ps at FF before repair
-10 ps of margin beyond that of the flops. Those are exactly the SRAMs whose
-inputs repair pads anyway when the 10 ps are given to every SRAM, so the
-selection inserts the same cells (7,552 hold cells in run r10 and 7,603 in
-run r11). Before repair at the clock-tree stage of run r11, the arrival came
-out between 21 and 76 ps (est.), under the 42 ps of the plan at half of the
-SRAMs, so at leads of 17 to 31 ps, 15 of the 20 SRAMs held less than 15 ps
-and took the margin. If the schedule cannot be held, the
+The clock-tree stage times every tap on global routes, after legalization,
+and where no tap comes within 3 ps of its aim it sizes the SRAM's feeder and
+driver. Each SRAM is aimed at the top of its window, as far ahead of the
+latest flop as the skew bound allows less a guard, because every
+picosecond of lead adds to its input hold. The guard, 8 ps at FF and 3 ps
+at SS, is the largest change of lead and of the distance ahead between the
+taps and the final layout over 75 SRAM runs on ways up to 90 um. The stage
+stops when any SRAM lies outside the window, and no later stage adds or
+resizes a cell of the clock tree. The window is judged again on the final
+layout with sign-off's netlist and parasitics (``make
+check-sram-window``), and the SRAM input hold itself at +10 ps at FF. Hold
+repair gives the inputs of an SRAM that holds less than 18 ps at FF before
+repair 14 ps of margin beyond that of the flops. If the schedule cannot be held, the
 fallback is one delay cell per SRAM input. That is 19 x 74 + 73 = 1,479
 cells of 0.058 um2, or 0.7% of the cell area (86 um2 of 12,607 um2, run r11).
 
@@ -660,7 +655,11 @@ hold cells that it places:
 * Each SRAM is aimed at the top of its window, where its lead and so its
   input hold are largest, less a guard for the change of lead between the
   clock-tree stage and the final layout.
-* The hold margins above replace the round 5 ps and 10 ps.
+* The hold margins above replace the round 5 ps and 10 ps. The 4 ps was
+  measured on the flow's extraction, so the ECO stage repairs every
+  endpoint under 4 ps there. Global routes read the flops' skew 5 ps over
+  the routed layout's at FF, so the clock-tree and routing stages, which
+  time them, repair to -1 ps.
 
 A second lever for the SRAM inputs, clocking an SRAM's 74 port registers
 later toward the latest flop, would lengthen the lead without moving the

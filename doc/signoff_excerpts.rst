@@ -6,6 +6,57 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
+Release 1.4 (run r13)
+=====================
+
+The closing run of release 1.4, ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean checkout of commit 4b2d4a1 (``runs/r13_release.rst``), printed
+these check lines and verdict::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  crossings    6 of 6 items passed, 97 s
+    PASS  lvs          7 of 7 items passed, 199 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  macros       11 of 11 items passed, 545 s
+    PASS  parasitics   3 of 3 items passed, 566 s
+    PASS  electrical   13 of 13 items passed, 566 s
+    PASS  slack        36 of 36 items passed, 568 s
+    PASS  corners      11 of 11 items passed, 568 s
+    PASS  coverage     3 of 3 items passed, 1157 s
+    PASS  power        4 of 4 items passed, 1231 s
+    PASS  bench        16 of 16 items passed, 1307 s
+    PASS  routing      6 of 6 items passed, 1583 s
+    PASS  exceptions   3 of 3 items passed, 1687 s
+    PASS  clocks       16 of 16 items passed, 1687 s
+    PASS  constrained  19 of 19 items passed, 1687 s
+    PASS  sdc          23 of 23 items passed, 1688 s
+    PASS  ir           2 of 2 items passed, 1789 s
+    PASS  rtl          7 of 7 items passed, 1949 s
+    PASS  gatesim      24 of 24 items passed, 2029 s
+    PASS  drc          3 of 3 items passed, 2447 s
+    PASS  mutants      2 of 2 items passed, 2626 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        6 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF OPEN rdo_top (not signed off): 27 passed; open: goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open goal is the workload power (``signoff/pending``). The sections
+below are those of release 1.2 and earlier and are kept as history.
+
+Release 1.2 (run r11)
+=====================
+
 Sections 1 to 5 are copied from the closing whole sign-off run of ``rdo_top``
 (run r11), made by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout of commit 1d4063a that rebuilt every stage from synthesis to the

@@ -36,6 +36,8 @@ r11     1d4063a  sign-off,   +41.9         0      +7.4   0         0    12,607
 r12     1443282  ECO,        +24.0         0      +7.4   0         0    12,607
                  sign-off,
                  release
+r13     4b2d4a1  sign-off,   +41.7         0      +8.4   0         0    12,482
+                 release
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -81,7 +83,11 @@ not kept, the record's own table is the source.
   configuration ``signoff/rdo_top_eco.toml`` was removed after release 1.3,
   and its rows stay in ``runs/signoff.csv`` as run r12 wrote them, read by
   no configuration of later commits.
-* Overflow of r04 and r06 to r11: since commit 8e60598 the route stage
+* r13: ``runs/signoff.csv`` as the run renewed it,
+  ``rdo_top,setup_slack_ns,0.0417``, ``rdo_top,hold_slack_ns,0.008373``
+  and ``rdo_top,cell_area_um2,12482``, and ``"drc_violations": 0`` in its
+  report.
+* Overflow of r04 and r06 to r11 and r13: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -104,6 +110,11 @@ Release  Commit   Runs         Note
                                runs of both. The change was folded into the
                                RTL afterwards, and release 1.3 is rebuilt from
                                its own commit.
+1.4      4b2d4a1  r13          Rebuilt from the RTL with the release 1.3
+                               change, the SRAM schedule closed in the
+                               clock-tree stage and scan chains ordered along
+                               the tree. Sign-off open on the workload power
+                               goal, listed as pending.
 =======  =======  ===========  =================================================
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
@@ -146,3 +157,7 @@ The records are:
 * ``r12_release.rst``: the release 1.3 runs, the base rebuilt exactly and
   the functional ECO on it with its sign-off, directed cases and mutants,
   the open findings of the flow, and corrections.
+* ``r13_release.rst``: the release 1.4 runs, the targets against release
+  1.3, hold cells by class and cause, the SRAM window on sign-off's
+  parasitics, the scan order and its wire, and the trials that did not
+  serve.
