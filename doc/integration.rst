@@ -108,6 +108,9 @@ The port budgets of the project's constraints count from the mean clock
 arrival at the registers, which the sign-off procedures find at each corner.
 OpenROAD times the final netlist at SS and at FF as sign-off does, and
 records the arrival at every register and the register that sign-off takes.
+Where a sign-off run is given, as ``make signoff`` does, it times sign-off's
+netlist and parasitics, because on the flow's own extraction the register
+chosen for release 1.4 came 4.39 ps off sign-off's at SS.
 Each hand-off file names one reference register for each clock, the one
 whose early and late arrivals come closest to those of sign-off's register
 at both corners, and its header gives the mean and the arrivals at each
@@ -275,6 +278,11 @@ The chain report of the final layout of run r11 (commit 1d4063a,
 ``build/flow/reports/scan_chains.txt``) gives the same lengths, from
 ``chain 0 clock clk length 2087`` in line 1 to
 ``chain 8 clock apb_clk length 154`` in line 16711.
+
+From release 1.4 the clock-tree stage orders each chain again along the
+tree, with the same flops, ports and last flop, and the shift order of the
+final layout is ``build/flow/reports/4_cts_scan_chains.txt``, which the
+shift test of the final netlist reads.
 
 With ``scan_en`` high every chain shifts on each rising edge of its clock, at
 up to 100 MHz. Clock gates are transparent while ``scan_en`` is high.
