@@ -309,6 +309,13 @@ Every other check passed, and the record check found all 18 figures within
 7. Flow notes
 =============
 
+* A first ``make signoff`` of this release, on commit af2e4ff, stopped in
+  the sign-off command with ``SIGNOFF ERROR: signoff/pending:
+  rdo_top:measure:hold_cell_area must name one check of this
+  configuration``: a row that starts with the configuration's name is read
+  as one of sign-off's own. It was stopped, and ``make measure`` reads rows
+  named ``measure:NAME`` since commit 1997ff3.
+
 * The ECO stage found 6 hold endpoints under its 4 ps margin on the
   extracted layout (14 in the router's own count), and its hold repair
   inserted 2,070 cells and resized 86, ending at a worst hold of 9.1 ps.
