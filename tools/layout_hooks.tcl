@@ -21,3 +21,11 @@ proc tool_check_routing {file} {
 proc tool_check_wiring {} {
     return [check_wiring]
 }
+
+# Options of hold repair. Unasked, the layout tool aims each end that misses
+# the margin about 5 ps past it and pads ends that meet the margin narrowly;
+# the margins of the flow already carry their guard, so each end is aimed at
+# the margin and no end that meets it is padded.
+proc tool_hold_repair_options {} {
+    return {-hold_beyond 0 -hold_missed_only}
+}
