@@ -128,7 +128,10 @@ set place_density      0.60
 set padded_cells       {AO33* OA33*}
 
 source [file join [file dirname [info script]] .. constraints scan_chains.tcl]
-set port_buffer_cell   BUFx4_ASAP7_75t_L
+# Port buffers drive the workload's data. As BUFx4 they took 0.27 mW of it
+# in run r13, where release 1.3's, which repair had sized down to BUFx2,
+# took 0.18 mW; repair sizes up those that need it.
+set port_buffer_cell   BUFx2_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -200,8 +203,11 @@ set setup_margin       30.0     ;# ps
 # so the ECO stage repairs every endpoint under 4 ps on the extracted
 # layout. Global routes read the flops' skew 5 ps over the routed layout's
 # at FF, so the clock-tree and routing stages, which time global routes,
-# repair to 4 - 5 = -1 ps. Repaired to 4 ps and 0 ps there, the layout
-# kept 415.5 um2 of hold cells; repaired to -1 ps, 347.3 um2.
+# repair to 4 - 5 = -1 ps. Repair aims each end at the margin and pads no
+# end that meets it (tool_hold_repair_options). Before that it aimed about
+# 5 ps past the margin: repaired to 4 ps and 0 ps there, the layout kept
+# 415.5 um2 of hold cells, to -1 ps 347.3 um2, and aimed at the margins
+# 127.8 um2.
 set hold_margin               4.0    ;# ps, on extracted parasitics
 set global_route_hold_margin  -1.0   ;# ps
 
@@ -450,7 +456,8 @@ proc repair_hold {margin} {
         }
     }
     unset_dont_use $::hold_buffer_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $::max_hold_percent
+    repair_timing -hold -hold_margin $margin {*}[tool_hold_repair_options] \
+        -max_buffer_percent $::max_hold_percent
     set_dont_use $::hold_buffer_cells
     if {[llength $clock_pins] > 0} {
         foreach scene $::scenes {
