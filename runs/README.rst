@@ -38,6 +38,8 @@ r12     1443282  ECO,        +24.0         0      +7.4   0         0    12,607
                  release
 r13     4b2d4a1  sign-off,   +41.7         0      +8.4   0         0    12,482
                  release
+r14     048bbfb  sign-off,   +59.8         0      +2.1   0         0    12,245
+                 release
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -87,7 +89,11 @@ not kept, the record's own table is the source.
   ``rdo_top,setup_slack_ns,0.0417``, ``rdo_top,hold_slack_ns,0.008373``
   and ``rdo_top,cell_area_um2,12482``, and ``"drc_violations": 0`` in its
   report.
-* Overflow of r04 and r06 to r11 and r13: since commit 8e60598 the route stage
+* r14: ``runs/signoff.csv`` as the run renewed it (commit 60f3c7d),
+  ``rdo_top,setup_slack_ns,0.059759``, ``rdo_top,hold_slack_ns,0.002052``
+  and ``rdo_top,cell_area_um2,12245.3``, and ``"drc_violations": 0`` in
+  its report.
+* Overflow of r04 and r06 to r11, r13 and r14: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -110,11 +116,13 @@ Release  Commit   Runs         Note
                                runs of both. The change was folded into the
                                RTL afterwards, and release 1.3 is rebuilt from
                                its own commit.
-1.4      4b2d4a1  r13          Rebuilt from the RTL with the release 1.3
+1.4      048bbfb  r13, r14     Rebuilt from the RTL with the release 1.3
                                change, the SRAM schedule closed in the
                                clock-tree stage and scan chains ordered along
-                               the tree. Sign-off open on the workload power
-                               goal, listed as pending.
+                               the tree. Run r13 (commit 4b2d4a1) missed the
+                               workload power goal; run r14, with hold
+                               repair aimed at its margins, passed sign-off
+                               and the release run.
 =======  =======  ===========  =================================================
 
 Run r01 synthesized the RTL at commit 5baefba with the flow's scripts of the
@@ -161,3 +169,6 @@ The records are:
   1.3, hold cells by class and cause, the SRAM window on sign-off's
   parasitics, the scan order and its wire, and the trials that did not
   serve.
+* ``r14_release.rst``: the closing runs of release 1.4, the power traced to
+  hold repair and the port buffers, the trials of the fix, and the targets,
+  hold cells, SRAM window and scan wire against release 1.3.
