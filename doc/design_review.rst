@@ -89,11 +89,12 @@ covers it.
      - medium
      - SRAM clock pins get their own drivers, at least 21 ps ahead of
        their port registers at FF and at most 70 ps ahead of the latest
-       flop at SS. Hold repair adds 10 ps of margin where an SRAM's inputs
-       still hold less than 15 ps, and a project check asks +10 ps of them
-       on sign-off's parasitics.
-     - run r11 (1d4063a, release 1.2), ``doc/clock_report.rst``,
-       ``make check-sram-hold``
+       flop at SS, chosen at the clock-tree stage. Hold repair adds 14 ps
+       of margin where an SRAM's inputs still hold less than 18 ps, and
+       project checks ask +10 ps of them and the window on sign-off's
+       parasitics.
+     - run r14 (048bbfb, release 1.4), ``doc/clock_report.rst``,
+       ``make check-sram-hold``, ``make check-sram-window``
    * - R11
      - Eight lanes fill the middle third of the first outline's channel to
        80%.
@@ -134,6 +135,15 @@ covers it.
      - medium
      - Budgets count from the mean clock arrival at the port registers.
      - run r08 (1f81167), port skew and hold
+
+In run r14 (commit 048bbfb, release 1.4) the SRAM clock pins lead their
+earliest port registers by 21.6 to 34.7 ps at FF on sign-off's parasitics,
+and 20 of 20 lie in the window there (``make check-sram-window``). Every
+SRAM input holds at least +13.8 ps at FF on sign-off's parasitics (bank 0,
+``wd_in[23]``). On the flow's extraction the clock report gives::
+
+    The least lead at FF is 22.1 ps (``u_plane_write.g_bank[15].u_bank.u_ram``),
+    and 0 of 20 SRAMs lead by less than 21 ps there.
 
 In run r11 (commit 1d4063a, release 1.2) the SRAM clock pins lead their
 earliest port registers by 22.3 to 33.7 ps at FF, and every SRAM lies in

@@ -29,9 +29,15 @@ SLVT in place, routed three nets again and moved the wires of a fourth
 (``runs/r12_release.rst``, sections 2 and 9). Only ``skipped`` and
 ``SKIP_COUNT`` behave otherwise (interface datasheet, section 3.2). The
 worst internal setup at SS fell from +41.9 to +24.0 ps, and the port timing
-of the views is unchanged. Figures below that name run r11 hold for release
-1.3 unless stated. The change is now in the RTL, and the figures of the next
-layout will replace them.
+of the views is unchanged.
+
+Release 1.4 (commit 048bbfb, run r14) is a new layout, built from the RTL
+with that change in it; its views are written from its own final database.
+Ports, pins, outline, power grid and the port budgets' rules are those of
+release 1.3, while the placement, clock tree and hand-off timing are new.
+Figures below name the run that gave them; those of run r14 belong to
+release 1.4, and those of earlier runs are kept where the release 1.4 run
+was not measured the same way.
 
 1. Instances
 ============
@@ -315,17 +321,18 @@ Clock        Endpoints               Arrival at the ``scan_en`` pin
                                      before it
 ===========  ======================  ============================================
 
-The ``clk`` arrivals are the budgets of the shift constraints. In run r11
-(commit 1d4063a) the check found the latest arrival at a scan flop
-5,257.5 ps after the ``clk`` edge at SS, a worst setup slack of +922.2 ps
-and a hold slack of +25.1 ps at FF. The 1.7 ns for ``apb_clk`` is what the
+The ``clk`` arrivals are the budgets of the shift constraints. In run r14
+(commit 048bbfb) the check found the latest arrival at a scan flop
+5,387.4 ps after the ``clk`` edge at SS, a worst setup slack of +568.6 ps
+and a hold slack of +34.7 ps at FF (run r11: 5,257.5 ps, +922.2 ps and
++25.1 ps). The 1.7 ns for ``apb_clk`` is what the
 check's 6.0 ns bound leaves after the 4.0 ns input delay and the clock
 arrival of about 0.3 ns at the register that the delay counts from (SS).
 The same check times hold into the 154 flops of chain 8 against the rule
 of the table, with ``scan_en`` changing 200 ps after the ``apb_clk`` edge
-before: +97.5 ps at SS and +138.6 ps at FF, no endpoint failing (earliest
-arrival 238.0 and 221.9 ps), on the release 1.2 layout of run r11 and on
-the release 1.3 layout of run r12 alike. In run r10 the shortest path from
+before: +100.2 ps at SS and +138.9 ps at FF, no endpoint failing (earliest
+arrival 246.8 and 224.0 ps), on the release 1.4 layout of run r14
+(+97.5 and +138.6 ps on the layouts of runs r11 and r12). In run r10 the shortest path from
 the pin to chain 8 took 38.7 ps at SS, against an ``apb_clk`` arrival of up
 to 126.0 ps at its flops, so a change within about 0.1 ns of an
 ``apb_clk`` edge can reach chain 8 on that edge (``runs/r10_release.rst``,
@@ -388,12 +395,12 @@ The specification allows a static drop of 3% per rail. The drop in the SoC's
 supply up to the feed points adds to the drop inside the block, so the 3% is
 shared between the two levels. The block is designed for at most 2% from its
 feed points, and the SoC keeps its share within the other 1%. The closing
-sign-off run r11 gave 1.89% on VDD and 1.67% on VSS of the 0.7 V supply at
-TT, with 80.4 mW on the workload, of which the SRAMs take 60.0 mW
+sign-off run r14 gave 1.84% on VDD and 1.84% on VSS of the 0.7 V supply at
+TT, with 80.1 mW on the workload, of which the SRAMs take 60.0 mW
 (estimates, since the SRAM views are typical only). Sign-off judges the
 drop at TT, the corner of its power check, and the block's 2% share
-(14 mV) is judged the same way. The VDD drop of 13.3 mV lies 0.7 mV inside
-it. The same 13.3 mV would be 2.1% of the 0.63 V supply at SS, but no drop
+(14 mV) is judged the same way. The VDD drop of 12.9 mV lies 1.1 mV inside
+it. The same 12.9 mV would be 2.0% of the 0.63 V supply at SS, but no drop
 was computed at SS.
 
 The figure depends on the feed. With every other column of sites left out
@@ -427,35 +434,35 @@ edge reaches the block's port registers, and an east output is valid at its
 pin no later than 500 ps before the next such edge. The SoC balances its own
 tree to the block's insertion delay at the port registers, given in the
 following table. The figures are the mean clock arrivals of sign-off's clock
-check in the closing run r11 on commit 1d4063a (the port skew items of its
-sign-off report, ``runs/r11_release.rst``). The hand-off constraints write
+check in the closing run r14 on commit 048bbfb (the port skew items of its
+sign-off report, ``runs/r14_release.rst``). The hand-off constraints write
 each budget as a number and give these arrivals in their comments.
 
 ===========  =============  =============  =============
 Clock        SS             TT             FF
 ===========  =============  =============  =============
-``clk``      281.9 ps       208.4 ps       167.2 ps
-``apb_clk``  115.6 ps       84.4 ps        67.0 ps
+``clk``      264.7 ps       194.3 ps       155.1 ps
+``apb_clk``  121.1 ps       87.6 ps        69.3 ps
 ===========  =============  =============  =============
 
 Each figure is the mean of one port skew item of the functional mode. The
-items, name and text, are in lines 1661 to 1693 of
-``build/signoff/rdo_top/report.json`` of run r11, and the release run's
-report holds the same lines::
+items, name and text, are in lines 1666 to 1698 of
+``build/signoff/rdo_top/report.json`` of run r14::
 
-    port_skew/func/SS/clk      0.010381 ns (at most 0.05), u_plane_write.g_bank[9].port_we$_SDFF_PP0_/CLK at 0.2923, mean 0.2819; 0 of 950 port registers over
-    port_skew/func/SS/apb_clk  0.0033133 ns (at most 0.5), u_apb_regs.u_cdc.counter_hold[17]$_DFFE_PP_/CLK at 0.1123, mean 0.1156; 0 of 122 port registers over
-    port_skew/func/TT/clk      0.0074698 ns (at most 0.05), u_arbiter.ev_decision$_SDFF_PP0_/CLK at 0.2159, mean 0.2084; 0 of 950 port registers over
-    port_skew/func/TT/apb_clk  0.0026361 ns (at most 0.5), u_apb_regs.u_cdc.counter_hold[17]$_DFFE_PP_/CLK at 0.08174, mean 0.08438; 0 of 122 port registers over
-    port_skew/func/FF/clk      0.0077792 ns (at most 0.05), u_scheduler.best_index[13][2]$_DFFE_PP_/CLK at 0.175, mean 0.1672; 0 of 950 port registers over
-    port_skew/func/FF/apb_clk  0.0022706 ns (at most 0.5), u_apb_regs.u_cdc.counter_hold[17]$_DFFE_PP_/CLK at 0.06468, mean 0.06695; 0 of 122 port registers over
+    port_skew/func/SS/clk      0.010578 ns (at most 0.05), u_arbiter.dec_valid$_SDFFE_PP0P_/CLK at 0.2753, mean 0.2647; 0 of 951 port registers over
+    port_skew/func/SS/apb_clk  0.0021188 ns (at most 0.5), u_apb_regs.bus_select$_DFF_P_/CLK at 0.119, mean 0.1211; 0 of 122 port registers over
+    port_skew/func/TT/clk      0.0088819 ns (at most 0.05), u_arbiter.map_eval[0][27]$_DFFE_PP_/CLK at 0.2031, mean 0.1943; 0 of 951 port registers over
+    port_skew/func/TT/apb_clk  0.0020198 ns (at most 0.5), u_apb_regs.bus_select$_DFF_P_/CLK at 0.08561, mean 0.08763; 0 of 122 port registers over
+    port_skew/func/FF/clk      0.0078291 ns (at most 0.05), u_arbiter.map_eval[0][27]$_DFFE_PP_/CLK at 0.1629, mean 0.1551; 0 of 951 port registers over
+    port_skew/func/FF/apb_clk  0.0019882 ns (at most 0.5), u_apb_regs.bus_select$_DFF_P_/CLK at 0.06728, mean 0.06927; 0 of 122 port registers over
 
-The port registers lie within 10.4 ps of these means (run r11, limit
-50 ps). The worst hold slack inside the block at FF is +7.4 ps, at a scan
-input. The worst SRAM input hold at FF is +11.9 ps in sign-off's own timing
-(bank 17, ``wd_in[23]``) and +12.4 ps in the project's check on sign-off's
-netlist and parasitics (bank 8, ``wd_in[19]``), in runs r11 and r12 alike.
-Both are estimates, and the project's check requires +10 ps. Flat timing of
+The port registers lie within 10.6 ps of these means (run r14, limit
+50 ps). The worst hold slack of the block at FF is +2.1 ps, from the input
+``s_cand_tdata[36]`` to its port register, with the minimum input delay of
+0 at the reference register. The worst SRAM input hold at FF is +13.8 ps
+(bank 0, ``wd_in[23]``), in sign-off's own timing and in the project's
+check on sign-off's netlist and parasitics alike. Both are estimates, and
+the project's check requires +10 ps. Flat timing of
 the SoC with the block's netlist can read inner hold paths a few ps worse
 than the block alone, so the SoC's flat timing must include them. Each input
 is timed with a BUFx4 driver and each output with a load of 5 fF.
@@ -484,7 +491,9 @@ cover only part of it.
   synthesized one with ``scan_en`` at 0, so the gap lies in the step from
   the RTL to the synthesized netlist alone (run r11, commit 1d4063a). On
   the ECO layout of run r12 the same check proved 14,100 registers against
-  the changed RTL, with 2,756 compare points on random cycles.
+  the changed RTL, with 2,756 compare points on random cycles, and on the
+  release 1.4 layout of run r14 14,094 registers, with 2,762 compare points
+  on random cycles and no difference in 64 random runs.
 * Sign-off holds the scan flops' ``SE`` pins at 1 in shift mode, so the
   paths from ``scan_en`` to the scan flops, hold to chain 8 on
   ``apb_clk`` among them, are timed by the project's own check alone

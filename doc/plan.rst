@@ -660,6 +660,10 @@ hold cells that it places:
   endpoint under 4 ps there. Global routes read the flops' skew 5 ps over
   the routed layout's at FF, so the clock-tree and routing stages, which
   time them, repair to -1 ps.
+* Repair aims each endpoint at its margin and pads none that meets it. Up
+  to run r13 the router aimed about 5 ps past the margin and padded ends
+  that met a margin of 0 or more, so the margins above were applied 5 ps
+  over (``runs/r14_release.rst``, section 5).
 
 A second lever for the SRAM inputs, clocking an SRAM's 74 port registers
 later toward the latest flop, would lengthen the lead without moving the

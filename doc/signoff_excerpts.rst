@@ -6,11 +6,60 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
-Release 1.4 (run r13)
+Release 1.4 (run r14)
 =====================
 
 The closing run of release 1.4, ``make signoff SIGNOFF_FLAGS=--record`` on
-a clean checkout of commit 4b2d4a1 (``runs/r13_release.rst``), printed
+a clean checkout of commit 048bbfb (``runs/r14_release.rst``), printed
+these check lines and verdict::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  lvs          7 of 7 items passed, 310 s
+    PASS  equiv        6 of 6 items passed, 330 s
+    PASS  crossings    6 of 6 items passed, 340 s
+    PASS  macros       11 of 11 items passed, 834 s
+    PASS  parasitics   3 of 3 items passed, 852 s
+    PASS  electrical   13 of 13 items passed, 852 s
+    PASS  slack        36 of 36 items passed, 853 s
+    PASS  corners      11 of 11 items passed, 853 s
+    PASS  coverage     3 of 3 items passed, 882 s
+    PASS  power        4 of 4 items passed, 943 s
+    PASS  bench        16 of 16 items passed, 1191 s
+    PASS  ir           2 of 2 items passed, 1262 s
+    PASS  rtl          7 of 7 items passed, 1310 s
+    PASS  routing      6 of 6 items passed, 1330 s
+    PASS  clocks       16 of 16 items passed, 1940 s
+    PASS  exceptions   3 of 3 items passed, 1940 s
+    PASS  constrained  19 of 19 items passed, 1940 s
+    PASS  sdc          23 of 23 items passed, 1941 s
+    PASS  gatesim      24 of 24 items passed, 2204 s
+    PASS  drc          3 of 3 items passed, 2397 s
+    PASS  mutants      2 of 2 items passed, 2594 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The release run on the same build is quoted in ``runs/r14_release.rst``,
+section 6. The sections below are those of earlier runs and are kept as
+history.
+
+Release 1.4, first closing run (run r13)
+========================================
+
+The first closing run of release 1.4, ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout of commit 4b2d4a1 (``runs/r13_release.rst``), printed
 these check lines and verdict::
 
     N/A   frozen       the configuration freezes nothing
@@ -51,8 +100,7 @@ these check lines and verdict::
     SIGNOFF OPEN rdo_top (not signed off): 27 passed; open: goals; not
     applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The open goal is the workload power (``signoff/pending``). The sections
-below are those of release 1.2 and earlier and are kept as history.
+The open goal was the workload power, closed by run r14.
 
 Release 1.2 (run r11)
 =====================
