@@ -186,7 +186,8 @@ the stage that inserted it) showed where the logic's power went against
 release 1.3:
 
 * The hold repair of the ECO stage inserted 2,070 cells (0.201 mW) for 14
-  endpoints under its 4 ps margin, and ended at a worst hold of 9.1 ps.
+  endpoints under its 4 ps margin in the router's count, and ended at a
+  worst hold of 9.1 ps.
   The clock-tree stage, at -1 ps, ended at +3.1 ps with 2,387 cells. The
   router's hold repair aims each end it repairs about 5 ps past the margin
   and, at a margin of 0 or more, pads ends that meet it narrowly, so that
@@ -217,8 +218,8 @@ P3     P1, with slack beyond the setup target       1,871 (148.0)  +56.2 ps   +6
 
 Hold at FF at sign-off was +2.1, +2.3 and +2.6 ps, the worst SRAM input hold
 at FF +13.8 ps in P1. In P2 power recovery took back every step at the
-clock-tree stage and, at the routing stage, gave 18 ps of setup at SS (sign-off) for
-0.018 mW. In P3 the placement moved, and the clock tree with it: the clock
+clock-tree stage and, at the routing stage, gave up 18 ps of sign-off's
+setup at SS for 0.018 mW. In P3 the placement moved, and the clock tree with it: the clock
 took 4.081 mW against P1's 3.795 mW, and SLVT cells rose from 6.4% to
 10.5%. The release takes P1.
 
@@ -264,9 +265,9 @@ folder) passed: ``run: make ci took 668 s``.
 
 * Hold repair inserted 1,326 cells at the clock-tree stage (13 SRAMs with
   the SRAM margin), 78 at the routing stage (10 SRAMs) and 148 at the ECO
-  stage (15 SRAMs), against 2,387, 85 and 2,070 in run r13. The
-  clock-tree stage now ends at -0.5 ps on global routes, inside its -1 ps
-  margin, where it ended at +3.1 ps.
+  stage (15 SRAMs), against 2,387, 85 and 2,070 in run r13. Hold repair
+  at the clock-tree stage now ends at a worst of -0.5 ps on global routes,
+  above its -1 ps margin, where it ended at +3.1 ps.
 * ``make hold-correlation`` on this layout (trial P1's build, with its
   partial sign-off run) read the flow's hold at FF over sign-off's by 2.5
   ps at the 99.9th percentile at flops (3.3 ps at worst, 12,172 functional
