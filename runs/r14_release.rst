@@ -257,8 +257,9 @@ minutes and passed, and measured each of the 16 figures of
     SIGNOFF PASS rdo_top: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
 
-CI (``.ci/run`` on a clean clone of commit 60f3c7d, with an empty home
-folder) passed: ``run: make ci took 668 s``.
+CI (``.ci/run`` on a clean clone, with an empty home folder) passed on
+commit 60f3c7d (``run: make ci took 668 s``) and on commit 252c93e, after
+the documents (``run: make ci took 711 s``).
 
 7. Flow notes
 =============
