@@ -28,9 +28,9 @@ proc pin_arrival {pin clock} {
 
 # STEP=arrivals, once for each corner, writes the clock arrival at every
 # register and the register that at_mean_arrival counts the port budgets
-# from. OpenROAD runs it, not the router, whose timer counts a budget with
-# a reference pin from another arrival of that pin and put output slack
-# 36 ps off sign-off's at SS.
+# from. OpenROAD runs it, not the router, because the router's timer counts
+# a budget with a reference pin from another arrival of that pin, which
+# leaves output slack well off sign-off's.
 if {$::env(STEP) eq "arrivals"} {
     set corner $::env(CORNER)
     load_lefs
@@ -38,9 +38,8 @@ if {$::env(STEP) eq "arrivals"} {
         read_liberty $lib
     }
     # With a sign-off run at hand, the reference is chosen on its netlist
-    # and parasitics. On the flow's own, the register chosen for release
-    # 1.4 came within 1.07 ps of sign-off's references and 4.39 ps off them
-    # on sign-off's parasitics at SS.
+    # and parasitics, because a register chosen on the flow's own can sit
+    # a few ps off sign-off's references once timed on sign-off's parasitics.
     if {[info exists ::env(ARRIVAL_NETLIST)] && $::env(ARRIVAL_NETLIST) ne ""} {
         read_verilog $::env(ARRIVAL_NETLIST)
         link_design $design_top
@@ -313,9 +312,12 @@ foreach words $commands {
 set model_commands {}
 foreach words $commands {
     if {[lindex $words 0] eq "set_driving_cell"} {
-        set ports [lmap port [query_ports [lindex $words end]] {
-            expr {$port in $clock_ports ? [continue] : $port}
-        }]
+        set ports {}
+        foreach port [query_ports [lindex $words end]] {
+            if {$port ni $clock_ports} {
+                lappend ports $port
+            }
+        }
         lset words end [query_word get_ports [port_patterns $ports]]
     }
     lappend model_commands $words

@@ -84,7 +84,12 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
 set clock_ports {clk apb_clk}
-set inputs  [lmap port [all_inputs] {expr {[get_name $port] in $clock_ports ? [continue] : $port}}]
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni $clock_ports} {
+        lappend inputs $port
+    }
+}
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 set_load 5 $outputs

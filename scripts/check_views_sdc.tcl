@@ -12,9 +12,8 @@ set spef        [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$vi
 set tolerance   2.0   ;# ps, against the project's file
 
 # Against sign-off's report the shift file is held to 1 ps and the
-# functional file to 2 ps. The functional file's one reference register,
-# chosen for both corners, put its output setup at SS 0.99 ps off sign-off's
-# in run r10, too close to 1 ps.
+# functional file to 2 ps, because the functional file's one reference
+# register serves both corners and can sit up to 1 ps off sign-off's at SS.
 set signoff_tolerance [expr {$mode eq "shift" ? 1.0 : 2.0}]   ;# ps
 
 source flow/settings.tcl
@@ -76,7 +75,12 @@ proc worst_inner_slack {delay} {
 }
 
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
-set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
 
 set slacks [dict create \
     setup         [worst_inner_slack max] \

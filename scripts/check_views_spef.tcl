@@ -120,7 +120,12 @@ set model_count [regexp -all -line {^DensityModel\s+\d+} [read $channel]]
 close $channel
 
 set faults {}
-set others [lmap other {ss ff} {expr {$other eq $corner ? [continue] : "$views_dir/rdo_top_$other.spef"}}]
+set others {}
+foreach other {ss ff} {
+    if {$other ne $corner} {
+        lappend others $views_dir/rdo_top_$other.spef
+    }
+}
 foreach other $others {
     if {![file exists $other]} {
         lappend faults "no parasitics $other"

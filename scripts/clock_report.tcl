@@ -356,7 +356,12 @@ proc write_sheet {sheet files signoff_run signoff_slews} {
     } else {
         set shift_text "The leads in shift mode differ from these by at most [format %.1f $spread] ps."
     }
-    set short [llength [lmap row $rows {expr {[lindex $row 4] < $lead_low ? 1 : [continue]}}]]
+    set short 0
+    foreach row $rows {
+        if {[lindex $row 4] < $lead_low} {
+            incr short
+        }
+    }
     lappend lines {*}[paragraph "The least lead at FF is [lindex $least_ff 0] ps\
         (``[lindex $least_ff 1]``), and $short of [llength $rows] SRAMs lead by less than\
         [format %.0f $lead_low] ps there. At SS the largest lead over the earliest port\

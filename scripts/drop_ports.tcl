@@ -25,7 +25,12 @@ foreach port $ports {
         exit 1
     }
 }
-set kept [lmap name $names { if {$name in $ports} continue; set name }]
+set kept {}
+foreach name $names {
+    if {$name ni $ports} {
+        lappend kept $name
+    }
+}
 set text [string replace $text $first $last "\n    [join $kept ",\n    "]"]
 
 # Declarations

@@ -2,9 +2,6 @@
 # cell_faults.tcl    Cell mix spoiled for the cell check's test
 # ============================================================================
 
-# Deliberate bad input: SLVT cells, delay cells on real nets and a smaller
-# die, each past its limit.
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -2,15 +2,6 @@
 # clock_faults.tcl    Clock trees spoiled for the clock report's test
 # ============================================================================
 
-# Deliberate bad input: delay at both clock roots and on one flop, and one
-# bank clocked from the port.
-
-# Delay at the clk root and on the clock branch of one flop lifts and
-# spreads the clk flops at SS, and a bank clock pin on the port net, ahead
-# of the root delay, spreads the SRAM pins. Delay at the apb_clk root lifts
-# its flops beyond the insertion limit and keeps their skew, so that limit
-# is seen to fail alone.
-
 set block [ord::get_db_block]
 
 # Changed nets lose their routing, so that the extraction reads no wire
@@ -56,6 +47,8 @@ clear_net [$flop getNet]
 delay_chain HB4xp67_ASAP7_75t_L 2 -load_pins [sta::db_to_sta_pin $flop]
 
 # Delay at both roots
+# The apb_clk root alone gets delay cells. They lift its flops past the
+# insertion limit but keep their skew, so that limit fails by itself.
 foreach {port cell count} {clk BUFx4_ASAP7_75t_L 2 apb_clk HB4xp67_ASAP7_75t_L 5} {
     set root [[$block findBTerm $port] getNet]
     clear_net $root
@@ -63,6 +56,7 @@ foreach {port cell count} {clk BUFx4_ASAP7_75t_L 2 apb_clk HB4xp67_ASAP7_75t_L 5
 }
 
 # One bank's clock pin on the clk port net
+# The port net lies ahead of the root delay, so this bank is clocked early.
 set root [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {

@@ -2,18 +2,15 @@
 # clock_faults_signoff.tcl    Sign-off report of a layout with more flops
 # ============================================================================
 
-# Deliberate bad input: tclsh clock_faults_signoff.tcl GOOD.json BAD.json
-# writes a copy of sign-off's report whose clock check counts four flop
-# clock pins more, as sign-off of another layout would. Its items tree/MODE
-# and slew/MODE/TT change alike, so the SRAM pins still agree and the
-# datasheet step of clock_report.tcl must fail on the flops in both modes.
-
 lassign $argv good bad
 
 set channel [open $good]
 set text [read $channel]
 close $channel
 
+# Four more clock pins in every count
+# The tree and slew items change alike, so the SRAM pin counts still agree
+# and only the flops are off.
 set changes {}
 foreach {match count} [regexp -all -inline {"text": "([0-9]+) clock pins"} $text] {
     dict set changes $match [format {"text": "%d clock pins"} [expr {$count + 4}]]

@@ -2,16 +2,11 @@
 # eco_faults.tcl    Routed database with a weak rebuffer, for the ECO
 # =============================================================================
 
-# Deliberate bad input for the ECO stage: the routed database of BUILD_DIR
-# with the buffer of largest fanout, outside the clock and scan enable
-# trees, turned into the delay cell HB1xp67, as setup repair did in run
-# r06. It is written as 5_route.odb of FAULT_DIR, where the ECO stage then
-# runs.
-
 source flow/settings.tcl
 load_libraries
 read_db $build_dir/5_route.odb
 
+# Buffer of largest fanout off the clock and scan enable trees
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chosen ""
@@ -34,6 +29,9 @@ if {$chosen eq ""} {
     error "no buffer found to spoil"
 }
 
+# Delay cell in its place
+# Setup repair has been seen to leave HB1xp67 in place of a buffer, so the
+# fault repeats that.
 set old_master [[$chosen getMaster] getName]
 $chosen swapMaster [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 puts "ECO fault        [$chosen getName] $old_master -> HB1xp67_ASAP7_75t_L, [expr {$chosen_loads - 1}] loads"

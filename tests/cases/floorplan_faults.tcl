@@ -2,11 +2,6 @@
 # floorplan_faults.tcl    Spoiled placement for the floorplan check's test
 # ============================================================================
 
-# Deliberate bad input: check_floorplan.tcl must fail on the design after
-# these edits, which move a west port to the east edge, turn one bank of a
-# mirrored pair so that its pins leave the shared channel, and widen the
-# outline by one micron.
-
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
@@ -26,6 +21,7 @@ odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [exp
 $bpin setPlacementStatus PLACED
 
 # First bank turned back to its library orientation
+# Its pins then leave the channel that it shares with its mirrored twin.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
         $inst setPlacementStatus PLACED

@@ -3,10 +3,9 @@
 # gen_cases.tcl    Directed candidate lists and their expected decisions
 # ============================================================================
 
-# Writes rdo_cases.sv beside this script. Every expected decision is worked
-# out here from the interface datasheet, apart from the SystemVerilog model,
-# so that the testbench checks the model against it before it checks the RTL.
-# Run from any folder: tclsh tests/cases/gen_cases.tcl
+# Expected decisions are worked out here from the interface datasheet, apart
+# from the SystemVerilog model, so that the testbench checks the model against
+# them before the RTL.
 
 set here   [file dirname [file normalize [info script]]]
 set output [file join $here rdo_cases.sv]

@@ -2,11 +2,9 @@
 # scan_enable_faults_apb.tcl    Late apb_clk for the scan enable check
 # =============================================================================
 
-# Deliberate bad input: the root buffer of apb_clk is swapped for the delay
-# cell HB4xp67, so the chain on apb_clk is clocked later than scan_en, at
-# 200 ps after the edge before, can still change. check_scan_enable.tcl
-# must fail on the hold of that chain alone.
-
+# Delay cell at the apb_clk root
+# The chain on apb_clk is then clocked after scan_en may change, 200 ps
+# past the edge before, so only its hold fails.
 set root_net [get_nets -of_objects [get_ports apb_clk]]
 set root     [get_cells -of_objects [get_pins -of_objects $root_net -filter "direction == input"]]
 if {[llength $root] != 1} {

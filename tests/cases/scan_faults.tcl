@@ -2,13 +2,6 @@
 # scan_faults.tcl    Scan chain spoiled for the shift test
 # ============================================================================
 
-# Deliberate bad input: chain 5 bypasses one of its flops, so it is one flop
-# short.
-
-# The hundredth flop of chain 5 in SCAN_DB, the database of the netlist
-# under test, is left out: its successor takes its scan input. The netlist
-# is written to FAULT_NETLIST.
-
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
@@ -31,6 +24,7 @@ proc next_scan_input {net} {
     return NULL
 }
 
+# Hundredth flop of chain 5
 set net [[$block findBTerm {scan_in[5]}] getNet]
 for {set k 0} {$k < 100} {incr k} {
     set input [next_scan_input $net]
@@ -44,6 +38,8 @@ set successor [next_scan_input $net]
 if {$successor eq "NULL"} {
     error "scan fault: [$flop getName] has no successor on chain 5"
 }
+
+# Successor takes its scan input
 set bypass [[$flop findITerm SI] getNet]
 $successor disconnect
 $successor connect $bypass

@@ -2,14 +2,12 @@
 # sram_hold_faults.tcl    Two SRAMs clocked late, for the SRAM hold check
 # ============================================================================
 
-# Deliberate bad input: the clock driver of two SRAMs, one of each master,
-# is swapped for the delay cell HB4xp67. Their clock pins are then clocked
-# about 100 ps later at FF, well beyond the hold slack that any schedule
-# leaves them, so check_sram_hold.tcl must fail on both in both modes.
-
+# One SRAM of each master
 set late_srams {u_org_path.u_ram.u_ram u_plane_write.g_bank[14].u_bank.u_ram}
 set spoiled 0
 
+# Delay cell as clock driver
+# It clocks the SRAM about 100 ps later at FF, beyond any hold slack left.
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
     if {[get_full_name $cell] ni $late_srams} {
         continue

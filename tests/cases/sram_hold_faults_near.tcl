@@ -2,14 +2,8 @@
 # sram_hold_faults_near.tcl    One SRAM held just short of the limit
 # ============================================================================
 
-# Deliberate bad input: the SRAM whose inputs hold by the least margin at
-# FF gets a slower clock driver. Buffers of lower drive and the delay cells
-# are tried in turn on the layout at hand, and the one that leaves its worst
-# input nearest 5 ps of hold, above zero and under the 10 ps limit, is
-# kept. check_sram_hold.tcl must then fail on this SRAM alone, in both
-# modes.
-
-set near_aim      5.0
+# Hold aimed between zero and the limit
+set near_aim      5.0   ;# ps
 set near_masters  {BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
                    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -2,14 +2,11 @@
 # sram_hold_faults_spef.tcl    Parasitics without some nets
 # ============================================================================
 
-# Deliberate bad input: tclsh sram_hold_faults_spef.tcl GOOD.spef BAD.spef
-# writes a copy of the parasitics without every 100th net, as the file of a
-# layout whose nets differ from the netlist's would leave them. The timer
-# reads it without a word and times those nets without wire, so
-# check_sram_hold.tcl must fail on the annotation.
-
 lassign $argv good bad
 
+# Every 100th net left out
+# The timer reads such a file without a warning and times the missing nets
+# without wire.
 set input  [open $good]
 set output [open $bad w]
 set count   0

@@ -2,11 +2,6 @@
 # views_lef_faults.tcl    Abstract spoiled for the abstract check's test
 # ============================================================================
 
-# Deliberate bad input: tclsh views_lef_faults.tcl GOOD.lef BAD.lef writes a
-# copy of the abstract in which m_dec_tvalid has moved to the west edge,
-# s_pln_tvalid lies on M5, and VSS has lost its M8 straps.
-# check_views_lef.tcl must fail on the copy for each of the three.
-
 lassign $argv good bad
 
 set input  [open $good]
@@ -20,9 +15,11 @@ while {[gets $input line] >= 0} {
         set pin ""
     }
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        # s_pln_tvalid onto M5
         if {$pin eq "s_pln_tvalid"} {
             set line [string map [list "LAYER $layer" "LAYER M5"] $line]
         }
+        # VSS without M8 straps
         if {$pin eq "VSS" && $layer eq "M8"} {
             continue
         }
@@ -31,6 +28,7 @@ while {[gets $input line] >= 0} {
         if {$pin eq "VSS" && $layer eq "M8"} {
             continue
         }
+        # m_dec_tvalid onto the west edge
         if {$pin eq "m_dec_tvalid"} {
             set line "${head}0 $y0 [format %.3f [expr {$x1 - $x0}]] $y1$end"
         }

@@ -2,16 +2,14 @@
 # views_liberty_faults.tcl    FF timing model spoiled by the SS libraries
 # ============================================================================
 
-# Deliberate bad input: the FF model written in a session that read the SS
-# libraries after the FF ones. The timer takes a cell's delays from the last
-# library that holds it, so the model carries SS arcs under the FF name, and
-# check_views_liberty.tcl must find them off the flat timing at FF.
-
 source flow/settings.tcl
 set_thread_count 4
 
 set views_dir $::env(VIEWS_DIR)
 
+# SS libraries after the FF ones
+# The timer takes a cell's delays from the last library that holds it, so
+# the FF model carries SS arcs.
 foreach lib [concat $fast_libs $slow_libs] {
     read_liberty $lib
 }

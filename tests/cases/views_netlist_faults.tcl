@@ -2,17 +2,13 @@
 # views_netlist_faults.tcl    Supply netlist spoiled for its check's test
 # ============================================================================
 
-# Deliberate bad input: tclsh views_netlist_faults.tcl GOOD.v BAD.v writes a
-# copy of the supply netlist in which the SRAM fakeram7_128x64 is missing,
-# the first scan flop has lost its VSS pin, and the first inverter takes its
-# input from another net. check_views_netlist.tcl must fail on all three.
-
 lassign $argv good bad
 
 set channel [open $good]
 set text [read $channel]
 close $channel
 
+# First SRAM, scan flop and inverter
 set statements [split $text ";"]
 set done {}
 set index 0
@@ -35,6 +31,12 @@ if {[llength $done] != 3} {
     error "found only [join $done {, }] to spoil in $good"
 }
 
+set kept {}
+foreach statement $statements {
+    if {$statement ne ""} {
+        lappend kept $statement
+    }
+}
 set channel [open $bad w]
-puts -nonewline $channel [join [lmap statement $statements {expr {$statement eq "" ? [continue] : $statement}}] ";"]
+puts -nonewline $channel [join $kept ";"]
 close $channel

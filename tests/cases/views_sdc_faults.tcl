@@ -2,22 +2,18 @@
 # views_sdc_faults.tcl    Hand-off constraints spoiled for their check's test
 # ============================================================================
 
-# Deliberate bad input: tclsh views_sdc_faults.tcl GOOD.sdc BAD.sdc writes a
-# copy of the functional constraints in which the input budget on clk reads
-# 470 ps for 450, and the outputs on clk count from the clock edge at the
-# port, their reference register lost. check_views_sdc.tcl must find the
-# input and output slacks off those of the project's constraints.
-
 lassign $argv good bad
 
 set input  [open $good]
 set output [open $bad w]
 set edits 0
 while {[gets $input line] >= 0} {
+    # Input budget 470 ps for 450
     if {[string match "set_input_delay -clock clk *-max 450 *" $line]} {
         set line [string map {"-max 450 " "-max 470 "} $line]
         incr edits
     }
+    # Outputs without reference register
     if {[string match "set_output_delay -clock clk -reference_pin *" $line]} {
         regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
         incr edits

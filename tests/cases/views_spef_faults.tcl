@@ -2,13 +2,9 @@
 # views_spef_faults.tcl    Parasitics spoiled for the parasitics check's test
 # ============================================================================
 
-# Deliberate bad input: tclsh views_spef_faults.tcl GOOD.spef BAD.spef writes
-# a copy of the parasitics without every 50th net, as a file cut short or
-# written from part of the design would be. check_views_spef.tcl must find
-# loaded nets without parasitics, and the copy apart from the other corner.
-
 lassign $argv good bad
 
+# Every 50th net left out
 set input  [open $good]
 set output [open $bad w]
 set count 0
