@@ -84,10 +84,6 @@ proc pin_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-proc sta_pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc sram_pin {sram} {
     return [get_pins [$sram getName]/clk]
 }
@@ -142,6 +138,48 @@ while {[llength $pending] > 0} {
 }
 puts "Clock tree       [llength $tree_nets] nets in the ungated clk tree"
 
+# Spare flops on the nearest leaf
+# Connected before the tree, the spare flops spread over the whole die and
+# the tree builder clustered every sink otherwise, for half as many buffers
+# again. Each is hung here on the leaf net of its nearest flop.
+set leaf_pins {}
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![$inst isBlock]
+                && ![string match ICG* [[$inst getMaster] getName]]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend leaf_pins [list $x $y $net]
+        }
+    }
+}
+set hung 0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    lassign [$clock_pin getAvgXY] ok pin_x pin_y
+    set nearest {}
+    foreach pin $leaf_pins {
+        lassign $pin x y net
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $net]
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf of the clk tree for [$inst getName]"
+    }
+    set tie [$clock_pin getNet]
+    $tie setDoNotTouch 0
+    $clock_pin disconnect
+    $tie setDoNotTouch 1
+    $clock_pin connect [lindex $nearest 1]
+    incr hung
+}
+puts "Spare flops      $hung hung on the nearest leaf of clk"
+
 # Each SRAM gets a driver beside its clock pin, fed by a small buffer at the
 # tap net's pin nearest the SRAM, so that the tree sees one small load and
 # not the way to the SRAM. With one buffer at the tap, driving the SRAM pin
@@ -177,7 +215,8 @@ proc rank_taps {sram target} {
         if {$nearest eq "" || $distance > $sram_tap_radius} {
             continue
         }
-        set promise [expr {[pin_arrival [get_pins [sta_pin_name $iterm]]] + $buffer_delay + $wire_delay * $distance}]
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set promise [expr {[pin_arrival $pin] + $buffer_delay + $wire_delay * $distance}]
         lappend ranked [list [expr {abs($promise - $target)}] $tap $distance $x $y $promise]
     }
     if {[llength $ranked] == 0} {
@@ -186,7 +225,11 @@ proc rank_taps {sram target} {
     return [lsort -real -index 0 $ranked]
 }
 
-proc connect_tap {sram candidate} {
+# Times the SRAM's buffer on one tap on global routes, legalized, since a
+# legal site can lie some way off where the tap's pin sits in a macro's
+# keep-out. Only the nets that changed are routed again.
+proc try_tap {sram candidate} {
+    global_route -start_incremental
     lassign $candidate miss tap distance x y promise
     set buffer $::feeder_of($sram)
     set input [$buffer findITerm A]
@@ -197,14 +240,6 @@ proc connect_tap {sram candidate} {
     $input connect $tap
     set ::tap_of($sram) [list $tap $distance]
     set ::candidate_of($sram) $candidate
-}
-
-# Times the SRAM's buffer on one tap on global routes, legalized, since a
-# legal site can lie some way off where the tap's pin sits in a macro's
-# keep-out. Only the nets that changed are routed again.
-proc try_tap {sram candidate} {
-    global_route -start_incremental
-    connect_tap $sram $candidate
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -314,7 +349,12 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set latest_flop [latest_flop_arrival]
-puts [format "SRAM clock       latest flop %.1f ps at SS on global routes" $latest_flop]
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property $pin arrival_max_rise] == $latest_flop} {
+        set latest_pin [get_full_name $pin]
+    }
+}
+puts [format "SRAM clock       latest flop %.1f ps at SS on global routes (%s)" $latest_flop $latest_pin]
 foreach sram $srams {
     choose_tap $sram
 }
@@ -361,6 +401,45 @@ if {[llength $outside] > 0} {
     error [format "%d SRAMs outside the window on global routes (lead at least %.1f ps at FF, at most %.1f ps ahead of the latest flop at SS): %s" \
         [llength $outside] $sram_lead_ff_min $sram_skew_ss_max [join $outside {, }]]
 }
+
+# -----------------------------------------------------------------------------
+# Clock tree held
+# -----------------------------------------------------------------------------
+
+# Every cell of both clock trees, clock gates and SRAM clock buffers among
+# them, is fixed in place and kept from resizing from here on, so later
+# repair and legalization leave the tree as timed. Spare flops, which the
+# tree builder had to be free to connect, are kept from here on too.
+set held 0
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm apb_clk] getNet]]
+set seen [dict create]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isBlock] || [dict exists $seen $inst]
+                || ![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set seen $inst 1
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus FIRM
+        incr held
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
+    }
+}
+set spare_flops_held 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops_held
+    }
+}
+puts "Clock tree       $held tree cells fixed and kept, $spare_flops_held spare flops kept"
 
 # -----------------------------------------------------------------------------
 # Clock figures
@@ -424,6 +503,67 @@ report_scene_timing 4_cts_tree
 # wants on every port that switches.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Port buffers as delay cells
+# An input whose paths miss the hold margin gets a delay cell in place of
+# its port buffer, the smallest that meets the margin, as long as the
+# input's setup slack at SS stays over the setup margin. One cell then
+# delays every path of the bit, where hold repair would pad each end.
+proc port_slack {port delay} {
+    set worst {}
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -from $port -path_delay $delay -scenes $scene -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set delayed 0
+set port_hold_cells [dict create]
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    set hold [port_slack $port min]
+    if {$hold eq "" || $hold >= $global_route_hold_margin} {
+        continue
+    }
+    set loads [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[$buffer isDoNotTouch] || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set cell [get_cells [$buffer getName]]
+    set kept [[$buffer getMaster] getName]
+    set kept_hold $hold
+    foreach master $hold_buffer_cells {
+        replace_cell $cell $master
+        set setup [port_slack $port max]
+        if {$setup ne "" && $setup < $setup_margin} {
+            break
+        }
+        set kept $master
+        set kept_hold [port_slack $port min]
+        if {$kept_hold >= $global_route_hold_margin} {
+            break
+        }
+    }
+    replace_cell $cell $kept
+    if {[string match HB* $kept]} {
+        odb::dbBoolProperty_create $buffer hold_repair 1
+        dict incr port_hold_cells $kept
+        incr delayed
+    }
+}
+puts "Port delay cells $delayed port buffers made delay cells: $port_hold_cells"
+
 repair_hold $global_route_hold_margin
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 

@@ -67,13 +67,6 @@ proc electrical_drivers {} {
     return [dict keys $drivers]
 }
 
-# Hold counts as failing under the margin here, on extracted parasitics.
-set setup_failing [failing_endpoints max]
-set hold_failing  [failing_endpoints min $hold_margin]
-set drivers [electrical_drivers]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts "ECO              $setup_failing failing setup and $hold_failing failing hold endpoints over all scenes, [llength $drivers] drivers of nets over the slew, capacitance or fanout limit"
-
 # Next larger cell of the same function that the flow may use. A delay
 # cell that drives a net is replaced by a buffer.
 proc barred {name} {
@@ -111,11 +104,35 @@ proc larger_cell {cell} {
 }
 
 # -----------------------------------------------------------------------------
-# Repair and incremental routing
+# Repair rounds
 # -----------------------------------------------------------------------------
 
-# Only cells that repair adds, resizes or moves have their wiring destroyed
-# and routed again; every other wire stays as routed.
+# Hold ends under their margin: every end under hold_margin, and SRAM
+# inputs under the SRAM aim.
+proc hold_ends_under {} {
+    set ends [dict create]
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::hold_margin \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set sram_inputs {}
+    foreach clock_pin [sram_clock_pins] {
+        lappend sram_inputs {*}[get_pins -of_objects [get_cells -of_objects $clock_pin] \
+            -filter "direction == input && name != clk"]
+    }
+    set aim [expr {$::hold_margin + $::sram_hold_margin}]
+    foreach scene $::scenes {
+        foreach path [find_timing_paths -to $sram_inputs -path_delay min -scenes $scene -slack_max $aim \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    return [dict size $ends]
+}
+
+# Cells as placed, by name
 proc placements {} {
     set places [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -124,111 +141,134 @@ proc placements {} {
     return $places
 }
 
-set before [placements]
-set repair [expr {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0}]
-if {$repair} {
-    remove_fillers
-    global_route -start_incremental
-
-    # Resize first: each driver of a violating net one size up, for up to
-    # three rounds, then buffers where resizing did not serve. Cells kept
-    # untouched, the SRAM clock drivers among them, stay as they are.
-    for {set round 1} {$round <= 3 && [llength $drivers] > 0} {incr round} {
-        set resized 0
-        foreach name $drivers {
-            if {[[$block findInst $name] isDoNotTouch]} {
-                continue
-            }
-            set larger [larger_cell [get_cells $name]]
-            if {$larger ne ""} {
-                set from [get_name [get_lib_cells -of_objects [get_cells $name]]]
-                replace_cell [get_cells $name] $larger
-                puts "ECO              resize $name $from -> [get_name $larger]"
-                incr resized
-            }
-        }
-        estimate_parasitics -global_routing
-        set drivers [electrical_drivers]
-        puts "ECO              resize round $round: $resized cells resized, [llength $drivers] drivers still over a limit"
-        if {$resized == 0} {
-            break
-        }
-    }
-    # Timing repair runs only for the checks that fail, because a run with
-    # nothing failing still resizes cells on paths that meet, which on a
-    # routed database only adds nets to route again.
-    repair_design
-    if {$setup_failing > 0} {
-        repair_timing -setup -setup_margin 0 -skip_buffer_removal
-    }
-    if {$hold_failing > 0} {
-        repair_hold $hold_margin
-    }
-
-    # Slew, capacitance and fanout after the last timing repair
-    repair_design
-    detailed_placement
-
-    set touched [dict create]
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] &&
-            [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched $net 1
-            }
-        }
-    }
-    foreach net [dict keys $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO              $changed cells added, resized or moved, [dict size $touched] nets routed again"
-    global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-
-    filler_placement $filler_cells
-    global_connect
-    check_placement -verbose
-} else {
-    puts "ECO              nothing to repair"
-}
-
-# The router also takes up violations that routing left.
 lassign $detail_layers bottom_layer top_layer
 tool_check_routing $report_dir/5_eco_drc_check.rpt
 set violations [drc_count $report_dir/5_eco_drc_check.rpt]
-for {set call 1} {($repair || $violations > 0) && $call <= $detail_route_calls} {incr call} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $report_dir/5_eco_drc.rpt
-    tool_check_routing $report_dir/5_eco_drc_check.rpt
-    set violations [drc_count $report_dir/5_eco_drc_check.rpt]
-    puts "Detailed route   call $call, $violations violations"
-    if {$violations == 0} {
+
+# Each round repairs what the extracted layout misses, routes the changed
+# nets again and extracts anew. Later rounds aim a little past the margin,
+# since the new wires of a round shift the ends that it parked there.
+for {set round 1} {1} {incr round} {
+    set setup_failing [failing_endpoints max]
+    set hold_failing  [hold_ends_under]
+    set drivers [electrical_drivers]
+    puts "ECO              round $round: $setup_failing setup endpoints failing, $hold_failing hold ends under\
+        their margin, [llength $drivers] drivers of nets over a limit, $violations router violations"
+    set repair [expr {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0}]
+    if {!$repair && $violations == 0} {
         break
     }
-}
-puts "Routing          $violations violations after the ECO"
-save_stage 5_eco
+    if {$round > $eco_rounds} {
+        error "after $eco_rounds ECO rounds: $setup_failing failing setup endpoints, $hold_failing hold ends\
+            under their margin, [llength $drivers] drivers over the slew, capacitance or fanout limit and\
+            $violations router violations"
+    }
 
-tool_extract_for_timing $rules
-read_modes
+    if {$repair} {
+        set before [placements]
+        remove_fillers
+        global_route -start_incremental
+
+        # Each driver of a violating net goes one size up, for up to three
+        # rounds, before buffering. Cells kept untouched stay as they are.
+        for {set pass 1} {$pass <= 3 && [llength $drivers] > 0} {incr pass} {
+            set resized 0
+            foreach name $drivers {
+                if {[[$block findInst $name] isDoNotTouch]} {
+                    continue
+                }
+                set larger [larger_cell [get_cells $name]]
+                if {$larger ne ""} {
+                    set from [get_name [get_lib_cells -of_objects [get_cells $name]]]
+                    replace_cell [get_cells $name] $larger
+                    puts "ECO              resize $name $from -> [get_name $larger]"
+                    incr resized
+                }
+            }
+            estimate_parasitics -global_routing
+            set drivers [electrical_drivers]
+            puts "ECO              resize pass $pass: $resized cells resized, [llength $drivers] drivers still over a limit"
+            if {$resized == 0} {
+                break
+            }
+        }
+
+        # Repair runs only for the checks that fail, because a run with
+        # nothing failing still resizes cells on paths that meet.
+        repair_design
+        if {$setup_failing > 0} {
+            repair_timing -setup -setup_margin 0 -skip_buffer_removal
+        }
+        if {$hold_failing > 0} {
+            repair_hold [expr {$hold_margin + ($round - 1) * $eco_round_guard}]
+        }
+        repair_design
+
+        # Cells that repair did not add or resize are locked while the new
+        # ones are legalized, so that no other cell moves.
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+                [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+
+        set touched [dict create]
+        set changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] &&
+                [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+                continue
+            }
+            incr changed
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched $net 1
+                }
+            }
+        }
+        foreach net [dict keys $touched] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "ECO              round $round: $changed cells added or resized, [dict size $touched] nets routed again"
+        global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+
+        filler_placement $filler_cells
+        global_connect
+        check_placement -verbose
+    }
+
+    for {set call 1} {$call <= $detail_route_calls} {incr call} {
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $report_dir/5_eco_drc.rpt
+        tool_check_routing $report_dir/5_eco_drc_check.rpt
+        set violations [drc_count $report_dir/5_eco_drc_check.rpt]
+        puts "Detailed route   round $round, call $call, $violations violations"
+        if {$violations == 0} {
+            break
+        }
+    }
+
+    # The database is written before extraction, which drops the router's
+    # patches.
+    save_stage 5_eco
+    tool_extract_for_timing $rules
+    read_modes
+}
+if {$round == 1} {
+    save_stage 5_eco
+}
 report_scene_timing 5_eco
-
-# Nothing after this stage repairs timing, limits or routing.
-set setup_failing [failing_endpoints max]
-set hold_failing  [failing_endpoints min]
-set drivers [electrical_drivers]
-puts "ECO              after repair: $setup_failing setup and $hold_failing hold endpoints failing,\
-    [llength $drivers] drivers of nets over a limit, $violations router violations"
-if {$setup_failing > 0 || $hold_failing > 0 || [llength $drivers] > 0 || $violations > 0} {
-    error "the ECO left $setup_failing failing setup endpoints, $hold_failing failing hold endpoints,\
-        [llength $drivers] drivers over the slew, capacitance or fanout limit and $violations router violations"
-}
+puts "ECO              closed after [expr {$round - 1}] rounds with nothing left to repair"

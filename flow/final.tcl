@@ -82,4 +82,13 @@ report_design_area
 
 report_clocked_registers 6_final
 report_port_slacks 6_final
-report_sram_inputs 6_final
+set channel [open $report_dir/6_final_clock.txt w]
+foreach line [clock_figures "final"] {
+    puts $channel $line
+}
+close $channel
+check_clock_skew "final"
+set outside [report_sram_inputs 6_final]
+if {$outside > 0} {
+    error "$outside SRAMs outside the window on the final layout, see $report_dir/6_final_srams.txt"
+}

@@ -392,6 +392,242 @@ foreach bterm [$block getBTerms] {
 
 estimate_parasitics -placement
 repair_design
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Keep-outs: macros with their halo, blockages and the ports' pins
+set keepouts {}
+set halo [expr {int($macro_halo * $dbu)}]
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set clearance [expr {int($spare_pin_clearance * $dbu)}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
+    }
+}
+
+# A group takes about 3 um by three rows. A grid point inside a keep-out
+# moves to the nearest free place within half a pitch, so that the pair
+# channels between the banks get groups of their own.
+set group_width  [expr {int(3.0 * $dbu)}]
+set group_height [expr {int(3 * $row_height * $dbu)}]
+set pitch        [expr {int($spare_pitch * $dbu)}]
+set step         [expr {int(1.0 * $dbu)}]
+proc spare_place_free {x y} {
+    global keepouts group_width group_height die
+    set x1 [expr {$x + $group_width}]
+    set y1 [expr {$y + $group_height}]
+    if {$x < [$die xMin] || $y < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+        return 0
+    }
+    foreach box $keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $bx0 < $x1 && $y < $by1 && $by0 < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc spare_free_near {x y} {
+    global pitch step
+    set best {}
+    set reach [expr {$pitch / 2}]
+    for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $step} {
+        for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy $step} {
+            set distance [expr {abs($dx) + abs($dy)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} {
+                continue
+            }
+            if {[spare_place_free [expr {$x + $dx}] [expr {$y + $dy}]]} {
+                set best [list $distance [expr {$x + $dx}] [expr {$y + $dy}]]
+            }
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# Cell area in each grid square after global placement
+set square_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isBlock] || [is_physical $master]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key [list [expr {(([$box xMin] + [$box xMax]) / 2) / $pitch}] [expr {(([$box yMin] + [$box yMax]) / 2) / $pitch}]]
+    dict incr square_area $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+set groups {}
+set columns [expr {([$die xMax] - [$die xMin]) / $pitch}]
+set grid_rows [expr {([$die yMax] - [$die yMin]) / $pitch + 1}]
+set margin_x [expr {(([$die xMax] - [$die xMin]) - $columns * $pitch) / 2}]
+for {set j 0} {$j < $grid_rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+        set x [expr {[$die xMin] + $margin_x + $i * $pitch + ($pitch - $group_width) / 2}]
+        set y [expr {[$die yMin] + $j * $pitch + ($pitch - $group_height) / 2}]
+        set place [spare_free_near $x $y]
+        if {$place ne ""} {
+            lappend groups [list $i $j {*}$place]
+        }
+    }
+}
+
+# The densest third of the squares that hold a group take a second one,
+# a quarter pitch off the first.
+set areas [lsort -integer -decreasing [lmap group $groups {
+    set key [list [expr {[lindex $group 2] / $pitch}] [expr {[lindex $group 3] / $pitch}]]
+    expr {[dict exists $square_area $key] ? [dict get $square_area $key] : 0}
+}]]
+set dense_floor [lindex $areas [expr {int([llength $areas] * $spare_dense_share)}]]
+set second {}
+foreach group $groups {
+    lassign $group i j x y
+    set key [list [expr {$x / $pitch}] [expr {$y / $pitch}]]
+    if {![dict exists $square_area $key] || [dict get $square_area $key] <= $dense_floor} {
+        continue
+    }
+    set place [spare_free_near [expr {$x + $pitch / 4}] [expr {$y + $pitch / 4}]]
+    if {$place ne ""} {
+        lappend second [list $i $j {*}$place]
+    }
+}
+set groups [concat $groups $second]
+
+# A group takes a spare flop unless one stands within 30 um already, so
+# that every cell lies within about 50 um of one.
+set flop_reach [expr {int(30.0 * $dbu)}]
+set flop_places {}
+set flop_groups {}
+foreach group $groups {
+    lassign $group i j x y
+    set near 0
+    foreach place $flop_places {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $flop_reach} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        lappend flop_places [list $x $y]
+        lappend flop_groups $group
+    }
+}
+
+if {[llength $groups] != $spare_groups || [llength $flop_groups] != $spare_flops} {
+    error "the spare grid gives [llength $groups] groups and [llength $flop_groups] flops, the plan\
+        $spare_groups groups and $spare_flops flops"
+}
+
+# A spare flop stands beside the flop of the ungated clk nearest its group,
+# so that the clock-tree stage can hang it on that flop's leaf with a short
+# wire: on a long branch to its group, a spare flop became the latest flop
+# of the tree by tens of picoseconds.
+set clock_net [[$block findBTerm clk] getNet]
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend ungated [$inst getLocation]
+    }
+}
+proc nearest_ungated {x y} {
+    set best {}
+    foreach place $::ungated {
+        lassign $place fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $fx $fy]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# Each cell stands beside the last in one of three rows, its inputs on the
+# group's tie cells and its output open. A flop's clock pin waits on the
+# low tie until the clock-tree stage hangs it on the nearest leaf; the
+# flops join no scan chain.
+set row_pitch [expr {int($row_height * $dbu)}]
+set spare_report [open $report_dir/spare_cells.txt w]
+set index 0
+foreach group $groups {
+    lassign $group i j x y
+    set name spare_$index
+    set cells {}
+    dict for {kind spec} $spare_kinds {
+        lassign $spec master_name count
+        for {set k 0} {$k < $count} {incr k} {
+            lappend cells [expr {$count > 1 ? "${kind}_$k" : $kind}] $master_name
+        }
+    }
+    if {$group in $flop_groups} {
+        lappend cells flop $spare_flop_master
+    }
+    set low  [odb::dbInst_create $block [$db findMaster $spare_tie_low] ${name}_tielo]
+    set high [odb::dbInst_create $block [$db findMaster $spare_tie_high] ${name}_tiehi]
+    set low_net  [odb::dbNet_create $block ${name}_lo]
+    set high_net [odb::dbNet_create $block ${name}_hi]
+    [$low findITerm L] connect $low_net
+    [$high findITerm H] connect $high_net
+    set offsets {0 0 0}
+    set row 0
+    foreach inst [list $low $high] {
+        $inst setLocation [expr {$x + [lindex $offsets $row]}] [expr {$y + $row * $row_pitch}]
+        lset offsets $row [expr {[lindex $offsets $row] + [[$inst getMaster] getWidth]}]
+        set row [expr {($row + 1) % 3}]
+    }
+    set high_kinds {nor2 or2 oai21 xnor2}
+    foreach {kind master_name} $cells {
+        set inst [odb::dbInst_create $block [$db findMaster $master_name] ${name}_$kind]
+        set tie [expr {[lindex [split $kind _] 0] in $high_kinds || $kind eq "inv_1" ? $high_net : $low_net}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            $iterm connect [expr {[[$iterm getMTerm] getName] eq "CLK" ? $low_net : $tie}]
+        }
+        if {$kind eq "flop"} {
+            $inst setLocation {*}[nearest_ungated $x $y]
+        } else {
+            $inst setLocation [expr {$x + [lindex $offsets $row]}] [expr {$y + $row * $row_pitch}]
+            lset offsets $row [expr {[lindex $offsets $row] + [[$inst getMaster] getWidth]}]
+            set row [expr {($row + 1) % 3}]
+        }
+        $inst setPlacementStatus PLACED
+        if {$kind ne "flop"} {
+            $inst setDoNotTouch 1
+        }
+        lassign [$inst getLocation] cell_x cell_y
+        puts $spare_report [format "%-22s %-22s %9.3f %9.3f" [$inst getName] $master_name \
+            [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
+    }
+    foreach inst [list $low $high] {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+    }
+    $low_net setDoNotTouch 1
+    $high_net setDoNotTouch 1
+    incr index
+}
+close $spare_report
+puts "Spare cells      [llength $groups] groups ([llength $second] in dense squares), [llength $flop_groups] flops"
+
 detailed_placement
 improve_placement
 check_placement -verbose

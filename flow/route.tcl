@@ -111,4 +111,8 @@ foreach line [clock_figures "after routing"] {
     puts $channel $line
 }
 close $channel
-report_sram_inputs 5_route
+check_clock_skew "after routing"
+set outside [report_sram_inputs 5_route]
+if {$outside > 0} {
+    error "$outside SRAMs outside the window after routing, see $report_dir/5_route_srams.txt"
+}

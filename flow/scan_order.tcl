@@ -2,72 +2,114 @@
 # scan_order.tcl    Scan chain order along the clock tree
 # =============================================================================
 
-set scan_order_tolerance 2.0    ;# ps at FF, between branches of one net
-set scan_group_levels    1      ;# tree levels above the leaf that share a walk
+set scan_breaks_max    [llength $scan_chain_clocks]    ;# one a chain, into its last flop's leaf
+set scan_breaks_listed 5                               ;# named in the log
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
+# Chain report
+# -----------------------------------------------------------------------------
+
+# Spare flops hang on the same leaves but lie on no chain, so only the
+# flops of the placement's report are ordered.
+set chain_file $report_dir/scan_chains.txt
+if {![file isfile $chain_file]} {
+    error "scan chain report $chain_file not found"
+}
+set channel [open $chain_file]
+set listed {}
+set chain_of [dict create]
+set index -1
+foreach line [split [read $channel] \n] {
+    if {[regexp {^chain ([0-9]+) clock (\S+) length ([0-9]+)$} $line -> number clock length]} {
+        incr index
+        if {$number != $index || $clock ne [lindex $scan_chain_clocks $index]} {
+            error "$chain_file: chain $number on $clock, expected chain $index on [lindex $scan_chain_clocks $index]"
+        }
+        lappend listed {}
+        set expected($index) $length
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $index >= 0} {
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} {
+            error "$chain_file: flop $name not in the database"
+        }
+        if {[dict exists $chain_of $flop]} {
+            error "$chain_file: flop $name listed twice"
+        }
+        dict set chain_of $flop $index
+        lset listed $index end+1 $flop
+    } elseif {$line ne ""} {
+        error "$chain_file: line not understood: $line"
+    }
+}
+close $channel
+if {[llength $listed] != [llength $scan_chain_clocks]} {
+    error "$chain_file lists [llength $listed] chains, the constraints [llength $scan_chain_clocks]"
+}
+for {set index 0} {$index < [llength $listed]} {incr index} {
+    if {[llength [lindex $listed $index]] != $expected($index) || $expected($index) == 0} {
+        error "$chain_file: chain $index lists [llength [lindex $listed $index]] flops of $expected($index)"
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Chains as stitched
 # -----------------------------------------------------------------------------
 
-# Source of a net, back through buffers: a scan flop's QN, a port, or the
-# net itself when something else drives it.
+# Scan source of a net, through buffers and inverter pairs
 proc scan_source {net} {
+    set inverted 0
     for {set step 0} {$step < 32} {incr step} {
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
+            if {[$bterm getIoType] eq "INPUT" && !$inverted} {
                 return [list port [$bterm getName]]
             }
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return [list none [$net getName]]
+            break
         }
-        set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+        set inst [$driver getInst]
+        if {[dict exists $::chain_of $inst] && [[$driver getMTerm] getName] eq "QN" && !$inverted} {
             return [list flop $inst]
         }
-        if {![regexp {^(BUF|HB)} $master]} {
-            return [list none [$net getName]]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+            break
         }
+        set inverted [expr {$inverted ^ ($kind eq "INV")}]
         set net [[$inst getFirstInput] getNet]
     }
     return [list none [$net getName]]
 }
 
-# Every chain from scan_in[c] to scan_out[c], as a list of flops, read from
-# the connections in the database.
-proc scan_chains_in_db {} {
+# Chains as the database connects them
+proc stitched_chains {} {
     set next [dict create]
-    foreach inst [$::block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm SI] getNet]
+    dict for {flop index} $::chain_of {
+        set net [[$flop findITerm SI] getNet]
         if {$net eq "NULL"} {
-            error "scan input of [$inst getName] is unconnected"
+            error "scan input of [$flop getName] is unconnected"
         }
         set source [scan_source $net]
         if {[lindex $source 0] eq "none"} {
-            error "scan input of [$inst getName] is not driven by a scan flop or port ([lindex $source 1])"
+            error "scan input of [$flop getName] is not driven by a chain flop or port ([lindex $source 1])"
         }
         if {[dict exists $next $source]} {
             error "[lindex $source 1] drives two scan inputs"
         }
-        dict set next $source $inst
+        dict set next $source $flop
     }
     set chains {}
-    for {set index 0} {$index < [llength $::scan_chain_clocks]} {incr index} {
+    for {set index 0} {$index < [llength $::listed]} {incr index} {
         set scan_out [$::block findBTerm "scan_out\[$index\]"]
         if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
             error "port scan_out\[$index\] is missing or unconnected"
         }
         lassign [scan_source [$scan_out getNet]] kind tail
         if {$kind ne "flop"} {
-            error "scan_out\[$index\] is not driven by a scan flop"
+            error "scan_out\[$index\] is not driven by a chain flop"
         }
         set flops {}
         set source [list port "scan_in\[$index\]"]
@@ -83,18 +125,17 @@ proc scan_chains_in_db {} {
         if {[lindex $flops end] ne $tail} {
             error "chain $index does not reach scan_out\[$index\] from scan_in\[$index\]"
         }
+        if {[lsort $flops] ne [lsort [lindex $::listed $index]]} {
+            error "chain $index connects [llength $flops] flops, not the [llength [lindex $::listed $index]] listed"
+        }
         lappend chains $flops
-    }
-    if {[dict size $next] > 0} {
-        error "[dict size $next] scan inputs lie on no chain"
     }
     return $chains
 }
 
-set chains [scan_chains_in_db]
+set chains [stitched_chains]
 
-# Clock domains stay apart, because each chain holds only its own clock's
-# registers.
+# One clock a chain
 set clock_of [dict create]
 foreach clock [lsort -unique $scan_chain_clocks] {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
@@ -110,254 +151,177 @@ foreach flops $chains clock $scan_chain_clocks {
 }
 
 # -----------------------------------------------------------------------------
-# Leaves, arrivals and pins
+# Pins, leaves and arrivals
 # -----------------------------------------------------------------------------
-
-proc pin_xy {iterm} {
-    lassign [$iterm getAvgXY] ok x y
-    return [list $x $y]
-}
-
-proc port_xy {name} {
-    set box [[$::block findBTerm $name] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Early and late rising arrival at a clock pin in the scene
-proc clock_arrivals {pin clock scene} {
-    with_output_to_variable text {
-        report_arrival -scene $scene -digits 3 $pin
+set port_xy [dict create]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        set box [[$block findBTerm $name] getBBox]
+        dict set port_xy $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no rising $clock arrival at [get_full_name $pin] in $scene"
-    }
-    return [list $early $late]
 }
 
-# Each flop's leaf is the net on its clock pin. Arrivals at FF order the
-# chains, since scan input hold is tightest there. SS is only reported.
-set leaf_of    [dict create]
-set arrival_of [dict create]
+# Leaves and arrivals at FF
+# Scan input hold is tightest at FF. A leaf's arrival is the mean over the
+# chain flops that it clocks.
 set input_xy   [dict create]
 set output_xy  [dict create]
+set leaf_of    [dict create]
+set leaf_flops [dict create]
+set arrival_of [dict create]
 foreach flops $chains clock $scan_chain_clocks {
     foreach flop $flops {
-        set pin [get_pins [$flop getName]/CLK]
-        dict set leaf_of $flop [[$flop findITerm CLK] getNet]
-        dict set input_xy  $flop [pin_xy [$flop findITerm SI]]
-        dict set output_xy $flop [pin_xy [$flop findITerm QN]]
-        foreach corner {ff ss} {
-            lassign [clock_arrivals $pin $clock func_$corner] early late
-            dict set arrival_of $flop $corner [expr {($early + $late) / 2.0}]
+        lassign [[$flop findITerm SI] getAvgXY] ok x y
+        dict set input_xy $flop [list $x $y]
+        lassign [[$flop findITerm QN] getAvgXY] ok x y
+        dict set output_xy $flop [list $x $y]
+        set leaf [[$flop findITerm CLK] getNet]
+        dict set leaf_of $flop $leaf
+        dict lappend leaf_flops $leaf $flop
+        with_output_to_variable text {
+            report_arrival -scene func_ff -digits 3 [get_pins [$flop getName]/CLK]
         }
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "no rising $clock arrival at [$flop getName]/CLK at FF"
+        }
+        dict set arrival_of $flop [expr {($early + $late) / 2.0}]
     }
 }
-
-# -----------------------------------------------------------------------------
-# Figures of a chain
-# -----------------------------------------------------------------------------
-
-# Hops within a leaf, from a later to an earlier clock at FF (and of these,
-# at SS too) within the tolerance, and others; then the length from scan_in
-# through every hop to scan_out, each hop as the HPWL of its two pins.
-proc chain_figures {index flops} {
-    set leaf 0
-    set later_ff 0
-    set later_ss 0
-    set other 0
-    set length [distance [port_xy "scan_in\[$index\]"] [dict get $::input_xy [lindex $flops 0]]]
-    for {set k 1} {$k < [llength $flops]} {incr k} {
-        set launch  [lindex $flops [expr {$k - 1}]]
-        set capture [lindex $flops $k]
-        set length [expr {$length + [distance [dict get $::output_xy $launch] [dict get $::input_xy $capture]]}]
-        if {[dict get $::leaf_of $launch] eq [dict get $::leaf_of $capture]} {
-            incr leaf
-            continue
-        }
-        set ahead_ff [expr {[dict get $::arrival_of $launch ff] - [dict get $::arrival_of $capture ff]}]
-        set ahead_ss [expr {[dict get $::arrival_of $launch ss] - [dict get $::arrival_of $capture ss]}]
-        if {$ahead_ff >= -$::scan_order_tolerance} {
-            incr later_ff
-            if {$ahead_ss >= -$::scan_order_tolerance} {
-                incr later_ss
-            }
-        } else {
-            incr other
-        }
+set leaf_arrival [dict create]
+dict for {leaf flops} $leaf_flops {
+    set total 0.0
+    foreach flop $flops {
+        set total [expr {$total + [dict get $arrival_of $flop]}]
     }
-    set length [expr {$length + [distance [dict get $::output_xy [lindex $flops end]] [port_xy "scan_out\[$index\]"]]}]
-    return [list $leaf $later_ff $later_ss $other [expr {$length / double($::dbu)}]]
+    dict set leaf_arrival $leaf [expr {$total / [llength $flops]}]
 }
 
 # -----------------------------------------------------------------------------
 # New order
 # -----------------------------------------------------------------------------
 
-# Net one level up the clock tree from a net, or "" at the clock port
-proc clock_parent {net} {
-    if {[dict exists $::parent_of $net]} {
-        return [dict get $::parent_of $net]
-    }
-    set parent ""
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set input [$inst findITerm CLK]
-        } else {
-            set input [$inst getFirstInput]
-        }
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-            set parent [$input getNet]
-        }
-    }
-    dict set ::parent_of $net $parent
-    return $parent
-}
-set parent_of [dict create]
-
-# Flops in nearest-neighbour order from a point; returns the order and the
-# point where it ends.
-proc nearest_walk {flops here} {
-    set order {}
-    while {[llength $flops] > 0} {
-        set best {}
-        foreach flop $flops {
-            set gap [distance $here [dict get $::input_xy $flop]]
-            if {$best eq "" || $gap < [lindex $best 0]} {
-                set best [list $gap $flop]
-            }
-        }
-        set flop [lindex $best 1]
-        set position [lsearch -exact $flops $flop]
-        set flops [lreplace $flops $position $position]
-        lappend order $flop
-        set here [dict get $::output_xy $flop]
-    }
-    return [list $order $here]
-}
-
-# The chain follows the clock tree depth first, so that a hop between
-# groups mostly joins two branches of one buffer and the two clock paths
-# share all but their last stages. The flops of the leaves of one buffer
-# form a group and are walked nearest first: between sibling leaves only the
-# leaf buffers differ. Under each net the next branch is the nearest one
-# whose mean arrival at FF lies within the tolerance of the latest branch
-# left. The last flop stays last, because placement chose it so that no
-# chain ends on the first stage of a synchronizer, and it lies beside
-# scan_out.
-proc tree_tour {flops start} {
-    set ::tour_children [dict create]
-    set ::tour_own      [dict create]
-    set ::tour_flops    [dict create]
-    set ::tour_mean     [dict create]
-    set roots {}
-    set sum [dict create]
-    foreach flop $flops {
-        set net [dict get $::leaf_of $flop]
-        for {set level 0} {$level < $::scan_group_levels && [clock_parent $net] ne ""} {incr level} {
-            set net [clock_parent $net]
-        }
-        dict lappend ::tour_own $net $flop
-        set arrival [dict get $::arrival_of $flop ff]
-        while {$net ne ""} {
-            dict lappend ::tour_flops $net $flop
-            dict set sum $net [expr {([dict exists $sum $net] ? [dict get $sum $net] : 0.0) + $arrival}]
-            set parent [clock_parent $net]
-            if {$parent eq ""} {
-                lappend roots $net
-            } elseif {![dict exists $::tour_children $parent] || $net ni [dict get $::tour_children $parent]} {
-                dict lappend ::tour_children $parent $net
-            }
-            set net $parent
-        }
-    }
-    dict for {net total} $sum {
-        dict set ::tour_mean $net [expr {$total / [llength [dict get $::tour_flops $net]]}]
-    }
-    set roots [lsort -unique $roots]
-    if {[llength $roots] != 1} {
-        error "scan flops of one chain hang from [llength $roots] clock roots"
-    }
-    set ::tour_order {}
-    set ::tour_here $start
-    tree_visit [lindex $roots 0]
-    return $::tour_order
-}
-
-proc tree_visit {net} {
-    set items {}
-    if {[dict exists $::tour_own $net]} {
-        set own [dict get $::tour_own $net]
-        set total 0.0
-        foreach flop $own {
-            set total [expr {$total + [dict get $::arrival_of $flop ff]}]
-        }
-        lappend items [list [expr {$total / [llength $own]}] flops $net $own]
-    }
-    if {[dict exists $::tour_children $net]} {
-        foreach child [dict get $::tour_children $net] {
-            lappend items [list [dict get $::tour_mean $child] net $child [dict get $::tour_flops $child]]
-        }
-    }
-    while {[llength $items] > 0} {
-        set latest [tcl::mathfunc::max {*}[lmap item $items {lindex $item 0}]]
-        set best {}
-        set position 0
-        foreach item $items {
-            if {[lindex $item 0] >= $latest - $::scan_order_tolerance} {
-                foreach flop [lindex $item 3] {
-                    set gap [distance $::tour_here [dict get $::input_xy $flop]]
-                    if {$best eq "" || $gap < [lindex $best 0]} {
-                        set best [list $gap $position]
-                    }
-                }
-            }
-            incr position
-        }
-        set chosen [lindex $items [lindex $best 1]]
-        set items [lreplace $items [lindex $best 1] [lindex $best 1]]
-        lassign $chosen mean kind child members
-        if {$kind eq "flops"} {
-            lassign [nearest_walk $members $::tour_here] walk ::tour_here
-            lappend ::tour_order {*}$walk
-        } else {
-            tree_visit $child
-        }
-    }
-}
-
+# A hop keeps the rule when it stays on one leaf or goes from a later leaf
+# to an earlier one, so that no launch clock trails its capture clock by
+# more than the spread of one leaf. Only one order of leaves keeps it
+# everywhere: latest first, each leaf whole. The last flop stays last,
+# because placement chose it so that no chain ends on the first stage of a
+# synchronizer, and it lies beside scan_out. Its leaf is walked last, so
+# the hop into that leaf breaks the rule unless the leaf is the chain's
+# earliest: at most one hop for each chain.
 set orders {}
 set index 0
 foreach flops $chains {
     set tail [lindex $flops end]
-    lappend orders [concat [tree_tour [lrange $flops 0 end-1] [port_xy "scan_in\[$index\]"]] [list $tail]]
+    set members [dict create]
+    foreach flop $flops {
+        dict lappend members [dict get $leaf_of $flop] $flop
+    }
+    set tail_leaf [dict get $leaf_of $tail]
+    set ranked {}
+    foreach leaf [dict keys $members] {
+        if {$leaf ne $tail_leaf} {
+            lappend ranked [list $leaf [dict get $leaf_arrival $leaf]]
+        }
+    }
+    set sequence [lmap item [lsort -real -decreasing -index 1 $ranked] {lindex $item 0}]
+    lappend sequence $tail_leaf
+
+    # Walk of each leaf
+    # In nearest the last hop, out nearest the next leaf, nearest neighbour
+    # between, then 2-opt with both ends held.
+    set order {}
+    set here [dict get $port_xy "scan_in\[$index\]"]
+    for {set k 0} {$k < [llength $sequence]} {incr k} {
+        set leaf [lindex $sequence $k]
+        set left [dict get $members $leaf]
+        if {$leaf eq $tail_leaf} {
+            set last $tail
+        } else {
+            set best {}
+            foreach flop $left {
+                foreach next [dict get $members [lindex $sequence $k+1]] {
+                    set gap [distance [dict get $output_xy $flop] [dict get $input_xy $next]]
+                    if {$best eq "" || $gap < [lindex $best 0]} {
+                        set best [list $gap $flop]
+                    }
+                }
+            }
+            set last [lindex $best 1]
+        }
+        set path {}
+        if {[llength $left] > 1} {
+            set left [lsearch -all -inline -exact -not $left $last]
+        }
+        while {[llength $left] > 0} {
+            set best {}
+            foreach flop $left {
+                set gap [distance $here [dict get $input_xy $flop]]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $flop]
+                }
+            }
+            set flop [lindex $best 1]
+            set left [lsearch -all -inline -exact -not $left $flop]
+            lappend path $flop
+            set here [dict get $output_xy $flop]
+        }
+        if {[lindex $path end] ne $last} {
+            lappend path $last
+        }
+
+        # 2-opt on cell middles
+        set middles [lmap flop $path {
+            lassign [dict get $input_xy $flop] xi yi
+            lassign [dict get $output_xy $flop] xo yo
+            list [expr {($xi + $xo) / 2.0}] [expr {($yi + $yo) / 2.0}]
+        }]
+        set improved 1
+        while {$improved} {
+            set improved 0
+            for {set i 1} {$i < [llength $path] - 2} {incr i} {
+                for {set j [expr {$i + 1}]} {$j < [llength $path] - 1} {incr j} {
+                    set before [lindex $middles $i-1]
+                    set first  [lindex $middles $i]
+                    set second [lindex $middles $j]
+                    set after  [lindex $middles $j+1]
+                    set change [expr {[distance $before $second] + [distance $first $after]
+                                      - [distance $before $first] - [distance $second $after]}]
+                    if {$change < -1e-6} {
+                        set path    [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+                        set middles [lreplace $middles $i $j {*}[lreverse [lrange $middles $i $j]]]
+                        set improved 1
+                    }
+                }
+            }
+        }
+        lappend order {*}$path
+        set here [dict get $output_xy [lindex $path end]]
+    }
+    if {[lsort $order] ne [lsort $flops] || [lindex $order end] ne $tail} {
+        error "scan chain $index: the walk lost or moved flops"
+    }
+    lappend orders $order
     incr index
+}
+
+# The bad input of the hop check, tests/cases/scan_order_faults.tcl,
+# spoils the new order here.
+if {[llength [info procs scan_order_fault]] > 0} {
+    set orders [scan_order_fault $orders]
 }
 
 # -----------------------------------------------------------------------------
 # Scan inputs
 # -----------------------------------------------------------------------------
 
-proc has_loads {net} {
-    if {[$net getBTermCount] > 0} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # The first flop takes the net that fed the old first flop, behind the
-# scan_in port buffer. Buffers that placement repair put on the old hops are
-# removed once nothing reads them.
+# scan_in port buffer. Buffers and inverters that repair put on the old hops
+# are removed once nothing reads them.
 set old_nets {}
 set rewired 0
 foreach flops $chains order $orders {
@@ -376,9 +340,13 @@ foreach flops $chains order $orders {
 }
 set removed 0
 foreach net [lsort -unique $old_nets] {
-    while {![has_loads $net]} {
+    while {[$net getBTermCount] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set inst [$driver getInst]
@@ -392,42 +360,114 @@ foreach net [lsort -unique $old_nets] {
 puts "Scan order       $rewired scan inputs moved, $removed unloaded buffers removed"
 
 # -----------------------------------------------------------------------------
-# Check and report
+# Check
 # -----------------------------------------------------------------------------
 
-# The chains are traced again from the ports, and each must hold exactly the
-# flops it held, in the new order.
-set stitched [scan_chains_in_db]
+# Chains traced again
+set stitched [stitched_chains]
 for {set index 0} {$index < [llength $chains]} {incr index} {
-    set before [lindex $chains $index]
-    set after  [lindex $stitched $index]
-    if {[lsort $before] ne [lsort $after]} {
-        error "scan chain $index went from [llength $before] to [llength $after] flops, or changed flops"
-    }
-    if {$after ne [lindex $orders $index]} {
+    if {[lindex $stitched $index] ne [lindex $orders $index]} {
         error "scan chain $index in the database differs from its new order"
     }
-    if {[lindex $after end] ne [lindex $before end]} {
+    if {[lindex $stitched $index end] ne [lindex $chains $index end]} {
         error "scan chain $index ends on another flop"
     }
 }
 
-puts [format "Scan order       hops within a leaf, later to earlier clock at FF within %.1f ps (and at SS), other" \
-    $scan_order_tolerance]
-puts [format "Scan order       %-5s %-8s %6s  %-6s %6s %7s %7s %6s %9s" \
-    Chain Clock Flops Order Leaf Later "At SS" Other "Length um"]
+# -----------------------------------------------------------------------------
+# Hops
+# -----------------------------------------------------------------------------
+
+# Hop classes and lengths
+set breaks {}
 set totals [dict create]
-set channel [open $report_dir/4_cts_scan_chains.txt w]
+set table {}
 set index 0
 foreach flops $chains order $stitched clock $scan_chain_clocks {
     foreach label {before after} chain [list $flops $order] {
-        set figures [chain_figures $index $chain]
-        puts [format "Scan order       %-5d %-8s %6d  %-6s %6d %7d %7d %6d %9.1f" \
+        set leaf 0
+        set later 0
+        set against 0
+        set worst 0.0
+        set length 0
+        for {set k 1} {$k < [llength $chain]} {incr k} {
+            set launch  [lindex $chain $k-1]
+            set capture [lindex $chain $k]
+            incr length [distance [dict get $output_xy $launch] [dict get $input_xy $capture]]
+            set from [dict get $leaf_of $launch]
+            set to   [dict get $leaf_of $capture]
+            set lag  [expr {[dict get $leaf_arrival $to] - [dict get $leaf_arrival $from]}]
+            if {$from eq $to} {
+                incr leaf
+            } elseif {$lag <= 0.0} {
+                incr later
+            } else {
+                incr against
+                set worst [expr {max($worst, $lag)}]
+                if {$label eq "after"} {
+                    lappend breaks [format "%-5d %5d %6.1f  %s (%s, %.1f ps) to %s (%s, %.1f ps)" \
+                        $index $k $lag [$launch getName] [$from getName] [dict get $leaf_arrival $from] \
+                        [$capture getName] [$to getName] [dict get $leaf_arrival $to]]
+                }
+            }
+        }
+        set ports [expr {[distance [dict get $port_xy "scan_in\[$index\]"] [dict get $input_xy [lindex $chain 0]]]
+                         + [distance [dict get $output_xy [lindex $chain end]] [dict get $port_xy "scan_out\[$index\]"]]}]
+        set figures [list $leaf $later $against $worst [expr {double($length) / $dbu}] [expr {double($ports) / $dbu}]]
+        lappend table [format "%-5d %-8s %6d  %-6s %6d %6d %6d %6.1f %9.1f %7.1f" \
             $index $clock [llength $chain] $label {*}$figures]
-        foreach name {leaf later both other length} value $figures {
-            dict set totals $label $name [expr {[dict exists $totals $label $name] ? [dict get $totals $label $name] + $value : $value}]
+        foreach name {leaf later against worst hops ports} value $figures {
+            if {![dict exists $totals $label $name]} {
+                dict set totals $label $name $value
+            } elseif {$name eq "worst"} {
+                dict set totals $label $name [expr {max([dict get $totals $label $name], $value)}]
+            } else {
+                dict set totals $label $name [expr {[dict get $totals $label $name] + $value}]
+            }
         }
     }
+    incr index
+}
+foreach label {before after} {
+    lappend table [format "%-5s %-8s %6d  %-6s %6d %6d %6d %6.1f %9.1f %7.1f" all "" \
+        [dict size $leaf_of] $label {*}[dict values [dict get $totals $label]]]
+}
+set header [format "%-5s %-8s %6s  %-6s %6s %6s %6s %6s %9s %7s" \
+    Chain Clock Flops Order Leaf Later Break "Lag ps" "Hops um" "Port um"]
+
+# Added load on the QN nets
+set pin_load 0.0
+foreach flop [dict keys $leaf_of] {
+    set master [[$flop getMaster] getName]
+    if {![info exists si_load($master)]} {
+        set pins [get_lib_pins -quiet *_SS_*/$master/SI]
+        if {[llength $pins] == 0} {
+            error "no SS library pin $master/SI"
+        }
+        set si_load($master) [get_property [lindex $pins 0] capacitance]
+    }
+    set pin_load [expr {$pin_load + $si_load($master)}]
+}
+set wire_load [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e9}]    ;# fF per um
+set hop_load  [expr {$wire_load * [dict get $totals after hops]}]
+set load_line [format "%.1f fF: %d SI pins %.1f fF at SS, hop wire %.1f fF at %.3f fF/um" \
+    [expr {$pin_load + $hop_load}] [dict size $leaf_of] $pin_load $hop_load $wire_load]
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+puts "Scan order       hops within a leaf, from a later to an earlier leaf at FF, and against that rule"
+puts "Scan order       with their largest lag; length of the hops QN to SI and of the port legs, Manhattan"
+puts "Scan order       $header"
+foreach line $table {
+    puts "Scan order       $line"
+}
+puts "Scan load        $load_line"
+
+set channel [open $report_dir/4_cts_scan_chains.txt w]
+set index 0
+foreach order $stitched clock $scan_chain_clocks {
     puts $channel "chain $index clock $clock length [llength $order]"
     foreach flop $order {
         puts $channel "  [$flop getName]"
@@ -435,7 +475,30 @@ foreach flops $chains order $stitched clock $scan_chain_clocks {
     incr index
 }
 close $channel
-foreach label {before after} {
-    puts [format "Scan order       %-5s %-8s %6d  %-6s %6d %7d %7d %6d %9.1f" all "" \
-        [llength [dict keys $leaf_of]] $label {*}[dict values [dict get $totals $label]]]
+
+set hop_file $report_dir/4_cts_scan_hops.txt
+set channel [open $hop_file w]
+puts $channel "Scan hops of the chains in $chain_file, before and after the new order"
+puts $channel "Leaf arrivals at FF in ps, mean over the chain flops of each leaf; lengths in um, Manhattan"
+puts $channel ""
+puts $channel $header
+foreach line $table {
+    puts $channel $line
+}
+puts $channel ""
+puts $channel "Added load on the QN nets $load_line"
+puts $channel ""
+puts $channel "[llength $breaks] hops against the rule, at most $scan_breaks_max"
+puts $channel [format "%-5s %5s %6s  %s" Chain Hop "Lag ps" "Launch flop (leaf, arrival) to capture flop (leaf, arrival)"]
+foreach line $breaks {
+    puts $channel $line
+}
+close $channel
+
+foreach line [lrange $breaks 0 [expr {$scan_breaks_listed - 1}]] {
+    puts "Scan break       $line"
+}
+puts [format "Scan order       %d hops against the rule, at most %d, see %s" [llength $breaks] $scan_breaks_max $hop_file]
+if {[llength $breaks] > $scan_breaks_max} {
+    error "[llength $breaks] scan hops go from an earlier to a later leaf, more than $scan_breaks_max, see $hop_file"
 }

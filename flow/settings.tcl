@@ -133,6 +133,36 @@ source [file join [file dirname [info script]] .. constraints scan_chains.tcl]
 # took 0.18 mW; repair sizes up those that need it.
 set port_buffer_cell   BUFx2_ASAP7_75t_L
 
+# Spare cells
+# Each group holds the gates of the kinds below, at the size of each
+# function that synthesis and repair use most, and two tie cells. Groups
+# stand on a grid over the logic rows, with a second group in each grid
+# square whose cell area is in the densest third, and a spare flop in every
+# second group along each axis of the grid. Group and flop counts are those
+# that the grid gives on this floorplan; the stage stops on any other.
+set spare_kinds {
+    nand2 {NAND2x1_ASAP7_75t_L 2}
+    nor2  {NOR2x1_ASAP7_75t_L  2}
+    and2  {AND2x2_ASAP7_75t_L  1}
+    or2   {OR2x2_ASAP7_75t_L   1}
+    inv   {INVx1_ASAP7_75t_L   2}
+    buf   {BUFx2_ASAP7_75t_L   1}
+    aoi21 {AOI21x1_ASAP7_75t_L 1}
+    oai21 {OAI21x1_ASAP7_75t_L 1}
+    aoi22 {AOI22x1_ASAP7_75t_L 1}
+    xor2  {XOR2x2_ASAP7_75t_L  1}
+    xnor2 {XNOR2x2_ASAP7_75t_L 1}
+}
+set spare_flop_master  SDFHx1_ASAP7_75t_L
+set spare_tie_low      TIELOx1_ASAP7_75t_L
+set spare_tie_high     TIEHIx1_ASAP7_75t_L
+set spare_pitch        20.0     ;# um, grid of groups
+set spare_flop_step    2        ;# grid steps between spare flops
+set spare_dense_share  0.33     ;# densest squares that take a second group
+set spare_pin_clearance 5.0     ;# um from any port pin
+set spare_groups       138      ;# groups the grid gives
+set spare_flops        47       ;# spare flops the grid gives
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -163,15 +193,14 @@ set clock_trunk_levels 3
 # for routing and extraction. The clock-tree stage stops above it.
 set clock_skew_limit   70.0     ;# ps, at SS and FF
 
-# Each SRAM clock pin gets its own driver, tapped from the tree so that the
-# pin is clocked ahead of its own port registers. The window is derived in
-# the plan: at FF the lead over the earliest port register is at least
-# 21 ps, for the SRAM's input hold, and at SS the pin lies at most 70 ps
-# ahead of the latest flop, the skew kept across flops and SRAM pins. The
-# clock-tree stage aims each SRAM at the top of the window, as far ahead
-# as the skew bound less the guard allows, since every picosecond of lead
-# is input hold, and keeps the lead at least the guard over 21 ps. It stops
-# when any SRAM lies outside the window.
+# Each SRAM clock pin gets its own driver, tapped from the tree, so that the
+# pin is clocked ahead of its port registers: at FF by at least 21 ps for
+# the SRAM's input hold, at SS by at most 70 ps ahead of the latest flop.
+# The stage aims each SRAM at the top of that window less the guard, and
+# stops only outside the window itself. The guard is an aim: the final
+# layout is judged against the window on sign-off's parasitics, and the
+# input hold comes from hold repair, so an SRAM that ends inside the guard
+# costs hold cells, not a fault.
 set sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set sram_feed_buffer   BUFx4_ASAP7_75t_L
 set sram_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
@@ -182,45 +211,46 @@ set sram_tap_reach     {90.0}   ;# um along x and y, in steps
 set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
-# Guard for the change between the taps on global routes and the final
-# layout's extraction. Over six runs with ways of up to 90 um the lead at FF
-# fell by up to 6.0 ps and the distance ahead at SS rose by up to 2.0 ps, so
-# 8 ps is kept at FF and 3 ps at SS. Ways of 120 and 140 um lost up to
-# 12.2 ps of lead, so the reach is not widened.
-set sram_lead_guard    {8.0 3.0}   ;# ps at FF and SS
+# Guard for the largest fall of the lead at FF between global routes and
+# the extracted layout, 8.8 ps, rounded up. At SS the distance ahead falls,
+# as the latest flop comes earlier, and 3 ps is the aim's tolerance.
+set sram_lead_guard    {10.0 3.0}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Repaired to 5 ps, the folded RTL's layout met setup at SS in func mode by
-# 26.1 ps at sign-off, under the 30 ps that the release holds; repaired to
-# 30 ps it met it by 51.2 ps.
+# Setup is repaired 30 ps past zero on global routes, the slack at SS that
+# the final layout must keep in func mode.
 set setup_margin       30.0     ;# ps
 
-# The flow's extraction of the release 1.3 layout read hold at flops up to
-# 3.8 ps above sign-off's at FF (99.9th percentile, make hold-correlation),
-# so the ECO stage repairs every endpoint under 4 ps on the extracted
-# layout. Global routes read the flops' skew 5 ps over the routed layout's
-# at FF, so the clock-tree and routing stages, which time global routes,
-# repair to 4 - 5 = -1 ps. Repair aims each end at the margin and pads no
-# end that meets it (tool_hold_repair_options). Before that it aimed about
-# 5 ps past the margin: repaired to 4 ps and 0 ps there, the layout kept
-# 415.5 um2 of hold cells, to -1 ps 347.3 um2, and aimed at the margins
-# 127.8 um2.
-set hold_margin               4.0    ;# ps, on extracted parasitics
-set global_route_hold_margin  -1.0   ;# ps
+# Hold margins cover the flow's optimism against sign-off, endpoint by
+# endpoint (make hold-correlation): for each class of endpoint, the worst
+# optimism among the ends within 30 ps of failing, plus 2.0 ps, rounded up
+# to 0.5 ps. Repair takes one margin for every register input, the largest
+# of its classes: scan inputs, 4.1 ps plus 2.0. Repair aims each end at the
+# margin and pads no end that meets it (tool_hold_repair_options).
+# Stages that repair on global routes aim 1.5 ps higher, the median by
+# which global routes read more hold slack than the extracted layout at
+# repaired ends (1.3 ps at input-port paths, 1.5 ps at SRAM inputs). The
+# ECO stage, on the extracted layout, repairs the ends that this leaves.
+set hold_margin               6.5    ;# ps, on extracted parasitics
+set global_route_hold_margin  8.0    ;# ps
 
 source [file join [file dirname [info script]] .. constraints clock_margins.tcl]
 
-# The project's check asks +10 ps at the SRAM inputs on sign-off's
-# parasitics, where the flow read up to 7.8 ps more on the same layout. An
-# SRAM whose inputs hold less than 18 ps at FF before hold repair is
-# therefore repaired to 18 ps, 14 ps beyond hold_margin.
-set sram_hold_margin   14.0     ;# ps, beyond hold_margin
+# SRAM inputs must hold by 10 ps on sign-off's parasitics, where the flow
+# reads up to 6.0 ps more: with the 2.0 ps guard they are repaired to 18 ps,
+# 11.5 ps beyond hold_margin, wherever they hold less before repair.
+set sram_hold_margin   11.5     ;# ps, beyond hold_margin
 set hold_buffer_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set max_hold_percent   10.0     ;# of standard cell area
 set max_slvt_percent   35.0     ;# of cells
+
+# The ECO stage repairs and routes again while any end is under its margin
+# on the extracted layout, and stops after the last round.
+set eco_rounds         3
+set eco_round_guard    0.5      ;# ps past the margin, per later round
 
 # -----------------------------------------------------------------------------
 # Routing and finishing
@@ -448,7 +478,29 @@ proc repair_hold {margin} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
-    set clock_pins [sram_margin_pins [expr {$margin + $::sram_hold_margin}]]
+
+    # SRAMs whose inputs hold less than the aim at FF before repair
+    set aim [expr {$margin + $::sram_hold_margin}]
+    set clock_pins {}
+    foreach clock_pin [sram_clock_pins] {
+        set cell [get_cells -of_objects $clock_pin]
+        set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+        set paths {}
+        foreach scene {func_ff shift_ff} {
+            lappend paths {*}[find_timing_paths -to $inputs -path_delay min -scenes $scene -group_path_count 1]
+        }
+        if {[llength $paths] == 0} {
+            error "no hold path to the inputs of [get_full_name $cell]"
+        }
+        set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+        set verdict [expr {$worst < $aim ? "margin added" : "no margin"}]
+        puts [format "SRAM hold        %-44s %6.1f ps at FF before repair, %s" [get_full_name $cell] $worst $verdict]
+        if {$worst < $aim} {
+            lappend clock_pins $clock_pin
+        }
+    }
+    puts "SRAM hold        [llength $clock_pins] of [llength [sram_clock_pins]] SRAMs get the SRAM margin of $::sram_hold_margin ps"
+
     if {[llength $clock_pins] > 0} {
         foreach scene $::scenes {
             set_mode $scene
@@ -474,31 +526,6 @@ proc repair_hold {margin} {
     }
     puts "Hold repair      $count cells inserted and marked"
     return $count
-}
-
-# Clock pins of the SRAMs whose inputs hold less than the aim at FF, in
-# either mode, before repair. The schedule gives the others enough.
-proc sram_margin_pins {aim} {
-    set pins {}
-    foreach clock_pin [sram_clock_pins] {
-        set cell [get_cells -of_objects $clock_pin]
-        set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
-        set paths {}
-        foreach scene {func_ff shift_ff} {
-            lappend paths {*}[find_timing_paths -to $inputs -path_delay min -scenes $scene -group_path_count 1]
-        }
-        if {[llength $paths] == 0} {
-            error "no hold path to the inputs of [get_full_name $cell]"
-        }
-        set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-        set verdict [expr {$worst < $aim ? "margin added" : "no margin"}]
-        puts [format "SRAM hold        %-44s %6.1f ps at FF before repair, %s" [get_full_name $cell] $worst $verdict]
-        if {$worst < $aim} {
-            lappend pins $clock_pin
-        }
-    }
-    puts "SRAM hold        [llength $pins] of [llength [sram_clock_pins]] SRAMs get the SRAM margin of $::sram_hold_margin ps"
-    return $pins
 }
 
 # The SRAM views do not mark their cells as macros, so the timer's SRAM
@@ -765,12 +792,14 @@ proc sram_port_registers {clock_pin} {
     return [lsort -unique $registers]
 }
 
-# Latest arrival at a flop of clk at SS
+# Latest arrival at a flop of clk at SS. A flop that clk does not reach,
+# as behind a stopped clock, has no arrival (-INF) and is left out.
 proc latest_flop_arrival {} {
     set arrivals {}
     foreach pin [all_registers -clock clk -clock_pins] {
-        if {![is_sram [get_cells -of_objects $pin]]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![is_sram [get_cells -of_objects $pin]] && $arrival > -1e30} {
+            lappend arrivals $arrival
         }
     }
     if {[llength $arrivals] == 0} {

@@ -11,11 +11,11 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Release 1.4 goals
+# Release 1.5 goals
 # -----------------------------------------------------------------------------
 
-# Held from release 1.3 (run r12): workload power no higher, and the setup
-# slack of the functional mode at SS that release 1.2 had before the ECO.
+# Workload power no higher than release 1.3's, spare cells included, and the
+# setup slack of the functional mode at SS that release 1.2 had.
 [[goal]]
 figure = "power_mw"
 max    = 80.42
@@ -23,6 +23,11 @@ max    = 80.42
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.030
+
+# Hold over both modes and corners, from the hold margins of the flow.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.002
 
 # -----------------------------------------------------------------------------
 # Modes
