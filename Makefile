@@ -177,7 +177,7 @@ FINAL_INPUTS  = CLOCK_DB=$(FLOW_DIR)/6_final.odb CELL_DB=$(FLOW_DIR)/6_final.odb
 signoff: $(NETLIST) $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds power-sources
 	status=0; \
 	signoff run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks check-sram-hold measure views check-views check-bad views-bad \
+	$(MAKE) --no-print-directory -k checks check-sram-hold measure scan-wirelength hold-correlation-route views check-views check-bad views-bad \
 	    $(FINAL_INPUTS) || status=1; \
 	exit $$status
 
@@ -236,7 +236,7 @@ OPENROAD       = BUILD_DIR=$(FLOW_DIR) openroad -no_splash -no_init -exit -threa
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rdo_top.gds rdo_top.lef rdo_top.v rdo_top.pg.v \
              $(foreach corner,$(VIEW_CORNERS),rdo_top_$(corner).spef rdo_top_$(corner).lib) \
-             $(foreach mode,$(VIEW_MODES),rdo_top_$(mode).sdc) rdo_top_func_model.sdc)
+             $(foreach mode,$(VIEW_MODES),rdo_top_$(mode).sdc) rdo_top_func_model.sdc rdo_top_spares.txt)
 
 VIEW_SPEF_CHECKS    := $(addprefix check-views-spef-,$(VIEW_CORNERS))
 VIEW_LIBERTY_CHECKS := $(addprefix check-views-liberty-,$(VIEW_CORNERS))
@@ -259,6 +259,13 @@ $(VIEWS_DIR)/rdo_top.lef: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_D
 
 $(VIEWS_DIR)/rdo_top.gds $(VIEWS_DIR)/rdo_top.v $(VIEWS_DIR)/rdo_top.pg.v \
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rdo_top_$(corner).spef): $(VIEWS_DIR)/rdo_top.lef
+
+# Spare gates, flops and tie cells for ECOs at the top level: name, master,
+# lower-left corner in um and DEF orientation. The list is written only when
+# the spare check passes.
+$(VIEWS_DIR)/rdo_top_spares.txt: $(VIEWS_DIR)/rdo_top.lef $(FLOW_DIR)/6_final.odb \
+        scripts/check_spares.tcl flow/settings.tcl
+	$(call pnr_recipe,scripts/check_spares.tcl,$(VIEW_WORK_DIR)/spares.log,SPARE_DB=$(FLOW_DIR)/6_final.odb SPARE_LIST=$@)
 
 $(VIEW_WORK_DIR)/arrivals_%.txt: $(VIEWS_DIR)/rdo_top.lef flow/views_sdc.tcl $(SDC_FUNC)
 	mkdir -p $(VIEW_WORK_DIR)
@@ -413,10 +420,12 @@ RESET_BAD_DIR    = $(CHECK_DIR)/reset_x_bad
 .PHONY: check-lane-clock check-lane-clock-bad check-scan-enable check-scan-enable-bad
 .PHONY: check-sram-hold check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad
 .PHONY: check-sram-window check-sram-window-bad check-sram-window-ahead-bad check-sram-window-no-flop-bad
-.PHONY: check-sram-window-spef-bad
+.PHONY: check-sram-window-spef-bad check-clock-tree check-clock-tree-bad check-measure-inputs-bad
+.PHONY: check-spares check-spares-bad check-scan-order-bad
 .PHONY: check-bad check-clock-bad check-clock-counts-bad check-cells-bad check-scan-bad check-reset-x-bad
 
-checks: check-clock check-cells check-scan check-reset-x check-scan-enable check-sram-window
+checks: check-clock check-cells check-scan check-reset-x check-scan-enable check-sram-window check-clock-tree \
+        check-spares
 	@echo "checks: all project checks passed"
 
 check-clock: export SIGNOFF_RUN := $(SIGNOFF_RUN)
@@ -506,23 +515,128 @@ check-sram-window: scripts/check_sram_window.tcl flow/settings.tcl $(SDC_FUNC)
 	grep -q '^sram window: PASS' $(CHECK_DIR)/sram_window.log && [ $$status -eq 0 ] \
 	    || { echo "sram window: FAIL, see $(CHECK_DIR)/sram_window.log"; exit 1; }
 
+# Clock tree cells and sinks of the final layout against the clock-tree
+# stage. The router holds one database at a time, so the check first writes
+# the trees of CLOCK_TREE_CTS_DB to CLOCK_TREE_DATA and then compares
+# CLOCK_TREE_FINAL_DB with that file.
+CLOCK_TREE_CTS_DB   ?= $(FLOW_DIR)/4_cts.odb
+CLOCK_TREE_FINAL_DB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_TREE_DATA      = $(CHECK_DIR)/clock_tree_4_cts.data
+CLOCK_TREE_ENV       = CTS_DB=$(CLOCK_TREE_CTS_DB) CLOCK_TREE_DATA=$(CLOCK_TREE_DATA)
+
+# $(1) final database, $(2) log
+clock_tree_command = $(CLOCK_TREE_ENV) MODE=final FINAL_DB=$(1) $(PNR_COMMAND) scripts/check_clock_tree.tcl > $(2) 2>&1
+
+$(CLOCK_TREE_DATA): $(CLOCK_TREE_CTS_DB) scripts/check_clock_tree.tcl
+	$(call pnr_recipe,scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock_tree_cts.log,$(CLOCK_TREE_ENV) MODE=cts)
+	tail -n 1 $(CHECK_DIR)/clock_tree_cts.log
+
+check-clock-tree: $(CLOCK_TREE_DATA) $(CLOCK_TREE_FINAL_DB)
+	$(call clock_tree_command,$(CLOCK_TREE_FINAL_DB),$(CHECK_DIR)/clock_tree.log); status=$$?; \
+	sed -n '/^Clock trees of/,$$p' $(CHECK_DIR)/clock_tree.log; \
+	grep -q '^Clock trees of' $(CHECK_DIR)/clock_tree.log || tail -n 20 $(CHECK_DIR)/clock_tree.log; \
+	grep -q '^clock tree held: PASS' $(CHECK_DIR)/clock_tree.log && [ $$status -eq 0 ] \
+	    || { echo "clock tree held: FAIL, see $(CHECK_DIR)/clock_tree.log"; exit 1; }
+
+# The final layout with one clk tree buffer a size larger, another moved
+# 2 um east and one flop on another leaf net of clk. The check runs on a
+# layout that passes, so it must fail on these three alone.
+CLOCK_TREE_BAD_DB = $(CHECK_DIR)/clock_tree_bad.odb
+
+check-clock-tree-bad: check-clock-tree tests/cases/clock_tree_faults.tcl
+	rm -f $(CLOCK_TREE_BAD_DB)
+	$(call pnr_recipe,tests/cases/clock_tree_faults.tcl,$(CHECK_DIR)/clock_tree_fault.log,\
+	    FINAL_DB=$(CLOCK_TREE_FINAL_DB) BAD_DB=$(CLOCK_TREE_BAD_DB))
+	grep '^clock tree fault:' $(CHECK_DIR)/clock_tree_fault.log
+	if $(call clock_tree_command,$(CLOCK_TREE_BAD_DB),$(CHECK_DIR)/clock_tree_bad.log); then \
+	    echo "check-clock-tree-bad: the check passed the spoiled trees"; exit 1; fi
+	sed -n '/^First .* differences$$/,$$p' $(CHECK_DIR)/clock_tree_bad.log
+	differences=$$(sed -n '/^First .* differences$$/,/^$$/p' $(CHECK_DIR)/clock_tree_bad.log | tr -s ' '); \
+	for kind in resized moved sink; do \
+	    name=$$(sed -n "s/^clock tree fault: $$kind \([^ ]*\) .*/\1/p" $(CHECK_DIR)/clock_tree_fault.log); \
+	    test -n "$$name" || { echo "check-clock-tree-bad: the faults name no $$kind"; exit 1; }; \
+	    [ $$kind = sink ] && kind="sink moved"; \
+	    grep -qF -- "$$kind $$name " <<< "$$differences" \
+	        || { echo "check-clock-tree-bad: no $$kind difference names $$name"; exit 1; }; \
+	done
+	grep -qx 'clock tree held: FAIL, 1 resized, 1 moved, 1 sink moved, of [0-9]* tree cells and [0-9]* sinks' \
+	    $(CHECK_DIR)/clock_tree_bad.log || { echo "check-clock-tree-bad: expected the three faults alone"; exit 1; }
+	@echo "check-clock-tree-bad: the check failed on the spoiled trees, as it must"
+
+# Spare gates, flops and tie cells of the final layout against the plan in
+# flow/settings.tcl, and their reach from every logic cell. A placed layout
+# is checked with SPARE_DB=$(FLOW_DIR)/3_place.odb SPARE_STAGE=place, since
+# the flops get dont_touch with the clock tree.
+SPARE_DB      ?= $(FLOW_DIR)/6_final.odb
+SPARE_STAGE   ?= final
+SPARE_REPORT   = $(CHECK_DIR)/spares.txt
+SPARE_BAD_DIR  = $(CHECK_DIR)/spares_bad
+SPARE_FAULTS  := missing:count master:count unplaced:placed dont_touch:dont_touch \
+                 input:inputs clock:inputs output:outputs tie:ties coverage:coverage
+
+check-spares: $(SPARE_DB) scripts/check_spares.tcl flow/settings.tcl
+	mkdir -p $(CHECK_DIR)
+	SPARE_DB=$(SPARE_DB) STAGE=$(SPARE_STAGE) SPARE_REPORT=$(SPARE_REPORT) $(PNR_COMMAND) \
+	    scripts/check_spares.tcl > $(CHECK_DIR)/check_spares.log 2>&1; status=$$?; \
+	if grep -q '^Spare cells of' $(CHECK_DIR)/check_spares.log; then \
+	    sed -n '/^Spare cells of/,$$p' $(CHECK_DIR)/check_spares.log; \
+	else tail -n 20 $(CHECK_DIR)/check_spares.log; fi; \
+	grep -q '^spare cells: PASS' $(CHECK_DIR)/check_spares.log && [ $$status -eq 0 ] \
+	    || { echo "spare cells: FAIL, see $(CHECK_DIR)/check_spares.log"; exit 1; }
+
+# Each spare fault in a database of its own: the check must fail on the
+# fault's item and on no other.
+check-spares-bad: check-spares tests/cases/spare_faults.tcl
+	mkdir -p $(SPARE_BAD_DIR)
+	for entry in $(SPARE_FAULTS); do \
+	    fault=$${entry%%:*}; item=$${entry#*:}; log=$(SPARE_BAD_DIR)/check_$$fault.log; \
+	    FAULT=$$fault SPARE_DB=$(SPARE_DB) BAD_DB=$(SPARE_BAD_DIR)/$$fault.odb $(PNR_COMMAND) \
+	        tests/cases/spare_faults.tcl > $(SPARE_BAD_DIR)/fault_$$fault.log 2>&1 \
+	        || { tail -n 20 $(SPARE_BAD_DIR)/fault_$$fault.log; exit 1; }; \
+	    if SPARE_DB=$(SPARE_BAD_DIR)/$$fault.odb STAGE=$(SPARE_STAGE) $(PNR_COMMAND) \
+	        scripts/check_spares.tcl > $$log 2>&1; then \
+	        echo "check-spares-bad: the check passed the $$fault fault"; exit 1; fi; \
+	    grep -E "^FAIL  $$item " $$log || { echo "check-spares-bad: the $$fault fault did not fail $$item"; exit 1; }; \
+	    [ $$(grep -c '^FAIL' $$log) -eq 1 ] \
+	        || { echo "check-spares-bad: the $$fault fault failed other items too"; exit 1; }; \
+	done
+	@echo "check-spares-bad: the check failed on every spare fault, each on its own item, as it must"
+
+# The clock-tree stage's scan order run again on its database, with every
+# chain walked backwards but for its last flop: the hop check must stop it.
+SCAN_ORDER_BAD_DIR = $(CHECK_DIR)/scan_order_bad
+
+check-scan-order-bad: $(FLOW_DIR)/4_cts.odb flow/scan_order.tcl tests/cases/scan_order_faults.tcl
+	mkdir -p $(SCAN_ORDER_BAD_DIR)
+	if CHECK_DIR=$(SCAN_ORDER_BAD_DIR) $(PNR_COMMAND) tests/cases/scan_order_faults.tcl \
+	    > $(CHECK_DIR)/scan_order_bad.log 2>&1; then \
+	    echo "check-scan-order-bad: the scan order passed chains walked backwards"; exit 1; fi
+	grep '^scan order fault: every chain walked backwards' $(CHECK_DIR)/scan_order_bad.log
+	grep -E '^Scan order +[0-9]+ hops against the rule, at most [0-9]+' $(CHECK_DIR)/scan_order_bad.log
+	grep -E '[0-9]+ scan hops go from an earlier to a later leaf, more than [0-9]+' $(CHECK_DIR)/scan_order_bad.log
+	@echo "check-scan-order-bad: the hop check failed on the chains walked backwards, as it must"
+
 # Hold cells by the endpoints they protect, the SRAM port paths, clock
 # leads, hold window and setup, the functional D hold cells by unit and
-# cause, and the hold cell goals of the release, on sign-off's netlist and
-# parasitics with both corners in one run. The hold cells are found in
-# MEASURE_DB by the rule of the cell check. SIGNOFF_RUN=DIR names the
-# sign-off run, as for check-sram-hold. Nothing in the layout is changed.
-MEASURE_DIR      = $(CHECK_DIR)/measure
-MEASURE_DB      ?= $(FLOW_DIR)/6_final.odb
-MEASURE_NETLIST ?= $(SIGNOFF_RUN)/layout/final.v
-MEASURE_ENV      = MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_DB=$(MEASURE_DB) \
-                   MEASURE_SPEF_SS=$(SIGNOFF_RUN)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_RUN)/parasitics/FF.spef
+# cause, the SRAM window of the clock-tree stage against sign-off's, spare
+# cell coverage and the hold cell goals of the release, on sign-off's
+# netlist and parasitics with both corners in one run. The hold cells are
+# found in MEASURE_DB by the rule of the cell check. SIGNOFF_RUN=DIR names
+# the sign-off run, as for check-sram-hold, and the spare cell check's
+# report gives the coverage. Nothing in the layout is changed.
+MEASURE_DIR       = $(CHECK_DIR)/measure
+MEASURE_DB       ?= $(FLOW_DIR)/6_final.odb
+MEASURE_NETLIST  ?= $(SIGNOFF_RUN)/layout/final.v
+MEASURE_CTS_SRAMS ?= $(FLOW_DIR)/reports/4_cts_srams.txt
+MEASURE_ENV       = MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_DB=$(MEASURE_DB) MEASURE_CTS_SRAMS=$(MEASURE_CTS_SRAMS) \
+                    MEASURE_SPEF_SS=$(SIGNOFF_RUN)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_RUN)/parasitics/FF.spef \
+                    SPARE_REPORT=$(SPARE_REPORT)
 
 # $(1) faults script or nothing, $(2) report
 measure_command = $(MEASURE_ENV) MEASURE_REPORT=$(2) $(if $(1),FAULTS=$(1)) $(PNR_COMMAND) scripts/measure_release.tcl \
                   > $(basename $(2)).log 2>&1
 
-measure: scripts/measure_release.tcl $(SDC_FUNC) $(SDC_SHIFT)
+measure: check-spares scripts/measure_release.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@test -n "$(SIGNOFF_RUN)" || { echo "measure: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
 	mkdir -p $(MEASURE_DIR)
 	rm -f $(MEASURE_DIR)/measure_release.txt
@@ -532,47 +646,139 @@ measure: scripts/measure_release.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	grep -q '^measure: \(PASS\|OPEN\)' $(MEASURE_DIR)/measure_release.txt && [ $$status -eq 0 ]
 .PHONY: measure
 
-# Drivers of SRAM inputs marked as hold cells: the SRAM input class must
-# miss its goal, and no goal that the layout met before may fail besides.
-check-measure-bad: scripts/measure_release.tcl tests/cases/measure_faults.tcl
-	@test -n "$(SIGNOFF_RUN)" || { echo "check-measure-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
-	mkdir -p $(MEASURE_DIR)
-	$(call measure_command,,$(MEASURE_DIR)/measure_base.txt) || true
-	grep -q '^measure: \(PASS\|OPEN\|FAIL\)' $(MEASURE_DIR)/measure_base.txt || { echo "check-measure-bad: no verdict without a fault"; exit 1; }
+# The SRAM input class one cell past its goal and the hold cell area just
+# past its goal, on a layout that met both: the measurement must fail on
+# exactly these two goals, at the figures that the fault landed.
+check-measure-bad: measure tests/cases/measure_faults.tcl
 	if $(call measure_command,tests/cases/measure_faults.tcl,$(MEASURE_DIR)/measure_bad.txt); then \
-	    echo "check-measure-bad: the measurement passed extra hold cells on the SRAM inputs"; exit 1; fi
+	    echo "check-measure-bad: the measurement passed hold cells past their goals"; exit 1; fi
+	grep '^measure fault: ' $(MEASURE_DIR)/measure_bad.log
 	grep '^FAIL  goal' $(MEASURE_DIR)/measure_bad.txt
-	added=$$(comm -13 <(grep '^FAIL  goal' $(MEASURE_DIR)/measure_base.txt | sed -E 's/ [0-9.]+ (hold cells|um2),/ N \1,/' | sort) \
-	                  <(grep '^FAIL  goal' $(MEASURE_DIR)/measure_bad.txt | sed -E 's/ [0-9.]+ (hold cells|um2),/ N \1,/' | sort)); \
-	[ "$$added" = "FAIL  goal: SRAM input class N hold cells, at most 1033" ] \
-	    || { echo "check-measure-bad: expected the SRAM input class alone to newly fail"; exit 1; }
-	@echo "check-measure-bad: the measurement failed on the SRAM input class, as it must"
+	grep '^Bad input: failed on exactly its spoiled goals' $(MEASURE_DIR)/measure_bad.txt \
+	    || { echo "check-measure-bad: expected the SRAM input class and the hold cell area alone to fail"; exit 1; }
+	@echo "check-measure-bad: the measurement failed on the two goals just past, as it must"
 .PHONY: check-measure-bad
 
-# Hold slack of the flow's own timing of the final layout against sign-off's
-# at FF, by endpoint class, from which the hold margin of the settings is
-# derived. SIGNOFF_RUN=DIR names the sign-off run. The layout is read as it
-# stands and never rebuilt here.
-HOLD_CORRELATION_DIR   = $(CHECK_DIR)/hold_correlation
-HOLD_CORRELATION_DB   ?= $(FLOW_DIR)/6_final.odb
-HOLD_CORRELATION_SPEF ?= $(basename $(HOLD_CORRELATION_DB)).spef
+# The spare cell check's report named but missing, and the clock-tree
+# stage's SRAM report cut short: the measurement must stop on each.
+check-measure-inputs-bad: scripts/measure_release.tcl
+	@test -n "$(SIGNOFF_RUN)" || { echo "check-measure-inputs-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
+	mkdir -p $(MEASURE_DIR)
+	rm -f $(MEASURE_DIR)/no_spare_report.txt
+	if $(MEASURE_ENV) SPARE_REPORT=$(MEASURE_DIR)/no_spare_report.txt MEASURE_REPORT=$(MEASURE_DIR)/measure_no_spare.txt \
+	    $(PNR_COMMAND) scripts/measure_release.tcl > $(MEASURE_DIR)/measure_no_spare.log 2>&1; then \
+	    echo "check-measure-inputs-bad: the measurement passed without the spare report that it was given"; exit 1; fi
+	grep -x 'measure: FAIL, SPARE_REPORT: $(MEASURE_DIR)/no_spare_report.txt not found' $(MEASURE_DIR)/measure_no_spare.log
+	head -n 5 $(MEASURE_CTS_SRAMS) > $(MEASURE_DIR)/cts_srams_short.txt
+	if $(MEASURE_ENV) MEASURE_CTS_SRAMS=$(MEASURE_DIR)/cts_srams_short.txt MEASURE_REPORT=$(MEASURE_DIR)/measure_cts_short.txt \
+	    $(PNR_COMMAND) scripts/measure_release.tcl > $(MEASURE_DIR)/measure_cts_short.log 2>&1; then \
+	    echo "check-measure-inputs-bad: the measurement passed a clock-tree SRAM report cut short"; exit 1; fi
+	grep -x 'measure: FAIL, $(MEASURE_DIR)/cts_srams_short.txt: no line gives the latest flop' $(MEASURE_DIR)/measure_cts_short.log
+	@echo "check-measure-inputs-bad: the measurement stopped on both inputs, as it must"
+
+# Hold slack of the flow against sign-off's, by endpoint class, with the
+# margins that it implies: the final layout on the flow's extraction, then
+# the clock-tree database on global routes, on the endpoints whose paths the
+# final layout keeps, then the routed database's netlist on fresh global
+# routes, on every endpoint that the ECO stage left alone. SIGNOFF_RUN=DIR
+# names the sign-off run.
+HOLD_CORRELATION_DIR    = $(CHECK_DIR)/hold_correlation
+HOLD_CORRELATION_DB    ?= $(FLOW_DIR)/6_final.odb
+HOLD_CORRELATION_SPEF  ?= $(basename $(HOLD_CORRELATION_DB)).spef
+HOLD_CORRELATION_CTS   ?= $(FLOW_DIR)/4_cts.odb
+HOLD_CORRELATION_ROUTE ?= $(FLOW_DIR)/5_route.odb
+HOLD_CORRELATION_PATHS  = $(HOLD_CORRELATION_DIR)/final_paths.tsv
+HOLD_CORRELATION_LAYOUT = $(HOLD_CORRELATION_DIR)/final_layout.tsv
 
 hold-correlation: scripts/hold_correlation.tcl flow/settings.tcl
 	@test -n "$(SIGNOFF_RUN)" || { echo "hold correlation: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
-	rm -f $(HOLD_CORRELATION_DIR)/hold_correlation.txt
-	$(call pnr_recipe,scripts/hold_correlation.tcl,$(HOLD_CORRELATION_DIR)/hold_correlation.log,CORRELATION_DB=$(HOLD_CORRELATION_DB) \
-	    CORRELATION_SPEF=$(HOLD_CORRELATION_SPEF) SIGNOFF_RUN=$(SIGNOFF_RUN) CORRELATION_REPORT=$(HOLD_CORRELATION_DIR)/hold_correlation.txt)
+	rm -f $(HOLD_CORRELATION_DIR)/hold_correlation.txt $(HOLD_CORRELATION_PATHS) $(HOLD_CORRELATION_LAYOUT)
+	$(call pnr_recipe,scripts/hold_correlation.tcl,$(HOLD_CORRELATION_DIR)/hold_correlation.log,CORRELATION_STAGE=final \
+	    CORRELATION_DB=$(HOLD_CORRELATION_DB) CORRELATION_SPEF=$(HOLD_CORRELATION_SPEF) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	    CORRELATION_PATHS=$(HOLD_CORRELATION_PATHS) CORRELATION_LAYOUT=$(HOLD_CORRELATION_LAYOUT) \
+	    CORRELATION_REPORT=$(HOLD_CORRELATION_DIR)/hold_correlation.txt)
 	cat $(HOLD_CORRELATION_DIR)/hold_correlation.txt
-	grep -q '^hold correlation: done' $(HOLD_CORRELATION_DIR)/hold_correlation.txt
-.PHONY: hold-correlation
+	grep -q '^hold correlation: PASS$$' $(HOLD_CORRELATION_DIR)/hold_correlation.txt
 
-# Routed length of the nets that reach scan inputs, on a final layout
-WIRELENGTH_DB ?= $(FLOW_DIR)/6_final.odb
+hold-correlation-global: hold-correlation
+	rm -f $(HOLD_CORRELATION_DIR)/global/hold_correlation.txt
+	$(call pnr_recipe,scripts/hold_correlation.tcl,$(HOLD_CORRELATION_DIR)/global/hold_correlation.log,CORRELATION_STAGE=global \
+	    CORRELATION_DB=$(HOLD_CORRELATION_CTS) SIGNOFF_RUN=$(SIGNOFF_RUN) CORRELATION_PATHS=$(HOLD_CORRELATION_PATHS) \
+	    CORRELATION_REPORT=$(HOLD_CORRELATION_DIR)/global/hold_correlation.txt)
+	cat $(HOLD_CORRELATION_DIR)/global/hold_correlation.txt
+	grep -q '^hold correlation: PASS$$' $(HOLD_CORRELATION_DIR)/global/hold_correlation.txt
+
+hold-correlation-route: hold-correlation
+	rm -f $(HOLD_CORRELATION_DIR)/route/hold_correlation.txt
+	$(call pnr_recipe,scripts/hold_correlation.tcl,$(HOLD_CORRELATION_DIR)/route/hold_correlation.log,CORRELATION_STAGE=route \
+	    CORRELATION_DB=$(HOLD_CORRELATION_ROUTE) SIGNOFF_RUN=$(SIGNOFF_RUN) CORRELATION_PATHS=$(HOLD_CORRELATION_PATHS) \
+	    CORRELATION_LAYOUT=$(HOLD_CORRELATION_LAYOUT) CORRELATION_REPORT=$(HOLD_CORRELATION_DIR)/route/hold_correlation.txt)
+	cat $(HOLD_CORRELATION_DIR)/route/hold_correlation.txt
+	grep -q '^hold correlation: PASS$$' $(HOLD_CORRELATION_DIR)/route/hold_correlation.txt
+.PHONY: hold-correlation hold-correlation-global hold-correlation-route
+
+# Sign-off's timing tables with every 500th hold endpoint renamed: the
+# comparison must fail on the unmatched names alone. The copy is removed
+# once read.
+HOLD_CORRELATION_BAD = $(CHECK_DIR)/hold_correlation_bad
+
+check-hold-correlation-bad: hold-correlation tests/cases/hold_correlation_faults.tcl
+	rm -rf $(HOLD_CORRELATION_BAD)
+	tclsh tests/cases/hold_correlation_faults.tcl $(SIGNOFF_RUN) $(HOLD_CORRELATION_BAD)/run
+	if CORRELATION_STAGE=final CORRELATION_DB=$(HOLD_CORRELATION_DB) CORRELATION_SPEF=$(HOLD_CORRELATION_SPEF) \
+	    SIGNOFF_RUN=$(HOLD_CORRELATION_BAD)/run CORRELATION_PATHS=$(HOLD_CORRELATION_BAD)/final_paths.tsv \
+	    CORRELATION_REPORT=$(HOLD_CORRELATION_BAD)/hold_correlation.txt $(PNR_COMMAND) scripts/hold_correlation.tcl \
+	    > $(HOLD_CORRELATION_BAD)/hold_correlation.log 2>&1; then \
+	    echo "check-hold-correlation-bad: the comparison passed tables with renamed endpoints"; exit 1; fi
+	rm -rf $(HOLD_CORRELATION_BAD)/run
+	grep -E '^FAIL  names: [0-9]+ endpoints unmatched between the flow and sign-off, over the limit of [0-9]+$$' \
+	    $(HOLD_CORRELATION_BAD)/hold_correlation.log
+	[ $$(grep -c '^FAIL' $(HOLD_CORRELATION_BAD)/hold_correlation.log) -eq 1 ] \
+	    || { echo "check-hold-correlation-bad: the comparison failed for another reason too"; exit 1; }
+	@echo "check-hold-correlation-bad: the comparison failed on the renamed endpoints, as it must"
+
+# The clock-tree database given as the routed one: its nets differ from the
+# final layout's far beyond the ECO stage's few, so the route stage must
+# fail on the netlists alone.
+HOLD_CORRELATION_ROUTE_BAD = $(CHECK_DIR)/hold_correlation_route_bad
+
+check-hold-correlation-route-bad: hold-correlation
+	rm -rf $(HOLD_CORRELATION_ROUTE_BAD)
+	mkdir -p $(HOLD_CORRELATION_ROUTE_BAD)
+	if CORRELATION_STAGE=route CORRELATION_DB=$(HOLD_CORRELATION_CTS) SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	    CORRELATION_PATHS=$(HOLD_CORRELATION_PATHS) CORRELATION_LAYOUT=$(HOLD_CORRELATION_LAYOUT) \
+	    CORRELATION_REPORT=$(HOLD_CORRELATION_ROUTE_BAD)/hold_correlation.txt $(PNR_COMMAND) scripts/hold_correlation.tcl \
+	    > $(HOLD_CORRELATION_ROUTE_BAD)/hold_correlation.log 2>&1; then \
+	    echo "check-hold-correlation-route-bad: the route stage passed the clock-tree database"; exit 1; fi
+	grep -E '^FAIL  netlists: [0-9]+ of [0-9]+ nets of .* differ in the final layout, over the limit of [0-9]+$$' \
+	    $(HOLD_CORRELATION_ROUTE_BAD)/hold_correlation.log
+	[ $$(grep -c '^FAIL' $(HOLD_CORRELATION_ROUTE_BAD)/hold_correlation.log) -eq 1 ] \
+	    || { echo "check-hold-correlation-route-bad: the route stage failed for another reason too"; exit 1; }
+	@echo "check-hold-correlation-route-bad: the route stage failed on the netlists, as it must"
+.PHONY: check-hold-correlation-bad check-hold-correlation-route-bad
+
+# Length and load of the scan hops on a final layout, in the chain order of
+# the clock-tree stage, and the routed length of the nets that reach scan
+# inputs. The layout is read as it stands and never rebuilt here.
+WIRELENGTH_DB     ?= $(FLOW_DIR)/6_final.odb
+WIRELENGTH_CHAINS ?= $(FLOW_DIR)/reports/4_cts_scan_chains.txt
 
 scan-wirelength: scripts/scan_wirelength.tcl
-	$(call pnr_recipe,scripts/scan_wirelength.tcl,$(CHECK_DIR)/scan_wirelength.log,WIRELENGTH_DB=$(WIRELENGTH_DB))
-	grep '^Scan inputs\|^Routed length' $(CHECK_DIR)/scan_wirelength.log
-.PHONY: scan-wirelength
+	$(call pnr_recipe,scripts/scan_wirelength.tcl,$(CHECK_DIR)/scan_wirelength.log,WIRELENGTH_DB=$(WIRELENGTH_DB) WIRELENGTH_CHAINS=$(WIRELENGTH_CHAINS))
+	grep '^Scan \|^Routed length' $(CHECK_DIR)/scan_wirelength.log
+	grep -q '^scan wirelength: done' $(CHECK_DIR)/scan_wirelength.log
+
+# The placement's chain report, whose order the clock-tree stage changed:
+# the measurement must stop at the first hop that the layout does not have.
+scan-wirelength-bad: scripts/scan_wirelength.tcl
+	mkdir -p $(CHECK_DIR)
+	if WIRELENGTH_DB=$(WIRELENGTH_DB) WIRELENGTH_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt $(PNR_COMMAND) \
+	    scripts/scan_wirelength.tcl > $(CHECK_DIR)/scan_wirelength_bad.log 2>&1; then \
+	    echo "scan-wirelength-bad: the measurement passed a chain order that the layout does not have"; exit 1; fi
+	grep -E '^scan wirelength: FAIL, .*/SI of chain [0-9]+ is not driven from .* as .*scan_chains\.txt lists$$' \
+	    $(CHECK_DIR)/scan_wirelength_bad.log
+	@echo "scan-wirelength-bad: the measurement failed on the order of placement, as it must"
+.PHONY: scan-wirelength scan-wirelength-bad
 
 # The lane clock check of the bench looks inside the design, which the
 # sign-off bench may not, so it runs here: every bench run with LANE_WATCH.
@@ -599,7 +805,9 @@ check-lane-clock: $(SIM_FILES)
 
 check-bad: check-clock-bad check-clock-counts-bad check-cells-bad check-scan-bad check-reset-x-bad check-lane-clock-bad \
         check-scan-enable-bad check-sram-hold-bad check-sram-hold-near-bad check-sram-hold-spef-bad check-sram-window-bad \
-        check-sram-window-ahead-bad check-sram-window-no-flop-bad check-sram-window-spef-bad check-measure-bad
+        check-sram-window-ahead-bad check-sram-window-no-flop-bad check-sram-window-spef-bad check-measure-bad \
+        check-measure-inputs-bad check-clock-tree-bad check-hold-correlation-bad check-hold-correlation-route-bad \
+        check-spares-bad check-scan-order-bad scan-wirelength-bad
 	@echo "check-bad: every check failed on its bad input, as it must"
 
 check-clock-bad: check-clock tests/cases/clock_faults.tcl
@@ -739,53 +947,46 @@ check-sram-hold-spef-bad: check-sram-hold tests/cases/sram_hold_faults_spef.tcl
 	grep -E '^FAIL  annotation: [0-9]+ of [0-9]+ nets with two or more pins lack parasitics' $(CHECK_DIR)/sram_hold_spef_bad.log
 	@echo "check-sram-hold-spef-bad: the check failed on the parasitics without some nets, as it must"
 
-# The bad inputs of the window check are judged against a run without a
-# fault: each must add exactly its own FAIL lines, with the figures left
-# out of the comparison.
-SRAM_WINDOW_BASE = $(CHECK_DIR)/sram_window_base.log
-sram_window_added = comm -13 <(grep '^FAIL' $(SRAM_WINDOW_BASE) | sed -E 's/-?[0-9]+\.[0-9]+/N/g' | sort) \
-                             <(grep '^FAIL' $(1) | sed -E 's/-?[0-9]+\.[0-9]+/N/g' | sort)
+# Each bad input of the window check names the items that it spoils, and
+# the check says whether it failed on exactly those. Each runs on a layout
+# that passed the check.
 
-$(SRAM_WINDOW_BASE): scripts/check_sram_window.tcl FORCE
-	@test -n "$(SIGNOFF_RUN)" || { echo "sram window: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
-	mkdir -p $(CHECK_DIR)
-	$(call sram_window_command,,$@.new) || true
-	grep -q '^sram window: \(PASS\|FAIL\)$$' $@.new || { tail -n 20 $@.new; echo "sram window: no verdict without a fault"; exit 1; }
-	mv $@.new $@
-
-# The SRAM with the least lead inside the window, clocked through a delay
-# cell: its lead at FF must fail.
-check-sram-window-bad: $(SRAM_WINDOW_BASE) tests/cases/sram_window_faults.tcl
+# One SRAM's clock buffer sized so that its lead at FF lands 1 to 6 ps under
+# the least lead of the window: the check must fail on that lead alone.
+check-sram-window-bad: check-sram-window tests/cases/sram_window_faults.tcl
 	if $(call sram_window_command,tests/cases/sram_window_faults.tcl,$(CHECK_DIR)/sram_window_bad.log); then \
 	    echo "check-sram-window-bad: the check passed an SRAM clocked late"; exit 1; fi
-	sram=$$(sed -n 's/^sram window fault: .*, clock of \(.*\), lead .*/\1/p' $(CHECK_DIR)/sram_window_bad.log); \
-	test -n "$$sram" || { echo "check-sram-window-bad: the fault named no SRAM"; exit 1; }; \
-	added=$$($(call sram_window_added,$(CHECK_DIR)/sram_window_bad.log)); echo "$$added"; \
-	[ "$$added" = "FAIL  $$sram: lead N ps at FF over the earliest port register, at least N ps" ] \
-	    || { echo "check-sram-window-bad: expected the lead of $$sram alone to fail"; exit 1; }
+	grep '^sram window fault: .* -> ' $(CHECK_DIR)/sram_window_bad.log
+	grep '^FAIL' $(CHECK_DIR)/sram_window_bad.log
+	grep -E '^FAIL  u_\S+: lead (1[5-9]\.[0-9]|20\.0) ps at FF' $(CHECK_DIR)/sram_window_bad.log > /dev/null \
+	    || { echo "check-sram-window-bad: the lead did not fail at 15 to 20 ps"; exit 1; }
+	grep -E '^Bad input: failed on exactly its spoiled items: u_\S+ lead$$' $(CHECK_DIR)/sram_window_bad.log \
+	    || { echo "check-sram-window-bad: expected the lead of the spoiled SRAM alone to fail"; exit 1; }
 	@echo "check-sram-window-bad: the check failed on the SRAM clocked late, as it must"
 
-# The latest flop clocked through a delay cell: every SRAM must lie too far
-# ahead at SS.
-check-sram-window-ahead-bad: $(SRAM_WINDOW_BASE) tests/cases/sram_window_ahead.tcl
+# One SRAM's clock buffer sized so that it lies 71 to 75 ps ahead of the
+# latest flop at SS: the check must fail on its place at SS alone.
+check-sram-window-ahead-bad: check-sram-window tests/cases/sram_window_ahead.tcl tests/cases/sram_window_faults.tcl
 	if $(call sram_window_command,tests/cases/sram_window_ahead.tcl,$(CHECK_DIR)/sram_window_ahead_bad.log); then \
-	    echo "check-sram-window-ahead-bad: the check passed a late flop"; exit 1; fi
-	added=$$($(call sram_window_added,$(CHECK_DIR)/sram_window_ahead_bad.log)); echo "$$added"; \
-	count=$$(grep -c '^u_.*  \(in\|OUTSIDE\)$$' $(CHECK_DIR)/sram_window_ahead_bad.log); \
-	[ $$count -gt 0 ] && [ $$(echo "$$added" | grep -c 'ps ahead of the latest flop at SS, at most N ps$$') -eq $$count ] \
-	    && [ $$(echo "$$added" | wc -l) -eq $$count ] \
-	    || { echo "check-sram-window-ahead-bad: expected every SRAM, $$count, to fail on its place at SS alone"; exit 1; }
-	@echo "check-sram-window-ahead-bad: the check failed on every SRAM ahead of the late flop, as it must"
+	    echo "check-sram-window-ahead-bad: the check passed an SRAM clocked early"; exit 1; fi
+	grep '^sram window fault: .* -> ' $(CHECK_DIR)/sram_window_ahead_bad.log
+	grep '^FAIL' $(CHECK_DIR)/sram_window_ahead_bad.log
+	grep -E '^FAIL  u_\S+: (7[1-4]\.[0-9]|75\.0) ps ahead of the latest flop at SS' $(CHECK_DIR)/sram_window_ahead_bad.log > /dev/null \
+	    || { echo "check-sram-window-ahead-bad: the place at SS did not fail at 71 to 75 ps"; exit 1; }
+	grep -E '^Bad input: failed on exactly its spoiled items: u_\S+ ahead$$' $(CHECK_DIR)/sram_window_ahead_bad.log \
+	    || { echo "check-sram-window-ahead-bad: expected the place at SS of the spoiled SRAM alone to fail"; exit 1; }
+	@echo "check-sram-window-ahead-bad: the check failed on the SRAM clocked early, as it must"
 
-# The clock port held at 0: the search for the latest flop must fail, and
-# nothing else be judged.
-check-sram-window-no-flop-bad: scripts/check_sram_window.tcl tests/cases/sram_window_no_flop.tcl
+# The clock port held at 0: the flow's search for the latest flop must stop
+# on finding none, and nothing else be judged.
+check-sram-window-no-flop-bad: scripts/check_sram_window.tcl flow/settings.tcl tests/cases/sram_window_no_flop.tcl
 	@test -n "$(SIGNOFF_RUN)" || { echo "check-sram-window-no-flop-bad: FAIL, no sign-off run given (SIGNOFF_RUN=DIR)"; exit 1; }
 	mkdir -p $(CHECK_DIR)
 	if $(call sram_window_command,tests/cases/sram_window_no_flop.tcl,$(CHECK_DIR)/sram_window_no_flop_bad.log); then \
 	    echo "check-sram-window-no-flop-bad: the check passed without flops"; exit 1; fi
 	grep '^FAIL' $(CHECK_DIR)/sram_window_no_flop_bad.log
-	[ "$$(grep '^FAIL' $(CHECK_DIR)/sram_window_no_flop_bad.log)" = "FAIL  registers: no flop of clk found at SS" ] \
+	grep -x 'FAIL  registers: no flop of clk to take the latest clock arrival from' $(CHECK_DIR)/sram_window_no_flop_bad.log > /dev/null \
+	    && grep -x 'Bad input: failed on exactly its spoiled items: registers' $(CHECK_DIR)/sram_window_no_flop_bad.log \
 	    || { echo "check-sram-window-no-flop-bad: expected the flop search alone to fail"; exit 1; }
 	@echo "check-sram-window-no-flop-bad: the check failed on the missing flops, as it must"
 

@@ -15,19 +15,3 @@ rdo_top,setup_slack_ns,0.059759
 rdo_top,synth_cells,65422
 rdo_top,timed_endpoints,70604
 rdo_top,wire_length_um,738070
-rdo_top_eco,bench_cu_interval_cycles,771
-rdo_top_eco,bench_decision_latency_cycles,183
-rdo_top_eco,bench_mix_cu_interval_cycles,859
-rdo_top_eco,cell_area_um2,12606.7
-rdo_top_eco,core_area_um2,46050.1
-rdo_top_eco,die_area_um2,46050.1
-rdo_top_eco,excepted_endpoints,376
-rdo_top_eco,exceptions,14
-rdo_top_eco,hold_slack_ns,0.007355
-rdo_top_eco,max_delays_ns,1
-rdo_top_eco,period_ns,1
-rdo_top_eco,power_mw,80.4221
-rdo_top_eco,setup_slack_ns,0.023977
-rdo_top_eco,synth_cells,65422
-rdo_top_eco,timed_endpoints,70604
-rdo_top_eco,wire_length_um,727625

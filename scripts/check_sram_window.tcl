@@ -7,10 +7,26 @@ set_thread_count 4
 
 set sram_count   20
 
+# Faults are kept as {item text}. A bad input lists the items that it
+# spoils in fault_items, and the verdict then says whether exactly those
+# items failed.
 set faults {}
+proc fault {item text} {
+    lappend ::faults [list $item $text]
+}
+
 proc verdict_exit {} {
     foreach fault $::faults {
-        puts "FAIL  $fault"
+        puts "FAIL  [lindex $fault 1]"
+    }
+    if {[info exists ::fault_items]} {
+        set failed  [lsort -unique [lmap fault $::faults {lindex $fault 0}]]
+        set spoiled [lsort -unique $::fault_items]
+        if {$failed eq $spoiled} {
+            puts "Bad input: failed on exactly its spoiled items: [join $spoiled {, }]"
+        } else {
+            puts "Bad input: spoiled [join $spoiled {, }], failed [join $failed {, }]"
+        }
     }
     if {[llength $::faults] > 0} {
         puts "sram window: FAIL"
@@ -26,9 +42,9 @@ proc verdict_exit {} {
 
 foreach name {SRAM_WINDOW_NETLIST SRAM_WINDOW_SPEF_SS SRAM_WINDOW_SPEF_FF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        lappend faults "files: $name is not set"
+        fault files "files: $name is not set"
     } elseif {![file exists $::env($name)]} {
-        lappend faults "files: $::env($name) not found"
+        fault files "files: $::env($name) not found"
     }
 }
 if {[llength $faults] > 0} {
@@ -69,7 +85,7 @@ dict for {corner spef} $corner_spefs {
 # the nets that they miss without wire.
 set spef_warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $spef_messages]
 if {[llength $spef_warnings] > 0} {
-    lappend faults "annotation: [llength $spef_warnings] warnings while reading the parasitics, first: [lindex $spef_warnings 0]"
+    fault annotation "annotation: [llength $spef_warnings] warnings while reading the parasitics, first: [lindex $spef_warnings 0]"
 }
 
 set connected [dict create]
@@ -79,7 +95,7 @@ foreach net [get_nets -hierarchical *] {
     }
 }
 if {[dict size $connected] == 0} {
-    lappend faults "annotation: no net with two or more pins in $netlist"
+    fault annotation "annotation: no net with two or more pins in $netlist"
 }
 
 # The timer's report covers the parasitics read first, those of SS. The FF
@@ -102,7 +118,7 @@ foreach line [split $annotation_text \n] {
         set driver [get_ports -quiet $name]
     }
     if {$section eq "" || [llength $driver] != 1} {
-        lappend faults "annotation: line not understood: $line"
+        fault annotation "annotation: line not understood: $line"
         continue
     }
     set net [get_nets -quiet -of_objects $driver]
@@ -111,7 +127,7 @@ foreach line [split $annotation_text \n] {
     }
 }
 if {$section eq ""} {
-    lappend faults "annotation: the timer's report gives no count of unannotated drivers"
+    fault annotation "annotation: the timer's report gives no count of unannotated drivers"
 }
 
 proc spef_nets {file} {
@@ -129,14 +145,19 @@ proc spef_nets {file} {
 lassign [dict values $corner_spefs] ss_spef ff_spef
 if {[lindex [exec sha256sum $ss_spef] 0] ne [lindex [exec sha256sum $ff_spef] 0]} {
     set ff_nets [spef_nets $ff_spef]
-    set missing [lmap net [dict keys [spef_nets $ss_spef]] {expr {[dict exists $ff_nets $net] ? [continue] : $net}}]
+    set missing {}
+    foreach net [dict keys [spef_nets $ss_spef]] {
+        if {![dict exists $ff_nets $net]} {
+            lappend missing $net
+        }
+    }
     if {[llength $missing] > 0} {
-        lappend faults "annotation: [llength $missing] nets of $ss_spef lack parasitics in $ff_spef,\
+        fault annotation "annotation: [llength $missing] nets of $ss_spef lack parasitics in $ff_spef,\
             first [join [lrange $missing 0 4] {, }]"
     }
 }
 if {[llength $bare] > 0} {
-    lappend faults "annotation: [llength $bare] drivers with loads lack parasitics at SS, first [join [lrange $bare 0 4] {, }]"
+    fault annotation "annotation: [llength $bare] drivers with loads lack parasitics at SS, first [join [lrange $bare 0 4] {, }]"
 }
 
 set ::clock_tree_built 1
@@ -152,7 +173,7 @@ foreach master $sram_masters {
 }
 set srams [lsort -dictionary -index 0 $srams]
 if {[llength $srams] != $sram_count} {
-    lappend faults "srams: [llength $srams] instances of $sram_masters, expected $sram_count"
+    fault srams "srams: [llength $srams] instances of $sram_masters, expected $sram_count"
 }
 if {[llength $srams] == 0} {
     puts "SRAM clock window not timed"
@@ -164,81 +185,66 @@ if {[llength $faults] > 0} {
     verdict_exit
 }
 
+# ----------------------------------------------------------------------------
+# Window of each SRAM
+# ----------------------------------------------------------------------------
+
+# Port registers of an SRAM, its leads over the earliest and the latest of
+# them at SS and FF, and how far its clock pin lies ahead of the latest
+# flop at SS. The bad inputs take their figures from here too.
+proc sram_window_figures {clock_pin latest} {
+    set registers [sram_port_registers $clock_pin]
+    set leads {}
+    foreach corner {ss ff} {
+        set own [late_arrival_of $clock_pin clk $corner]
+        set arrivals [lmap pin $registers {late_arrival_of $pin clk $corner}]
+        lappend leads [expr {[tcl::mathfunc::min {*}$arrivals] - $own}] \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - $own}]
+    }
+    return [dict create registers [llength $registers] leads $leads lead_ff [lindex $leads 2] \
+        ahead [expr {$latest - [late_arrival_of $clock_pin clk ss]}]]
+}
+
 if {[info exists ::env(FAULTS)]} {
     source $::env(FAULTS)
 }
 
-# ----------------------------------------------------------------------------
-# Latest flop of clk at SS
-# ----------------------------------------------------------------------------
-
-# The SRAMs are told from the flops by their masters, because their views
-# do not mark them as macros.
+# The latest flop comes from the flow's own procedure, which leaves the
+# SRAMs out by their masters and stops when it finds no flop.
 puts "SRAM clock window of $netlist with [dict get $corner_spefs ss] at SS and [dict get $corner_spefs ff] at FF"
-set flop_arrivals {}
-set unclocked 0
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
-        continue
-    }
-    if {[catch {late_arrival_of $pin clk ss} arrival]} {
-        incr unclocked
-    } else {
-        lappend flop_arrivals $arrival
-    }
-}
-set flop_count [llength $flop_arrivals]
-if {$flop_count == 0} {
-    lappend faults "registers: no flop of clk found at SS"
+if {[catch {latest_flop_arrival} latest]} {
+    fault registers "registers: $latest"
     verdict_exit
 }
-if {$unclocked > 0} {
-    lappend faults "registers: $unclocked flops of clk have no clock arrival at SS"
-}
-set latest [tcl::mathfunc::max {*}$flop_arrivals]
-
-# ----------------------------------------------------------------------------
-# Window of each SRAM
-# ----------------------------------------------------------------------------
 
 set lines [list [format "%-40s %9s %6s %6s %6s %6s %6s  %s" SRAM Registers "SS e" "SS l" "FF e" "FF l" Ahead Window]]
 set inside 0
 foreach entry $srams {
     lassign $entry name clock_pin
-    if {[catch {
-        set registers [sram_port_registers $clock_pin]
-        set leads {}
-        foreach corner {ss ff} {
-            set own [late_arrival_of $clock_pin clk $corner]
-            set arrivals [lmap pin $registers {late_arrival_of $pin clk $corner}]
-            lappend leads [expr {[tcl::mathfunc::min {*}$arrivals] - $own}] \
-                [expr {[tcl::mathfunc::max {*}$arrivals] - $own}]
-        }
-        set ahead [expr {$latest - [late_arrival_of $clock_pin clk ss]}]
-    } message]} {
-        lappend faults "$name: $message"
+    if {[catch {sram_window_figures $clock_pin $latest} figures]} {
+        fault "$name timing" "$name: $figures"
         lappend lines [format "%-40s %9s %6s %6s %6s %6s %6s  %s" $name - - - - - - untimed]
         continue
     }
-    set outside {}
-    if {[lindex $leads 2] < $sram_lead_ff_min} {
-        lappend outside [format "lead %.1f ps at FF over the earliest port register, at least %.1f ps" \
-            [lindex $leads 2] $sram_lead_ff_min]
+    set outside 0
+    if {[dict get $figures lead_ff] < $sram_lead_ff_min} {
+        fault "$name lead" [format "%s: lead %.1f ps at FF over the earliest port register, at least %.1f ps" \
+            $name [dict get $figures lead_ff] $sram_lead_ff_min]
+        incr outside
     }
-    if {$ahead > $sram_skew_ss_max} {
-        lappend outside [format "%.1f ps ahead of the latest flop at SS, at most %.1f ps" $ahead $sram_skew_ss_max]
+    if {[dict get $figures ahead] > $sram_skew_ss_max} {
+        fault "$name ahead" [format "%s: %.1f ps ahead of the latest flop at SS, at most %.1f ps" \
+            $name [dict get $figures ahead] $sram_skew_ss_max]
+        incr outside
     }
-    foreach text $outside {
-        lappend faults "$name: $text"
-    }
-    if {[llength $outside] == 0} {
+    if {$outside == 0} {
         incr inside
     }
-    lappend lines [format "%-40s %9d %6.1f %6.1f %6.1f %6.1f %6.1f  %s" $name [llength $registers] {*}$leads $ahead \
-        [expr {[llength $outside] ? "OUTSIDE" : "in"}]]
+    lappend lines [format "%-40s %9d %6.1f %6.1f %6.1f %6.1f %6.1f  %s" $name [dict get $figures registers] \
+        {*}[dict get $figures leads] [dict get $figures ahead] [expr {$outside ? "OUTSIDE" : "in"}]]
 }
 
-puts [format "Latest flop of clk at SS: %.1f ps over %d flops" $latest $flop_count]
+puts [format "Latest flop of clk at SS: %.1f ps" $latest]
 foreach line $lines {
     puts $line
 }

@@ -11,7 +11,15 @@ set hold_aim     10.0    ;# ps at FF, the limit of the SRAM hold check
 # Goals of the release for the hold cells
 set scan_hold_cells_max  1500
 set sram_hold_cells_max  1033
-set hold_area_max        400.0   ;# um2
+set hold_area_max        150.0   ;# um2
+
+# Hold cells of release 1.4 (run r14), as cells and um2
+set release_hold {
+    "SRAM input"   {479  35.1}
+    "scan input"   {11   0.7}
+    "functional D" {1080 91.9}
+    total          {1570 127.8}
+}
 
 proc fail {message} {
     puts "measure: FAIL, $message"
@@ -23,8 +31,11 @@ proc fail {message} {
 }
 
 proc input_file {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
+    if {![info exists ::env($name)]} {
         fail "$name is not set"
+    }
+    if {$::env($name) eq ""} {
+        fail "$name is set but empty"
     }
     if {![file isfile $::env($name)]} {
         fail "$name: $::env($name) not found"
@@ -107,7 +118,12 @@ proc annotation_of {spef} {
         if {$net eq "NULL"} {
             continue
         }
-        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
                 incr loads
@@ -124,6 +140,75 @@ proc annotation_of {spef} {
     return [list $count $partial]
 }
 
+# Endpoints that a net reaches through combinational cells, as a dict of
+# kinds: sram NAME, scan, data, enable, flop, gate, port
+proc net_endpoints {net} {
+    set key [$net getName]
+    if {[info exists ::reach($key)]} {
+        return $::reach($key)
+    }
+    set ::reach($key) {}
+    set found [dict create]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            dict set found port 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            dict set found "sram [$inst getName]" 1
+        } elseif {[string match SDF* [$master getName]]} {
+            set kinds {SI scan D data SE enable}
+            dict set found [expr {[dict exists $kinds $pin] ? [dict get $kinds $pin] : "flop"}] 1
+        } elseif {[string match ICG* [$master getName]]} {
+            dict set found gate 1
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [dict merge $found [net_endpoints [$output getNet]]]
+                }
+            }
+        }
+    }
+    set ::reach($key) $found
+    return $found
+}
+
+proc endpoint_class {kind} {
+    if {[string match "sram *" $kind]} {
+        return "SRAM input"
+    }
+    return [dict get {scan "scan input" data "functional D" port "output port"
+                      enable other flop other gate other} $kind]
+}
+
+# Class of a cell by the endpoints that its outputs reach, as {class kinds}
+proc hold_class {inst} {
+    set kinds {}
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend kinds {*}[dict keys [net_endpoints [$output getNet]]]
+        }
+    }
+    set kinds [lsort -unique $kinds]
+    if {[llength $kinds] == 0} {
+        return [list other unreached]
+    }
+    set found [lsort -unique [lmap kind $kinds {endpoint_class $kind}]]
+    return [list [expr {[llength $found] == 1 ? [lindex $found 0] : "mixed"}] $kinds]
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -133,6 +218,14 @@ set netlist  [input_file MEASURE_NETLIST]
 set ss_spef  [input_file MEASURE_SPEF_SS]
 set spef     [input_file MEASURE_SPEF_FF]
 set database [input_file MEASURE_DB]
+set cts_srams [input_file MEASURE_CTS_SRAMS]
+
+# The spare cell check's report is optional, but one that is named must be
+# read.
+set spare_file ""
+if {[info exists ::env(SPARE_REPORT)]} {
+    set spare_file [input_file SPARE_REPORT]
+}
 if {![info exists ::env(MEASURE_REPORT)] || $::env(MEASURE_REPORT) eq ""} {
     fail "MEASURE_REPORT is not set"
 }
@@ -219,18 +312,11 @@ if {[llength $srams] != $sram_count} {
 # SS: clock pins, setup of the SRAM paths
 # ----------------------------------------------------------------------------
 
-# The SRAM views do not mark them as macros, so the flops are told from them
-# by master.
-set flop_arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
-        lappend flop_arrivals [late_arrival_of $pin clk ss]
-    }
+# The latest flop comes from the flow's own procedure, which leaves the
+# SRAMs out by their masters.
+if {[catch {latest_flop_arrival} ss_latest]} {
+    fail $ss_latest
 }
-if {[llength $flop_arrivals] == 0} {
-    fail "no flop of clk found at SS"
-}
-set ss_latest [tcl::mathfunc::max {*}$flop_arrivals]
 
 set ss_srams [dict create]
 set ss_paths [dict create]
@@ -265,6 +351,12 @@ emit [format "  %-22s %s (sha256 %s)" "parasitics, FF" $spef [digest $spef]]
 emit [format "  %-22s %s (sha256 %s)" "hold cell marks" $database [digest $database]]
 emit [format "  %-22s %s and %s" "constraints" $sdc_func $sdc_shift]
 emit [format "  %-22s %s" "cell and macro views" $database]
+emit [format "  %-22s %s (sha256 %s)" "SRAMs, clock tree" $cts_srams [digest $cts_srams]]
+if {$spare_file ne ""} {
+    emit [format "  %-22s %s (sha256 %s)" "spare cell check" $spare_file [digest $spare_file]]
+} else {
+    emit [format "  %-22s %s" "spare cell check" "none, SPARE_REPORT is not set"]
+}
 emit [format "  %-22s %s" "Liberty" [file dirname [lindex $libs 0]]]
 foreach lib $libs {
     emit [format "  %-22s   %s" "" [file tail $lib]]
@@ -279,55 +371,11 @@ emit [format "Drivers without a load, and so without parasitics: %d." [lindex $a
 # 1. Hold cells by the endpoints they protect
 # ----------------------------------------------------------------------------
 
-# Endpoints that a net reaches through combinational cells, as a dict of
-# kinds: sram NAME, scan, data, enable, flop, gate, port
-proc net_endpoints {net} {
-    set key [$net getName]
-    if {[info exists ::reach($key)]} {
-        return $::reach($key)
-    }
-    set ::reach($key) {}
-    set found [dict create]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            dict set found port 1
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        set pin    [[$iterm getMTerm] getName]
-        if {[$master isBlock]} {
-            dict set found "sram [$inst getName]" 1
-        } elseif {[string match SDF* [$master getName]]} {
-            set kinds {SI scan D data SE enable}
-            dict set found [expr {[dict exists $kinds $pin] ? [dict get $kinds $pin] : "flop"}] 1
-        } elseif {[string match ICG* [$master getName]]} {
-            dict set found gate 1
-        } else {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set found [dict merge $found [net_endpoints [$output getNet]]]
-                }
-            }
-        }
-    }
-    set ::reach($key) $found
-    return $found
-}
-
-proc endpoint_class {kind} {
-    if {[string match "sram *" $kind]} {
-        return "SRAM input"
-    }
-    return [dict get {scan "scan input" data "functional D" port "output port"
-                      enable other flop other gate other} $kind]
-}
-
 section "1. Hold cells by the endpoints they protect"
+
+# The reach of each net is found again on the netlist, since a bad input
+# may have classed the database's cells already.
+array unset ::reach
 set classes {"SRAM input" "scan input" "functional D" "output port" "other" "mixed"}
 set class_cells [dict create]
 set class_area  [dict create]
@@ -350,24 +398,10 @@ dict for {name master_name} $marked_cells {
     if {[$master getName] ne $master_name} {
         fail "hold cell $name is $master_name in $database and [$master getName] in $netlist"
     }
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-
-    set kinds {}
-    foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend kinds {*}[dict keys [net_endpoints [$output getNet]]]
-        }
-    }
-    set kinds [lsort -unique $kinds]
-    if {[llength $kinds] == 0} {
-        set kinds unreached
-        set found {other}
-    } else {
-        set found [lsort -unique [lmap kind $kinds {endpoint_class $kind}]]
-    }
-    set class [expr {[llength $found] == 1 ? [lindex $found 0] : "mixed"}]
+    set area [master_area $master]
+    lassign [hold_class $inst] class kinds
     if {$class eq "mixed"} {
-        dict incr mixes [join $found " + "]
+        dict incr mixes [join [lsort -unique [lmap kind $kinds {endpoint_class $kind}]] " + "]
     }
     if {$class eq "other"} {
         dict incr others [join $kinds ", "]
@@ -411,6 +445,21 @@ dict for {kinds count} $others {
 emit
 emit [format "Hold cells: %d, %.1f of %.1f um2 of cells, %.2f%% (cell rule on %s)" \
     $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] [file tail $database]]
+
+# Against release 1.4
+emit
+emit "Against release 1.4 (run r14), by class:"
+emit
+emit [format "%-14s %7s %7s %7s  %8s %8s %8s" Class "r14" Cells Change "r14 um2" "Area um2" Change]
+dict set class_cells total $hold_count
+dict set class_area  total $hold_area
+dict for {class figures} $release_hold {
+    lassign $figures release_cells release_area
+    set cells [dict get $class_cells $class]
+    set area  [format %.1f [dict get $class_area $class]]
+    emit [format "%-14s %7d %7d %+7d  %8.1f %8.1f %+8.1f" $class $release_cells $cells \
+        [expr {$cells - $release_cells}] $release_area $area [expr {$area - $release_area}]]
+}
 
 # ----------------------------------------------------------------------------
 # 2. SRAM port paths, lead and hold at FF
@@ -855,11 +904,16 @@ dict for {end cells} $data_ends {
 
 section "6. Functional D hold cells by unit and cause"
 emit "Every flop D input that a hold cell of class functional D reaches, in func"
-emit "mode at FF. The shortest path through each hold cell that reaches the"
-emit "endpoint is timed, the worst of them is kept, and every figure is taken on"
-emit "that path. Skew is the capture clock arrival less the launch clock arrival"
-emit "and Path the data path delay from the launch clock pin without the hold"
-emit "cells, both without derate. Bare is the hold slack without the hold cells,"
+emit "mode at FF. The worst hold path through each of its hold cells is timed,"
+emit "and the one with the least slack without the hold cells' delay is kept as"
+emit "the endpoint's worst bare path. Every figure is taken on that path, and the"
+emit "endpoint is listed by where it starts: at a flop or SRAM in the first"
+emit "table, at an input port in the second. Other paths through the same hold"
+emit "cells are not timed, so an endpoint that a flop also reaches through them"
+emit "is listed as from an input port when its worst bare path starts there."
+emit "Skew is the capture clock arrival less the launch clock arrival and Path"
+emit "the data path delay from the launch clock pin without the hold cells, both"
+emit "without derate. Bare is the hold slack without the hold cells,"
 emit "the $clock_hold_uncertainty ps hold uncertainty and the derates. Derated adds the derates of the"
 emit "constraints (0.95 early, 1.05 late on cells and wires, 0.90 and 1.10 on the"
 emit "SRAM arcs). The cause is the first of derate, uncertainty ($clock_hold_uncertainty ps) and the"
@@ -874,8 +928,8 @@ foreach row [lsort -index 1 [lsort -index 0 $flop_rows]] {
         $without $with_derate $cause [expr {$apart ? "apart" : "same"}] [expr {$gated ? "yes" : "no"}]]
 }
 emit
-emit "For the endpoints below, the worst path through the hold cells starts at an"
-emit "input port and has no launch clock. The path is timed in the same way from"
+emit "For the endpoints below, the worst bare path starts at an input port and"
+emit "has no launch clock. The path is timed in the same way from"
 emit "the port and launches at the port's arrival as timed, which is the min input"
 emit "delay of the constraints after the clock arrival at its reference pin plus"
 emit "the delay of the driving cell. Skew is the capture clock arrival less that"
@@ -891,9 +945,10 @@ foreach row [lsort -index 1 [lsort -index 0 $port_rows]] {
         $skew $data_delay $without $with_derate $cause [expr {$gated ? "yes" : "no"}]]
 }
 emit
-emit "By unit and launch (flop or input port): endpoints, the hold cells that"
-emit "reach them and their area, the median skew, the endpoints by cause, and"
-emit "those with launch and capture on different leaves or a gated capture clock."
+emit "By unit and the start of the worst bare path (flop or input port):"
+emit "endpoints, the hold cells that reach them and their area, the median skew,"
+emit "the endpoints by cause, and those with launch and capture on different"
+emit "leaves or a gated capture clock."
 emit
 emit [format "%-18s %-6s %6s %6s %8s %7s %6s %6s %6s %6s %6s %6s %6s" Unit From Ends Cells "Area um2" "Skew" \
     Fails Derate Uncert Margin Needs0 Apart Gated]
@@ -914,58 +969,251 @@ foreach key [lsort -index 0 [lsort -index 1 [dict keys $units]]] {
 emit
 set flop_counts [lmap cause $causes {llength [lsearch -all -exact -index 7 $flop_rows $cause]}]
 set port_counts [lmap cause $causes {llength [lsearch -all -exact -index 9 $port_rows $cause]}]
-foreach {label count counts} [list "launched by flops" [llength $flop_rows] $flop_counts \
-        "from input ports" [llength $port_rows] $port_counts \
-        "in all" [expr {[llength $flop_rows] + [llength $port_rows]}] [lmap flop $flop_counts port $port_counts {expr {$flop + $port}}]] {
+foreach {label count counts} [list "whose worst bare path starts at a flop or SRAM" [llength $flop_rows] $flop_counts \
+        "whose worst bare path starts at an input port" [llength $port_rows] $port_counts \
+        "timed in all" [expr {[llength $flop_rows] + [llength $port_rows]}] \
+        [lmap flop $flop_counts port $port_counts {expr {$flop + $port}}]] {
     emit [format "%d endpoints %s: %s" $count $label [join [lmap cause $causes number $counts {format "%d %s" $number $cause}] ", "]]
 }
-emit [format "%d of the endpoints from input ports are also reached from flops through their hold cells" \
-    $also_flops]
-if {[llength $untimed] > 0} {
-    emit [format "%d more endpoints have no hold path through their hold cells, first %s" \
-        [llength $untimed] [lindex $untimed 0]]
+emit [format "%d of the %d endpoints whose worst bare path starts at an input port are also reached from a flop or SRAM through their hold cells" \
+    $also_flops [llength $port_rows]]
+emit [format "%d of the %d endpoints of the functional D hold cells have no hold path through them and are untimed%s" \
+    [llength $untimed] [dict size $data_ends] [expr {[llength $untimed] > 0 ? ", first [lindex $untimed 0]" : ""}]]
+
+# ----------------------------------------------------------------------------
+# 7. SRAM window on global routes against sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's SRAM report (report_sram_inputs) names an SRAM as the flow
+# does, and gives its leads, place at SS, holds and verdict by columns.
+proc report_name {name} {
+    return [string map {u_plane_write.g_bank bank u_org_path.u_ram.u_ram {original RAM}} $name]
+}
+
+proc read_sram_report {file} {
+    set channel [open $file]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    set header [regexp -all -inline {\S+} [lindex $lines 0]]
+    if {$header ne {SRAM SS e SS l FF e FF l Ahead Hold f Hold s Window}} {
+        fail "$file: header not understood: [lindex $lines 0]"
+    }
+    set rows [dict create]
+    set latest ""
+    foreach line [lrange $lines 1 end] {
+        if {[regexp {^[0-9]+ of [0-9]+ SRAMs in the window: .* latest flop \(([-0-9.]+) ps\) at SS$} $line -> latest]} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $line]
+        set figures [lrange $words end-7 end-3]
+        set numbers 0
+        foreach figure $figures {
+            if {[string is double -strict $figure]} {
+                incr numbers
+            }
+        }
+        if {[llength $words] < 9 || $numbers != 5 || [lindex $words end] ni {in OUTSIDE}} {
+            fail "$file: line not understood: $line"
+        }
+        set name [join [lrange $words 0 end-8]]
+        if {[dict exists $rows $name]} {
+            fail "$file: $name is listed twice"
+        }
+        dict set rows $name $figures
+    }
+    if {$latest eq ""} {
+        fail "$file: no line gives the latest flop"
+    }
+    return [list $rows $latest]
+}
+
+lassign [read_sram_report $cts_srams] cts_rows cts_latest
+if {[dict size $cts_rows] != [llength $srams]} {
+    fail "$cts_srams lists [dict size $cts_rows] SRAMs, the netlist holds [llength $srams]"
+}
+
+section "7. SRAM window on global routes against sign-off"
+emit "Global is the clock-tree stage's own timing on global routes after its"
+emit "timing repair, from [file tail $cts_srams], with the latest flop at [format %.1f $cts_latest] ps at SS."
+emit "Sign-off is the timing on sign-off's parasitics of sections 3 and 4, with"
+emit "the latest flop at [format %.1f $ss_latest] ps. Change is sign-off's figure less the one on"
+emit "global routes. Lead FF and Lead SS are taken over the earliest port"
+emit "register, Ahead is the place ahead of the latest flop at SS. The settings"
+emit "keep [lindex $sram_lead_guard 0] ps of lead at FF and [lindex $sram_lead_guard 1] ps at SS for this change. Times in ps."
+emit
+emit [format "%-13s %21s   %21s   %21s" "" "Lead FF" "Lead SS" "Ahead SS"]
+emit [format "%-13s %7s %7s %6s   %7s %7s %6s   %7s %7s %6s" SRAM Global Sign-off Change Global Sign-off Change \
+    Global Sign-off Change]
+set changes [dict create lead_ff {} lead_ss {} ahead {}]
+set lost_lead 0
+set moved_ahead 0
+foreach entry $srams {
+    set name [lindex $entry 0]
+    if {![dict exists $cts_rows [report_name $name]]} {
+        fail "$name is not listed in $cts_srams"
+    }
+    lassign [dict get $cts_rows [report_name $name]] global_lead_ss - global_lead_ff - global_ahead
+    set figures [dict get $measures $name]
+    set lead_ff [expr {[dict get $figures first] - [dict get $figures own]}]
+    lassign [dict get $ss_srams $name] - lead_ss - ahead
+    set row [list [short_name $name]]
+    foreach key {lead_ff lead_ss ahead} global [list $global_lead_ff $global_lead_ss $global_ahead] \
+            signoff [list $lead_ff $lead_ss $ahead] {
+        set change [expr {$signoff - $global}]
+        dict lappend changes $key $change
+        lappend row $global $signoff $change
+    }
+    if {$lead_ff - $global_lead_ff < -[lindex $sram_lead_guard 0]} {
+        incr lost_lead
+    }
+    if {$ahead - $global_ahead > [lindex $sram_lead_guard 1]} {
+        incr moved_ahead
+    }
+    emit [format "%-13s %7.1f %7.1f %+6.1f   %7.1f %7.1f %+6.1f   %7.1f %7.1f %+6.1f" {*}$row]
+}
+emit
+foreach key {lead_ff lead_ss ahead} label {"Lead FF" "Lead SS" "Ahead SS"} {
+    set values [dict get $changes $key]
+    emit [format "%s changed by %+.1f to %+.1f ps over the %d SRAMs" $label \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+emit [format "%d SRAMs lost more lead at FF than the guard of %.1f ps, %d moved further ahead at SS than the guard of %.1f ps" \
+    $lost_lead [lindex $sram_lead_guard 0] $moved_ahead [lindex $sram_lead_guard 1]]
+
+# ----------------------------------------------------------------------------
+# 8. Spare cells
+# ----------------------------------------------------------------------------
+
+# Coverage table and verdict of the spare cell check's report
+# (check_spares.tcl): for each kind, the spares placed, the worst and 99th
+# percentile distance from a logic cell, the cells beyond the goal and the
+# goal in um.
+proc read_spare_coverage {file} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set database ""
+    set cells ""
+    set rows {}
+    set verdict ""
+    set table 0
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {[regexp {^Spare cells of (\S+), stage (\S+)$} $line -> database stage]} {
+            set database "$database ($stage)"
+        } elseif {[regexp {^Coverage of ([0-9]+) logic cells:} $line -> cells]} {
+            set table 1
+        } elseif {$table && $words eq {kind spares worst_um p99_um over goal_um}} {
+            continue
+        } elseif {$table && [llength $words] == 0} {
+            set table 0
+        } elseif {$table} {
+            lassign $words kind count worst p99 over goal
+            if {[llength $words] != 6 || ![string is integer -strict $count] || ![string is integer -strict $over]
+                    || !([string is double -strict $worst] || $worst eq "-")} {
+                fail "$file: coverage line not understood: $line"
+            }
+            lappend rows [list $kind $count $worst $over $goal]
+        } elseif {[regexp {^(PASS|FAIL)  coverage +(.*)$} $line -> result figure]} {
+            set verdict "$result, $figure"
+        }
+    }
+    if {$cells eq "" || [llength $rows] == 0 || $verdict eq ""} {
+        fail "$file holds no coverage table and verdict of the spare cell check"
+    }
+    return [list $database $cells $rows $verdict]
+}
+
+section "8. Spare cells"
+if {$spare_file eq ""} {
+    emit "Spare cell coverage: not measured: no spare report (SPARE_REPORT is not set)"
+} else {
+    lassign [read_spare_coverage $spare_file] spare_database spare_cells spare_rows spare_verdict
+    set worst_gate {}
+    set parts {}
+    set beyond 0
+    foreach row $spare_rows {
+        lassign $row kind count worst over goal
+        incr beyond $over
+        if {$worst eq "-"} {
+            lappend parts "no placed $kind spare"
+        } elseif {$kind eq "flop"} {
+            lappend parts [format "worst %.1f um to a spare flop" $worst]
+        } elseif {$worst_gate eq "" || $worst > [lindex $worst_gate 1]} {
+            set worst_gate [list $kind $worst]
+        }
+    }
+    if {$worst_gate ne ""} {
+        set parts [linsert $parts 0 [format "worst %.1f um to a spare gate (%s)" [lindex $worst_gate 1] [lindex $worst_gate 0]]]
+    }
+    lappend parts "$beyond cells beyond a goal"
+    emit "Spare cell coverage of $spare_database, from [file tail $spare_file]: $spare_verdict"
+    emit "  [join $parts {, }]"
 }
 
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 
-# A missed goal listed in signoff/pending as measure:NAME stays
-# open instead of failing; a listed goal that is met fails, so that its row
-# is removed.
+# A missed goal listed in signoff/pending as measure-NAME stays open
+# instead of failing; a listed goal that is met fails, so that its row is
+# removed. The key has no colon, since sign-off reads NAME:CHECK rows as
+# its own.
 set pending [dict create]
 if {[file isfile signoff/pending]} {
     set channel [open signoff/pending]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^(measure:\S+)\s+(.*)$} $line -> key reason]} {
+        if {[regexp {^(measure-\S+)\s+(.*)$} $line -> key reason]} {
             dict set pending $key $reason
         }
     }
     close $channel
 }
 
-section "7. Goals of the release"
+section "9. Goals of the release"
 set misses {}
 set open_goals {}
+set failed_goals [dict create]
 foreach {label value limit unit} [list \
         "scan input class" [dict get $class_cells "scan input"] $scan_hold_cells_max "hold cells" \
         "SRAM input class" [dict get $class_cells "SRAM input"] $sram_hold_cells_max "hold cells" \
         "hold cell area" [format %.1f $hold_area] $hold_area_max um2] {
-    set key "measure:[string map {{ } _} $label]"
+    set key "measure-[string map {{ } _} $label]"
     if {$value > $limit && [dict exists $pending $key]} {
         lappend open_goals $label
         emit "OPEN  goal: $label $value $unit, at most $limit, pending ($key)"
     } elseif {$value > $limit} {
         lappend misses "$label $value $unit, at most $limit"
+        dict set failed_goals $label "$value $unit"
         emit "FAIL  goal: $label $value $unit, at most $limit"
     } elseif {[dict exists $pending $key]} {
         lappend misses "$label $value $unit is met but listed as pending ($key)"
+        dict set failed_goals $label "$value $unit"
         emit "FAIL  goal: $label $value $unit, at most $limit, met but listed as pending"
     } else {
         emit "PASS  goal: $label $value $unit, at most $limit"
     }
 }
 emit
+
+# A bad input names the goals that it spoils, with the figures it landed.
+if {[info exists fault_goals]} {
+    set spoiled [lsort [dict keys $fault_goals]]
+    set failed  [lsort [dict keys $failed_goals]]
+    set landed  1
+    dict for {label value} $fault_goals {
+        if {![dict exists $failed_goals $label] || [lindex [dict get $failed_goals $label] 0] != $value} {
+            set landed 0
+        }
+    }
+    if {$spoiled eq $failed && $landed} {
+        emit "Bad input: failed on exactly its spoiled goals, at the figures it landed:\
+            [join [lmap label $spoiled {string cat $label " " [dict get $failed_goals $label]}] {, }]"
+    } else {
+        emit "Bad input: spoiled [join [lmap label $spoiled {string cat $label " " [dict get $fault_goals $label]}] {, }];\
+            failed [join [lmap label $failed {string cat $label " " [dict get $failed_goals $label]}] {, }]"
+    }
+}
 if {[llength $misses] > 0} {
     emit "measure: FAIL, [join $misses {; }]"
     close $report

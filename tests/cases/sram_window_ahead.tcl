@@ -1,30 +1,12 @@
 # ============================================================================
-# sram_window_ahead.tcl    Latest flop clocked late, for the window check
+# sram_window_ahead.tcl    One SRAM clocked slightly early, for the window check
 # ============================================================================
 
-# Deliberate bad input: the clock driver of the latest flop of clk at SS is
-# swapped for the delay cell HB4xp67. That flop then comes over 100 ps
-# later at SS, and every SRAM clock pin lies more than 70 ps ahead of it, so
-# check_sram_window.tcl must fail on every SRAM for its place at SS.
+# Place at SS 1 to 5 ps past its bound. A later latest flop would move every
+# SRAM ahead at once, and the SRAMs furthest ahead lie within a few ps of
+# each other, so one SRAM's own clock is made earlier instead.
+set window_item  ahead
+set window_range [list [expr {$sram_skew_ss_max + 1.0}] [expr {$sram_skew_ss_max + 5.0}]]
 
-set latest_pin ""
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
-        continue
-    }
-    set arrival [late_arrival_of $pin clk ss]
-    if {$latest_pin eq "" || $arrival > $latest} {
-        set latest_pin $pin
-        set latest $arrival
-    }
-}
-if {$latest_pin eq ""} {
-    error "sram window fault: no flop of clk"
-}
-
-set clock_net [get_nets -of_objects $latest_pin]
-set driver    [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
-set master    [get_property $driver ref_name]
-replace_cell $driver HB4xp67_ASAP7_75t_L
-puts [format "sram window fault: %s %s -> HB4xp67_ASAP7_75t_L, clock of %s, latest flop at %.1f ps at SS before" \
-    [get_full_name $driver] $master [get_full_name $latest_pin] $latest]
+# Search of the late SRAM
+source [file join [file dirname [info script]] sram_window_faults.tcl]

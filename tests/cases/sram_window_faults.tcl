@@ -1,34 +1,99 @@
 # ============================================================================
-# sram_window_faults.tcl    One SRAM clocked late, for the window check
+# sram_window_faults.tcl    One SRAM clocked slightly late, for the window check
 # ============================================================================
 
-# Deliberate bad input: of the SRAMs inside the window, the one with the
-# least lead at FF over its earliest port register gets the delay cell
-# HB4xp67 for its clock driver. Its clock pin then comes after its port
-# registers at FF, so check_sram_window.tcl must fail on the lead of this
-# SRAM, and on nothing that it did not fail on before.
+# Lead at FF 1 to 6 ps under its bound, unless sram_window_ahead.tcl, which
+# sources this file, has set the place at SS instead
+if {![info exists window_item]} {
+    set window_item  lead
+    set window_range [list [expr {$sram_lead_ff_min - 6.0}] [expr {$sram_lead_ff_min - 1.0}]]
+}
+set window_aim [expr {([lindex $window_range 0] + [lindex $window_range 1]) / 2.0}]
+set sizes      [concat $sram_trim_buffers $hold_buffer_cells]
 
-set late_sram ""
-foreach master $sram_masters {
-    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
-        set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
-        set own [late_arrival_of $clock_pin clk ff]
-        set lead [tcl::mathfunc::min {*}[lmap pin [sram_port_registers $clock_pin] {late_arrival_of $pin clk ff}]]
-        set lead [expr {$lead - $own}]
-        if {$lead >= $sram_lead_ff_min && ($late_sram eq "" || $lead < $least)} {
-            set late_sram [get_full_name $cell]
-            set least $lead
-            set late_pin $clock_pin
-        }
+# Spoiled figure of an SRAM, and whether its other bound still holds
+proc window_figure {figures} {
+    return [dict get $figures [expr {$::window_item eq "lead" ? "lead_ff" : "ahead"}]]
+}
+proc other_bound_holds {figures} {
+    if {$::window_item eq "lead"} {
+        return [expr {[dict get $figures ahead] <= $::sram_skew_ss_max}]
+    }
+    return [expr {[dict get $figures lead_ff] >= $::sram_lead_ff_min}]
+}
+proc figure_text {value} {
+    if {$::window_item eq "lead"} {
+        return [format "lead %.1f ps at FF" $value]
+    }
+    return [format "%.1f ps ahead of the latest flop at SS" $value]
+}
+
+# Driver of the SRAM clock pin, and its feeder where that drives nothing else
+proc own_clock_buffers {clock_pin} {
+    set net    [get_nets -of_objects $clock_pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set input  [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set buffers [list driver $driver]
+    if {[llength [get_pins -of_objects $input -filter "direction == input"]] == 1} {
+        lappend buffers feeder [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]
+    }
+    return $buffers
+}
+
+# SRAMs inside the window, nearest the range first
+set latest [latest_flop_arrival]
+set order {}
+foreach entry $srams {
+    lassign $entry name clock_pin
+    set figures [sram_window_figures $clock_pin $latest]
+    if {[dict get $figures lead_ff] >= $sram_lead_ff_min && [dict get $figures ahead] <= $sram_skew_ss_max} {
+        set value [window_figure $figures]
+        lappend order [list $name $clock_pin $value [expr {abs($value - $window_aim)}]]
     }
 }
-if {$late_sram eq ""} {
+if {[llength $order] == 0} {
     error "sram window fault: no SRAM inside the window"
 }
 
-set clock_net [get_nets -of_objects $late_pin]
-set driver    [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
-set master    [get_property $driver ref_name]
-replace_cell $driver HB4xp67_ASAP7_75t_L
-puts [format "sram window fault: %s %s -> HB4xp67_ASAP7_75t_L, clock of %s, lead %.1f ps at FF before" \
-    [get_full_name $driver] $master $late_sram $least]
+# Sizes of the SRAM's own clock buffers, nearest the middle of the range.
+# The latest flop is taken once here and again for the size that is kept.
+set chosen ""
+foreach entry [lsort -real -index 3 $order] {
+    lassign $entry name clock_pin before
+    foreach {role buffer} [own_clock_buffers $clock_pin] {
+        set master [get_property $buffer ref_name]
+        foreach size $sizes {
+            if {$size eq $master || [llength [get_lib_cells -quiet */$size]] == 0} {
+                continue
+            }
+            replace_cell $buffer $size
+            set figures [sram_window_figures $clock_pin $latest]
+            set value [window_figure $figures]
+            puts "sram window fault: $name with $role $size, [figure_text $value]"
+            if {$value >= [lindex $window_range 0] && $value <= [lindex $window_range 1] && [other_bound_holds $figures]
+                    && ($chosen eq "" || abs($value - $window_aim) < abs([lindex $chosen 5] - $window_aim))} {
+                set chosen [list $name $clock_pin $buffer $master $size $value $before]
+            }
+        }
+        replace_cell $buffer $master
+    }
+    if {$chosen ne ""} {
+        break
+    }
+}
+if {$chosen eq ""} {
+    error "sram window fault: no size of an SRAM's own clock buffers puts its $window_item between\
+        [join $window_range { and }] ps"
+}
+
+lassign $chosen name clock_pin buffer master size - before
+replace_cell $buffer $size
+set value [window_figure [sram_window_figures $clock_pin [latest_flop_arrival]]]
+if {$value < [lindex $window_range 0] || $value > [lindex $window_range 1]} {
+    error "sram window fault: $name lands at [figure_text $value] once the latest flop is timed again"
+}
+puts [format "sram window fault: %s %s -> %s, clock of %s, %s, from %.1f ps" [get_full_name $buffer] $master $size \
+    $name [figure_text $value] $before]
+
+# Item that the check must fail on
+set fault_items [list "$name $window_item"]
