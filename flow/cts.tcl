@@ -106,15 +106,16 @@ proc sram_leads {sram} {
 # Distance under the aim at SS, the skew bound less its guard. Outside the
 # guarded window the miss is 100 ps plus the larger shortfall against
 # either guard, so that an SRAM whose guarded window is empty is kept in
-# the middle of its window.
+# the middle of its window, and outside the window itself 1000 ps more.
 proc lead_miss {leads} {
     global sram_lead_ff_min sram_skew_ss_max sram_lead_guard
     lassign $leads lead_ss lead_ff ahead
     lassign $sram_lead_guard guard_ff guard_ss
     set short [expr {$sram_lead_ff_min + $guard_ff - $lead_ff}]
     set over  [expr {$ahead - ($sram_skew_ss_max - $guard_ss)}]
+    set outside [expr {$lead_ff < $sram_lead_ff_min || $ahead > $sram_skew_ss_max ? 1000.0 : 0.0}]
     if {$short > 0 || $over > 0} {
-        return [expr {100.0 + max($short, $over)}]
+        return [expr {100.0 + $outside + max($short, $over)}]
     }
     return [expr {-$over}]
 }

@@ -510,31 +510,6 @@ foreach group $groups {
 }
 set groups [concat $groups $second]
 
-# A group takes a spare flop unless one stands within 30 um already, so
-# that every cell lies within about 50 um of one.
-set flop_reach [expr {int(30.0 * $dbu)}]
-set flop_places {}
-set flop_groups {}
-foreach group $groups {
-    lassign $group i j x y
-    set near 0
-    foreach place $flop_places {
-        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $flop_reach} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
-        lappend flop_places [list $x $y]
-        lappend flop_groups $group
-    }
-}
-
-if {[llength $groups] != $spare_groups || [llength $flop_groups] != $spare_flops} {
-    error "the spare grid gives [llength $groups] groups and [llength $flop_groups] flops, the plan\
-        $spare_groups groups and $spare_flops flops"
-}
-
 # A spare flop stands beside the flop of the ungated clk nearest its group,
 # so that the clock-tree stage can hang it on that flop's leaf with a short
 # wire: on a long branch to its group, a spare flop became the latest flop
@@ -559,6 +534,33 @@ proc nearest_ungated {x y} {
     return [lrange $best 1 2]
 }
 
+# A group takes a spare flop unless one stands within 25 um of it already.
+# Moved beside ungated flops, spare flops 30 um apart left cells at the
+# die's edges up to 65 um from the nearest.
+set flop_reach [expr {int(25.0 * $dbu)}]
+set flop_places {}
+set flop_of [dict create]
+foreach group $groups {
+    lassign $group i j x y
+    set near 0
+    foreach place $flop_places {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $flop_reach} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        set place [nearest_ungated $x $y]
+        lappend flop_places $place
+        dict set flop_of $group $place
+    }
+}
+
+if {[llength $groups] != $spare_groups || [dict size $flop_of] != $spare_flops} {
+    error "the spare grid gives [llength $groups] groups and [dict size $flop_of] flops, the plan\
+        $spare_groups groups and $spare_flops flops"
+}
+
 # Each cell stands beside the last in one of three rows, its inputs on the
 # group's tie cells and its output open. A flop's clock pin waits on the
 # low tie until the clock-tree stage hangs it on the nearest leaf; the
@@ -576,7 +578,7 @@ foreach group $groups {
             lappend cells [expr {$count > 1 ? "${kind}_$k" : $kind}] $master_name
         }
     }
-    if {$group in $flop_groups} {
+    if {[dict exists $flop_of $group]} {
         lappend cells flop $spare_flop_master
     }
     set low  [odb::dbInst_create $block [$db findMaster $spare_tie_low] ${name}_tielo]
@@ -603,7 +605,7 @@ foreach group $groups {
             $iterm connect [expr {[[$iterm getMTerm] getName] eq "CLK" ? $low_net : $tie}]
         }
         if {$kind eq "flop"} {
-            $inst setLocation {*}[nearest_ungated $x $y]
+            $inst setLocation {*}[dict get $flop_of $group]
         } else {
             $inst setLocation [expr {$x + [lindex $offsets $row]}] [expr {$y + $row * $row_pitch}]
             lset offsets $row [expr {[lindex $offsets $row] + [[$inst getMaster] getWidth]}]
@@ -626,7 +628,7 @@ foreach group $groups {
     incr index
 }
 close $spare_report
-puts "Spare cells      [llength $groups] groups ([llength $second] in dense squares), [llength $flop_groups] flops"
+puts "Spare cells      [llength $groups] groups ([llength $second] in dense squares), [dict size $flop_of] flops"
 
 detailed_placement
 improve_placement

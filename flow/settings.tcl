@@ -161,7 +161,7 @@ set spare_flop_step    2        ;# grid steps between spare flops
 set spare_dense_share  0.33     ;# densest squares that take a second group
 set spare_pin_clearance 5.0     ;# um from any port pin
 set spare_groups       138      ;# groups the grid gives
-set spare_flops        47       ;# spare flops the grid gives
+set spare_flops        61       ;# spare flops the grid gives
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -230,12 +230,12 @@ set setup_margin       30.0     ;# ps
 # to 0.5 ps. Repair takes one margin for every register input, the largest
 # of its classes: scan inputs, 4.1 ps plus 2.0. Repair aims each end at the
 # margin and pads no end that meets it (tool_hold_repair_options).
-# Stages that repair on global routes aim 1.5 ps higher, the median by
-# which global routes read more hold slack than the extracted layout at
-# repaired ends (1.3 ps at input-port paths, 1.5 ps at SRAM inputs). The
-# ECO stage, on the extracted layout, repairs the ends that this leaves.
+# Stages that repair on global routes use the same margin. Repaired to it
+# there, few ends read under it on the extracted layout, and the ECO stage
+# takes those up; an aim 1.5 ps higher, the median by which a fresh global
+# route read repaired ends above their extraction, only added hold cells.
 set hold_margin               6.5    ;# ps, on extracted parasitics
-set global_route_hold_margin  8.0    ;# ps
+set global_route_hold_margin  6.5    ;# ps
 
 source [file join [file dirname [info script]] .. constraints clock_margins.tcl]
 

@@ -278,6 +278,10 @@ dict for {name entry} $spares {
             incr input_count
             if {$net eq "NULL"} {
                 fault inputs "$pin is open"
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && $stage eq "place"} {
+                if {[$net getName] ni $own_ties} {
+                    fault inputs "$pin on [$net getName], not a tie net of group $group before the tree"
+                }
             } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 if {![dict exists $clock_tree [$net getName]]} {
                     fault inputs "$pin on [$net getName], off the clk tree"
@@ -324,6 +328,12 @@ foreach inst [$block getInsts] {
     }
     # Tie cells and antenna cells have types of their own.
     if {[$master getType] ne "CORE" || [regexp {^TIE} [$master getName]]} {
+        continue
+    }
+
+    # Clock tree cells, kept from the tree stage on, and hold cells carry no
+    # function that a fix changes.
+    if {[$inst isDoNotTouch] || [is_hold_cell $inst]} {
         continue
     }
     set box [$inst getBBox]

@@ -782,8 +782,8 @@ if {$stage eq "route"} {
         }
     }
     if {$excess ne ""} {
-        emit [format "So global_route_hold_margin = hold_margin + %.1f ps, the largest median over classes with at least %d repaired ends, rounded up to %.1f ps" \
-            [expr {ceil($excess / $margin_step) * $margin_step}] $min_repaired $margin_step]
+        emit [format "Largest median excess over classes with at least %d repaired ends: %.1f ps (fresh global routes; the flow repairs its own global routes to hold_margin)" \
+            $min_repaired $excess]
     }
 }
 
