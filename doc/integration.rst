@@ -93,6 +93,8 @@ rdo_top_shift.sdc
 rdo_top_ss.lib,         timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
 rdo_top_ff.lib
 rdo_top_func_model.sdc  constraints that the timing models were written from
+rdo_top_spares.txt      spare cells for metal-only ECOs: name, master, lower-left corner
+                        in um and orientation (section 10)
 ======================  ================================================================
 
 2.1 Layout, netlists, parasitics and abstract
@@ -498,3 +500,43 @@ cover only part of it.
   paths from ``scan_en`` to the scan flops, hold to chain 8 on
   ``apb_clk`` among them, are timed by the project's own check alone
   (section 5).
+
+10. Spare cells
+===============
+
+The block holds spare cells for a later functional fix made in the metal
+layers alone. They stand in 138 groups on a grid of 20 um squares over the
+logic rows: 104 groups on the grid points, moved into the pair channels
+where a point falls in a bank's keep-out, and 34 second groups in the
+densest third of the squares. No group lies in a macro's keep-out or within
+5 um of a port pin. The following table gives the spares by kind. All are
+LVT, and the list of ``make views`` gives each one's place.
+
+==========  ===========  =====  ====================================
+Kind        Master       Count  Inputs
+==========  ===========  =====  ====================================
+NAND2       NAND2x1      276    tied low
+NOR2        NOR2x1       276    tied high
+AND2        AND2x2       138    tied low
+OR2         OR2x2        138    tied high
+inverter    INVx1        276    one of a group's two tied low, one high
+buffer      BUFx2        138    tied low
+AOI21       AOI21x1      138    tied low
+OAI21       OAI21x1      138    tied high
+AOI22       AOI22x1      138    tied low
+XOR2        XOR2x2       138    tied low
+XNOR2       XNOR2x2      138    tied high
+scan flop   SDFHx1       47     D, SI and SE tied low, clock on a leaf of ``clk``
+tie low     TIELOx1      138    one beside each group
+tie high    TIEHIx1      138    one beside each group
+==========  ===========  =====  ====================================
+
+Every spare output is open. An ECO lifts an input off its tie, routes the
+signal to it and routes the output to its loads. A spare flop stands
+beside the flop of the ungated ``clk`` nearest its group and is clocked by
+that flop's leaf, so a fix that uses it needs no clock wire. It is on no
+scan chain. Every spare and tie cell is kept from repair (``dont_touch``),
+and ``make check-spares`` fails on a spare that is missing, unplaced, not
+kept, on a net other than its tie (a flop's clock aside) or loaded, and
+measures how far every logic cell lies from the nearest spare of each kind
+(goal 25 um) and from the nearest spare flop (goal 50 um).

@@ -561,17 +561,27 @@ The clock-tree stage times every tap on global routes, after legalization,
 and where no tap comes within 3 ps of its aim it sizes the SRAM's feeder and
 driver. Each SRAM is aimed at the top of its window, as far ahead of the
 latest flop as the skew bound allows less a guard, because every
-picosecond of lead adds to its input hold. The guard, 8 ps at FF and 3 ps
-at SS, is the largest change of lead and of the distance ahead between the
-taps and the final layout over 75 SRAM runs on ways up to 90 um. The stage
-stops when any SRAM lies outside the window, and no later stage adds or
-resizes a cell of the clock tree. The window is judged again on the final
-layout with sign-off's netlist and parasitics (``make
-check-sram-window``), and the SRAM input hold itself at +10 ps at FF. Hold
-repair gives the inputs of an SRAM that holds less than 18 ps at FF before
-repair 14 ps of margin beyond that of the flops. If the schedule cannot be held, the
-fallback is one delay cell per SRAM input. That is 19 x 74 + 73 = 1,479
-cells of 0.058 um2, or 0.7% of the cell area (86 um2 of 12,607 um2, run r11).
+picosecond of lead adds to its input hold. The guard at FF, 10 ps, is the
+largest fall of lead between the clock-tree stage's global routes and the
+extracted layout: 7.1 ps at bank 11 on sign-off's parasitics in release
+1.4 (run r14), and 8.8 ps at bank 11 on the routing stage's extraction in
+trials of release 1.5, rounded up. At SS the distance ahead fell at every
+SRAM, as the latest flop came earlier, and the 3 ps kept there is the
+aim's tolerance. The guard is an aim and not a bound, so no stage stops on
+it. The clock-tree, routing and final stages stop when an SRAM lies outside
+the window itself, and ``make signoff`` judges the window again on
+sign-off's netlist and parasitics (``make check-sram-window``) and the SRAM
+input hold at +10 ps at FF (``make check-sram-hold``). An SRAM that ends
+inside the guard costs hold cells, and the guard is sized so that none
+falls out of the window. Hold repair gives the
+inputs of an SRAM that hold less than its aim before repair 11.5 ps of
+margin beyond that of the flops (section 6, below). If the schedule cannot
+be held, the fallback is one delay cell per SRAM input. That is 19 x 74 +
+73 = 1,479 cells of 0.058 um2, or 0.7% of the cell area (86 um2 of
+12,607 um2, run r11). The tree cells, SRAM feeders and drivers among
+them, are fixed in place and kept from resizing from the clock-tree stage
+on, and ``make check-clock-tree`` compares every tree cell and every
+clock sink's net between the clock-tree stage and the final layout.
 
 The insertion delay of the flops is expected at about 300 to 320 ps (est.)
 against the limit of 350 ps, and that of the SRAM pins about 40 ps less.
@@ -624,46 +634,68 @@ none fails without margins, 120 fail only by the flow's 5 ps margin, and
 them was not traced. The clock-tree stage repaired hold on placement
 estimates, which release 1.4 replaces by global routes.
 
-The flow's own timing of the final layout was compared with sign-off's at
-FF, for every hold endpoint under 30 ps in sign-off's timing (``make
-hold-correlation``). The table gives the flow's slack less sign-off's.
+The hold margins are set from the flow's own timing of release 1.4's
+layout (run r14) against sign-off's, endpoint by endpoint (``make
+hold-correlation``), in four classes: register inputs launched by
+registers, register inputs reached from input ports, scan inputs and SRAM
+inputs. The optimism of an endpoint is the flow's slack less sign-off's.
+Only endpoints within 30 ps of failing at sign-off are counted, since an
+endpoint beyond that holds the release's +2 ps whatever the flow reads. The
+rule is the same for every class: the margin is the worst optimism of the
+class over both modes at SS and FF, plus a guard of 2.0 ps (the sign-off
+hold that the release asks), rounded up to 0.5 ps. SRAM inputs take the
++10 ps of the SRAM hold check on top. The following table gives the
+figures on the extracted layout (ps).
 
-===============  ======  ======  =====  ======  ======  ======
-Endpoints        Count   Median  95%    99%     99.9%   Worst
-===============  ======  ======  =====  ======  ======  ======
-functional D     11,926  0.3     1.3    2.6     3.8     4.4
-scan input       31,156  0.3     1.5    3.0     3.8     4.3
-SRAM input       618     3.1     5.5    6.4     7.8     7.8
-===============  ======  ======  =====  ======  ======  ======
+=================  =========  =====  =====  ======
+Class              Endpoints  99.9%  Worst  Margin
+=================  =========  =====  =====  ======
+D from registers   5,385      2.5    3.3    5.5
+D from ports       701        2.1    2.1    4.5
+scan input         15,567     2.3    4.1    6.5
+SRAM input         753        6.0    6.0    18.0
+=================  =========  =====  =====  ======
 
-The hold margin of repair at flops is the 99.9th percentile at flops, 3.8
-ps, rounded up to 4 ps. At SRAM inputs the check asks +10 ps on sign-off's
-parasitics, where the flow reads up to 7.8 ps more, so the SRAMs that need
-it are repaired to 18 ps, 14 ps beyond the margin of the flops.
+Repair takes one margin for every register input, the largest of the three
+classes, 6.5 ps, so ``hold_margin`` is 6.5 ps and SRAM inputs are repaired
+to 18 ps, 11.5 ps beyond it, wherever they hold less before repair. The
+ECO stage repairs on the extracted layout until no end is under its margin,
+in up to three rounds, and fails if one is left.
 
-Release 1.4 takes these steps, each judged at the clock-tree stage by the
+The clock-tree and routing stages repair on global routes, which read an
+end's hold apart from the extraction of its final wires. On the routing
+stage's netlist of run r14, routed globally afresh, the median excess of
+global routes over the extraction at repaired ends was 0.5 ps at register
+paths (95 ends), 1.3 ps at input-port paths (694) and 1.5 ps at SRAM
+inputs (126), and up to 7.0 ps at port paths and 19.5 ps at SRAM inputs at
+the tail. In trials of release 1.5 the stages' own global routes read the
+other way: repaired to 8.0 ps there (6.5 ps plus 1.5 ps), 19 ends read
+under 6.5 ps on the extraction and the layout kept 160.1 um2 of hold cells;
+repaired to 6.5 ps, 35 ends did and it kept 151.6 um2. The stages
+therefore repair to the extracted margins themselves, 6.5 ps at register
+inputs and 18 ps at SRAM inputs, and the ECO stage, on the extracted
+layout, takes up the ends that they leave. The margin of release 1.4 on
+global routes, -1 ps, came from the spread of the flops' clock arrivals
+over the tree and not from endpoints.
+
+Release 1.4 took these steps, each judged at the clock-tree stage by the
 hold cells that it places:
 
-* The chains are ordered again once the tree stands, along the tree:
-  sibling leaves form a group, walked nearest flop first, and the next
-  branch is the nearest whose arrival lies within 2 ps of the latest one
-  left. Each chain keeps its flops, its ports and its last flop. On the
-  clock-tree database of the folded RTL this took the hold cells on scan
-  inputs from 2,014 to 23, for 7.3 mm more scan wire (24.2 to 31.5 mm).
+* The chains are ordered again once the tree stands, along the tree (section 7).
 * Hold repair, the SRAM margin and the skew check of the clock-tree stage
   run on global routes.
 * Each SRAM is aimed at the top of its window, where its lead and so its
   input hold are largest, less a guard for the change of lead between the
   clock-tree stage and the final layout.
-* The hold margins above replace the round 5 ps and 10 ps. The 4 ps was
-  measured on the flow's extraction, so the ECO stage repairs every
-  endpoint under 4 ps there. Global routes read the flops' skew 5 ps over
-  the routed layout's at FF, so the clock-tree and routing stages, which
-  time them, repair to -1 ps.
-* Repair aims each endpoint at its margin and pads none that meets it. Up
-  to run r13 the router aimed about 5 ps past the margin and padded ends
-  that met a margin of 0 or more, so the margins above were applied 5 ps
-  over (``runs/r14_release.rst``, section 5).
+* Repair aims each endpoint at its margin and pads none that meets it.
+
+Release 1.5 makes input-port paths take their hold from the port buffer.
+Every data input already has a buffer (BUFx2) at its pin. The clock-tree
+stage replaces the buffer of an input whose paths miss the margin by the
+smallest delay cell (HB1 to HB4) that meets it while the input's setup
+slack at SS stays over 30 ps, before hold repair. One cell then delays
+every path of the bit, where repair padded each end. The capture registers
+are not clocked earlier, because they are the SRAM port registers.
 
 A second lever for the SRAM inputs, clocking an SRAM's 74 port registers
 later toward the latest flop, would lengthen the lead without moving the
@@ -697,6 +729,71 @@ It is held at 0 in functional mode. In shift mode it is timed as an input on
 every scan mux and clock gate within one shift period of 10 ns. Every clock gate has its test enable on ``scan_en`` and is
 transparent during shift. A shift simulation through every chain runs on the
 final netlist.
+
+7.1 Scan order
+--------------
+
+The clock-tree stage orders every chain again once the tree stands, so that
+shift hold is met with few hold cells. A hop from one flop to the next keeps
+the rule when both flops hang on one leaf of the tree, or when the launch
+flop's leaf is clocked later than the capture flop's. A leaf's arrival is
+the mean arrival at FF over the chain flops that it clocks, because shift
+hold is tightest at FF. Only the flops of the placement's chain report
+(``reports/scan_chains.txt``) are ordered, so spare flops on the same
+leaves stay off the chains.
+
+Only one order of leaves keeps the rule at every hop: latest first, with
+each leaf walked whole. The stage takes that order. Within a leaf the walk
+enters at the flop nearest the previous hop and leaves from the flop
+nearest the next leaf, nearest neighbour first, and 2-opt then shortens the
+path. Each chain keeps its flops, its ports and its last flop, which
+placement chose beside ``scan_out`` and off the first stage of every
+synchronizer. The leaf of the last flop is therefore walked last, and the
+hop into it breaks the rule unless that leaf is the chain's earliest. The
+stage stops when more hops break the rule than there are chains (9), and
+lists every such hop in ``reports/4_cts_scan_hops.txt``.
+
+On the placement of release 1.4 the stage gave the figures below, against
+the order as stitched, the order of release 1.4 (next branch the nearest
+within 2 ps of the latest, sibling leaves walked together) and a walk along
+the tree with sibling leaves latest first. Hop lengths run from each QN pin
+to the next SI pin, Manhattan, without the port legs. Hold is that of the
+scan inputs in shift mode at FF on global routes, before hold repair.
+
+======================  ======  ========  =======  ========  =================
+Order                   Within  Later to  Against  Hop       Scan inputs under
+                        a leaf  earlier   rule     length    0 ps (worst)
+======================  ======  ========  =======  ========  =================
+as stitched             11,015  2,931     2,901    23.4 mm   not timed
+release 1.4             13,381  1,738     1,728    30.3 mm   4 (-17.4 ps)
+tree, siblings sorted   16,015  725       107      36.0 mm   3 (-8.8 ps)
+leaves latest first     16,015  823       9        53.2 mm   5 (-16.8 ps)
+======================  ======  ========  =======  ========  =================
+
+The release 1.4 counts of the rule were taken on its clock-tree database
+with placement estimates. The order of leaves changes shift hold little:
+the two worst scan inputs of the last order are the first flops of chains 3
+and 2, clocked by their chain's latest leaf behind the ``scan_in`` budget,
+and hold repair pads them.
+
+The hops load the QN nets, most of which are also functional nets, with
+every SI pin and the hop wire. The clock-tree stage and ``make
+scan-wirelength`` give this load as the SI pin capacitance of the SS library
+plus the hop length at the signal wire capacitance of the estimates
+(0.173 fF/um).
+
+================================  ==========  =========  =========
+Load on the QN nets               SI pins     Hop wire   Total
+================================  ==========  =========  =========
+release 1.4, final layout         9,457 fF    5,259 fF   14.7 pF
+leaves latest first, tree stage   9,457 fF    9,220 fF   18.7 pF
+================================  ==========  =========  =========
+
+Its power is P = C V^2 f a, with a the rising transitions of QN per clock
+cycle in functional operation. Sign-off's workload activity of release 1.4
+toggles the QN pins of the chain flops 6.3 x 10^7 times a second on
+average, so a = 0.0315 at f = 1 GHz. At 0.7 V the load comes to about
+0.29 mW (est.), 0.06 mW over release 1.4.
 
 8. Power grid
 =============
@@ -1007,3 +1104,116 @@ footprint and pins, so no cell moves and no wire changes. The trial took
 16 swaps for +15.6 ps. Hold at the endpoint rises with the extra gate
 (+99.3 to +154.5 ps at SS). The stage then requires every scene to meet
 setup and hold and no slew, capacitance or fanout violation.
+
+12. Spare cells
+===============
+
+Release 1.5 places spare cells, so that a later functional fix can be made
+in the metal layers alone. This section derives their kinds, count and
+placement.
+
+12.1 Kinds
+----------
+
+The mix is set from four fixes of the kind that the block has needed or
+could need, each made of spare gates near the logic that it changes. The
+following table gives the gates that each takes.
+
+=====================================================  ===========================================  =====
+Fix                                                    Gates                                        Total
+=====================================================  ===========================================  =====
+release 1.3: an uncodable candidate is excluded        AND2 after the old next state of             1
+(``rdo_cand_ingest``, ``rec_skip``)                    ``rec_skip``
+arbiter: an event counter saturates instead of         NAND2 x 2, NOR2, INV on the all-ones          5
+wrapping (``ev_skipped``)                              detect, AND2 on the count enable
+scheduler: a flag is held one cycle longer             scan flop, AOI21 and INV as its set and      3
+(a pending last batch)                                 clear logic
+ingest: a framing error on ``tlast`` at a wrong beat   XNOR2 x 3 and XOR2 on the beat compare,      7
+                                                       NAND2 and NOR2 to reduce, OR2 into the
+                                                       error flag
+=====================================================  ===========================================  =====
+
+A group therefore holds NAND2 and NOR2 twice, AND2, OR2, INV twice, a
+buffer, AOI21, OAI21, AOI22 (a multiplexer with an inverter), XOR2 and
+XNOR2: 14 gates, enough for the largest sample in one group and its two
+nearest neighbours. Each function takes the size that synthesis and repair
+use most in release 1.4 (``6_final.v`` of run r14): NAND2x1 (1,461),
+NOR2x1 (572), AND2x2 (891), OR2x2 (779), INVx1 (15,869), BUFx2 (1,983),
+AOI21x1 (56), OAI21x1 (217), AOI22x1 (1), XOR2x2 (965) and XNOR2x2
+(1,190), all LVT, the first threshold of the flow. A group is 5.13 um of
+row, 1.385 um2, with two tie cells of 0.044 um2 each.
+
+12.2 Count and placement
+------------------------
+
+The groups stand on a grid of 20 um squares, 15 columns by 8 rows over the
+die. A grid point inside a macro's keep-out, a blockage or within 5 um of a
+port pin moves to the nearest free place within half a pitch, and is left
+out if there is none. This puts groups into the 10 um pair channels, whose
+port registers lie up to 40 um from the central channel. The third of the
+squares with the most cell area after global placement (lanes, crossbar,
+arbiter and scheduler) take a second group a quarter pitch off the first.
+A group takes a spare scan flop (SDFHx1) where no spare flop stands within
+30 um. On this floorplan the grid gives 104 groups, 34 second groups and
+47 flops. The placement stage stops on any other count.
+
+With a 20 um grid, a cell lies at most 20 um from the nearest grid point
+(Manhattan), which leaves 5 um of the 25 um goal for the group's own width
+and for legalization. Flops 30 um apart leave a cell within about 50 um of
+one. The spares are inserted after global placement and before
+legalization, so that detailed placement puts them on legal sites, and
+are kept from repair (``dont_touch``), so that repair neither uses nor
+removes them.
+
+===================  =====  ===========  =========
+Spare                Count  Master       Area um2
+===================  =====  ===========  =========
+logic gates          1,932  14 kinds     191.1
+tie cells            276    TIEHI/TIELO  12.1
+scan flops           47     SDFHx1       17.1
+total                2,255               220.3
+===================  =====  ===========  =========
+
+The 220.3 um2 are 1.8% of release 1.4's standard-cell area of 12,245 um2
+(sign-off's ``cell_area_um2``, which counts every standard cell but fill,
+decap and tap cells), inside the 1.0% to 2.5% that the release asks.
+
+12.3 Connections
+----------------
+
+Each spare input is tied to one of the group's two tie cells (``TIELOx1``
+for NAND2, AND2, AOI21, AOI22, XOR2, one inverter, the buffer and the flop's
+D, SI and SE; ``TIEHIx1`` for the rest), which stand beside the group. Every
+output is left open. An ECO lifts an input off its tie and routes a signal
+to it, and routes the output to its loads, in metal alone.
+
+A spare flop's clock pin is tied low at placement and hung on the leaf net
+of its nearest flop once the tree of ``clk`` stands, before the SRAM clock
+schedule is timed. Connected to ``clk`` before the tree, the 47 flops,
+spread over the whole die, changed how the tree builder clustered every
+sink: in a trial it built 1,258 buffers instead of 816, and the clock took
+0.78 mW more of the workload's power. On a leaf, each flop adds one clock
+pin to a net of a dozen or more sinks, a fraction of a picosecond of skew,
+and its share of clock power is read from the power split of the run. A
+flop left with a tied clock would cost no clock power, but the flow's
+report of clocked registers refuses a register without a clock, and an ECO
+would then route a clock wire of up to 25 um from the nearest leaf and load
+that leaf unbalanced. A flop on the tree's net cannot be kept from repair
+while the tree builder may still move it to another net, so the flops are
+kept from repair once they hang on their leaves.
+
+The spare flops join no scan chain. On a chain each would drive the next
+scan input, so its output would not be open, and the 47 flops would add
+0.3% to the chains' length. A fix that uses a spare flop leaves it out of
+scan unless the ECO also stitches it into a nearby hop.
+
+12.4 Checks
+-----------
+
+``make check-spares`` counts the spares of the final layout by kind against
+this plan and fails where a spare is missing, unplaced or not kept from
+repair, has an input on a net other than its group's tie net (a flop's
+clock pin on a leaf of ``clk`` aside), or has a loaded output. It measures
+the distance from every logic cell to the nearest spare of each kind and to
+the nearest spare flop, against 25 um and 50 um. ``make views`` writes the
+list of spare cells with their masters and locations.
