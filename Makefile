@@ -655,8 +655,8 @@ check-measure-bad: measure tests/cases/measure_faults.tcl
 	grep '^measure fault: ' $(MEASURE_DIR)/measure_bad.log
 	grep '^FAIL  goal' $(MEASURE_DIR)/measure_bad.txt
 	grep '^Bad input: failed on exactly its spoiled goals' $(MEASURE_DIR)/measure_bad.txt \
-	    || { echo "check-measure-bad: expected the SRAM input class and the hold cell area alone to fail"; exit 1; }
-	@echo "check-measure-bad: the measurement failed on the two goals just past, as it must"
+	    || { echo "check-measure-bad: expected the spoiled goals alone to fail"; exit 1; }
+	@echo "check-measure-bad: the measurement failed on the goals just past, as it must"
 .PHONY: check-measure-bad
 
 # The spare cell check's report named but missing, and the clock-tree

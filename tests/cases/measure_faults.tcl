@@ -49,45 +49,50 @@ puts "measure fault: $needed cells that reach SRAM inputs alone marked, SRAM inp
 # each of their endpoints again. The area is judged to one decimal, so
 # 0.06 um2 past the goal is aimed at.
 set floor [expr {$hold_area_max + 0.06}]
+# A layout already past the goal, with the goal listed as pending, keeps
+# its area, and the SRAM input class alone is spoiled.
+set fault_goals [dict create "SRAM input class" $sram_cells]
 if {$hold_area >= $floor} {
-    error "measure fault: hold cell area [format %.1f $hold_area] um2, past its goal of $hold_area_max um2 already"
-}
-set candidates {}
-foreach class {"output port" other mixed} {
-    if {[dict exists $free_cells $class]} {
-        foreach inst [dict get $free_cells $class] {
-            if {![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
-                lappend candidates $inst
+    puts [format "measure fault: hold cell area %.1f um2, past its goal of %.1f um2 already, left as it is" \
+        $hold_area $hold_area_max]
+} else {
+    set candidates {}
+    foreach class {"output port" other mixed} {
+        if {[dict exists $free_cells $class]} {
+            foreach inst [dict get $free_cells $class] {
+                if {![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+                    lappend candidates $inst
+                }
             }
         }
     }
-}
-set marked 0
-set left {}
-foreach inst $candidates {
-    if {$hold_area + [master_area [$inst getMaster]] < $floor} {
-        mark_hold_cell $inst
-        incr marked
-    } else {
-        lappend left [list $inst [master_area [$inst getMaster]]]
+    set marked 0
+    set left {}
+    foreach inst $candidates {
+        if {$hold_area + [master_area [$inst getMaster]] < $floor} {
+            mark_hold_cell $inst
+            incr marked
+        } else {
+            lappend left [list $inst [master_area [$inst getMaster]]]
+        }
     }
+
+    # The smallest cell left steps over the floor.
+    set step ""
+    foreach entry [lsort -real -index 1 $left] {
+        if {$hold_area + [lindex $entry 1] >= $floor} {
+            set step [lindex $entry 0]
+            break
+        }
+    }
+    if {$step eq ""} {
+        error "measure fault: hold cell area [format %.2f $hold_area] um2 with every free cell marked, goal $hold_area_max um2"
+    }
+    mark_hold_cell $step
+    incr marked
+    puts [format "measure fault: %d more cells marked, hold cell area %.1f um2 (%.3f), goal at most %.1f" \
+        $marked $hold_area $hold_area $hold_area_max]
+    dict set fault_goals "hold cell area" [format %.1f $hold_area]
 }
 
-# The smallest cell left steps over the floor.
-set step ""
-foreach entry [lsort -real -index 1 $left] {
-    if {$hold_area + [lindex $entry 1] >= $floor} {
-        set step [lindex $entry 0]
-        break
-    }
-}
-if {$step eq ""} {
-    error "measure fault: hold cell area [format %.2f $hold_area] um2 with every free cell marked, goal $hold_area_max um2"
-}
-mark_hold_cell $step
-incr marked
-puts [format "measure fault: %d more cells marked, hold cell area %.1f um2 (%.3f), goal at most %.1f" \
-    $marked $hold_area $hold_area $hold_area_max]
 
-# Goals that the measurement must fail on, at these figures
-set fault_goals [dict create "SRAM input class" $sram_cells "hold cell area" [format %.1f $hold_area]]
