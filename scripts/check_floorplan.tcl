@@ -384,9 +384,13 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
     incr chained $length
 }
 
+# Spare flops stay off the chains by design.
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_*_flop [$inst getName]]} {
+        continue
+    }
     if {[$master isSequential] && ![$master isBlock] && ![regexp {^ICG} [$master getName]]} {
         incr flops
         if {![info exists seen($inst)]} {
