@@ -89,11 +89,11 @@ covers it.
      - medium
      - SRAM clock pins get their own drivers, at least 21 ps ahead of
        their port registers at FF and at most 70 ps ahead of the latest
-       flop at SS, chosen at the clock-tree stage. Hold repair adds 14 ps
+       flop at SS, chosen at the clock-tree stage. Hold repair adds 11.5 ps
        of margin where an SRAM's inputs still hold less than 18 ps, and
        project checks ask +10 ps of them and the window on sign-off's
        parasitics.
-     - run r14 (048bbfb, release 1.4), ``doc/clock_report.rst``,
+     - run r15 (release 1.5), ``doc/clock_report.rst``,
        ``make check-sram-hold``, ``make check-sram-window``
    * - R11
      - Eight lanes fill the middle third of the first outline's channel to

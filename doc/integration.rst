@@ -526,7 +526,7 @@ OAI21       OAI21x1      138    tied high
 AOI22       AOI22x1      138    tied low
 XOR2        XOR2x2       138    tied low
 XNOR2       XNOR2x2      138    tied high
-scan flop   SDFHx1       47     D, SI and SE tied low, clock on a leaf of ``clk``
+scan flop   SDFHx1       61     D, SI and SE tied low, clock on a leaf of ``clk``
 tie low     TIELOx1      138    one beside each group
 tie high    TIEHIx1      138    one beside each group
 ==========  ===========  =====  ====================================

@@ -1154,13 +1154,16 @@ port registers lie up to 40 um from the central channel. The third of the
 squares with the most cell area after global placement (lanes, crossbar,
 arbiter and scheduler) take a second group a quarter pitch off the first.
 A group takes a spare scan flop (SDFHx1) where no spare flop stands within
-30 um. On this floorplan the grid gives 104 groups, 34 second groups and
-47 flops. The placement stage stops on any other count.
+25 um of it, and the flop stands beside the flop of the ungated ``clk``
+nearest the group (section 12.3). On this floorplan the grid gives 104
+groups, 34 second groups and 61 flops. The placement stage stops on any
+other count.
 
 With a 20 um grid, a cell lies at most 20 um from the nearest grid point
 (Manhattan), which leaves 5 um of the 25 um goal for the group's own width
-and for legalization. Flops 30 um apart leave a cell within about 50 um of
-one. The spares are inserted after global placement and before
+and for legalization. With flops beside ungated flops, 30 um between
+groups with a flop left cells at the die's east end up to 65 um from the
+nearest in a trial, and 25 um leaves every cell within 50 um. The spares are inserted after global placement and before
 legalization, so that detailed placement puts them on legal sites, and
 are kept from repair (``dont_touch``), so that repair neither uses nor
 removes them.
@@ -1170,11 +1173,11 @@ Spare                Count  Master       Area um2
 ===================  =====  ===========  =========
 logic gates          1,932  14 kinds     191.1
 tie cells            276    TIEHI/TIELO  12.1
-scan flops           47     SDFHx1       17.1
-total                2,255               220.3
+scan flops           61     SDFHx1       22.2
+total                2,269               225.5
 ===================  =====  ===========  =========
 
-The 220.3 um2 are 1.8% of release 1.4's standard-cell area of 12,245 um2
+The 225.5 um2 are 1.8% of release 1.4's standard-cell area of 12,245 um2
 (sign-off's ``cell_area_um2``, which counts every standard cell but fill,
 decap and tap cells), inside the 1.0% to 2.5% that the release asks.
 
@@ -1187,14 +1190,18 @@ D, SI and SE; ``TIEHIx1`` for the rest), which stand beside the group. Every
 output is left open. An ECO lifts an input off its tie and routes a signal
 to it, and routes the output to its loads, in metal alone.
 
-A spare flop's clock pin is tied low at placement and hung on the leaf net
-of its nearest flop once the tree of ``clk`` stands, before the SRAM clock
-schedule is timed. Connected to ``clk`` before the tree, the 47 flops,
-spread over the whole die, changed how the tree builder clustered every
-sink: in a trial it built 1,258 buffers instead of 816, and the clock took
-0.78 mW more of the workload's power. On a leaf, each flop adds one clock
-pin to a net of a dozen or more sinks, a fraction of a picosecond of skew,
-and its share of clock power is read from the power split of the run. A
+A spare flop stands beside the flop of the ungated ``clk`` nearest its
+group. Its clock pin is tied low at placement and hung on that flop's leaf
+net once the tree of ``clk`` stands, before the SRAM clock schedule is
+timed. Connected to ``clk`` before the tree, 47 flops spread over the whole
+die changed how the tree builder clustered every sink: in a trial it built
+1,258 buffers instead of 816, and the clock took 0.78 mW more of the
+workload's power. Hung on the leaf nearest their groups, up to 34 um from
+its flops, the latest clock arrival at a flop read 374.9 ps at SS on
+global routes, against 336.9 ps with the spare flops beside a flop of
+their leaf, and every SRAM fell outside its window. Beside a flop of the leaf, each
+adds one clock pin and a short wire to a net of a dozen or more sinks, and
+its share of clock power is read from the power split of the run. A
 flop left with a tied clock would cost no clock power, but the flow's
 report of clocked registers refuses a register without a clock, and an ECO
 would then route a clock wire of up to 25 um from the nearest leaf and load
@@ -1203,8 +1210,8 @@ while the tree builder may still move it to another net, so the flops are
 kept from repair once they hang on their leaves.
 
 The spare flops join no scan chain. On a chain each would drive the next
-scan input, so its output would not be open, and the 47 flops would add
-0.3% to the chains' length. A fix that uses a spare flop leaves it out of
+scan input, so its output would not be open, and the 61 flops would add
+0.4% to the chains' length. A fix that uses a spare flop leaves it out of
 scan unless the ECO also stitches it into a nearby hop.
 
 12.4 Checks

@@ -91,6 +91,15 @@ proc draw_pictures {} {
         gui::add_label $x $y L$lane center black 8 ""
     }
 
+    # Spare groups, marked at their low tie cell
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_tielo [$inst getName]]} {
+            set box [$inst getBBox]
+            gui::add_label [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                "+" center white 8 ""
+        }
+    }
+
     # Legend under the die. Labels keep a fixed size in pixels, and the
     # entries are spaced at about 6 pixels a character.
     set die    [$block getDieArea]
@@ -106,6 +115,8 @@ proc draw_pictures {} {
         set x [expr {$x + $char * ([string length $text] + 3)}]
     }
     gui::add_label $x [expr {$bottom + 7}] other "left center" #a0a0a4 8 ""
+    set x [expr {$x + $char * 7}]
+    gui::add_label $x [expr {$bottom + 7}] "+ spares" "left center" white 8 ""
 
     # Layout
     save_image -area [list $left $bottom $right $top] -width $width $build_dir/$stage.png
