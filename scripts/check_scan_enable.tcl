@@ -30,10 +30,14 @@ if {[info exists ::env(FAULTS)]} {
 # Endpoints of scan_en
 # -----------------------------------------------------------------------------
 
-# Every scan flop and every clock gate has a scan enable pin on the tree.
+# Every scan flop and every clock gate has a scan enable pin on the tree,
+# but the spare flops, whose enables are tied.
 set expected 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_*_flop [$inst getName]]} {
+        continue
+    }
     if {[string match SDF* $master] || [string match ICG* $master]} {
         incr expected
     }

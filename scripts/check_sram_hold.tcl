@@ -109,8 +109,11 @@ foreach line [split $annotation_text \n] {
         continue
     }
     dict incr listed $section
-    set net [get_nets -quiet -of_objects $driver]
-    if {$section eq "partial" || ($net ne "" && [dict exists $connected [get_full_name $net]])} {
+
+    # An open output, as a spare cell's, has no net to name.
+    set net_name ""
+    catch {set net_name [get_full_name [get_nets -quiet -of_objects $driver]]}
+    if {$section eq "partial" || ($net_name ne "" && [dict exists $connected $net_name])} {
         lappend bare [get_full_name $driver]
     } else {
         incr unloaded

@@ -121,8 +121,11 @@ foreach line [split $annotation_text \n] {
         fault annotation "annotation: line not understood: $line"
         continue
     }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$section ne "unannotated" || ($net ne "" && [dict exists $connected [get_full_name $net]])} {
+
+    # An open output, as a spare cell's, has no net to name.
+    set net_name ""
+    catch {set net_name [get_full_name [get_nets -quiet -of_objects $driver]]}
+    if {$section ne "unannotated" || ($net_name ne "" && [dict exists $connected $net_name])} {
         lappend bare [get_full_name $driver]
     }
 }
