@@ -35,13 +35,18 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
         continue
     }
+    # Loads on cells kept untouched, the clock tree's among them, cannot move.
     set loads {}
+    set kept 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads $iterm
+            if {[[$iterm getInst] isDoNotTouch]} {
+                set kept 1
+            }
         }
     }
-    if {[llength $loads] > 0} {
+    if {[llength $loads] > 0 && !$kept} {
         lappend nets [list $net $driver $loads]
     }
 }

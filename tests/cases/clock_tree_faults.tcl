@@ -76,6 +76,9 @@ foreach entry $buffers {
     set index [lsearch -exact -index 1 $sizes $master]
     if {$index >= 0 && $index + 1 < [llength $sizes]} {
         set next [lindex $sizes [expr {$index + 1}]]
+
+        # Tree cells are kept untouched from the tree stage on.
+        $inst setDoNotTouch 0
         if {![$inst swapMaster [lindex $next 2]]} {
             error "clock tree fault: $name cannot take [lindex $next 1]"
         }
@@ -94,6 +97,7 @@ if {$resized eq ""} {
 
 lassign [lindex $buffers [expr {[lindex $buffers 0 0] eq $resized ? 1 : 0}]] moved inst
 lassign [$inst getLocation] x y
+$inst setDoNotTouch 0
 $inst setLocation [expr {$x + 2 * $dbu}] $y
 puts "clock tree fault: moved $moved by 2.000 um east"
 
