@@ -98,6 +98,7 @@ if {$resized eq ""} {
 lassign [lindex $buffers [expr {[lindex $buffers 0 0] eq $resized ? 1 : 0}]] moved inst
 lassign [$inst getLocation] x y
 $inst setDoNotTouch 0
+$inst setPlacementStatus PLACED
 $inst setLocation [expr {$x + 2 * $dbu}] $y
 puts "clock tree fault: moved $moved by 2.000 um east"
 

@@ -11,5 +11,8 @@ if {[llength $root] != 1} {
     error "scan enable fault: apb_clk drives [llength $root] cells, expected its root buffer alone"
 }
 set master [get_property $root ref_name]
+
+# Tree cells are kept untouched from the tree stage on.
+[[ord::get_db_block] findInst [get_full_name $root]] setDoNotTouch 0
 replace_cell $root HB4xp67_ASAP7_75t_L
 puts "scan enable fault: [get_full_name $root] $master -> HB4xp67_ASAP7_75t_L, root of apb_clk"
