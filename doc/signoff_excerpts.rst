@@ -6,6 +6,53 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
+Release 1.5 (run r15)
+=====================
+
+The closing run of release 1.5, ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean checkout of commit f02f70b (``runs/r15_release.rst``), printed
+these check lines and verdict::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 63 s
+    PASS  crossings    6 of 6 items passed, 139 s
+    PASS  lvs          7 of 7 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 334 s
+    PASS  macros       11 of 11 items passed, 402 s
+    PASS  parasitics   3 of 3 items passed, 879 s
+    PASS  electrical   13 of 13 items passed, 880 s
+    PASS  slack        36 of 36 items passed, 881 s
+    PASS  corners      11 of 11 items passed, 881 s
+    PASS  coverage     3 of 3 items passed, 993 s
+    PASS  rtl          7 of 7 items passed, 1000 s
+    PASS  power        4 of 4 items passed, 1009 s
+    PASS  routing      6 of 6 items passed, 1050 s
+    PASS  ir           2 of 2 items passed, 1252 s
+    PASS  bench        16 of 16 items passed, 1320 s
+    PASS  gatesim      24 of 24 items passed, 1755 s
+    PASS  exceptions   3 of 3 items passed, 1876 s
+    PASS  constrained  19 of 19 items passed, 1876 s
+    PASS  clocks       16 of 16 items passed, 1877 s
+    PASS  sdc          23 of 23 items passed, 1877 s
+    PASS  drc          3 of 3 items passed, 2224 s
+    PASS  mutants      2 of 2 items passed, 2357 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        7 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF OPEN rdo_top (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open goal is ``power_mw`` (80.55 mW against 80.42 mW), listed in
+``signoff/pending``.
+
 Release 1.4 (run r14)
 =====================
 

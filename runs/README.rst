@@ -172,3 +172,6 @@ The records are:
 * ``r14_release.rst``: the closing runs of release 1.4, the power traced to
   hold repair and the port buffers, the trials of the fix, and the targets,
   hold cells, SRAM window and scan wire against release 1.3.
+* ``r15_release.rst``: the closing run of release 1.5, with spare cells,
+  the clock tree held and hold margins by endpoint class; power and hold
+  cell area open, the checks corrected on its build, and the trials.
