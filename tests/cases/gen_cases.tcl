@@ -122,11 +122,9 @@ proc amvr_round {v s} {
     if {$s == 0} {
         return $v
     }
-    set half [expr {1 << ($s - 1)}]
-    if {$v >= 0} {
-        return [expr {(($v + $half) >> $s) << $s}]
-    }
-    return [expr {-(((-$v + $half) >> $s) << $s)}]
+    # H.266 clause 8.5.2.14: a half-way value rounds toward zero
+    set offset [expr {(1 << ($s - 1)) - ($v >= 0)}]
+    return [expr {(($v + $offset) >> $s) << $s}]
 }
 
 proc golomb {d} {
@@ -500,8 +498,8 @@ add_case scheduler excluded_mix ctrl 0x31B cands [list \
 # Arithmetic corners
 # ----------------------------------------------------------------------------
 
-# largest bins (70) and largest SATD: cost 1,047,552 + 17,919
-add_case data max_bins_half pattern 2 lambda 0xFFFF wx 8184 wy 8184 \
+# largest bins at half precision (66) and largest SATD: cost 1,047,552 + 16,895
+add_case data max_bins_half pattern 2 lambda 0xFFFF wx 8183 wy 8183 \
     pred {-32768 -32768 -32768 -32768} cands {{a 1 32767 32767}}
 add_case data max_bins_quarter pattern 2 lambda 0xFFFF wx 4088 wy 4088 \
     pred {-16384 -16384 -16384 -16384} cands {{a 0 16384 16384}}
@@ -780,6 +778,25 @@ add_case skip_rule uncodable_p3_off pred $origin ctrl 0x60F cands [list \
 # precision 3 is not.
 add_case skip_rule uncodable_coarse_only pred {0 0 5 5} cands [list $u2 $u3]
 
+# ----------------------------------------------------------------------------
+# Half-way points of each precision's grid
+# ----------------------------------------------------------------------------
+
+# For precision P with grid g and half step h = g / 2, a vector (h, -h) and
+# predictors (-(3g + h), h) and (5g + h, -h), mirrored for the negative sign:
+# every component lies half-way between two grid points, so each one tells
+# rounding toward zero from rounding away from it.
+foreach {precision shift} {1 1 2 2 3 4} {
+    set g [expr {1 << $shift}]
+    set h [expr {$g / 2}]
+    foreach {suffix sign} {pos 1 neg -1} {
+        set pred [list [expr {-$sign * (3 * $g + $h)}] [expr {$sign * $h}] \
+                      [expr {$sign * (5 * $g + $h)}] [expr {-$sign * $h}]]
+        add_case data round_half_p${precision}_$suffix pred $pred \
+            cands [list [list a $precision [expr {$sign * $h}] [expr {-$sign * $h}]]]
+    }
+}
+
 # ============================================================================
 # Hand-worked figures that the computation must reproduce
 # ============================================================================
@@ -800,18 +817,18 @@ proc case_named {name} {
     }
 }
 
-check "round(-5, 1)"  [amvr_round -5 1]  -6
-check "round(-40, 4)" [amvr_round -40 4] -48
-check "round(32767, 1)" [amvr_round 32767 1] 32768
+check "round(-5, 1)"  [amvr_round -5 1]  -4
+check "round(-40, 4)" [amvr_round -40 4] -32
+check "round(32767, 1)" [amvr_round 32767 1] 32766
 check "offset of -5"  [expr {-5 >> 2}]   -2
 check "phase of -5"   [expr {-5 & 3}]    3
 check "b(32768)"      [golomb 32768]     33
 check "max SATD"      [satd 2 1 0 8 8]   1047552
 
 set r [expected [case_named max_bins_half] 8]
-check "max_bins_half cost" [dict get $r cost] 1065471
+check "max_bins_half cost" [dict get $r cost] 1064447
 set word [dict get $r decision]
-check "max_bins_half bins"  [expr {($word >> 21) & 127}] 70
+check "max_bins_half bins"  [expr {($word >> 21) & 127}] 66
 check "max_bins_half kind"  [expr {($word >> 40) & 1}] 1
 check "max_bins_half sel"   [expr {($word >> 41) & 7}] 1
 check "max_bins_half index" [expr {($word >> 36) & 15}] 0
