@@ -132,7 +132,7 @@ sim:
 
 .PHONY: ci-bench ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
-ci: tools-present ci-bench check-lane-clock-bad skip-rule-mutants place ci-equiv ci-early ci-floorplan ci-floorplan-bad
+ci: tools-present ci-bench check-lane-clock-bad skip-rule-mutants rounding-mutants place ci-equiv ci-early ci-floorplan ci-floorplan-bad
 	@echo "ci: all checks passed"
 
 ci-bench:
@@ -1007,24 +1007,33 @@ check-sram-window-spef-bad: scripts/check_sram_window.tcl tests/cases/sram_hold_
 	    || { echo "check-sram-window-spef-bad: expected the FF annotation alone to fail"; exit 1; }
 	@echo "check-sram-window-spef-bad: the check failed on the parasitics without some nets, as it must"
 
-# Mutants of the lines that release 1.3 changed (the uncodable AMVP
-# candidate is excluded, not skipped), each patched into a copy of the RTL:
-# the directed cases of group skip_rule must fail on every one.
-SKIP_MUTANT_DIR = $(CHECK_DIR)/skip_rule_mutants
-
-skip-rule-mutants: $(SIM_FILES) $(wildcard tests/cases/skip_rule_mutants/*.patch)
-	rm -rf $(SKIP_MUTANT_DIR)
-	mkdir -p $(SKIP_MUTANT_DIR)
-	@count=0; for patch in tests/cases/skip_rule_mutants/*.patch; do \
-	    name=$$(basename $$patch .patch); dir=$(SKIP_MUTANT_DIR)/$$name; \
+# Mutants of changed RTL lines, each patched into a copy of the RTL: a test
+# of the bench must fail on every one. $(1) is the patch folder, $(2) the
+# bench test, $(3) the name in messages.
+define mutants_recipe
+	rm -rf $(CHECK_DIR)/$(notdir $(1))
+	mkdir -p $(CHECK_DIR)/$(notdir $(1))
+	@count=0; for patch in $(1)/*.patch; do \
+	    name=$$(basename $$patch .patch); dir=$(CHECK_DIR)/$(notdir $(1))/$$name; \
 	    mkdir -p $$dir; cp -r $(RTL_DIR) $$dir/rtl; \
-	    patch -s -d $$dir -p1 < $$patch || { echo "skip rule mutants: FAIL, $$patch does not apply"; exit 1; }; \
+	    patch -s -d $$dir -p1 < $$patch || { echo "$(3): FAIL, $$patch does not apply"; exit 1; }; \
 	    if $(call sim_command,$(BENCH_TOP),$(wildcard sim/*.v) $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES)) \
-	        +test=skip_rule > $$dir/sim.log 2>&1; then \
-	        echo "skip rule mutants: FAIL, mutant $$name survives"; exit 1; fi; \
-	    grep -q '^BENCH MISMATCH' $$dir/sim.log || { echo "skip rule mutants: FAIL, mutant $$name ended without a mismatch"; exit 1; }; \
+	        +test=$(2) > $$dir/sim.log 2>&1; then \
+	        echo "$(3): FAIL, mutant $$name survives"; exit 1; fi; \
+	    grep -q '^BENCH MISMATCH' $$dir/sim.log || { echo "$(3): FAIL, mutant $$name ended without a mismatch"; exit 1; }; \
 	    echo "mutant $$name: killed, $$(grep -c '^BENCH MISMATCH' $$dir/sim.log) mismatches"; count=$$((count + 1)); \
 	done; \
-	[ $$count -gt 0 ] || { echo "skip rule mutants: FAIL, no mutant found"; exit 1; }; \
-	echo "skip rule mutants: PASS, $$count of $$count killed"
-.PHONY: skip-rule-mutants
+	[ $$count -gt 0 ] || { echo "$(3): FAIL, no mutant found"; exit 1; }; \
+	echo "$(3): PASS, $$count of $$count killed"
+endef
+
+# The uncodable AMVP candidate is excluded, not skipped: group skip_rule.
+skip-rule-mutants: $(SIM_FILES) $(wildcard tests/cases/skip_rule_mutants/*.patch)
+	$(call mutants_recipe,tests/cases/skip_rule_mutants,skip_rule,skip rule mutants)
+
+# Half-way points round toward zero: the data group, whose half-way cases
+# tell the rounding's carry-in and bias at each precision.
+rounding-mutants: $(SIM_FILES) $(wildcard tests/cases/rounding_mutants/*.patch)
+	$(call mutants_recipe,tests/cases/rounding_mutants,data_cases,rounding mutants)
+
+.PHONY: skip-rule-mutants rounding-mutants

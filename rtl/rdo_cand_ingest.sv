@@ -254,9 +254,9 @@ module rdo_cand_ingest (
   // Rounding, offset and phase
   // ==========================================================================
 
-  // Rounding to 2^s adds 2^(s-1) - 1 and one more for a non-negative value,
-  // then clears the low s bits. This matches the symmetric rounding of
-  // negative values with a single adder.
+  // VVC's rounding of motion vectors (H.266 clause 8.5.2.14): add 2^(s-1) - 1,
+  // and one more for a negative value, then clear the low s bits, so that a
+  // half-way value rounds toward zero.
   function automatic logic [16:0] amvr_round(input logic [15:0] value, input logic [1:0] precision);
     logic [16:0] wide;
     logic [16:0] bias;
@@ -273,7 +273,7 @@ module rdo_cand_ingest (
       2'd2:    low = 17'h00003;
       default: low = 17'h0000F;
     endcase
-    sum = wide + bias + {16'd0, !value[15]};
+    sum = wide + bias + {16'd0, value[15]};
     if (precision == 2'd0) begin
       return wide;
     end
