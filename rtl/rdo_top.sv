@@ -63,25 +63,28 @@ module rdo_top #(
   logic port_rst_n;
   logic apb_rst_sync_n;
 
+  logic core_rst_meta_n;
+
   rdo_reset_sync u_core_rst (
     .clk         (clk),
     .rst_async_n (rst_n),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  (core_rst_n),
+    .meta        (core_rst_meta_n)
   );
 
-  // A second synchronizer of rst_n drives only the gates that hold the
-  // stream handshakes low during a core reset, so those outputs leave a
-  // lightly loaded flop within the output budget.
-  rdo_reset_sync u_port_rst (
-    .clk         (clk),
-    .rst_async_n (rst_n),
-    .rst_sync_n  (port_rst_n)
-  );
+  // The gates that hold the stream handshakes low during a core reset take
+  // a second stage of their own from the core synchronizer's first stage:
+  // one flop samples rst_n, so the gates and the core switch on the same
+  // edge, and the copy drives only those gates, within the output budget.
+  always_ff @(posedge clk) begin
+    port_rst_n <= core_rst_meta_n;
+  end
 
   rdo_reset_sync u_apb_rst (
     .clk         (apb_clk),
     .rst_async_n (apb_rst_n),
-    .rst_sync_n  (apb_rst_sync_n)
+    .rst_sync_n  (apb_rst_sync_n),
+    .meta        ()
   );
 
   // ==========================================================================

@@ -72,8 +72,8 @@ reason = "the chains are stitched after global placement; the RTL declares the p
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_rst.meta", "u_port_rst.meta"]
-reason = "outside pin, asynchronous; sampled on clk by two rdo_reset_sync, one for the core and one for the stream handshake gates"
+to     = ["u_core_rst.meta"]
+reason = "outside pin, asynchronous; sampled on clk by the first stage of one rdo_reset_sync, whose output feeds the core's second stage and the stream handshake gates' own second stage"
 
 [[crossing]]
 scheme = "reset"
