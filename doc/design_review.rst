@@ -59,8 +59,8 @@ covers it.
      - Half-sample filtering overflows signed 14 bits, and MV div 4 maps
        MV = -5 to offset -1.
      - high
-     - Samples are signed 16-bit in VVC's intermediate form, and the offset
-       uses an arithmetic shift.
+     - Samples are signed 16-bit intermediate values (16 x sample - 8192 at
+       an integer position), and the offset uses an arithmetic shift.
      - ``+test=data_cases``
    * - R7
      - Originals sent with the candidates are read before their row is
@@ -73,8 +73,10 @@ covers it.
      - The final reduction takes 9 cycles, not 5, which leaves 2 cycles of
        the latency budget.
      - medium
-     - One reduction at two levels a cycle. The budget is 183 of the 190
-       cycles.
+     - Earlier batches are reduced while the next one runs, the last at two
+       levels a cycle. A list whose batch 1 fills at candidate 7 takes 183
+       cycles; one whose batch 1 fills at candidate 14 takes 190, at the
+       limit (plan, section 3.1).
      - ``+test=workload``
    * - R9
      - A bus per lane puts 512 wires over a bank row that offers about 408
@@ -103,20 +105,21 @@ covers it.
        them over the whole channel.
      - run r02
    * - R12
-     - The largest bin count is 70, not 69.
+     - The largest bin count may be 70 rather than 69 (half precision,
+       MV 32767).
      - low
-     - None needed, because 70 fits the 7-bit field. The interface datasheet
-       is corrected.
+     - None. Under the standard's rounding (H.266, clause 8.5.2.14) a
+       half-way value rounds toward zero, and the largest count is 69, as
+       the plan gives. It fits the 7-bit field.
      - ``+test=data_cases``
    * - S1
      - A coarse AMVP candidate with zero MVD can win but cannot be coded.
      - high
      - Above quarter precision a predictor with zero difference is unusable,
-       and a candidate without a usable predictor is never chosen. Up to
-       release 1.2 it was skipped; from release 1.3 on it is excluded, and
-       no longer sets ``skipped`` or counts in ``SKIP_COUNT`` (interface
-       datasheet, section 3.2).
-     - ``+test=data_cases``; release 1.3: its skip_rule group
+       and a candidate without a usable predictor is excluded: it neither
+       sets ``skipped`` nor counts in ``SKIP_COUNT`` (interface datasheet,
+       section 3.2).
+     - ``+test=data_cases``, ``+test=skip_rule``
    * - S2
      - A CU can be evaluated after a core reset before its configuration is
        reloaded.

@@ -75,7 +75,7 @@ Each CU consumes exactly one transfer on each of the three input streams and
 produces exactly one decision. The n-th original transfer, the n-th candidate
 transfer and the n-th plane transfer after a core reset belong to CU n, and
 decisions leave in the same order. The streams are independent: a source may
-run ahead of the others, within the buffering described in section 7.
+run ahead of the others, within the buffering described in section 5.
 
 2.1 Original samples
 --------------------
@@ -117,7 +117,7 @@ ignored. The window origin is the top-left integer sample of the 32x32 plane
 window, relative to the top-left sample of the CU.
 
 The recommended candidate order is AMVP four-sample, integer, half and quarter,
-then merge 0 to 5. Any order is accepted and gives the same decision.
+then merge 0 to 5. Any order is accepted and gives the same least cost.
 
 2.3 Interpolated planes
 -----------------------
@@ -127,8 +127,8 @@ words ``k = 8i + s`` for slots s = 0 to 7, slot s in bits ``64s+63 : 64s``.
 Word k is written to bank ``k mod 19`` at address ``k div 19``. A bank address
 a holds row ``a div 8`` and word column ``a mod 8`` of that bank's 32x32
 window, and a word holds the four samples of columns ``4(a mod 8) + q`` for
-q = 0 to 3, sample q in bits ``16q+15 : 16q``. Samples are signed 16-bit values
-in VVC's intermediate form.
+q = 0 to 3, sample q in bits ``16q+15 : 16q``. Samples are signed 16-bit
+intermediate values, 16 x sample - 8192 at an integer position.
 
 The nineteen banks hold the phases listed below. Phase (fx, fy) is in quarter
 samples.
@@ -175,8 +175,10 @@ An AMVP candidate at precision p uses the shift s = 0, 1, 2 or 4 for p = 0, 1,
 process for motion vectors, component by component:
 
 ``round(v, s) = v`` for s = 0, else with ``o = 1 << (s-1)``:
-``round(v, s) = ((v + o) >>> s) << s`` for v >= 0 and
-``-(((-v + o) >>> s) << s)`` for v < 0.
+``round(v, s) = ((v + o - 1) >>> s) << s`` for v >= 0 and
+``((v + o) >>> s) << s`` for v < 0.
+
+A half-way value therefore rounds toward zero (H.266, clause 8.5.2.14).
 
 The result needs 17 bits. A merge candidate keeps its motion vector. With the
 rounded vector (mx, my), the integer offset and phase are
@@ -207,12 +209,6 @@ so that it can fetch a wider one.
 
 A skipped candidate is never chosen. Every other candidate is evaluated.
 
-Release 1.2 and earlier skipped an uncodable AMVP candidate instead of
-excluding it: it set ``skipped`` and counted in ``SKIP_COUNT``, although no
-window would help it. From release 1.3 on it does neither; the choice among
-the other candidates, every cost and every other status field are as
-before.
-
 3.3 Rate
 --------
 
@@ -235,8 +231,8 @@ candidate takes the usable predictor with fewer bins, predictor 0 on a tie. An
 AMVP candidate with no usable predictor cannot be coded and is excluded
 (section 3.2).
 
-The largest bin count is 70 (half precision, MV (32767, 32767), both predictors
-at (-32768, -32768)). It fits the 7-bit field.
+The largest bin count is 69 (quarter precision, MV (32767, 32767), both
+predictors at (-32768, -32768)). It fits the 7-bit field.
 
 3.4 Distortion
 --------------
@@ -321,6 +317,8 @@ mix_cu_interval_cycles        mean interval between decisions over streamed CUs 
                               mix of section 5.1
 ============================  ==========================================================  ======
 
+A CU is conflict-free when no batch passes over an evaluation (section 4).
+
 5.1 Candidate mix
 -----------------
 
@@ -348,7 +346,8 @@ counts once in ``FRAME_ERR_COUNT`` for the CU that it belongs to.
   as usual.
 
 After a framing error on originals or planes, only ``tag`` and ``framing`` of
-that decision are defined. After one on candidates the decision is exact.
+that decision are defined. ``SKIP_COUNT`` and ``CONFLICT_COUNT`` count the CU
+as any other. After a framing error on candidates the decision is exact.
 
 7. APB registers
 ================
@@ -365,11 +364,9 @@ Offset   Name             Type  Reset       Fields
                                             3 AMVR_I_EN, 4 AMVR_F_EN, 10:8 MAX_MERGE
 0x004    LAMBDA           RW    0x00000100  15:0 lambda, unsigned Q8.8
 0x008    INFO             RO    N_LANES     7:0 number of lanes
-0x010    CU_COUNT         RO    0           15:0 decisions sent
-0x014    SKIP_COUNT       RO    0           15:0 candidates skipped, outside
-                                            the window (section 3.2; up
-                                            to release 1.2 also uncodable
-                                            ones)
+0x010    CU_COUNT         RO    0           15:0 decisions that have moved on ``m_dec``
+0x014    SKIP_COUNT       RO    0           15:0 candidates skipped outside the
+                                            window (section 3.2)
 0x018    CONFLICT_COUNT   RO    0           15:0 CUs with an extra batch
 0x01C    FRAME_ERR_COUNT  RO    0           15:0 CUs with a framing error
 =======  ===============  ====  ==========  ===============================================
@@ -397,14 +394,17 @@ read keeps ``apb_pready`` low until the APB side has received a counter copy
 made after the read's access phase began, which takes at most 200 ``clk``
 cycles plus 8 ``apb_clk`` cycles, and then returns it. If the core is in
 reset at the start of the read or while it waits, the read ends with
-``apb_pslverr`` and ``apb_prdata`` of 0.
+``apb_pslverr`` and ``apb_prdata`` of 0. The APB side sees each edge of
+``rst_n`` within 3 ``apb_clk`` plus 4 ``clk`` cycles, and a read that starts
+or waits within that time of an edge may end either way.
 
 8. Resets
 =========
 
 Both resets are asynchronous inputs, synchronized inside the block by two
 flip-flops of their own clock, and act synchronously. Both clocks must run
-while either reset is asserted. Each reset must be held low for at least
+while either reset is asserted. Outside the resets either clock may stop, and
+a counter read then waits for ``clk``. Each reset must be held low for at least
 50 ns, which covers its synchronizer, the clearing of its own domain and the
 time for the other domain to see it.
 
@@ -428,7 +428,9 @@ third ``clk`` edge. ``s_cand_tready`` stays low until the core has taken a
 configuration snapshot that the APB side copied after the core reset ended,
 so the first CU uses the settings held in the APB registers. While the APB
 side is itself in reset no snapshot is offered, and ``s_cand_tready`` stays
-low until that reset has ended as well.
+low until that reset has ended as well. It rises at most 200 ``clk`` plus 11
+``apb_clk`` cycles after the later of the two resets ends, and ``apb_clk``
+must run until it has risen.
 
 During the core reset, APB writes and reads of CTRL, LAMBDA and INFO work as
 usual, and counter reads end with ``apb_pslverr``.
@@ -439,10 +441,12 @@ usual, and counter reads end with ``apb_pslverr``.
 From the second ``apb_clk`` edge after ``apb_rst_n`` falls until it ends,
 ``apb_pready`` and ``apb_pslverr`` are low and no access completes. The reset
 returns CTRL and LAMBDA to their reset values and abandons a snapshot in
-flight. The core keeps its current snapshot and goes on; after the APB reset
-ends, the next snapshot carries the reset values, and headers accepted after it
-arrives use them. An access whose access phase is on the bus when the reset
-ends completes as usual in the first cycle after it.
+flight. The core keeps its current snapshot and goes on. After the APB reset
+ends, the next snapshot carries the reset values, and headers accepted 200
+``clk`` plus 8 ``apb_clk`` cycles or more after ``apb_rst_n`` rises use them.
+An access whose access phase is on the bus when the reset ends completes as
+usual from the third ``apb_clk`` edge after ``apb_rst_n`` rises, and a counter
+read is handled as one that starts at that edge.
 
 8.3 Both resets
 ---------------

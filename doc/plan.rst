@@ -146,9 +146,9 @@ listed below.
 Field                               Bits  Range
 ==================================  ====  =====================================
 SATD                                20    at most 16 x 65,472 = 1,047,552
-rate term, (lambda x bins) >> 8     15    at most 65,535 x 70 / 256 = 17,919
+rate term, (lambda x bins) >> 8     15    at most 65,535 x 69 / 256 = 17,663
 candidate index                     4     best candidate of the evaluation
-bins                                7     at most 70
+bins                                7     at most 69
 kind and sel                        4     as in the decision word
 valid                               1
 ==================================  ====  =====================================
@@ -160,12 +160,14 @@ must then win. An entry's SATD is kept until the CU's candidate list has
 ended, because a stalled candidate source can add a candidate to an evaluation
 whose batch has already finished.
 
-Once the list has ended and the last batch's SATDs are written, the cost
-SATD + rate term is formed in one cycle. The least (cost, index) pair of the
-16 entries is found in the next two cycles, at two comparison levels a cycle
-(16, 8, 4, 2, 1). The decision register follows. The largest cost is
-1,047,552 + 17,919 = 1,065,471, below 2^21 = 2,097,152, so the 21-bit cost
-field cannot overflow.
+The entries of earlier batches are reduced to one least (cost, index) pair
+while the next batch runs, one entry a cycle. Once the list has ended, the
+last batch's rates are loaded beside its lanes, and when its SATDs arrive the
+cost SATD + rate term of each lane is formed in one cycle. Two comparison
+levels a cycle then reduce the eight lanes to groups of four, and the last
+two levels, with the earlier batches' pair, load the decision register. The
+largest cost is 1,047,552 + 17,663 = 1,065,215, below 2^21 = 2,097,152, so
+the 21-bit cost field cannot overflow.
 
 3. Latency and throughput
 =========================
@@ -175,29 +177,38 @@ field cannot overflow.
 
 The latency budget is shown below for a CU with 16 conflict-free candidates,
 sent after its planes' ``tlast`` with the originals loaded and the output
-ready. Candidate beat 0 is accepted in cycle 0.
+ready, whose candidates 0 to 7 fill batch 1. Candidate beat 0 is accepted in
+cycle 0.
 
 ===========================================================  ======  ==========
 Step                                                         Cycles  In cycles
 ===========================================================  ======  ==========
-header, predictors and candidates 0 to 7 accepted            10      0 to 9
-(beats 0 to 9)
-record of candidate 7 (rounding, bank and offset)            1       10
-reads of batch 1 and batch 2, 2 x 80                         160     11 to 170
-read loop (bank port register, SRAM, lane input register)    3       171 to 173
-lane tail (rounding, row transform, column transform,        5       174 to 178
+header (candidate beat 0) accepted                           \-      0
+predictors and candidates 0 to 7 accepted (beats 1 to 9)     9       1 to 9
+candidate 7 in the input register: rounding, bank and        1       10
+offset
+record of candidate 7: evaluation lookup and batch choice    1       11
+assignment register: batch 1 full and issued                 1       12
+reads of batch 1 and batch 2, 2 x 80                         160     13 to 172
+read loop (bank port register, SRAM, lane input register)    3       173 to 175
+lane tail (rounding, row transform, column transform,        5       176 to 180
 block sums, accumulation)
-final reduction (cost add, least of 16 at two levels a       3       179 to 181
-cycle)
-decision output register, ``m_dec_tvalid`` high              1       182
-total                                                        183
+cost add of the last batch                                   1       181
+least of the last batch's lanes, two levels                  1       182
+decision register, last two levels with the earlier          1       183
+batches' least, ``m_dec_tvalid`` high
+total, candidate beat 0 to ``m_dec_tvalid``                  183
 ===========================================================  ======  ==========
 
-The budget counts 183 cycles, one more than the difference of cycle numbers,
-so the 7 cycles left under the 190-cycle limit are a lower bound on the
-margin. They pay for stages that placement may add on the address and read
-paths. The bins of candidates 8 to 15 are needed only at the final reduction,
-so the rate unit may take a few cycles more than the bank and offset path.
+Batch 1 starts when it is full (interface datasheet, section 5), and each
+candidate beyond candidate 7 that it waits for adds a cycle. In a
+conflict-free list of 16 whose first evaluations repeat, or whose first
+candidates are skipped, batch 1 fills as late as candidate 14, the last that
+leaves a ninth evaluation for batch 2. That decision comes 190 cycles after
+candidate beat 0, at the limit, which leaves no margin for stages that
+placement may add on the address and read paths. The bins of the candidates
+after the one that fills batch 1 are needed only at the final reduction, so
+the rate unit may take a few cycles more than the bank and offset path.
 
 3.2 CU interval
 ---------------
@@ -937,6 +948,12 @@ Reset          Clock        Synchronizer          Clears
 ``apb_rst_n``  ``apb_clk``  ``rdo_reset_sync``    CTRL, LAMBDA, handshake side
                                                   in ``apb_clk``
 =============  ===========  ====================  ==============================
+
+Only the first stage of ``u_core_rst`` samples ``rst_n``. The gates that hold
+``s_cand_tready`` and ``m_dec_tvalid`` low in reset take a second stage of
+their own (``port_rst_n``) from that first stage, so they and the core switch
+on the same edge, and the copy drives only those gates, within the output
+budget.
 
 A two-flop synchronizer passes a change within two periods of its clock, and
 the domain has acted on it one period later. The minimum reset length of 50 ns

@@ -40,6 +40,7 @@ r13     4b2d4a1  sign-off,   +41.7         0      +8.4   0         0    12,482
                  release
 r14     048bbfb  sign-off,   +59.8         0      +2.1   0         0    12,245
                  release
+r15     f02f70b  sign-off    +51.6         0      +6.2   0         0    12,492
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -93,7 +94,12 @@ not kept, the record's own table is the source.
   ``rdo_top,setup_slack_ns,0.059759``, ``rdo_top,hold_slack_ns,0.002052``
   and ``rdo_top,cell_area_um2,12245.3``, and ``"drc_violations": 0`` in
   its report.
-* Overflow of r04 and r06 to r11, r13 and r14: since commit 8e60598 the route stage
+* r15: ``runs/signoff.csv`` as the run renewed it (commit f99db05),
+  ``rdo_top,setup_slack_ns,0.051578``, ``rdo_top,hold_slack_ns,0.00621``
+  and ``rdo_top,cell_area_um2,12492.5``, and DRC 0 from the record,
+  section 1. Its sign-off ended ``SIGNOFF OPEN`` on the power goal, and no
+  release run was made.
+* Overflow of r04 and r06 to r11 and r13 to r15: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
