@@ -568,9 +568,12 @@ from 0.5 ps wide at bank 4 to 11.7 ps at bank 8. Hold repair therefore
 remains the means of the SRAM input hold. In run r11 the hold cells that
 protect SRAM inputs, 1,033 cells of 77.1 um2, take 0.61% of the cell area.
 
-The clock-tree stage times every tap on global routes, after legalization,
-and where no tap comes within 3 ps of its aim it sizes the SRAM's feeder and
-driver. Each SRAM is aimed at the top of its window, as far ahead of the
+The clock-tree stage times every tap within 90 um of an SRAM's clock pin on
+global routes, after legalization, and within 150 um where none of those
+brings the SRAM inside its guarded window, as at banks 15 and 16 on the
+current RTL's placement (lead at FF 11.7 ps at best within 90 um, 34.6 ps
+within 150 um). Where no tap comes within 3 ps of its aim it sizes the SRAM's
+feeder and driver. Each SRAM is aimed at the top of its window, as far ahead of the
 latest flop as the skew bound allows less a guard, because every
 picosecond of lead adds to its input hold. The guard at FF, 10 ps, is the
 largest fall of lead between the clock-tree stage's global routes and the
@@ -1173,7 +1176,8 @@ arbiter and scheduler) take a second group a quarter pitch off the first.
 A group takes a spare scan flop (SDFHx1) where no spare flop stands within
 25 um of it, and the flop stands beside the flop of the ungated ``clk``
 nearest the group (section 12.3). On this floorplan the grid gives 104
-groups, 34 second groups and 61 flops. The placement stage stops on any
+groups and 34 second groups, and the global placement of the current RTL
+54 flops. The placement stage stops on any
 other count.
 
 With a 20 um grid, a cell lies at most 20 um from the nearest grid point
@@ -1190,11 +1194,11 @@ Spare                Count  Master       Area um2
 ===================  =====  ===========  =========
 logic gates          1,932  14 kinds     191.1
 tie cells            276    TIEHI/TIELO  12.1
-scan flops           61     SDFHx1       22.2
-total                2,269               225.5
+scan flops           54     SDFHx1       19.7
+total                2,262               222.9
 ===================  =====  ===========  =========
 
-The 225.5 um2 are 1.8% of release 1.4's standard-cell area of 12,245 um2
+The 222.9 um2 are 1.8% of release 1.4's standard-cell area of 12,245 um2
 (sign-off's ``cell_area_um2``, which counts every standard cell but fill,
 decap and tap cells), inside the 1.0% to 2.5% that the release asks.
 
@@ -1227,8 +1231,8 @@ while the tree builder may still move it to another net, so the flops are
 kept from repair once they hang on their leaves.
 
 The spare flops join no scan chain. On a chain each would drive the next
-scan input, so its output would not be open, and the 61 flops would add
-0.4% to the chains' length. A fix that uses a spare flop leaves it out of
+scan input, so its output would not be open, and the 54 flops would add
+about 0.4% to the chains' length. A fix that uses a spare flop leaves it out of
 scan unless the ECO also stitches it into a nearby hop.
 
 12.4 Checks

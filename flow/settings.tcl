@@ -207,7 +207,7 @@ set sram_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_lead_ff_min   21.0     ;# ps at FF
 set sram_skew_ss_max   70.0     ;# ps at SS, ahead of the latest flop
-set sram_tap_reach     {90.0}   ;# um along x and y, in steps
+set sram_tap_reach     {90.0 150.0}   ;# um along x and y, in steps
 set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
