@@ -395,15 +395,15 @@ SRAM power              3.0 mW per macro at 1 GHz
 
 The specification allows a static drop of 3% per rail. The drop in the SoC's
 supply up to the feed points adds to the drop inside the block, so the 3% is
-shared between the two levels. The block is designed for at most 2% from its
-feed points, and the SoC keeps its share within the other 1%. The closing
-sign-off run r14 gave 1.84% on VDD and 1.84% on VSS of the 0.7 V supply at
-TT, with 80.1 mW on the workload, of which the SRAMs take 60.0 mW
-(estimates, since the SRAM views are typical only). Sign-off judges the
-drop at TT, the corner of its power check, and the block's 2% share
-(14 mV) is judged the same way. The VDD drop of 12.9 mV lies 1.1 mV inside
-it. The same 12.9 mV would be 2.0% of the 0.63 V supply at SS, but no drop
-was computed at SS.
+shared between the two levels. Sign-off holds the block to 2% per rail from
+its feed points (``ir_drop_pct = 2.0`` in ``signoff/rdo_top.limits.toml``),
+the block's share of the 3%, and the SoC keeps its share within the other
+1%. The closing sign-off run r14 gave 1.84% on VDD and 1.84% on VSS of the
+0.7 V supply at TT, with 80.1 mW on the workload, of which the SRAMs take
+60.0 mW (estimates, since the SRAM views are typical only). Sign-off judges
+the drop at TT, the corner of its power check. The VDD drop of 12.9 mV lies
+1.1 mV inside the 2% (14 mV). The same 12.9 mV would be 2.0% of the 0.63 V
+supply at SS, but no drop was computed at SS.
 
 The figure depends on the feed. With every other column of sites left out
 (``make ir-coarse-feed``, 16 feed points a net), run r07 read 3.23% on VDD
@@ -526,7 +526,7 @@ OAI21       OAI21x1      138    tied high
 AOI22       AOI22x1      138    tied low
 XOR2        XOR2x2       138    tied low
 XNOR2       XNOR2x2      138    tied high
-scan flop   SDFHx1       61     D, SI and SE tied low, clock on a leaf of ``clk``
+scan flop   SDFHx1       54     D, SI and SE tied low, clock on a leaf of ``clk``
 tie low     TIELOx1      138    one beside each group
 tie high    TIEHIx1      138    one beside each group
 ==========  ===========  =====  ====================================
