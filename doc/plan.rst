@@ -572,16 +572,19 @@ The clock-tree stage times every tap within 90 um of an SRAM's clock pin on
 global routes, after legalization, and within 150 um where none of those
 brings the SRAM inside its guarded window, as at banks 15 and 16 on the
 current RTL's placement (lead at FF 11.7 ps at best within 90 um, 34.6 ps
-within 150 um). Where no tap comes within 3 ps of its aim it sizes the SRAM's
-feeder and driver. Each SRAM is aimed at the top of its window, as far ahead of the
+within 150 um). Where no tap comes within 3 ps of its aim it sizes the
+SRAM's feeder and driver. Each SRAM is aimed at the top of its window, as far ahead of the
 latest flop as the skew bound allows less a guard, because every
 picosecond of lead adds to its input hold. The guard at FF, 10 ps, is the
 largest fall of lead between the clock-tree stage's global routes and the
 extracted layout: 7.1 ps at bank 11 on sign-off's parasitics in release
 1.4 (run r14), and 8.8 ps at bank 11 on the routing stage's extraction in
-trials of release 1.5, rounded up. At SS the distance ahead fell at every
-SRAM, as the latest flop came earlier, and the 3 ps kept there is the
-aim's tolerance. The guard is an aim and not a bound, so no stage stops on
+trials of release 1.5, rounded up. At SS the guard is 6 ps: the aim's
+tolerance of 3 ps and as much again for the drift between the schedule
+and the skew check after hold repair. On the current RTL's placement, with
+a guard of 3 ps, an SRAM that no tap or size brought inside both guards was
+scheduled 69.8 ps ahead of the latest flop and lay 71.0 ps ahead after
+repair, and the stage stopped. The guard is an aim and not a bound, so no stage stops on
 it. The clock-tree, routing and final stages stop when an SRAM lies outside
 the window itself, and ``make signoff`` judges the window again on
 sign-off's netlist and parasitics (``make check-sram-window``) and the SRAM

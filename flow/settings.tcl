@@ -212,9 +212,11 @@ set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
 # Guard for the largest fall of the lead at FF between global routes and
-# the extracted layout, 8.8 ps, rounded up. At SS the distance ahead falls,
-# as the latest flop comes earlier, and 3 ps is the aim's tolerance.
-set sram_lead_guard    {10.0 3.0}  ;# ps at FF and SS
+# the extracted layout, 8.8 ps, rounded up. At SS, the aim's tolerance of
+# 3 ps and as much again for the drift from the schedule to the report
+# after hold repair, where the skew bound is next checked (2.8 ps over the
+# aim at the schedule and 1.2 ps more after repair, 71.0 ps in all).
+set sram_lead_guard    {10.0 6.0}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
