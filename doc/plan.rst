@@ -570,9 +570,12 @@ protect SRAM inputs, 1,033 cells of 77.1 um2, take 0.61% of the cell area.
 
 The clock-tree stage times every tap within 90 um of an SRAM's clock pin on
 global routes, after legalization, and within 150 um where none of those
-brings the SRAM inside its guarded window, as at banks 15 and 16 on the
+brings the SRAM inside the window itself, as at banks 15 and 16 on the
 current RTL's placement (lead at FF 11.7 ps at best within 90 um, 34.6 ps
-within 150 um). Where no tap comes within 3 ps of its aim it sizes the
+within 150 um). Only those SRAMs take the longer reach: once the design was
+routed again with its hold cells, ways of 90 to 146 um moved the SRAM pin
+by 2 to 20 ps at SS, against under 8 ps for the shorter ones, in a trial
+where every SRAM outside its guarded window took it. Where no tap comes within 3 ps of its aim it sizes the
 SRAM's feeder and driver. Each SRAM is aimed at the top of its window, as far ahead of the
 latest flop as the skew bound allows less a guard, because every
 picosecond of lead adds to its input hold. The guard at FF, 10 ps, is the

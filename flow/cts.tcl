@@ -263,7 +263,9 @@ proc choose_tap {sram} {
     set error [expr {[pin_arrival [sram_pin $sram]] - [lindex $first 5]}]
     set ::buffer_delay [expr {min(80.0, max(10.0, $::buffer_delay + $error))}]
 
-    # Where no tap within reach gives the window, the reach grows by steps.
+    # Where no tap within reach gives the window itself, the reach grows by
+    # steps: a long way moves more than a short one once the design is
+    # routed again with its hold cells.
     foreach sram_tap_radius $sram_tap_reach {
         foreach candidate [lrange [rank_taps $sram $target] 0 [expr {$sram_tap_tries - 1}]] {
             set leads [try_tap $sram $candidate]
@@ -274,7 +276,7 @@ proc choose_tap {sram} {
                 break
             }
         }
-        if {[lead_miss [lindex $best 0]] < 100.0} {
+        if {[lead_miss [lindex $best 0]] < 1000.0} {
             break
         }
     }
