@@ -12,6 +12,7 @@ pad_dense_cells
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -22,9 +23,66 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Cells within 1 um of a gcell over capacity get a site of padding on each
+# side and are legalized again, and the design is routed again whole, as
+# incremental routing left the overflow in place. The overflow seen
+# was one M2 track beside a strap's via stack, under pin-dense OA33x
+# gates of the lanes; spreading 29 cells cleared it.
+proc spread_overflow {} {
+    global block dbu
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+    set tech [[ord::get_db] getTech]
+    lassign [split $::signal_layers -] bottom top
+    set boxes {}
+    for {set level [[$tech findLayer $bottom] getRoutingLevel]} \
+        {$level <= [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        for {set i 0} {$i < [llength $grid_x]} {incr i} {
+            for {set j 0} {$j < [llength $grid_y]} {incr j} {
+                if {[$grid getUsage $layer $i $j] > [$grid getCapacity $layer $i $j]} {
+                    lappend boxes [list [lindex $grid_x $i] [lindex $grid_y $j] \
+                        [expr {$i + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$i + 1}]] : [$die xMax]}] \
+                        [expr {$j + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$j + 1}]] : [$die yMax]}]]
+                }
+            }
+        }
+    }
+    set reach $dbu
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach over $boxes {
+            lassign $over x0 y0 x1 y1
+            if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach \
+                && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    puts "Overflow         [llength $boxes] gcells over capacity, [llength $names] cells beside them spread"
+    if {[llength $names] == 0} {
+        return
+    }
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    detailed_placement
+    global_route -allow_congestion -congestion_report_file $::report_dir/5_route_congestion.rpt
+}
+
 global_route -allow_congestion -congestion_report_file $report_dir/5_route_congestion.rpt
 set overflow [routing_overflow $report_dir/5_route_overflow.txt]
 puts "Overflow         $overflow tracks over capacity after the first global route"
+if {$overflow > 0} {
+    spread_overflow
+    set overflow [routing_overflow $report_dir/5_route_overflow.txt]
+    puts "Overflow         $overflow tracks over capacity after spreading"
+}
 
 # -----------------------------------------------------------------------------
 # Repair on global routes
@@ -47,6 +105,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_route_conges
 
 # Detailed routing starts only from a global route within capacity.
 set overflow [routing_overflow $report_dir/5_route_overflow.txt]
+if {$overflow > 0} {
+    spread_overflow
+    set overflow [routing_overflow $report_dir/5_route_overflow.txt]
+}
 puts "Overflow         $overflow tracks over capacity before detailed routing"
 if {$overflow > 0} {
     error "global route overflows by $overflow tracks, see $report_dir/5_route_congestion.rpt"
