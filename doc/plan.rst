@@ -958,11 +958,10 @@ Reset          Clock        Synchronizer          Clears
                                                   in ``apb_clk``
 =============  ===========  ====================  ==============================
 
-Only the first stage of ``u_core_rst`` samples ``rst_n``. The gates that hold
-``s_cand_tready`` and ``m_dec_tvalid`` low in reset take a second stage of
-their own (``port_rst_n``) from that first stage, so they and the core switch
-on the same edge, and the copy drives only those gates, within the output
-budget.
+Only ``u_core_rst`` samples ``rst_n``. The gates that hold ``s_cand_tready``
+and ``m_dec_tvalid`` low in reset take its last stage, as the core does, so
+they and the core switch on the same edge. Its first stage feeds its second
+alone, as a synchronizer's must.
 
 A two-flop synchronizer passes a change within two periods of its clock, and
 the domain has acted on it one period later. The minimum reset length of 50 ns

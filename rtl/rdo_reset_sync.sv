@@ -5,13 +5,12 @@
 module rdo_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
-  output logic rst_sync_n,
-  output logic meta
+  output logic rst_sync_n
 );
 
   // No ASAP7 scan flop has an asynchronous reset, so the level is sampled
   // like any other asynchronous input and the domain resets synchronously.
-  // The first stage is an output too, for a second-stage copy elsewhere.
+  logic meta;
 
   always_ff @(posedge clk) begin
     meta       <= rst_async_n;

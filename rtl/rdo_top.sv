@@ -63,28 +63,21 @@ module rdo_top #(
   logic port_rst_n;
   logic apb_rst_sync_n;
 
-  logic core_rst_meta_n;
-
   rdo_reset_sync u_core_rst (
     .clk         (clk),
     .rst_async_n (rst_n),
-    .rst_sync_n  (core_rst_n),
-    .meta        (core_rst_meta_n)
+    .rst_sync_n  (core_rst_n)
   );
 
   // The gates that hold the stream handshakes low during a core reset take
-  // a second stage of their own from the core synchronizer's first stage:
-  // one flop samples rst_n, so the gates and the core switch on the same
-  // edge, and the copy drives only those gates, within the output budget.
-  always_ff @(posedge clk) begin
-    port_rst_n <= core_rst_meta_n;
-  end
+  // the core's own synchronized reset: one chain samples rst_n, so the gates
+  // and the core switch on the same edge.
+  assign port_rst_n = core_rst_n;
 
   rdo_reset_sync u_apb_rst (
     .clk         (apb_clk),
     .rst_async_n (apb_rst_n),
-    .rst_sync_n  (apb_rst_sync_n),
-    .meta        ()
+    .rst_sync_n  (apb_rst_sync_n)
   );
 
   // ==========================================================================

@@ -73,7 +73,7 @@ reason = "the chains are stitched after global placement; the RTL declares the p
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_rst.meta"]
-reason = "outside pin, asynchronous; sampled on clk by the first stage of one rdo_reset_sync, whose output feeds the core's second stage and the stream handshake gates' own second stage"
+reason = "outside pin, asynchronous; sampled on clk by the one rdo_reset_sync of the core, whose last stage also drives the stream handshake gates"
 
 [[crossing]]
 scheme = "reset"
