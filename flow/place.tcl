@@ -556,6 +556,52 @@ foreach group $groups {
     }
 }
 
+# A cell still farther than 45 um from every spare flop (5 um inside the
+# 50 um goal, for legalization and for centres) gets one: the group nearest
+# it that has none takes a flop, beside the ungated flop nearest the cell,
+# unless a spare flop stands there already.
+# Where the ungated flops lie away from the groups, as beside the banks'
+# gated registers, the rule above left cells up to 54 um away.
+set flop_cover [expr {int(45.0 * $dbu)}]
+set far {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isBlock] || [is_physical $master]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend far [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach cell $far {
+    lassign $cell cx cy
+    set covered 0
+    foreach place $flop_places {
+        if {abs([lindex $place 0] - $cx) + abs([lindex $place 1] - $cy) <= $flop_cover} {
+            set covered 1
+            break
+        }
+    }
+    set place [nearest_ungated $cx $cy]
+    if {$covered || $place in $flop_places} {
+        continue
+    }
+    set best {}
+    foreach group $groups {
+        if {[dict exists $flop_of $group]} {
+            continue
+        }
+        set distance [expr {abs([lindex $group 2] - $cx) + abs([lindex $group 3] - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $group]
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    lappend flop_places $place
+    dict set flop_of [lindex $best 1] $place
+}
+
 if {[llength $groups] != $spare_groups || [dict size $flop_of] != $spare_flops} {
     error "the spare grid gives [llength $groups] groups and [dict size $flop_of] flops, the plan\
         $spare_groups groups and $spare_flops flops"

@@ -161,7 +161,7 @@ set spare_flop_step    2        ;# grid steps between spare flops
 set spare_dense_share  0.33     ;# densest squares that take a second group
 set spare_pin_clearance 5.0     ;# um from any port pin
 set spare_groups       138      ;# groups the grid gives
-set spare_flops        59       ;# spare flops the grid gives
+set spare_flops        69       ;# spare flops the grid gives
 
 # -----------------------------------------------------------------------------
 # Global route
