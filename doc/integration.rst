@@ -526,15 +526,16 @@ OAI21       OAI21x1      138    tied high
 AOI22       AOI22x1      138    tied low
 XOR2        XOR2x2       138    tied low
 XNOR2       XNOR2x2      138    tied high
-scan flop   SDFHx1       54     D, SI and SE tied low, clock on a leaf of ``clk``
+scan flop   SDFHx1       69     D, SI and SE tied low, clock on a leaf of ``clk``
 tie low     TIELOx1      138    one beside each group
 tie high    TIEHIx1      138    one beside each group
 ==========  ===========  =====  ====================================
 
 Every spare output is open. An ECO lifts an input off its tie, routes the
 signal to it and routes the output to its loads. A spare flop stands
-beside the flop of the ungated ``clk`` nearest its group and is clocked by
-that flop's leaf, so a fix that uses it needs no clock wire. It is on no
+beside a flop of the ungated ``clk``, the one nearest its group or, for the
+flops placed for coverage, the one nearest the cells that they cover, and
+is clocked by that flop's leaf, so a fix that uses it needs no clock wire. It is on no
 scan chain. Every spare and tie cell is kept from repair (``dont_touch``),
 and ``make check-spares`` fails on a spare that is missing, unplaced, not
 kept, on a net other than its tie (a flop's clock aside) or loaded, and

@@ -1180,17 +1180,23 @@ squares with the most cell area after global placement (lanes, crossbar,
 arbiter and scheduler) take a second group a quarter pitch off the first.
 A group takes a spare scan flop (SDFHx1) where no spare flop stands within
 25 um of it, and the flop stands beside the flop of the ungated ``clk``
-nearest the group (section 12.3). On this floorplan the grid gives 104
-groups and 34 second groups, and the global placement of the current RTL
-54 flops. The placement stage stops on any
+nearest the group (section 12.3). A logic cell still farther than 45 um
+from every spare flop then gets one: the nearest group without a flop takes
+it, beside the ungated flop nearest the cell, unless a spare flop stands
+there already. On this floorplan the grid gives 104 groups and 34 second
+groups, and the global placement of the current RTL 59 flops by the first
+rule and 10 by the second, 69 in all. The placement stage stops on any
 other count.
 
 With a 20 um grid, a cell lies at most 20 um from the nearest grid point
 (Manhattan), which leaves 5 um of the 25 um goal for the group's own width
 and for legalization. With flops beside ungated flops, 30 um between
 groups with a flop left cells at the die's east end up to 65 um from the
-nearest in a trial, and 25 um leaves every cell within 50 um. The spares are inserted after global placement and before
-legalization, so that detailed placement puts them on legal sites, and
+nearest in a trial. 25 um left cells up to 54.1 um away on the current
+RTL's placement, around the original RAM's row registers, whose nearest
+ungated flops lie away from the groups; the second rule brought the worst
+to 45.9 um at placement. The spares are inserted after global placement
+and before legalization, so that detailed placement puts them on legal sites, and
 are kept from repair (``dont_touch``), so that repair neither uses nor
 removes them.
 
@@ -1199,11 +1205,11 @@ Spare                Count  Master       Area um2
 ===================  =====  ===========  =========
 logic gates          1,932  14 kinds     191.1
 tie cells            276    TIEHI/TIELO  12.1
-scan flops           54     SDFHx1       19.7
-total                2,262               222.9
+scan flops           69     SDFHx1       25.2
+total                2,276               228.4
 ===================  =====  ===========  =========
 
-The 222.9 um2 are 1.8% of release 1.4's standard-cell area of 12,245 um2
+The 228.4 um2 are 1.9% of release 1.4's standard-cell area of 12,245 um2
 (sign-off's ``cell_area_um2``, which counts every standard cell but fill,
 decap and tap cells), inside the 1.0% to 2.5% that the release asks.
 
@@ -1236,7 +1242,7 @@ while the tree builder may still move it to another net, so the flops are
 kept from repair once they hang on their leaves.
 
 The spare flops join no scan chain. On a chain each would drive the next
-scan input, so its output would not be open, and the 54 flops would add
+scan input, so its output would not be open, and the 69 flops would add
 about 0.4% to the chains' length. A fix that uses a spare flop leaves it out of
 scan unless the ECO also stitches it into a nearby hop.
 
