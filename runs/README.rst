@@ -41,6 +41,8 @@ r13     4b2d4a1  sign-off,   +41.7         0      +8.4   0         0    12,482
 r14     048bbfb  sign-off,   +59.8         0      +2.1   0         0    12,245
                  release
 r15     f02f70b  sign-off    +51.6         0      +6.2   0         0    12,492
+r16     45194a1  sign-off    +48.4         0      +6.6   0         0    12,483
+r17     e8b8d9c  clock tree  \-            \-     \-     1         \-   \-
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -99,7 +101,13 @@ not kept, the record's own table is the source.
   and ``rdo_top,cell_area_um2,12492.5``, and DRC 0 from the record,
   section 1. Its sign-off ended ``SIGNOFF OPEN`` on the power goal, and no
   release run was made.
-* Overflow of r04 and r06 to r11 and r13 to r15: since commit 8e60598 the route stage
+* r16: its ``report.json``, ``setup_slack_ns`` 0.048429, ``hold_slack_ns``
+  0.006565, ``cell_area_um2`` 12482.8 and ``drc_violations`` 0
+  (``r16_release.rst``, section 2). Its sign-off failed crossings and a
+  stale pending row; it did not renew ``runs/signoff.csv``.
+* r17: the clock-tree stage's log, one track over capacity after repair
+  (none after a whole global route) and one SRAM outside its window.
+* Overflow of r04 and r06 to r11 and r13 to r16: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -181,3 +189,7 @@ The records are:
 * ``r15_release.rst``: the closing run of release 1.5, with spare cells,
   the clock tree held and hold margins by endpoint class; power and hold
   cell area open, the checks corrected on its build, and the trials.
+* ``r16_release.rst``: the layouts of the RTL with half-way rounding toward
+  zero and one ``rst_n`` synchronizer: run r16 on the first reset mend,
+  whose crossings check failed, run r17 on the current RTL, stopped at the
+  clock tree, and the attempts between.
