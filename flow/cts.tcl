@@ -579,9 +579,11 @@ check_placement -verbose
 set overflow [routing_overflow $report_dir/4_cts_overflow.txt]
 puts "Overflow         $overflow tracks over capacity after repair"
 
-# Incremental routing reroutes only the nets around its congestion. Where
-# it leaves an overflow, the whole design is routed again, as the routing
-# stage does first, and that route is judged.
+# A few tracks over capacity are left to the routing stage, which routes
+# the design whole, spreads the cells beside a gcell over capacity and
+# starts detailed routing only within capacity. A whole route here moved
+# SRAM clock ways of over 90 um by up to 20 ps, on routes that the routing
+# stage does not keep. More than 10 tracks stop the run.
 if {$overflow > 10} {
     error "global route overflows by $overflow tracks, see $report_dir/4_cts_congestion.rpt"
 }
