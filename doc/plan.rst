@@ -1206,7 +1206,7 @@ Spare                Count  Master       Area um2
 logic gates          1,932  14 kinds     191.1
 tie cells            276    TIEHI/TIELO  12.1
 scan flops           69     SDFHx1       25.2
-total                2,276               228.4
+total                2,277               228.4
 ===================  =====  ===========  =========
 
 The 228.4 um2 are 1.9% of release 1.4's standard-cell area of 12,245 um2
