@@ -6,6 +6,55 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
+Run r17 (the current RTL)
+=========================
+
+Sign-off of run r17's layout (commit f6a045f, ``runs/r16_release.rst``,
+section 6), ``signoff run signoff/rdo_top.toml -j 4 --out
+build/signoff_r17b`` on the build of ``make signoff
+SIGNOFF_FLAGS=--record``, printed these check lines and verdict::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  design       14 of 14 items passed, 54 s
+    PASS  lvs          7 of 7 items passed, 202 s
+    PASS  grid         7 of 7 items passed, 396 s
+    PASS  equiv        6 of 6 items passed, 437 s
+    PASS  electrical   13 of 13 items passed, 502 s
+    PASS  parasitics   3 of 3 items passed, 502 s
+    PASS  corners      11 of 11 items passed, 503 s
+    PASS  slack        36 of 36 items passed, 504 s
+    PASS  crossings    6 of 6 items passed, 513 s
+    PASS  macros       11 of 11 items passed, 680 s
+    PASS  routing      6 of 6 items passed, 1006 s
+    PASS  bench        16 of 16 items passed, 1092 s
+    PASS  power        4 of 4 items passed, 1186 s
+    PASS  rtl          7 of 7 items passed, 1406 s
+    PASS  coverage     3 of 3 items passed, 1415 s
+    PASS  ir           2 of 2 items passed, 1621 s
+    PASS  exceptions   3 of 3 items passed, 1661 s
+    PASS  clocks       16 of 16 items passed, 1661 s
+    PASS  constrained  19 of 19 items passed, 1661 s
+    PASS  sdc          23 of 23 items passed, 1662 s
+    PASS  gatesim      24 of 24 items passed, 1870 s
+    PASS  drc          3 of 3 items passed, 2290 s
+    PASS  mutants      2 of 2 items passed, 2455 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+
+    SIGNOFF PASS rdo_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The SRAM window check of the project failed bank 14 (lead 20.8 ps at FF,
+at least 21), and the hold cell area of 187.2 um2 is over its goal; both
+are the project's own open items.
+
 Release 1.5 (run r15)
 =====================
 
