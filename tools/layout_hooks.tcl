@@ -12,6 +12,13 @@ proc tool_extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# Estimates on placement and global routes that foretell the extraction of
+# the rules file, in place of the plain resistance and capacitance of each
+# layer. Given after any set_wire_rc, which would end them.
+proc tool_estimate_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
 # The router's own check of the wiring, into a report file.
 proc tool_check_routing {file} {
     detailed_route -check_only -output_drc $file
