@@ -76,6 +76,7 @@ puts "Clock trunk      $trunk_nets nets in $clock_trunk_levels levels with doubl
 # SRAM clock drivers
 # -----------------------------------------------------------------------------
 
+estimate_as_extracted
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes

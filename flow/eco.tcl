@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 open_stage_scenes 5_route
 set_parasitics_model
+estimate_as_extracted
 set_dont_use $dont_use_cells
 pad_dense_cells
 

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage_scenes 4_cts
 set_parasitics_model
 set_wire_rc -clock -layer $clock_wire_layer
+estimate_as_extracted
 set_dont_use $dont_use_cells
 pad_dense_cells
 

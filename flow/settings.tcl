@@ -296,6 +296,19 @@ proc set_parasitics_model {} {
     }
 }
 
+# From the clock tree on, estimates on global routes take the extraction
+# rules, so that the SRAM clock schedule and the repairs on global routes
+# read what the extracted layout will. On run r17's routed netlist, routed
+# globally afresh, the plain per-layer values put the SRAM pins 4.4 ps later
+# to 13.5 ps earlier than sign-off's parasitics at SS, against the latest
+# flop, and their lead at FF 8.3 ps under to 3.9 ps over it; with the rules
+# the figures were 6.1 ps later to 4.5 ps earlier, and 0.6 ps under to 4.0
+# ps over. The tree itself is still built on the plain clock wire value,
+# and the rules are set once it stands.
+proc estimate_as_extracted {} {
+    tool_estimate_from_rules $::platform_dir/rcx_patterns.rules
+}
+
 proc open_stage {stage} {
     load_libraries
     read_db $::build_dir/$stage.odb

@@ -174,6 +174,7 @@ if {$stage eq "final"} {
 } else {
     set_parasitics_model
     set_wire_rc -clock -layer $clock_wire_layer
+    estimate_as_extracted
 
     # The router counts the detailed wires of a routed database against the
     # tracks of a new global route. On run r14 that route read hold up to
