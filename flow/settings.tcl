@@ -211,12 +211,14 @@ set sram_tap_reach     {90.0 150.0}   ;# um along x and y, in steps
 set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
-# Guard for the largest fall of the lead at FF between global routes and
-# the extracted layout, 8.8 ps, rounded up. At SS, the aim's tolerance of
-# 3 ps and as much again for the drift from the schedule to the report
-# after hold repair, where the skew bound is next checked (2.8 ps over the
-# aim at the schedule and 1.2 ps more after repair, 71.0 ps in all).
-set sram_lead_guard    {10.0 6.0}  ;# ps at FF and SS
+# Guards for the largest change from the clock-tree stage's report to
+# sign-off's parasitics, rounded up to 0.5 ps. From that report to the
+# extracted layout of the routing stage, on estimates from the extraction
+# rules (run r18, first attempt), the lead at FF fell by up to 3.2 ps and
+# the pins moved up to 6.9 ps further ahead of the latest flop at SS; from
+# the flow's extraction to sign-off's parasitics (run r17) the lead fell by
+# up to 4.5 ps and the pins moved up to 1.3 ps further ahead.
+set sram_lead_guard    {8.0 8.5}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
