@@ -203,6 +203,15 @@ set clock_skew_limit   70.0     ;# ps, at SS and FF
 # costs hold cells, not a fault.
 set sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set sram_feed_buffer   BUFx4_ASAP7_75t_L
+
+# A way longer than the near reach is fed by a strong buffer and never a
+# weaker one, and the pin is slowed by its driver, whose load is the SRAM
+# pin alone. A weak feeder turns every error in the way's capacitance into
+# delay: bank 14's 138 um way, fed by a BUFx3 in runs r17 and r18 (21.2 fF
+# extracted), put the pin 16.5 ps later at SS on sign-off's parasitics than
+# at the tree stage, and its lead at FF 7.8 ps lower, where no other SRAM
+# lost more than 4.3 ps.
+set sram_long_feed_buffer BUFx6f_ASAP7_75t_L
 set sram_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_lead_ff_min   21.0     ;# ps at FF
