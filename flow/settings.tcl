@@ -222,11 +222,11 @@ set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
 # Guards for the largest change from the clock-tree stage's report to
 # sign-off's parasitics, rounded up to 0.5 ps, over the 40 SRAM schedules
-# of run r18 (commit e8828a6) and its trial with the long-way feeder
-# (commit 1eccc3f), both on estimates from the extraction rules: the lead
-# at FF fell by up to 7.8 ps (5.2 ps in the trial), and the pins moved up to
-# 4.4 ps further ahead of the latest flop at SS (3.4 ps).
-set sram_lead_guard    {8.0 4.5}  ;# ps at FF and SS
+# of two trials of run r18 with the long-way feeder (commits 1eccc3f and
+# f062284), on estimates from the extraction rules: the lead at FF fell by
+# up to 5.7 ps, and the pins moved up to 5.4 ps further ahead of the latest
+# flop at SS. Before the long-way feeder, bank 14's lead fell by 7.8 ps.
+set sram_lead_guard    {6.0 5.5}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
