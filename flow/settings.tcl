@@ -221,12 +221,13 @@ set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
 # Guards for the largest change from the clock-tree stage's report to
-# sign-off's parasitics, rounded up to 0.5 ps, over the 40 SRAM schedules
-# of two trials of run r18 with the long-way feeder (commits 1eccc3f and
-# f062284), on estimates from the extraction rules: the lead at FF fell by
-# up to 5.7 ps, and the pins moved up to 5.4 ps further ahead of the latest
-# flop at SS. Before the long-way feeder, bank 14's lead fell by 7.8 ps.
-set sram_lead_guard    {6.0 5.5}  ;# ps at FF and SS
+# sign-off's parasitics, rounded up to 0.5 ps, over the 80 SRAM schedules
+# of run r18 and three of its trials (commits e8828a6, 1eccc3f, f062284 and
+# d32301b), all on estimates from the extraction rules: the lead at FF fell
+# by up to 7.8 ps (bank 14 on a BUFx3 feeder; 5.7 ps with the long-way
+# feeder), and the pins moved up to 5.4 ps further ahead of the latest flop
+# at SS.
+set sram_lead_guard    {8.0 5.5}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
