@@ -240,10 +240,6 @@ proc try_tap {sram candidate} {
     }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $input connect $tap
-    set feed [expr {$distance > [lindex $::sram_tap_reach 0] ? $::sram_long_feed_buffer : $::sram_feed_buffer}]
-    if {[[$buffer getMaster] getName] ne $feed} {
-        replace_cell [get_cells [$buffer getName]] $feed
-    }
     set ::tap_of($sram) [list $tap $distance]
     set ::candidate_of($sram) $candidate
     detailed_placement
@@ -292,23 +288,13 @@ proc choose_tap {sram} {
 
 # Sizes the feeder, then the driver, of an SRAM that no tap brought within
 # the tolerance of its aim. Each size is legalized and timed on global
-# routes, and the best size of each buffer is kept. The feeder of a long
-# way takes no size under the long-way feeder.
+# routes, and the best size of each buffer is kept.
 proc trim_sizes {sram} {
     set best [lead_miss [sram_leads $sram]]
-    set long [expr {[lindex $::tap_of($sram) 1] > [lindex $::sram_tap_reach 0]}]
-    set floor [lsearch -exact $::sram_trim_buffers $::sram_long_feed_buffer]
-    if {$floor < 0} {
-        error "sram_long_feed_buffer $::sram_long_feed_buffer is not among sram_trim_buffers"
-    }
     foreach buffer [list $::feeder_of($sram) $::driver_of($sram)] {
         set cell [get_cells [$buffer getName]]
         set kept [[$buffer getMaster] getName]
-        set masters $::sram_trim_buffers
-        if {$long && $buffer eq $::feeder_of($sram)} {
-            set masters [lrange $::sram_trim_buffers $floor end]
-        }
-        foreach master $masters {
+        foreach master $::sram_trim_buffers {
             global_route -start_incremental
             replace_cell $cell $master
             detailed_placement

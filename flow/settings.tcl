@@ -203,15 +203,6 @@ set clock_skew_limit   70.0     ;# ps, at SS and FF
 # costs hold cells, not a fault.
 set sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set sram_feed_buffer   BUFx4_ASAP7_75t_L
-
-# A way longer than the near reach is fed by a strong buffer and never a
-# weaker one, and the pin is slowed by its driver, whose load is the SRAM
-# pin alone. A weak feeder turns every error in the way's capacitance into
-# delay: bank 14's 138 um way, fed by a BUFx3 in runs r17 and r18 (21.2 fF
-# extracted), put the pin 16.5 ps later at SS on sign-off's parasitics than
-# at the tree stage, and its lead at FF 7.8 ps lower, where no other SRAM
-# lost more than 4.3 ps.
-set sram_long_feed_buffer BUFx6f_ASAP7_75t_L
 set sram_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
                         BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_lead_ff_min   21.0     ;# ps at FF
@@ -221,13 +212,13 @@ set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
 # Guards for the largest change from the clock-tree stage's report to
-# sign-off's parasitics, rounded up to 0.5 ps, over the 80 SRAM schedules
-# of run r18 and three of its trials (commits e8828a6, 1eccc3f, f062284 and
-# d32301b), all on estimates from the extraction rules: the lead at FF fell
-# by up to 7.8 ps (bank 14 on a BUFx3 feeder; 5.7 ps with the long-way
-# feeder), and the pins moved up to 5.4 ps further ahead of the latest flop
-# at SS.
-set sram_lead_guard    {8.0 5.5}  ;# ps at FF and SS
+# sign-off's parasitics, rounded up to 0.5 ps. From that report to the
+# extracted layout of the routing stage, on estimates from the extraction
+# rules (run r18, first attempt), the lead at FF fell by up to 3.2 ps and
+# the pins moved up to 6.9 ps further ahead of the latest flop at SS; from
+# the flow's extraction to sign-off's parasitics (run r17) the lead fell by
+# up to 4.5 ps and the pins moved up to 1.3 ps further ahead.
+set sram_lead_guard    {8.0 8.5}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
