@@ -96,7 +96,9 @@ covers it.
        project checks ask +10 ps of them and the window on sign-off's
        parasitics.
      - run r15 (release 1.5), ``doc/clock_report.rst``,
-       ``make check-sram-hold``, ``make check-sram-window``
+       ``make check-sram-hold``, ``make check-sram-window``; in run r18
+       every SRAM input holds +14.1 ps or more, and bank 14 leads by
+       20.7 ps (``runs/r18_release.rst``), so the window is open
    * - R11
      - Eight lanes fill the middle third of the first outline's channel to
        80%.

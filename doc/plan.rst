@@ -576,24 +576,28 @@ within 150 um). Only those SRAMs take the longer reach: once the design was
 routed again with its hold cells, ways of 90 to 146 um moved the SRAM pin
 by 2 to 20 ps at SS, against under 8 ps for the shorter ones, in a trial
 where every SRAM outside its guarded window took it. Where no tap comes within 3 ps of its aim it sizes the
-SRAM's feeder and driver. Each SRAM is aimed at the top of its window, as far ahead of the
-latest flop as the skew bound allows less a guard, because every
-picosecond of lead adds to its input hold. The guard at FF, 10 ps, is the
-largest fall of lead between the clock-tree stage's global routes and the
-extracted layout: 7.1 ps at bank 11 on sign-off's parasitics in release
-1.4 (run r14), and 8.8 ps at bank 11 on the routing stage's extraction in
-trials of release 1.5, rounded up. At SS the guard is 6 ps: the aim's
-tolerance of 3 ps and as much again for the drift between the schedule
-and the skew check after hold repair. On the current RTL's placement, with
-a guard of 3 ps, an SRAM that no tap or size brought inside both guards was
-scheduled 69.8 ps ahead of the latest flop and lay 71.0 ps ahead after
-repair, and the stage stopped. The guard is an aim and not a bound, so no stage stops on
+SRAM's feeder and driver. From the clock-tree stage on, the estimates on
+global routes take the platform's extraction rules, which read the SRAM
+pins within 6.1 ps of sign-off's parasitics at SS, where the plain layer
+values were up to 13.5 ps off (``runs/r18_release.rst``, section 1). Each
+SRAM is aimed at the top of its window, as far ahead of the latest flop as
+the skew bound allows less a guard, because every picosecond of lead adds
+to its input hold. Each guard adds two changes, rounded up to 0.5 ps: the
+largest from the clock-tree stage's report to the routed extraction (run
+r18's first attempt: a fall of 3.2 ps of lead at FF, a rise of 6.9 ps
+ahead at SS) and the largest from the flow's extraction to sign-off's
+parasitics (run r17: 4.5 ps and 1.3 ps). That gives 8.0 ps at FF and 8.5 ps
+at SS. An SRAM whose window is narrower than both guards is put between
+them. The guard is an aim and not a bound, so no stage stops on
 it. The clock-tree, routing and final stages stop when an SRAM lies outside
 the window itself, and ``make signoff`` judges the window again on
 sign-off's netlist and parasitics (``make check-sram-window``) and the SRAM
 input hold at +10 ps at FF (``make check-sram-hold``). An SRAM that ends
-inside the guard costs hold cells, and the guard is sized so that none
-falls out of the window. Hold repair gives the
+inside the guard costs hold cells. The narrowest windows, those of banks
+11, 15 and 17, were 4 to 6 ps wide at FF on sign-off's parasitics in run
+r18's trials, less than both guards together. Run r18 left bank 14 at a
+lead of 20.7 ps, and each of its trials with other guards or feeders left
+one or two SRAMs outside by 0.3 to 1.0 ps (``runs/r18_release.rst``). Hold repair gives the
 inputs of an SRAM that hold less than its aim before repair 11.5 ps of
 margin beyond that of the flops (section 6, below). If the schedule cannot
 be held, the fallback is one delay cell per SRAM input. That is 19 x 74 +

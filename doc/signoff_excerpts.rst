@@ -6,8 +6,56 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
-Run r17 (the current RTL)
-=========================
+Run r18 (the current RTL and flow)
+==================================
+
+Run r18, ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit e8828a6 (``runs/r18_release.rst``, section 3),
+printed these check lines and verdict::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  lvs          7 of 7 items passed, 159 s
+    PASS  crossings    6 of 6 items passed, 282 s
+    PASS  equiv        6 of 6 items passed, 349 s
+    PASS  parasitics   3 of 3 items passed, 479 s
+    PASS  electrical   13 of 13 items passed, 479 s
+    PASS  slack        36 of 36 items passed, 480 s
+    PASS  corners      11 of 11 items passed, 480 s
+    PASS  macros       11 of 11 items passed, 639 s
+    PASS  coverage     3 of 3 items passed, 847 s
+    PASS  routing      6 of 6 items passed, 987 s
+    PASS  rtl          7 of 7 items passed, 1004 s
+    PASS  bench        16 of 16 items passed, 1090 s
+    PASS  power        4 of 4 items passed, 1146 s
+    PASS  ir           2 of 2 items passed, 1372 s
+    PASS  exceptions   3 of 3 items passed, 1603 s
+    PASS  clocks       16 of 16 items passed, 1604 s
+    PASS  constrained  19 of 19 items passed, 1604 s
+    PASS  sdc          23 of 23 items passed, 1604 s
+    PASS  gatesim      24 of 24 items passed, 1773 s
+    PASS  drc          3 of 3 items passed, 2043 s
+    PASS  mutants      2 of 2 items passed, 2200 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The SRAM window check of the project failed bank 14 (lead 20.7 ps at FF,
+at least 21), and the hold cell area of 167.0 um2 is over its goal; both
+are the project's own open items.
+
+Run r17
+=======
 
 Sign-off of run r17's layout (commit f6a045f, ``runs/r16_release.rst``,
 section 6), ``signoff run signoff/rdo_top.toml -j 4 --out

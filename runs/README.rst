@@ -42,7 +42,9 @@ r14     048bbfb  sign-off,   +59.8         0      +2.1   0         0    12,245
                  release
 r15     f02f70b  sign-off    +51.6         0      +6.2   0         0    12,492
 r16     45194a1  sign-off    +48.4         0      +6.6   0         0    12,483
-r17     e8b8d9c  clock tree  \-            \-     \-     1         \-   \-
+r17     f6a045f  sign-off    +51.6         0      +2.8   0         0    12,488
+r18     e8828a6  sign-off    +40.1         0      +2.4   0         0    12,467
+r19     e5fd9df  route       +40.7         0      +3.4   0         \-   \-
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -105,9 +107,20 @@ not kept, the record's own table is the source.
   0.006565, ``cell_area_um2`` 12482.8 and ``drc_violations`` 0
   (``r16_release.rst``, section 2). Its sign-off failed crossings and a
   stale pending row; it did not renew ``runs/signoff.csv``.
-* r17: the clock-tree stage's log, one track over capacity after repair
-  (none after a whole global route) and one SRAM outside its window.
-* Overflow of r04 and r06 to r11 and r13 to r16: since commit 8e60598 the route stage
+* r17: ``runs/signoff.csv`` as the run renewed it (commit 730c0cd),
+  ``rdo_top,setup_slack_ns,0.051606``, ``rdo_top,hold_slack_ns,0.002786``
+  and ``rdo_top,cell_area_um2,12487.6``, and DRC 0 (``r16_release.rst``,
+  section 3). Its first attempt (commit e8b8d9c) stopped at the clock-tree
+  stage with one track over capacity after repair and one SRAM outside its
+  window.
+* r18: its ``report.json``, ``setup_slack_ns`` 0.040065, ``hold_slack_ns``
+  0.002445, ``cell_area_um2`` 12466.6 and ``drc_violations`` 0
+  (``r18_release.rst``, section 3). It did not renew ``runs/signoff.csv``
+  in the repository.
+* r19: the routing stage's log on its extraction, ``func_ss setup 40.7``
+  and ``func_ff hold 3.4``, before it stopped on a skew of 71.1 ps at SS
+  across flops and SRAM pins (``r18_release.rst``, section 2, try B7).
+* Overflow of r04, r06 to r11 and r13 to r19: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -191,5 +204,9 @@ The records are:
   cell area open, the checks corrected on its build, and the trials.
 * ``r16_release.rst``: the layouts of the RTL with half-way rounding toward
   zero and one ``rst_n`` synchronizer: run r16 on the first reset mend,
-  whose crossings check failed, run r17 on the current RTL, stopped at the
-  clock tree, and the attempts between.
+  whose crossings check failed, run r17 on the current RTL, signed off
+  with bank 14 outside its SRAM clock window by 0.2 ps, and the attempts
+  between.
+* ``r18_release.rst``: the SRAM clock schedule on estimates from the
+  extraction rules, the long-way feeder and the guards: run r18, its
+  trials with sign-off's parasitics, and run r19 on the resulting flow.
