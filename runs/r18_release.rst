@@ -51,10 +51,11 @@ place ahead at SS.
 =====  =======  =========================  =====================================  ==============
 Try    Commit   Change                     Outcome                                Change FF / SS
 =====  =======  =========================  =====================================  ==============
-B1     4559eb3  estimates from the rules   routing stage stopped: skew of flops   \-
-                                           and SRAM pins 70.5 ps at SS (the
-                                           original-sample SRAM 5.0 ps further
-                                           ahead than at the tree stage)
+B1     4559eb3  estimates from the rules   run r18's first attempt: routing       \-
+                                           stage stopped, skew of flops and SRAM
+                                           pins 70.5 ps at SS (the original-
+                                           sample SRAM 5.0 ps further ahead
+                                           than at the tree stage)
 B2     e8828a6  guards 8.0 ps FF, 8.5 SS   run r18: bank 14 at a lead of 20.7 ps  7.8 / 4.4
                                            (BUFx3 feeder on a 138 um way)
 B3     1eccc3f  feeder BUFx6f or stronger  banks 11 and 17 at 20.0 and 21.0 ps    5.2 / 3.4
@@ -85,7 +86,11 @@ the SS side as the guards moved. The skew of the flops, 24 ps at SS, which
 sets the top of every window, comes from the registers behind clock gates,
 which the tree builder balances by its own model (its own skew 8.9 ps) and
 the timer reads later; B6 showed that the builder's skew bound does not
-reach it.
+reach it. A further trial in a scratch checkout, not committed, evened the
+standing tree after it was built, with the layout tool's own tree repair
+bounded to 12 ps of skew and blind to data paths: its one round was undone, at a skew of 26.4 ps
+for ``clk`` against 26.0 ps before, so that does not reach the spread
+either.
 
 The long-way feeder held where it was used: bank 15 on a 131 um way with a ``BUFx6f`` feeder
 lost 1.4 ps (B3) and 2.7 ps (B5) of lead from the tree stage to sign-off,
@@ -94,10 +99,12 @@ where bank 14 on a ``BUFx3`` had lost 7.8 ps (B2) and 7.5 ps (run r17).
 3. Run r18
 ==========
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of e8828a6 in
-``/work``, with ``build/`` a link to a folder that held run r17's synthesis
-alone (the synthesis stamp matched, so the netlist was run r17's). Sign-off
-ended::
+``make signoff SIGNOFF_FLAGS=--record`` on a checkout of e8828a6 in
+``/work``, pulled from 4559eb3 after the first attempt, with ``build/`` a
+link to a folder that held run r17's synthesis and the first attempt's
+stages. The synthesis stamp matched, so the netlist was run r17's, and the
+stamps redid every stage from the floorplan on, since the settings had
+changed. Sign-off ended::
 
     SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
