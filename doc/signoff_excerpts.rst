@@ -10,7 +10,7 @@ Run r18 (the current RTL and flow)
 ==================================
 
 Run r18, ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout of commit e8828a6 (``runs/r18_release.rst``, section 3),
+checkout of commit e8828a6 (``runs/r18_release.rst``, section 3),
 printed these check lines and verdict::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
