@@ -45,6 +45,7 @@ r16     45194a1  sign-off    +48.4         0      +6.6   0         0    12,483
 r17     f6a045f  sign-off    +51.6         0      +2.8   0         0    12,488
 r18     e8828a6  sign-off    +40.1         0      +2.4   0         0    12,467
 r19     e5fd9df  route       +40.7         0      +3.4   0         \-   \-
+r20     86fa258  sign-off    +40.1         0      +2.4   0         0    12,467
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -120,7 +121,9 @@ not kept, the record's own table is the source.
 * r19: the routing stage's log on its extraction, ``func_ss setup 40.7``
   and ``func_ff hold 3.4``, before it stopped on a skew of 71.1 ps at SS
   across flops and SRAM pins (``r18_release.rst``, section 2, try B7).
-* Overflow of r04, r06 to r11 and r13 to r19: since commit 8e60598 the route stage
+* r20: its ``report.json``, equal to run r18's in every figure but the RTL
+  simulation's run time (``r18_release.rst``, section 7).
+* Overflow of r04, r06 to r11 and r13 to r20: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -209,4 +212,5 @@ The records are:
   between.
 * ``r18_release.rst``: the SRAM clock schedule on estimates from the
   extraction rules, the long-way feeder and the guards: run r18, its
-  trials with sign-off's parasitics, and run r19 on the resulting flow.
+  trials with sign-off's parasitics, run r19 on the flow of the trials, and
+  run r20, which rebuilt run r18's layout from an empty folder.

@@ -203,3 +203,25 @@ correlation with sign-off supports, and the area stays open with its cause.
   rest at SS on the timer's reading, which the tree builder does not see;
   that spread narrows every SRAM window and adds hold cells at the
   ``u_arbiter`` copy registers. No fix of it was tried.
+
+7. Run r20: the flow of record rebuilt
+======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 86fa258
+(the flow of record, section 4) in ``/work``, with ``build/`` a link to an
+empty folder, so that synthesis and every stage ran afresh. The routed and
+final DEF, the final netlist and the GDS were equal byte for byte to run
+r18's (``cmp``), and sign-off ended::
+
+    SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with every figure of ``report.json`` equal to run r18's but the run time of
+the RTL simulation, and ``runs/signoff.csv`` as committed. The project
+checks gave the same verdicts as on run r18: every check passed but
+``make check-sram-window`` (``FAIL  u_plane_write.g_bank[14].u_bank.u_ram:
+lead 20.7 ps at FF over the earliest port register, at least 21.0 ps``),
+``make measure`` ended ``measure: OPEN, pending: hold cell area``, every
+view passed its check and failed on its bad input, 20 of the project's 22
+bad inputs failed as they must, and the two window bad inputs that need a
+passing window did not run. Make ended with exit status 2 after 78 minutes
+(``real 78m7.838s``).
