@@ -286,6 +286,12 @@ proc choose_tap {sram} {
         [$sram getName] $lead_ss $lead_ff $ahead]
 }
 
+# A whole global route, as the routing stage begins with.
+proc route_whole {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # Sizes the feeder, then the driver, of an SRAM that no tap brought within
 # the tolerance of its aim. Each size is legalized and timed on global
 # routes, and the best size of each buffer is kept.
@@ -380,7 +386,31 @@ foreach sram $srams {
         trim_sizes $sram
     }
 }
+
+# The hundreds of tries above each route again only the nets that they
+# changed, and the routes that they leave drift from those of a whole
+# global route, which the routing stage starts from: on run r20's tree a
+# whole route read bank 14 9.7 ps later at SS and its lead at FF 4.4 ps
+# shorter than the last try had, and the routed layout followed the whole
+# route within 2 ps. From a whole route, a try that changes one buffer
+# read within 0.7 ps of a whole route of that change. So each SRAM that
+# misses its aim on a whole route is sized again from a whole route, and
+# those still outside their guarded window once more.
+route_whole
 set latest_flop [latest_flop_arrival]
+foreach limit [list $sram_aim_tolerance 100.0] {
+    foreach sram $srams {
+        if {[lead_miss [sram_leads $sram]] >= $limit} {
+            route_whole
+            set latest_flop [latest_flop_arrival]
+            if {[lead_miss [sram_leads $sram]] >= $limit} {
+                trim_sizes $sram
+            }
+        }
+    }
+    route_whole
+    set latest_flop [latest_flop_arrival]
+}
 
 # The buffers are held where they were timed: later legalization would
 # otherwise move them among the cells that repair inserts.
@@ -582,9 +612,8 @@ puts "Overflow         $overflow tracks over capacity after repair"
 
 # A few tracks over capacity are left to the routing stage, which routes
 # the design whole, spreads the cells beside a gcell over capacity and
-# starts detailed routing only within capacity. A whole route here moved
-# SRAM clock ways of over 90 um by up to 20 ps, on routes that the routing
-# stage does not keep. More than 10 tracks stop the run.
+# starts detailed routing only within capacity. More than 10 tracks stop
+# the run.
 if {$overflow > 10} {
     error "global route overflows by $overflow tracks, see $report_dir/4_cts_congestion.rpt"
 }

@@ -212,13 +212,13 @@ set sram_aim_tolerance 3.0      ;# ps at SS, under the aim
 set sram_tap_tries     16       ;# taps timed for each SRAM and reach
 
 # Guards for the largest change from the clock-tree stage's report to
-# sign-off's parasitics, rounded up to 0.5 ps. From that report to the
-# extracted layout of the routing stage, on estimates from the extraction
-# rules (run r18, first attempt), the lead at FF fell by up to 3.2 ps and
-# the pins moved up to 6.9 ps further ahead of the latest flop at SS; from
-# the flow's extraction to sign-off's parasitics (run r17) the lead fell by
-# up to 4.5 ps and the pins moved up to 1.3 ps further ahead.
-set sram_lead_guard    {8.0 8.5}  ;# ps at FF and SS
+# sign-off's parasitics, rounded up to 0.5 ps. With the schedule judged on
+# a whole global route (trial B9, run r20's placement), from that report to
+# the extracted layout of the routing stage the lead at FF fell by up to
+# 1.3 ps and the pins moved up to 7.1 ps further ahead of the latest flop
+# at SS; from the flow's extraction to sign-off's parasitics (run r20) the
+# lead fell by up to 3.7 ps and the pins moved up to 0.7 ps further ahead.
+set sram_lead_guard    {5.0 8.0}  ;# ps at FF and SS
 
 # -----------------------------------------------------------------------------
 # Timing repair
