@@ -142,6 +142,81 @@ proc placements {} {
     return $places
 }
 
+# Registers behind a clock gate that capture from a register outside that
+# gate read more hold on the flow's extraction than on sign-off's. Among
+# the register inputs within 12 ps of failing at FF in run r21, the flow
+# read up to 7.7 ps more at the u_arbiter registers that capture across
+# the copy gate from u_cand_ingest and u_scheduler (cu_ registers 7.7 ps,
+# copy_ registers 4.3 ps), and at most 3.7 ps at the others; sign-off read
+# +0.6 ps at u_arbiter.cu_skips[4], under the goal of +2.0 ps. The hold
+# correlation of that layout derives 10.0 ps for register inputs (worst
+# optimism 7.7 ps plus the 2.0 ps guard, rounded up), so such ends are
+# repaired to 10.0 ps, the rest of that margin over hold_margin given as
+# extra hold uncertainty on their clock pins. The capture pins are found
+# once, on the routed layout, among the ends within that margin at FF.
+set cross_gate_margin 10.0   ;# ps
+
+proc clock_gate_of {clock_pin} {
+    set pin $clock_pin
+    while {1} {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $drivers]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            return [get_full_name $cell]
+        }
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set pin $inputs
+    }
+}
+
+proc cross_gate_clock_pins {} {
+    set pins [dict create]
+    foreach scene {func_ff shift_ff} {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::cross_gate_margin \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            set start [get_property $path startpoint]
+            set end   [get_property $path endpoint]
+            if {[get_property $start is_port] || [get_property $end is_port]} {
+                continue
+            }
+            set capture [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"]
+            set launch  [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+            if {[llength $capture] != 1 || [llength $launch] != 1 || [is_sram [get_cells -of_objects $end]]} {
+                continue
+            }
+            set gate [clock_gate_of $capture]
+            if {$gate ne "" && $gate ne [clock_gate_of $launch]} {
+                dict set pins [get_full_name $capture] 1
+            }
+        }
+    }
+    if {[dict size $pins] == 0} {
+        return {}
+    }
+    return [get_pins [dict keys $pins]]
+}
+
+proc set_cross_gate_margin {pins} {
+    if {[llength $pins] == 0} {
+        return
+    }
+    set uncertainty [expr {$::clock_hold_uncertainty + $::cross_gate_margin - $::hold_margin}]
+    foreach scene $::scenes {
+        set_mode $scene
+        set_clock_uncertainty -hold $uncertainty $pins
+    }
+}
+
+set cross_gate_pins [cross_gate_clock_pins]
+puts [format "ECO              %d registers behind a clock gate capture from outside it within %.1f ps at FF,\
+    repaired to that margin" [llength $cross_gate_pins] $cross_gate_margin]
+
 lassign $detail_layers bottom_layer top_layer
 tool_check_routing $report_dir/5_eco_drc_check.rpt
 set violations [drc_count $report_dir/5_eco_drc_check.rpt]
@@ -150,6 +225,7 @@ set violations [drc_count $report_dir/5_eco_drc_check.rpt]
 # nets again and extracts anew. Later rounds aim a little past the margin,
 # since the new wires of a round shift the ends that it parked there.
 for {set round 1} {1} {incr round} {
+    set_cross_gate_margin $cross_gate_pins
     set setup_failing [failing_endpoints max]
     set hold_failing  [hold_ends_under]
     set drivers [electrical_drivers]
@@ -271,5 +347,6 @@ for {set round 1} {1} {incr round} {
 if {$round == 1} {
     save_stage 5_eco
 }
+read_modes
 report_scene_timing 5_eco
 puts "ECO              closed after [expr {$round - 1}] rounds with nothing left to repair"
