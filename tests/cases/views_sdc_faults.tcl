@@ -13,10 +13,10 @@ while {[gets $input line] >= 0} {
         set line [string map {"-max 450 " "-max 470 "} $line]
         incr edits
     }
-    # Outputs without reference register
+    # Outputs without reference register, whose pin is written with or
+    # without braces; only a line that changed counts as an edit
     if {[string match "set_output_delay -clock clk -reference_pin *" $line]} {
-        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
-        incr edits
+        incr edits [regsub { -reference_pin \[get_pins (\{[^\}]*\}|[^\]\s]+)\]} $line "" line]
     }
     puts $output $line
 }
