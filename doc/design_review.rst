@@ -96,9 +96,10 @@ covers it.
        project checks ask +10 ps of them and the window on sign-off's
        parasitics.
      - run r15 (release 1.5), ``doc/clock_report.rst``,
-       ``make check-sram-hold``, ``make check-sram-window``; in run r18
-       every SRAM input holds +14.1 ps or more, and bank 14 leads by
-       20.7 ps (``runs/r18_release.rst``), so the window is open
+       ``make check-sram-hold``, ``make check-sram-window``; in run r22
+       every SRAM input holds +11.8 ps or more, and all 20 SRAMs lie in
+       their windows on sign-off's parasitics, the least lead 21.3 ps at
+       FF (``runs/r21_release.rst``, section 5)
    * - R11
      - Eight lanes fill the middle third of the first outline's channel to
        80%.

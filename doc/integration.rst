@@ -398,13 +398,13 @@ supply up to the feed points adds to the drop inside the block, so the 3% is
 shared between the two levels. Sign-off holds the block to 2% per rail from
 its feed points (``ir_drop_pct = 2.0`` in ``signoff/rdo_top.limits.toml``),
 the block's share of the 3%, and the SoC keeps its share within the other
-1%. Sign-off of run r18 (``runs/r18_release.rst``, the current RTL and
-flow) gave 1.93% on VDD (13.5 mV) and 1.68% on VSS of the 0.7 V supply at
-TT, with 80.1 mW on the workload, of which the SRAMs take 60.0 mW
-(estimates, since the SRAM views are typical only); run r17 gave 1.85% on
-VDD. Sign-off judges the drop at TT, the corner of its power check. The
-VDD drop lies 0.5 mV inside the 2% (14 mV); at the 0.63 V of SS the same
-13.5 mV would be 2.1%, but no drop was computed at SS.
+1%. Sign-off of run r22 (``runs/r21_release.rst``, section 5, the current
+RTL and flow) gave 1.94% on VDD (13.6 mV) and 1.68% on VSS of the 0.7 V
+supply at TT, with 80.2 mW on the workload, of which the SRAMs take
+60.0 mW (estimates, since the SRAM views are typical only); run r18 gave
+1.93% on VDD. Sign-off judges the drop at TT, the corner of its power
+check. The VDD drop lies 0.4 mV inside the 2% (14 mV); at the 0.63 V of SS
+the same 13.6 mV would be 2.2%, but no drop was computed at SS.
 
 The figure depends on the feed. With every other column of sites left out
 (``make ir-coarse-feed``, 16 feed points a net), run r07 read 3.23% on VDD

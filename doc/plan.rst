@@ -579,15 +579,22 @@ where every SRAM outside its guarded window took it. Where no tap comes within 3
 SRAM's feeder and driver. From the clock-tree stage on, the estimates on
 global routes take the platform's extraction rules, which read the SRAM
 pins within 6.1 ps of sign-off's parasitics at SS, where the plain layer
-values were up to 13.5 ps off (``runs/r18_release.rst``, section 1). Each
+values were up to 13.5 ps off (``runs/r18_release.rst``, section 1). The
+tries route again only the nets that they change, and after hundreds of
+them those routes drift from a whole global route, which the routing stage
+starts from: on run r20's tree the whole route read bank 14 4.4 ps shorter
+at FF than the last try had. The stage therefore routes the design whole
+after the search, sizes again from a whole route each SRAM that misses its
+aim there, and judges the window on a whole route
+(``runs/r21_release.rst``, section 1). Each
 SRAM is aimed at the top of its window, as far ahead of the latest flop as
 the skew bound allows less a guard, because every picosecond of lead adds
 to its input hold. Each guard adds two changes, rounded up to 0.5 ps: the
-largest from the clock-tree stage's report to the routed extraction (run
-r18's first attempt: a fall of 3.2 ps of lead at FF, a rise of 6.9 ps
-ahead at SS) and the largest from the flow's extraction to sign-off's
-parasitics (run r17: 4.5 ps and 1.3 ps). That gives 8.0 ps at FF and 8.5 ps
-at SS. An SRAM whose window is narrower than both guards is put between
+largest from the clock-tree stage's report to the routed extraction (trial
+B9 of run r21, judged on a whole route: a fall of 1.3 ps of lead at FF, a
+rise of 7.1 ps ahead at SS) and the largest from the flow's extraction to
+sign-off's parasitics (run r20: 3.7 ps and 0.7 ps). That gives 5.0 ps at FF
+and 8.0 ps at SS. An SRAM whose window is narrower than both guards is put between
 them. The guard is an aim and not a bound, so no stage stops on
 it. The clock-tree, routing and final stages stop when an SRAM lies outside
 the window itself, and ``make signoff`` judges the window again on
@@ -597,7 +604,9 @@ inside the guard costs hold cells. The narrowest windows, those of banks
 11, 15 and 17, were 4 to 6 ps wide at FF on sign-off's parasitics in run
 r18's trials, less than both guards together. Run r18 left bank 14 at a
 lead of 20.7 ps, and each of its trials with other guards or feeders left
-one or two SRAMs outside by 0.3 to 1.0 ps (``runs/r18_release.rst``). Hold repair gives the
+one or two SRAMs outside by 0.3 to 1.0 ps (``runs/r18_release.rst``). With
+the schedule judged on a whole route, runs r21 and r22 put all 20 in their windows
+(``runs/r21_release.rst``). Hold repair gives the
 inputs of an SRAM that hold less than its aim before repair 11.5 ps of
 margin beyond that of the flops (section 6, below). If the schedule cannot
 be held, the fallback is one delay cell per SRAM input. That is 19 x 74 +

@@ -6,8 +6,59 @@
 Mangaloretile-RDO sign-off report excerpts
 ===========================================
 
-Run r18 (the current RTL and flow)
+Run r22 (the current RTL and flow)
 ==================================
+
+Run r22, ``make signoff SIGNOFF_FLAGS=--record`` on a checkout of commit
+db8ff8b (``runs/r21_release.rst``, section 5), printed these check lines
+and verdict::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  crossings    6 of 6 items passed, 212 s
+    PASS  lvs          7 of 7 items passed, 224 s
+    PASS  parasitics   3 of 3 items passed, 564 s
+    PASS  electrical   13 of 13 items passed, 565 s
+    PASS  slack        36 of 36 items passed, 565 s
+    PASS  corners      11 of 11 items passed, 565 s
+    PASS  macros       11 of 11 items passed, 598 s
+    PASS  bench        16 of 16 items passed, 716 s
+    PASS  power        4 of 4 items passed, 872 s
+    PASS  coverage     3 of 3 items passed, 1021 s
+    PASS  ir           2 of 2 items passed, 1173 s
+    PASS  rtl          7 of 7 items passed, 1296 s
+    PASS  routing      6 of 6 items passed, 1345 s
+    PASS  exceptions   3 of 3 items passed, 1557 s
+    PASS  constrained  19 of 19 items passed, 1557 s
+    PASS  clocks       16 of 16 items passed, 1557 s
+    PASS  sdc          23 of 23 items passed, 1557 s
+    PASS  gatesim      24 of 24 items passed, 1693 s
+    PASS  drc          3 of 3 items passed, 2077 s
+    PASS  mutants      2 of 2 items passed, 2244 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF PASS rdo_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's SRAM window check passed (20 of 20), and the hold cell area
+of 171.9 um2 is over its goal, the project's own open item. Run r21
+(commit 3ed60cc), on the same layout before the ECO stage's margin for
+captures across a clock gate, ended ``SIGNOFF FAIL rdo_top (not signed
+off): 27 passed; failed: goals`` on ``hold_slack_ns: 0.000645 (at least
+0.002)``.
+
+Run r18
+=======
 
 Run r18, ``make signoff SIGNOFF_FLAGS=--record`` on a
 checkout of commit e8828a6 (``runs/r18_release.rst``, section 3),

@@ -46,6 +46,8 @@ r17     f6a045f  sign-off    +51.6         0      +2.8   0         0    12,488
 r18     e8828a6  sign-off    +40.1         0      +2.4   0         0    12,467
 r19     e5fd9df  route       +40.7         0      +3.4   0         \-   \-
 r20     86fa258  sign-off    +40.1         0      +2.4   0         0    12,467
+r21     3ed60cc  sign-off    +49.9         0      +0.6   0         0    12,455
+r22     db8ff8b  sign-off    +49.9         0      +2.8   0         0    12,463
 ======  =======  ==========  ============  =====  =====  ========  ===  ======
 
 The figures come from the records and report lines below. Where a report was
@@ -123,7 +125,14 @@ not kept, the record's own table is the source.
   across flops and SRAM pins (``r18_release.rst``, section 2, try B7).
 * r20: its ``report.json``, equal to run r18's in every figure but the RTL
   simulation's run time (``r18_release.rst``, section 7).
-* Overflow of r04, r06 to r11 and r13 to r20: since commit 8e60598 the route stage
+* r21: its ``report.json``, ``setup_slack_ns`` 0.049925, ``hold_slack_ns``
+  0.000645 (the goal failed), ``cell_area_um2`` 12454.5 and
+  ``drc_violations`` 0 (``r21_release.rst``, section 4). It wrote its
+  figures into the clone's ``runs/signoff.csv``, which was not committed.
+* r22: its ``report.json`` and ``runs/signoff.csv`` as the run renewed it,
+  ``rdo_top,setup_slack_ns,0.049925``, ``rdo_top,hold_slack_ns,0.002773``
+  and ``rdo_top,cell_area_um2,12462.8`` (``r21_release.rst``, section 5).
+* Overflow of r04, r06 to r11 and r13 to r22: since commit 8e60598 the route stage
   stops on any overflow before detailed routing, as run r08's log shows:
   ``Overflow         0 tracks over capacity before detailed routing``.
 
@@ -214,3 +223,7 @@ The records are:
   extraction rules, the long-way feeder and the guards: run r18, its
   trials with sign-off's parasitics, run r19 on the flow of the trials, and
   run r20, which rebuilt run r18's layout from an empty folder.
+* ``r21_release.rst``: the SRAM clock schedule judged on a whole global
+  route and its guards, trials B8 to B11 with sign-off's parasitics, run
+  r21, whose hold goal failed at a register that captures across a clock
+  gate, and run r22 with that end repaired by the ECO stage.

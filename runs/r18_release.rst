@@ -83,10 +83,10 @@ FF moved by -5.7 to +2.9 ps and the place ahead at SS by -7.4 to +5.4 ps
 over the trials with the long-way feeder. Each of the trials B2 to B5 left
 one SRAM (two in B3) outside its window by 0.3 to 1.0 ps, on the FF side or
 the SS side as the guards moved. The skew of the flops, 24 ps at SS, which
-sets the top of every window, comes from the registers behind clock gates,
-which the tree builder balances by its own model (its own skew 8.9 ps) and
-the timer reads later; B6 showed that the builder's skew bound does not
-reach it. A further trial in a scratch checkout, not committed, evened the
+sets the top of every window, is one that the tree builder does not see
+(its own skew 8.9 ps); B6 showed that the builder's skew bound does not
+reach it. Run r21 found the latest flops on an ungated branch, not behind
+clock gates (``runs/r21_release.rst``, section 1). A further trial in a scratch checkout, not committed, evened the
 standing tree after it was built, with the layout tool's own tree repair
 bounded to 12 ps of skew and blind to data paths: its one round was undone, at a skew of 26.4 ps
 for ``clk`` against 26.0 ps before, so that does not reach the spread
@@ -199,10 +199,10 @@ correlation with sign-off supports, and the area stays open with its cause.
 * The SRAM clock ways are timed on global routes; their extraction
   differs by up to 7.8 ps of lead at FF on a long way with a weak feeder,
   which the flow of record keeps.
-* The registers behind clock gates are clocked up to about 15 ps after the
-  rest at SS on the timer's reading, which the tree builder does not see;
-  that spread narrows every SRAM window and adds hold cells at the
-  ``u_arbiter`` copy registers. No fix of it was tried.
+* The flops spread over about 24 ps at SS on the timer's reading, which
+  the tree builder does not see; that spread narrows every SRAM window. The
+  latest flops sit on an ungated branch (``runs/r21_release.rst``,
+  section 1). No fix of it was tried.
 
 7. Run r20: the flow of record rebuilt
 ======================================
