@@ -22,7 +22,7 @@ least 21 ps at FF over its earliest port register, and at most 70 ps ahead
 of the latest flop at SS. It chooses taps and buffer sizes by hundreds of
 tries (2,253 legalizations in run r20's stage log), each of which routes
 again only the nets that it changed. Bank 14's clock on run r20's tree,
-read in one laypnr session each (``/tmp`` scripts, not kept):
+read in one session of the layout tool each (``/tmp`` scripts, not kept):
 
 ==============================================  ===========  ============
 Reading                                         Lead at FF   Ahead at SS
@@ -34,22 +34,23 @@ sign-off's parasitics                           20.7 ps      47.4 ps
 ==============================================  ===========  ============
 
 The whole route, which the routing stage also starts from, put the SRAM
-pin 7.4 ps later at SS than the last try had, 5 ps of it in the feeder
-(a ``BUFx3`` on a 138 um way), and the routed layout followed the whole
+pin 7.4 ps later at SS than the last try had, 6.2 ps of it in the feeder
+(a ``BUFx3`` on a 138 um way) and the driver and 1.5 ps on the way, and the
+routed layout followed the whole
 route within 2 ps. From a whole route, a try that resizes one buffer and
 routes again only its nets read within 0.7 ps of a whole route of the same
 change (bank 14's feeder as ``BUFx3``, ``BUFx4`` and ``BUFx5``: leads of
 23.9, 21.4 and 26.1 ps against 24.4, 21.4 and 26.8 ps). A feeder's delay
-does not fall with its size: at bank 14 a ``BUFx4`` gave 2.5 ps less lead
-than a ``BUFx3``, and a ``BUFx8`` less than a ``BUFx6f``.
+does not fall with its size: at bank 14 a ``BUFx4`` gave 2.5 to 3.0 ps
+less lead than a ``BUFx3``, and a ``BUFx8`` less than a ``BUFx6f``.
 
 The latest flops, which set the top of every window, are not the
 registers behind clock gates, as ``runs/r18_release.rst``, section 6,
 stated. On run r20's routed layout (flow extraction, SS), 84% of the
 16,769 flops are behind a clock gate, but only 134 of the 525 flops clocked
 after 330 ps; the 31 latest, traced one by one, all sit under an ungated
-branch whose fifth level is a ``BUFx4`` (37 ps), and the 45 earliest all
-behind clock gates.
+branch whose sixth buffer from the port is a ``BUFx4`` (37 ps), and the 45
+flops clocked before 310 ps are all behind clock gates.
 
 2. Attempts
 ===========
